@@ -1,0 +1,48 @@
+{
+  "top": "mlw",
+  "files": [
+    "rtl/mlw_sync.sv",
+    "rtl/mlw_reset_sync.sv",
+    "rtl/mlw_clock_gate.sv",
+    "rtl/mlw_clk_fwd.sv",
+    "rtl/mlw_ram_256x128.sv",
+    "rtl/mlw_rf_128x64.sv",
+    "rtl/mlw_rf_64x64.sv",
+    "rtl/mlw_ram_64x28.sv",
+    "rtl/mlw_ram_32x46.sv",
+    "rtl/mlw_ingress.sv",
+    "rtl/mlw_packer.sv",
+    "rtl/mlw_framer.sv",
+    "rtl/mlw_tx_lane.sv",
+    "rtl/mlw_rx_lane.sv",
+    "rtl/mlw_commit.sv",
+    "rtl/mlw_queue_table.sv",
+    "rtl/mlw_regs.sv",
+    "rtl/mlw.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.941, "target_ns": 0.941},
+    {"port": "fabric_clk", "period_ns": 2.5, "target_ns": 2.5},
+    {"port": "rx_fclk[0]", "period_ns": 0.941, "target_ns": 0.941},
+    {"port": "rx_fclk[1]", "period_ns": 0.941, "target_ns": 0.941}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "fabric_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "mlw_tb",
+    "files": ["model/mlw_ref_pkg.sv", "tb/mlw_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/mlw_ref_pkg.sv",
+  "macros": ["fakeram_256x128", "fakeregfile_128x64", "fakeregfile_64x64", "fakeram7_64x28", "fakeram_32x46"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/mlw_func.sdc", "constraints/mlw_shift.sdc"]},
+  "goal": {"figure": "bench_payload_bits_per_cycle_4k", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

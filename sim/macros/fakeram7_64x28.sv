@@ -1,0 +1,20 @@
+module fakeram7_64x28 (
+  input  logic clk,
+  input  logic ce_in,
+  input  logic we_in,
+  input  logic [5:0] addr_in,
+  input  logic [27:0] wd_in,
+  output logic [27:0] rd_out
+);
+
+  logic [27:0] memory [64];
+
+  // a write leaves the read data unchanged
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in)
+      memory[addr_in] <= wd_in;
+    if (ce_in && !we_in)
+      rd_out <= memory[addr_in];
+  end
+
+endmodule
