@@ -1,0 +1,200 @@
+============================
+Mamore-MLW design review
+============================
+
+The plan was reviewed against the specification's requirements before design
+work began, by working concrete cases through it and recomputing its budgets.
+R1 to R17 are the faults found in the plan. R18 to R23 were found later by
+working the flush and commit rules through wrap-around, resets and sustained
+short batches. Each row gives the failing case, its severity, the fix now in
+the specification and what covers it. Bench runs are named by their
+``+test`` argument and the models by their files, which ``make model`` runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - With 16 queues each holding a partly filled line, all 16 pack slots are
+       taken, and the in-order ingress FIFO stalls every queue until a drain
+       ends. From 17 queues a queue cannot open a line at all.
+     - serious
+     - ``NUM_QUEUES`` is limited to 8 to 14 and no line is closed for slot
+       pressure, as for R23, so two slots always remain for closing lines.
+     - ``+test=all_queues``, ``+test=workload``
+   * - R2
+     - A line's pack slot is reused after drain, so when the line is sent or
+       replayed nothing holds its queue, fill, line sequence or batch end.
+     - serious
+     - A 128-entry tag array in flops, 21 bits an entry, written at drain.
+     - ``+test=random`` and ``+test=retrain``, every header beat checked
+       against the model
+   * - R3
+     - One 8:1 read mux gives 128 bits a cycle, so a 14-beat frame takes 16
+       cycles, and drain writes collide with it once or twice a line.
+     - serious
+     - An even and an odd bank are read each cycle (256 bits), the drain
+       wins a conflict, and the gearbox rides over it.
+     - ``+test=workload`` figures, and an assertion of no bubble inside a
+       frame in every run
+   * - R4
+     - Payload beats leave the ingress FIFO before their header, so the packer
+       cannot tell which queue's fill offset they use.
+     - serious
+     - A 64-entry sideband FIFO in flops gives each beat's queue, bytes, kind
+       and batch end.
+     - ``+test=random`` with appends interleaved across queues
+   * - R5
+     - Two stacks of four 84 um retain banks are 336 um tall in a 256 um die,
+       and rotated they are wider than the die.
+     - serious
+     - Two rows of four upright banks, each row two mirrored pairs around a
+       channel, about 87 by 172 um.
+     - First floorplan, its picture and the floorplan check
+   * - R6
+     - A scan flop and a port buffer put TX data about 17 ps after the clock
+       edge at the pin, which leaves about 5 ps of late margin.
+     - serious
+     - SLVT drive-2 launch flops against SLVT drive-4 port buffers, the same
+       buffer on the forwarded clock, flops at the earliest and forwarded
+       clocks at the latest legal arrival (about 21 ps of margin).
+     - Per-lane TX window table from the first placement, then from extracted
+       timing at both corners
+   * - R7
+     - A 4 KiB append that is a batch of its own pads a seventeenth line, and
+       one 64-byte append per batch needs a flush entry per line, which drops
+       the throughput far below the targets.
+     - serious
+     - Flushes after batch ends and after every fourth line, the sweep, the
+       workload stated as group commit, and the bound tabulated against batch
+       size and round trip. Padding stays because the link carries full
+       lines.
+     - ``+test=workload`` figure lines as goals, ``+test=short_batch``
+   * - R8
+     - A completion that outlives two retrains matches a new flush with the
+       same tag under a one-bit epoch and commits lines still in flight.
+     - serious
+     - An 8-bit epoch.
+     - ``model/mlw_messages.m`` with two retrains, ``+test=retrain`` with
+       back-to-back retrains and late completions
+   * - R9
+     - Resetting only one pointer of an RX crossing FIFO, by link-down or by a
+       core reset with ``rx_fclk`` stopped, changes two Gray bits at once and
+       pops stale entries.
+     - serious
+     - Both sides are reset by ``core_rst_n`` alone, the read side stays empty
+       until the write side's release is seen back, and ``phy_link_up`` only
+       gates capture.
+     - ``+test=core_reset`` with ``rx_fclk`` stopped, ``+test=retrain`` with
+       entries in the FIFO, ``+test=reset_min``
+   * - R10
+     - A register read during a core reset never gets its acknowledge, and a
+       fabric reset during a write leaves the core side to perform a phantom
+       write.
+     - serious
+     - Each reset is synchronized into the other domain and clears both
+       halves of the handshake, and ``core_ready`` gives core addresses an
+       ERROR response.
+     - ``+test=core_reset``, ``+test=fabric_reset``, ``+test=reset_min``,
+       ``+test=regs``
+   * - R11
+     - A core reset with the link up resets the epoch while old completions
+       are in flight, so an old completion frees new lines that are not yet
+       durable.
+     - serious
+     - Completions are dropped and no flush is sent for 4096 core cycles after
+       the release.
+     - ``+test=core_reset`` with completions after the reset,
+       ``model/mlw_messages.m`` with a core reset
+   * - R12
+     - The platform's register file models have one port and OR their writes,
+       and ``fakeram7_64x28`` has an empty stub.
+     - minor
+     - The project's own behavioural models with the LEF pins.
+     - Every bench run, and the sign-off macro pin check
+   * - R13
+     - An AHB write of a queue's partner line pointer between the framer's
+       read and its write-back of that pointer is lost.
+     - minor
+     - Descriptor writes to an enabled queue get ERROR.
+     - ``+test=regs``
+   * - R14
+     - An idle close and an append to the same queue in one cycle both write
+       the fill offset.
+     - minor
+     - The close enters the packer pipeline as an empty append, and a packer
+       write to the queue restarts the idle counter.
+     - ``+test=idle``
+   * - R15
+     - The table clear at link-down and a flush allocation in the same cycle
+       can leave a valid entry for a flush never answered.
+     - minor
+     - The clear wins, and nothing is allocated while the link is down.
+     - ``model/mlw_commit_pipeline.m``, ``+test=retrain``
+   * - R16
+     - later_of on sequences and retain positions fails at wrap-around, and a
+       7-bit retain pointer cannot tell a full ring from an empty one.
+     - minor
+     - Modular comparison, and retain pointers one bit wider than the index.
+     - ``+test=wrap`` with sequences preset near wrap-around and the ring
+       filled
+   * - R17
+     - About 2,170 macro input pins each need hold buffers at the fast corner,
+       2,000 to 4,000 cells not in the cell estimate.
+     - minor
+     - ``NUM_QUEUES`` is chosen on the expected placed count with these
+       included.
+     - Cell counts recorded at synthesis, placement and after the tree
+   * - R18
+     - A newer flush's completion frees a full ring first, and lines 128 to
+       130 drain, 130 ending a batch. The older flush's late completion with
+       pointer 0 then counts line 130 as covered modulo 256, and commits a
+       batch that the partner lacks.
+     - serious
+     - Superseding: an accepted completion retires every older outstanding
+       flush, whose completions then only release their tag.
+     - ``model/mlw_messages.m``, ``+test=wrap`` with out-of-order completions
+       on a full ring
+   * - R19
+     - After a core reset the line sequence restarts at 0, so the partner
+       drops new lines as duplicates while they are reported committed.
+     - serious
+     - NEXT_LINE_SEQ is writable while the queue is disabled and is loaded by
+       recovery.
+     - ``+test=core_reset``
+   * - R20
+     - The 4096-cycle guard runs out during a link outage, and an old
+       completion with tag 0 and epoch 0 then matches a new flush.
+     - serious
+     - The guard counts only while the link is up and restarts if it falls.
+     - ``model/mlw_messages.m`` with a core reset and an outage,
+       ``+test=core_reset``
+   * - R21
+     - Under steady short batches the single pending record of a queue has
+       always moved on by the time a completion arrives, so the queue never
+       commits.
+     - serious
+     - A 16-entry batch-end FIFO in the framer carries each batch end from
+       drain to send, and the flush after a batch-end line carries its queue
+       and sequence. The record is kept for the sweep and the replay flush.
+     - ``+test=short_batch``, ``model/mlw_commit_pipeline.m``
+   * - R22
+     - Merging a batch end's flush into one already queued leaves the last
+       batch of a burst without a flush, and it never commits.
+     - serious
+     - A flush follows every batch-end line. Flushes are merged only while
+       the post-reset guard holds them back, and the merged flush carries the
+       latest batch end sent.
+     - ``+test=short_batch``, ``+test=random``
+   * - R23
+     - With all 16 queues active, 64-byte appends fall to about 37 bits a
+       cycle because slot pressure closes a line per append.
+     - serious
+     - ``NUM_QUEUES`` is limited to 8 to 14, slot-pressure close is removed,
+       and the throughput is measured with every queue active.
+     - ``+test=all_queues``, ``+test=workload``

@@ -1,0 +1,499 @@
+================================
+Mamore-MLW ports and registers
+================================
+
+Mamore-MLW takes appends from the write cache on its west side, sends lines
+and flush reads on four TX lanes and receives completions on two RX lanes of
+the link PHY on its east side, reports committed sequences back to the write
+cache, and is configured through an AHB-Lite slave on its north side. This
+document gives what is seen at each port and register. The formats of the
+descriptor, the append header, the link beats and the completion beat, and
+the flush and commit rules, are given in the *Mamore-MLW specification*.
+
+Ports
+=====
+
+The top module is ``mlw`` with the parameter ``NUM_QUEUES`` (8 to 14). Ports
+are listed in the order of the module.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 7 7 14 48
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 0.941 ns
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``wc_app_valid``
+     - in
+     - 1
+     - core
+     - append beat valid
+   * - ``wc_app_ready``
+     - out
+     - 1
+     - core
+     - beat accepted when valid and ready are both high, driven by a flop
+   * - ``wc_app_desc``
+     - in
+     - 64
+     - core
+     - descriptor, sampled with the first beat of an append
+   * - ``wc_app_data``
+     - in
+     - 128
+     - core
+     - 16 payload bytes, byte k in bits 8k + 7 to 8k
+   * - ``wc_commit_valid``
+     - out
+     - 1
+     - core
+     - commit report, one cycle
+   * - ``wc_commit_queue``
+     - out
+     - 4
+     - core
+     - queue of the report
+   * - ``wc_commit_seq``
+     - out
+     - 32
+     - core
+     - newest committed append sequence of that queue
+   * - ``fabric_clk``
+     - in
+     - 1
+     -
+     - fabric clock, 2.5 ns
+   * - ``fabric_rst_n``
+     - in
+     - 1
+     - async
+     - fabric reset, active low
+   * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``,
+       ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     - 52
+     - fabric
+     - AHB-Lite slave inputs
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[31:0]``
+     - out
+     - 34
+     - fabric
+     - AHB-Lite slave outputs
+   * - ``tx_fclk``
+     - out
+     - 4
+     -
+     - forwarded clock of each TX lane, ``core_clk`` inverted
+   * - ``tx0_data`` to ``tx3_data``
+     - out
+     - 40 each
+     - core
+     - beat bits 40n + 39 to 40n on lane n
+   * - ``tx0_valid`` to ``tx3_valid``
+     - out
+     - 1 each
+     - core
+     - beat valid, equal on all four lanes
+   * - ``rx_fclk``
+     - in
+     - 2
+     -
+     - forwarded clock of each RX lane
+   * - ``rx0_data``, ``rx1_data``
+     - in
+     - 20 each
+     - ``rx_fclk[n]``
+     - completion beat, tag in bits 11:0, epoch in bits 19:12
+   * - ``rx0_valid``, ``rx1_valid``
+     - in
+     - 1 each
+     - ``rx_fclk[n]``
+     - completion valid
+   * - ``phy_link_up``
+     - in
+     - 1
+     - async
+     - link status level
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1 each
+     -
+     - scan controls, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     - chain clock
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - chain clock
+     - chain outputs
+
+Port timing is given in the specification, section Timing budgets.
+
+Append port
+===========
+
+A beat is transferred at a ``core_clk`` rising edge where ``wc_app_valid`` and
+``wc_app_ready`` are both high. The write cache holds the beat and its
+descriptor until it is transferred, and ``wc_app_valid`` must not depend on
+``wc_app_ready``. Beats of one append need not be in consecutive cycles.
+
+The first beat of an append carries the descriptor, and ``wc_app_desc`` is
+ignored on every other beat. An append has max(1, ceil(length / 16)) beats,
+and the next beat after its last is the first beat of the next append. A
+rejected append consumes the same number of beats (one for length 0) and
+leaves no trace but REJECT_COUNT.
+
+``wc_app_ready`` can be low in any cycle. It is low while the ingress FIFO is
+full and while the core domain is in reset, and it may be low in the two
+cycles after the last beat of an accepted append, while the header beats are
+written. The throughput figures assume ceil(L / 16) + 2 cycles of the port for
+an accepted append of length L.
+
+Commit report
+=============
+
+``wc_commit_valid`` is high for one cycle per report, with
+``wc_commit_queue`` and ``wc_commit_seq``. There is no back-pressure, so the
+write cache takes every report. A report means that every accepted append of
+that queue up to and including ``wc_commit_seq`` is durable in the partner.
+Reports of one queue carry strictly later sequences in the modular sense of
+later_of. A change may be merged into a later report of the same queue, and
+the last report of a queue equals its COMMITTED_SEQ until NEXT_SEQ is
+written, which changes COMMITTED_SEQ without a report. The report for the
+queue of an accepted completion's own entry comes first and within the commit
+latency target.
+
+TX lanes
+========
+
+``tx_fclk[n]`` is ``core_clk`` inverted and runs whenever ``core_clk`` runs,
+in reset too. Data and valid change at the ``tx_fclk`` falling edge and are
+sampled by the partner at its rising edge. All four lanes carry the same beat
+in the same cycle. An idle beat has valid 0 and data 0. The beats of a line
+frame are consecutive. While the link is down and while the core domain is in
+reset, every lane sends idle beats.
+
+RX lanes and link status
+========================
+
+A completion is captured at the ``rx_fclk[n]`` rising edge where
+``rxN_valid`` is high, but only while the lane's own synchronized copy of
+``phy_link_up`` is high. It then crosses into ``core_clk`` through the lane's
+FIFO and is accepted or dropped by the rules of the specification, section
+Flush and commit. The two lanes are independent, and completions arriving on
+both in the same period are taken in either order.
+
+The lanes have no back-pressure, so a beat that finds its lane's 8-entry
+crossing FIFO full is dropped. The partner answers each flush at most once
+and at most 64 flushes are outstanding, so only a misbehaving partner fills a
+FIFO.
+
+``phy_link_up`` is an asynchronous level. A change is seen in ``core_clk``
+after a two-flop synchronizer, and it takes effect for completions and flushes
+from the cycle in which the synchronized level changes. After a rise, TX
+starts once the synchronized level has been high for two cycles.
+
+AHB-Lite slave
+==============
+
+A transfer is performed when its address phase is sampled with ``ahb_hsel``,
+``ahb_hready`` and ``ahb_htrans[1]`` high. Only 32-bit transfers
+(``ahb_hsize`` = 2) with ``ahb_haddr[1:0]`` = 0 are carried out. Any other
+size or alignment, and any unmapped address, gets an ERROR response, and a
+write that gets ERROR has no effect. IDLE and BUSY transfers, and cycles with
+``ahb_hsel`` low, get OKAY with no wait state.
+
+An ERROR response takes two cycles, the first with ``ahb_hreadyout`` low and
+``ahb_hresp`` high and the second with both high. ``ahb_hrdata`` is defined
+only in the last cycle of an OKAY read.
+
+Fabric registers answer with no wait state. A core register is reached through
+a request and acknowledge handshake, and ``ahb_hreadyout`` stays low until the
+acknowledge returns. A core register read takes about five wait states. The
+number is not fixed, but while ``core_clk`` runs and the core domain is out of
+reset the transfer ends within 32 ``fabric_clk`` cycles. A core register read
+returns the value of one ``core_clk`` cycle during the transfer. While the
+core domain is in reset (FABRIC_STATUS bit 0 low), a core address gets ERROR
+at once and a write is dropped.
+
+Registers
+=========
+
+Registers are 32 bits wide. Bits not listed read 0 and ignore writes. Writes
+to a read-only register are ignored and answered with OKAY, except that a
+core register still answers ERROR while FABRIC_STATUS bit 0 is low. The queue
+block of
+queue q starts at 0x100 + 0x20 q. Addresses of queue blocks with q of
+``NUM_QUEUES`` or above, offsets 0x14 to 0x1C inside a queue block, and every
+address not listed are unmapped.
+
+.. list-table:: Register map
+   :header-rows: 1
+   :widths: 18 20 10 10 42
+
+   * - Address
+     - Name
+     - Domain
+     - Access
+     - Reset
+   * - 0x000
+     - ID
+     - fabric
+     - RO
+     - 0x4D4C5701
+   * - 0x004
+     - FABRIC_STATUS
+     - fabric
+     - RO
+     - bit 0 follows the core reset
+   * - 0x010
+     - QUEUE_ENABLE
+     - core
+     - RW
+     - 0
+   * - 0x014
+     - LINK_STATUS
+     - core
+     - RO
+     - live status
+   * - 0x018
+     - REJECT_COUNT
+     - core
+     - RW
+     - 0
+   * - 0x01C
+     - CONFIG
+     - core
+     - RO
+     - ``NUM_QUEUES``
+   * - 0x100 + 0x20 q
+     - RING_BASE
+     - core
+     - RW, disabled only
+     - not reset, undefined after power-up
+   * - 0x104 + 0x20 q
+     - RING_CONFIG
+     - core
+     - RW, disabled only
+     - not reset, undefined after power-up
+   * - 0x108 + 0x20 q
+     - NEXT_SEQ
+     - core
+     - RW, disabled only
+     - 0
+   * - 0x10C + 0x20 q
+     - NEXT_LINE_SEQ
+     - core
+     - RW, disabled only
+     - 0
+   * - 0x110 + 0x20 q
+     - COMMITTED_SEQ
+     - core
+     - RO
+     - 0xFFFFFFFF
+
+.. list-table:: Fields
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Register
+     - Bits
+     - Meaning
+   * - FABRIC_STATUS
+     - 0
+     - ``core_ready``, the core domain is out of reset as seen in the fabric
+       domain
+   * - QUEUE_ENABLE
+     - ``NUM_QUEUES`` - 1 to 0
+     - enable of each queue
+   * - LINK_STATUS
+     - 0
+     - link up (core-synchronized)
+   * -
+     - 1
+     - replay in progress
+   * -
+     - 2
+     - post-reset guard active
+   * -
+     - 15:8
+     - epoch
+   * -
+     - 23:16
+     - retained lines, 0 to 128
+   * - REJECT_COUNT
+     - 31:0
+     - rejected appends, saturating at 0xFFFFFFFF, cleared by any write
+   * - CONFIG
+     - 7:0
+     - ``NUM_QUEUES``
+   * - RING_BASE
+     - 31:0
+     - partner line address of ring entry 0, in 256-byte units
+   * - RING_CONFIG
+     - 15:0
+     - idle timeout in core cycles, 0 for none
+   * -
+     - 20:16
+     - ring_log2, the ring holds 2\ :sup:`ring_log2` lines
+   * - NEXT_SEQ
+     - 31:0
+     - next append sequence of the queue
+   * - NEXT_LINE_SEQ
+     - 31:0
+     - next line sequence of the queue
+   * - COMMITTED_SEQ
+     - 31:0
+     - newest committed append sequence of the queue
+
+A register marked "disabled only" can be read at any time. A write to it while
+its queue is enabled gets ERROR and has no effect. Writing NEXT_SEQ = v also
+sets the queue's committed sequence, and so COMMITTED_SEQ, to v - 1 without a
+report. RING_BASE and RING_CONFIG are held in the descriptor SRAM, which is
+not reset, so software writes both before enabling a queue.
+
+Disabling a queue stops new appends of that queue and closes its open line.
+Lines of the queue that are already closed are still sent, and replayed after
+a retrain, with the descriptor values read when each is sent. Software must
+therefore change RING_BASE or RING_CONFIG only while LINK_STATUS shows no
+retained line of the queue (in practice, no retained line at all), and
+NEXT_SEQ only when no batch end of the queue is outstanding, since a later
+completion for an older batch end moves the committed sequence by later_of.
+NEXT_LINE_SEQ is written only while the queue is disabled and has no retained
+line, because the line sequence in a header is rebuilt from it when the line
+is sent. After a core reset all three conditions hold.
+
+Resets at the ports
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Port
+     - During core reset
+     - During fabric reset
+   * - ``wc_app_ready``
+     - 0, no beat accepted
+     - unaffected
+   * - ``wc_commit_valid``
+     - 0
+     - unaffected
+   * - ``txN_valid``, ``txN_data``
+     - 0 and 0
+     - unaffected
+   * - ``tx_fclk``
+     - runs
+     - unaffected
+   * - ``rxN_*``
+     - ignored, no completion captured
+     - unaffected
+   * - AHB, core addresses
+     - ERROR at once, write dropped, a waiting transfer ends with ERROR
+     - slave in reset
+   * - AHB, fabric addresses
+     - answered normally
+     - ``ahb_hreadyout`` 0, no transfer taken
+
+Each domain leaves reset at the third rising edge of its clock after its
+reset input rises, or the fourth if the rise falls within the synchronizer's
+recovery window. The first cycles after each reset behave as follows.
+
+* Core reset. ``wc_app_ready`` is first high after the edge at which the core
+  domain leaves reset, and a beat presented earlier waits with its valid
+  high. For two to three ``fabric_clk`` cycles after ``core_rst_n`` rises,
+  core addresses still answer ERROR, until ``core_ready`` (FABRIC_STATUS
+  bit 0) is 1. An access sampled with FABRIC_STATUS bit 0 high is performed
+  normally. Completions are dropped and no flush is sent until the post-reset
+  guard is over.
+* Fabric reset. ``ahb_hreadyout`` is 0 during the reset and in the first
+  cycle after its release, so no transfer is taken in reset and a master
+  holds its address phase until the slave can take it. A core register
+  access made then waits until the core half of the handshake has left its
+  reset, and is then performed normally.
+
+A reset that hits a register write in flight may or may not let it take
+effect. After a fabric reset the write has taken effect at most once and with
+the value written, never with a stale or repeated value. After a core reset
+the transfer ends with ERROR, even if the write took effect.
+
+The minimum reset lengths are given in the specification, section Resets.
+
+Shared resources and same-cycle events
+======================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - Outcome
+   * - Appends to one queue back to back
+     - Each takes the next sequence, in order, and its bytes follow the
+       previous append's header with no gap. The port and the packer take one
+       beat a cycle with no bubble between the appends.
+   * - A QUEUE_ENABLE write against the first beat of an append of that queue
+     - Order free. The append is either accepted whole or rejected whole,
+       depending on the enable in the cycle its first beat is accepted.
+   * - Drain write and TX read of the same retain bank
+     - The drain writes. The TX read is done in the next cycle, and the beats
+       of the frame on the lanes stay consecutive.
+   * - Framer read and register access to the descriptor SRAM
+     - The framer reads. The register access waits and completes later.
+   * - Descriptor write against the framer's read for a line of that queue
+     - For an enabled queue the write gets ERROR and has no effect. For a
+       disabled queue, a line whose header is built after the write carries
+       the new value and one built before carries the old, and a write in the
+       same cycle as the read may give either.
+   * - Idle or disable close against a beat of the same queue
+     - Order free. The line is closed either before the beat (which opens a
+       new line) or after it. A close that finds the queue's line empty has
+       no effect. Either way the queue's byte stream is unchanged.
+   * - Completion against a link-down
+     - A completion taken in the cycle in which the synchronized link falls,
+       or later while it is down, is dropped. One taken in the cycle before
+       has its full effect. Completions still in a lane FIFO carry the old
+       epoch and are dropped after the link rises.
+   * - Flush allocation against the table clear at link-down
+     - The clear wins. The table is empty afterwards, the owed flush is
+       dropped, and a completion of that flush, if its beat left, is dropped
+       by its old epoch.
+   * - Completions on both lanes in one cycle
+     - Taken one after the other in either order. Retain head and committed
+       sequences end the same either way, except that an older entry's own
+       batch can be superseded and then commits through the sweep or a later
+       batch end of its queue.
+   * - Drain of a batch-end line against a sweep clearing that queue's record
+     - The drain's new record is kept.
+   * - Completion commit against a NEXT_SEQ write of the same queue
+     - The write wins, and a report still owed for the queue is withdrawn.
+       Software avoids the case by the rule in section Registers.
+   * - Rejected append against a REJECT_COUNT write
+     - The reject is counted after the clear, so the count reads 1.
+   * - Register read against a change of the value
+     - The read returns the value before or after the change.
+   * - Own-queue report against pending sweep reports
+     - The own queue is reported first, and sweep reports follow one a cycle.
+   * - Flush due during the guard, during link-down, or with the table full
+     - During the guard the flush is owed, lines go on, and further flushes
+       due are merged into it. It is sent when the guard ends, before the
+       next line. During link-down it is dropped. With the table full, TX
+       waits.
+   * - A queue's line closes with no free pack slot
+     - The queue waits for a drain to free a slot, and ``wc_app_ready``
+       falls when the ingress FIFO fills behind it.

@@ -1,0 +1,1203 @@
+========================
+Mamore-MLW specification
+========================
+
+Mamore-MLW (block ``mlw``) is the journaled mirror-log writer of the
+dual-controller storage interconnect chip. The write cache hands it every
+cached host write as an append. The block stamps each append with a header
+carrying a sequence number and a CRC32C of the payload, packs the appends of
+each log queue into 256-byte lines, and sends the lines over four TX lanes of
+the link PHY into a log ring in the partner controller's memory. It keeps a
+copy of every line sent until the partner has made it durable, which the
+block learns by sending a zero-length flush read and receiving its
+completion on one of two RX lanes. The completion advances the committed
+sequence of the queues it covers, which is reported back to the write cache,
+and frees the retained lines. After a link retrain every retained line is
+sent again, and the partner drops the lines that it already holds.
+
+The block is built in ASAP7 as one flat hardened block with a core clock of
+1.0625 GHz (period 0.941 ns), 18 SRAM macros and about 50,000 placed cells.
+Its ports and registers are specified in the document *Mamore-MLW ports and
+registers*. This document gives the function, the formats, the protocol
+rules, the budgets and the first floorplan.
+
+Data flow
+=========
+
+Appends enter on the west side. The ingress checks the descriptor, assigns the
+queue's next sequence number, computes the CRC32C at 16 bytes a cycle and
+writes the payload beats, followed by two header beats, into the ingress
+FIFO. The packer takes one beat a cycle, byte-aligns it at the queue's fill
+offset and writes it into the queue's open line slot in the pack banks. A line
+that closes is drained by the framer in 8 cycles into the retain ring, and
+its tag is written into the tag array. The framer then reads the line back
+two words a cycle, adds a header beat and sends it as a 14-beat frame over
+the four TX lanes. After batch ends and after every fourth line it sends a
+flush read. The commit tracker records each flush, matches completions
+arriving from the RX lanes, moves the retain head and reports committed
+sequences on the west side. Registers are reached over AHB-Lite on the north
+side.
+
+Units and pipeline
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Function
+   * - ``mlw_ingress``
+     - Append port, descriptor check and rejection, next sequence per queue,
+       CRC32C at 128 bits a cycle, ingress FIFO (two banks of 64 x 64 bits)
+       with a 64-entry sideband FIFO in flops holding each beat's queue,
+       valid bytes, kind (payload, first or second header beat) and batch end
+   * - ``mlw_packer``
+     - Byte aligner, fill offset and next line sequence per queue with a
+       same-queue bypass, masked writes into the pack banks, line slot pool,
+       line close on full, batch end, idle timeout or disable
+   * - ``mlw_framer``
+     - Drain of closed lines into the retain ring, tag array (128 entries in
+       flops), batch-end FIFO, partner line address, link frames, two-bank
+       read through the even and odd 4:1 muxes and the gearbox to 160 bits,
+       flush decisions, replay from the retain head after a retrain
+   * - ``mlw_tx_lane`` (4)
+     - Flight and launch registers of one lane at its pins, port buffers and
+       the lane's forwarded clock through ``mlw_clk_fwd``
+   * - ``mlw_rx_lane`` (2)
+     - Capture at ``rx_fclk``, 8-entry crossing FIFO with Gray pointers into
+       ``core_clk``
+   * - ``mlw_commit``
+     - Outstanding-flush table, pending batch-end record per queue,
+       completion acceptance, committed sequence per queue and its reports,
+       retain head, epoch, post-reset guard
+   * - ``mlw_queue_table``
+     - Queue descriptors (ring base and configuration) in SRAM, idle
+       counters and the close scanner
+   * - ``mlw_regs``
+     - AHB-Lite slave on ``fabric_clk``, register bank, request and
+       acknowledge crossing into ``core_clk``, cross-domain reset
+       synchronizers
+   * - Wrappers
+     - One per SRAM type, ``mlw_clock_gate``, ``mlw_sync``,
+       ``mlw_reset_sync`` and ``mlw_clk_fwd``
+
+The number of log queues is the parameter ``NUM_QUEUES``, between 8 and 14,
+with 14 for the first synthesis. It is fixed after that synthesis so that the
+placed cell count, with repair, tree and hold buffers, lies nearest to 50,000.
+Queue numbers are always 4 bits wide.
+
+The pipeline keeps one beat a cycle from the append port to the pack banks.
+The ingress's next sequence and the packer's fill offset of each queue are
+registered with a bypass from the stage that updates them, so that
+back-to-back appends and beats of one queue advance them without a bubble. On the TX side a retain read takes one cycle
+through the SRAM and the first mux stage into a register beside the array,
+then the gearbox stage, the framer's output register, and the flight and
+launch registers of each lane. The descriptor SRAM answers a framer read two
+cycles after the request.
+
+Memories
+========
+
+Sizes are taken from the platform LEFs. The platform's timing views of these
+macros are typical-only (0.7 V, 25 C), so every timing figure that rests on
+them below is an estimate, and their instances carry a 10% derate. The
+project has its own behavioural model of each macro with the pins of its LEF,
+because the platform models of the register files have one port and OR their
+writes, and ``fakeram7_64x28`` has only an empty stub.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 20 6 15 30 12
+
+   * - Function
+     - Macro
+     - Count
+     - Size (um)
+     - Organisation
+     - Clock gate
+   * - Retain buffer
+     - ``fakeram_256x128``
+     - 8
+     - 16.72 x 84.0
+     - 128 lines of 16 words, word w of a line in bank w mod 8
+     - one per bank
+   * - Pack lines
+     - ``fakeregfile_128x64``, 1W 1R, bit mask
+     - 4
+     - 8.36 x 33.6
+     - 16 line slots of 8 rows x 256 bits
+     - one per port (8)
+   * - Ingress FIFO
+     - ``fakeregfile_64x64``
+     - 2
+     - 8.36 x 28.0
+     - 64 entries x 128 bits
+     - none
+   * - Outstanding flushes
+     - ``fakeram7_64x28``
+     - 2
+     - 14.63 x 6.0
+     - 64 entries x 56 bits
+     - none
+   * - Queue descriptors
+     - ``fakeram_32x46``
+     - 2
+     - 6.08 x 11.2
+     - 32 entries x 92 bits, one per queue
+     - none
+
+Every macro has its signal pins on M4 along its west edge in R0 (the long edge
+for all but ``fakeram7_64x28``) and its supply on horizontal M4 straps. The
+obstructions cover M1 to M4 only, so M5 to M7 route over the macros. A read
+gives its data after the clock edge, for use in the next cycle, and a two-port
+register file returns the old data when one address is read and written in
+the same cycle. No SRAM content is reset.
+
+Pack banks. Slot s, row r (0 to 7) is address 8s + r. Bank b holds bytes
+8b to 8b + 7 of each 32-byte row, so line byte j is in row j / 32 and bank
+(j mod 32) / 8, at bits 8k + 7 to 8k with k = j mod 8. A packer write of at
+most 16 bytes touches at most three banks, each at its own row and mask. A
+drain reads all four banks at one row a cycle.
+
+Retain banks. A word is 16 bytes (line bytes 16w to 16w + 15). Word w of line
+i is in bank w mod 8 at address 2i + w / 8. A drain writes one pack row
+(words 2r and 2r + 1) a cycle into an even and an odd bank, and zeroes every
+byte at or beyond the line's fill. TX reads words 2k and 2k + 1 a cycle, again
+from one even and one odd bank.
+
+Descriptor banks. Entry q of bank 0 holds RING_BASE of queue q and entry q of
+bank 1 holds RING_CONFIG. The framer's reads take priority, register accesses
+wait, and the idle scanner uses the remaining cycles.
+
+Appends
+=======
+
+An append is one descriptor and max(1, ceil(length / 16)) data beats of 16
+bytes. The descriptor travels with the first beat of the append, which is the
+first beat accepted after reset or after the last beat of the previous
+append. There is no last flag, since the ingress counts beats from the length.
+Byte k of a beat is ``wc_app_data[8k+7:8k]``.
+
+.. list-table:: Descriptor (``wc_app_desc``)
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 12:0
+     - length
+     - payload bytes, legal 1 to 4096
+   * - 13
+     - batch_end
+     - the append ends a batch, so its line closes after its header
+   * - 15:14
+     - reserved
+     - ignored, stored in the header as received
+   * - 51:16
+     - LBA
+     - 36 bits
+   * - 59:52
+     - volume
+     - 8 bits
+   * - 63:60
+     - queue
+     - 0 to ``NUM_QUEUES`` - 1
+
+An append is rejected when its queue is ``NUM_QUEUES`` or above, when its
+queue is disabled, or when its length is 0 or above 4096. Its beats are still
+accepted and discarded (one beat for length 0), no sequence number is used
+and REJECT_COUNT is incremented. The last beat carries length mod 16 valid
+bytes (16 when that is 0), and the bytes above them are ignored.
+
+Every accepted append takes its queue's next append sequence, a 32-bit number
+that then increments modulo 2\ :sup:`32`. The queue's enable is sampled with
+the first beat, so an append whose first beat has been accepted is completed
+even if its queue is disabled meanwhile.
+
+Byte stream, header and CRC32C
+==============================
+
+The byte stream of a queue contains, for each accepted append in sequence
+order, the payload followed by its 32-byte header. The header follows the
+payload because the CRC is known only once the payload has passed. Fields are
+little-endian.
+
+.. list-table:: Append header
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bytes
+     - Field
+   * - 0 to 3
+     - magic 0x48574C4D (bytes 4D 4C 57 48, "MLWH")
+   * - 4 to 7
+     - append sequence
+   * - 8 to 15
+     - descriptor, 64 bits as received
+   * - 16 to 19
+     - CRC32C of the payload
+   * - 20 to 31
+     - zero
+
+The CRC32C uses the Castagnoli polynomial 0x1EDC6F41 in its reflected form
+(0x82F63B78), an initial value of 0xFFFFFFFF and a final XOR of 0xFFFFFFFF,
+over the payload bytes in order. The CRC of the ASCII string "123456789" is
+0xE3069283. The ingress computes it over 16 bytes a cycle, and a partial last
+beat may take extra pipeline cycles before the two header beats are written.
+The port accepts no beat in the two cycles that write the header beats, so a
+4 KiB append occupies the port for 258 cycles.
+
+Lines and the slot pool
+=======================
+
+The stream of each queue is cut into lines of 256 bytes. A queue has at most
+one open line. A line is closed when:
+
+1. it is full,
+2. the header of a batch-end append has been packed into it,
+3. the queue's idle timeout expires while the line holds at least one byte, or
+4. the queue is disabled while the line holds at least one byte.
+
+A line closed early is padded with zero bytes, and its frame states the fill
+(1 to 256 bytes). The next byte of the queue opens a new line. Each closed line
+takes the queue's next line sequence, a 32-bit number that starts at 0 after a
+core reset, can be written while the queue is disabled and increments
+modulo 2\ :sup:`32`. Lines from all queues go to the link in the order in which
+they close.
+
+Idle and disable closes enter the packer pipeline as an empty append of their
+queue, so they are ordered with the real beats of that queue. A close that
+reaches the packer when the queue's line holds no byte has no effect. The
+idle counter of a queue counts every core cycle since the packer last wrote to
+the queue, saturates at 0xFFFF and is cleared when the queue's close is
+accepted. The queue table scans one queue a cycle, round robin, reading its
+RING_CONFIG in cycles in which the framer leaves the descriptor SRAM free, and
+requests a close when the queue's line is open and either the queue is
+disabled or its timeout is non-zero and reached. While the descriptor SRAM is
+free, the close is requested at most about 3 x ``NUM_QUEUES`` + 3 cycles after
+the count reaches the timeout (45 cycles with 14 queues).
+
+The pack banks hold 16 line slots. A queue takes a slot when its line opens,
+and the slot is freed when the framer has drained it. With at most 14 queues
+every queue can hold its open line and at least two slots remain for lines
+that are closing. A queue whose line has closed takes a free slot, or waits
+for a drain to free one. No line of another queue is ever closed to make room.
+Bytes arrive at 16 a cycle at most, so a full line closes at most once in 16
+cycles, while a drain takes 8.
+
+Retain ring and tag array
+=========================
+
+The retain ring holds 128 lines. Retain positions are 8 bits wide (the 7-bit
+line index and a wrap bit) and are compared modulo 256. Three positions
+describe the ring: ``retain_head`` is the oldest line not yet freed and is
+owned by the commit tracker, ``retain_tail`` is the next line to be drained,
+and the send pointer is the next line to be sent. The ring is full when
+``retain_tail - retain_head`` is 128 (mod 256), and the drain then waits.
+
+The tag array holds, for each ring line, a 21-bit tag written at drain:
+queue (4 bits), the low 8 bits of the line sequence, fill minus one (8) and
+batch end (1). The header beat of a first transmission and of a replay is
+built from the tag, so the pack slot can be reused as soon as the line has
+been drained. The full line sequence is rebuilt at send from the queue's next
+line sequence N and the stored low bits s as N - ((N - s) mod 256). This is
+exact because at most 128 retained lines and 16 closing lines of a queue
+exist, so N lies 1 to 144 above the line's sequence. It holds only while
+NEXT_LINE_SEQ does not move under a retained line, which the rule for
+software in the document *Mamore-MLW ports and registers*, section
+Registers, ensures.
+
+A drain write and a TX read of the same bank in the same cycle cannot both be
+served. The drain wins, and the TX read is done a cycle later. The gearbox
+holds enough data to ride over such a delay, so the beats of a frame stay
+consecutive.
+
+Link frames
+===========
+
+A beat is 160 bits. Lane n carries beat bits 40n + 39 to 40n on ``txN_data``,
+and the four ``txN_valid`` carry the same valid. An idle beat has valid 0 and
+data 0. ``tx_fclk[n]`` is ``core_clk`` inverted, so data change on the
+forwarded clock's falling edge and the partner samples on its rising edge.
+
+A line frame is 14 consecutive beats, one header beat followed by 13 data
+beats. Data beat k (0 to 12) carries line bits 160k + 159 to 160k, where line
+bit 8j + i is bit i of line byte j. Beat 12 carries line bits 2047 to 1920 in
+its bits 127 to 0 and zero above. A link-down cuts a frame, and the partner
+drops a cut frame. A flush read is a single beat and never falls inside a
+frame.
+
+A frame starts only when its header beat and its first two word pairs are
+ready, and its beats then follow without a gap. Under saturated traffic about
+1% of frames are followed by one idle beat.
+
+.. list-table:: Line header beat
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 3:0
+     - type, 1 for a line
+   * - 7:4
+     - queue
+   * - 15:8
+     - fill minus one
+   * - 16
+     - batch end
+   * - 17
+     - replay, set when the line is sent again after a retrain
+   * - 23:18
+     - zero
+   * - 31:24
+     - epoch
+   * - 63:32
+     - line sequence
+   * - 95:64
+     - partner line address, RING_BASE + (line sequence mod 2\ :sup:`ring_log2`),
+       modulo 2\ :sup:`32`, in 256-byte units
+   * - 159:96
+     - zero
+
+.. list-table:: Flush beat
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 3:0
+     - type, 2 for a flush read
+   * - 15:4
+     - flush tag
+   * - 23:16
+     - zero
+   * - 31:24
+     - epoch
+   * - 159:32
+     - zero
+
+A completion is one beat on either RX lane with ``rxN_valid`` set, carrying
+the flush tag in ``rxN_data[11:0]`` and the epoch in ``rxN_data[19:12]``.
+Either lane may carry any completion, and completions may arrive in any
+order.
+
+Flush and commit
+================
+
+A flush read orders every write sent before it, so its completion proves that
+every line sent before it is durable. The framer decides when a flush is sent
+and the commit tracker allocates its entry.
+
+Flush issue. A flush is sent after every line sent whose tag has batch end
+set, and after every fourth line sent outside a replay. The line count
+restarts after every flush and at link-down. A flush is sent only when it is
+allowed (link up and the post-reset guard over) and the outstanding-flush
+table has a free entry. While the table is full, TX waits. A flush that is
+due but not allowed is owed. Lines go on being sent during the guard, and the
+flushes that fall due meanwhile are merged into the owed one, which is sent
+as soon as the guard ends and before any further line. Outside the guard,
+flushes are never merged.
+
+Flush tags. The tag is a 12-bit flush serial that starts at 0 after a core
+reset and increments with every flush sent. The table entry is the tag's
+low 6 bits. The outstanding flushes are the serials from ``flush_head`` up to
+but not including ``flush_tail``, at most 64 of them.
+
+Table entry. Each entry holds 56 bits, packed from bit 0. Flush bank k holds
+bits 28k + 27 to 28k.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Field
+     - Bits
+     - Meaning
+   * - pointer
+     - 7:0
+     - send position after the last line sent before the flush
+   * - has_batch
+     - 8
+     - the flush carries a batch end
+   * - queue
+     - 12:9
+     - queue of that batch end
+   * - sequence
+     - 44:13
+     - append sequence of that batch end
+   * - epoch
+     - 52:45
+     - epoch when sent
+   * - spare
+     - 55:53
+     - zero
+
+Batch-end FIFO. The framer keeps a 16-entry FIFO of batch ends, each holding
+a retain position, a queue and a batch sequence. An entry is pushed when a
+batch-end line is drained, and the drain of a batch-end line waits while the
+FIFO is full. The entry is popped when the line at its position is sent, the
+first time or in a replay. A flush that follows a batch-end line sent outside
+a replay takes has_batch = 1 with that entry's queue and sequence, and its
+completion commits them. Every other flush has has_batch = 0. An owed flush
+into which several flushes were merged carries the latest batch end sent
+before it. The earlier ones commit through the sweep of its completion or
+through a later flush of their queue.
+
+Pending record. The commit tracker keeps one record per queue (valid,
+sequence, position), written when a batch-end line of the queue is drained to
+retain position pos, with the sequence of its batch-end append. A newer batch
+end of the queue overwrites the record. The record serves the sweep, and so
+the replay flush and merged flushes.
+
+The drain notice, which pushes the FIFO and writes the record, is sent when
+the framer accepts the closed line, before its rows are copied. No flush can
+point past the line until it has been copied and sent.
+
+The FIFO is needed because the drain can run far ahead of the link. With
+one-line batches a batch-end line drains in 8 cycles and takes 15 on the link
+with its flush. Drained batch-end lines pile up ahead of the link, and by the
+time a line is sent the record of its queue already holds a newer batch end
+that no flush covers yet. A lookup of the record at send would find no match,
+and under steady traffic the sweep would never reach the record either, so
+the queue would never commit.
+The FIFO carries each batch end from drain to send, so the flush that follows
+a batch-end line names that line's own batch, and every completion commits
+the batch sent just before its flush. A full FIFO costs no throughput,
+because 16 lines waiting to be sent keep the link busy for at least 224
+cycles.
+
+Acceptance. A completion with tag t is accepted only if all of these hold:
+
+* the core-synchronized link is up,
+* the post-reset guard is over,
+* its epoch equals the current epoch,
+* (t - ``flush_head``) mod 4096 < (``flush_tail`` - ``flush_head``) mod 4096.
+
+Any other completion is dropped and has no effect.
+
+Effect of an accepted completion with entry E and pointer P:
+
+1. Superseding. Every outstanding flush older than t is retired,
+   ``flush_head`` := t + 1, and their later completions fall outside the
+   window and are dropped.
+2. Release. ``retain_head`` := P, which frees every line before P.
+3. Own batch. If E.has_batch is set, the committed sequence of E.queue
+   becomes later_of(committed, E.sequence).
+4. Sweep. Every queue whose record is valid with
+   (pos - old head) mod 256 < (P - old head) mod 256 takes
+   later_of(committed, record sequence), and its record is cleared. The old
+   head is ``retain_head`` before this completion.
+
+later_of(a, b) is b when (b - a) mod 2\ :sup:`32` lies in 1 to
+2\ :sup:`31` - 1, and a otherwise.
+
+When a drain writes a queue's record in the same cycle as a sweep clears it,
+the new record is kept, because its line is at the tail and no completion can
+cover it yet.
+
+Wrap-around. Every comparison is modular: append and line sequences in 32
+bits (later_of), retain positions in 8 bits (the ring holds at most 128 of
+256 positions), flush serials in 12 bits (at most 64 of 4096 outstanding) and
+epochs by equality in 8 bits. The pointers are one bit wider than the ring
+index so that a full ring differs from an empty one.
+
+Reports. Every change of a committed sequence raises a report on
+``wc_commit_*`` with the queue and the new value. A completion gives at most
+one report per queue, carrying the queue's final value after its own batch
+and the sweep. The entry's own queue is reported first, in the cycle after the
+update, and sweep reports follow one a cycle, round robin. A queue that
+changes again before its report has been sent is reported once, with its
+newest value, so the reports of one queue are strictly later in the sense of
+later_of. Writing NEXT_SEQ = v sets the committed sequence of the queue to
+v - 1 without a report. The write wins over a commit of the queue in the same
+cycle and withdraws a report still owed for the queue.
+
+Commit latency. The report of the entry's own queue must reach the
+``wc_commit_*`` pins within 10 core cycles plus one ``rx_fclk`` cycle of the
+completion beat at the RX pins (the specification's target).
+
+Retrain and replay
+==================
+
+When the core-synchronized ``phy_link_up`` falls, TX stops at the next beat
+(cutting a frame if one is in progress), the outstanding-flush table is
+emptied (``flush_head`` := ``flush_tail``), owed flushes are dropped, and the
+8-bit epoch increments. A flush allocation in the same cycle loses to the
+clear. No flush is sent while the link is down.
+
+The framer acts on a rise once the synchronized link has been up for two
+cycles. It then sends every retained line again, from ``retain_head`` up to
+the tail as it stood at the rise, in order and with the replay bit set. No
+flush is sent during the replay, and one flush with has_batch = 0 follows its
+last line, even when nothing was replayed. New lines follow with the normal
+flush rules. The first link-up after a core reset is treated as a rise, so an
+empty replay takes place and its flush is owed until the guard ends, taking
+in any flush merged into it meanwhile. The partner drops lines it already
+holds by queue and line sequence. Commits after a retrain come from the sweep of the
+replay flush's completion. A link-down during a replay ends it, and the next
+rise replays again from ``retain_head``.
+
+The epoch makes every completion of a flush sent before the fall useless,
+including completions that arrive after one or more further retrains, for up
+to 255 retrains.
+
+Resets
+======
+
+``core_rst_n`` resets the core domain and, through a synchronizer in each
+lane's own clock, the RX capture and the write side of each crossing FIFO.
+``fabric_rst_n`` resets the fabric domain. Both are active low, asserted
+asynchronously and released through a two-stage synchronizer in each domain.
+Each domain's reset is also synchronized into the other, where it clears that
+domain's half of the register handshake. Every other register has a
+synchronous reset or none. With ``scan_mode`` set, every synchronizer is
+bypassed.
+
+Core reset alone. Every queue is disabled, open lines and the contents of the
+ingress FIFO and pack slots are lost, the retain ring and the flush table are
+emptied, and every next sequence, next line sequence and flush serial returns
+to 0, every committed sequence to 0xFFFFFFFF and the epoch to 0. The
+descriptor SRAM keeps its contents. ``wc_app_ready``, ``wc_commit_valid`` and
+every ``txN_valid`` are 0, and completions are dropped. In the fabric domain
+``core_ready`` is low and every core address answers ERROR at once, with
+writes dropped. A transfer that was waiting for its acknowledge ends with
+ERROR. Fabric registers answer normally. After the release, completions are dropped and no flush is
+sent until 4096 core cycles have passed with the synchronized link up, and
+the count restarts from 0 whenever the link falls before it ends. The guard
+is over twice the 1.9 us flush round trip, because flushes sent before the
+reset may still be answered, and it counts only while the link is up because
+those answers can only arrive then. Recovery reads the partner's state and
+loads NEXT_SEQ and NEXT_LINE_SEQ of each queue before enabling it, so that
+the partner does not drop new lines as duplicates.
+
+Fabric reset alone. The AHB slave and the fabric half of the handshake are
+reset. The core domain keeps every register, and traffic goes on. The core
+half of the handshake is cleared.
+
+Minimum lengths. Each synchronizer asserts its output at once and releases it
+two edges of its own clock after the input rises. A register with a
+synchronous reset needs one edge of its clock while its synchronized reset is
+low, and every pipeline keeps its valid bits in such registers, so one edge
+clears a pipeline. The longest chain that a
+reset must clear is a two-flop synchronizer into another domain followed by
+one register stage there, which takes at most three cycles of that clock
+(one more if the edge falls in the synchronizer's recovery window). The
+minimum lengths below give at least four times that in every clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Reset
+     - Minimum low time
+     - With every clock running
+   * - ``core_rst_n``
+     - 64 ``core_clk`` cycles, 16 ``fabric_clk`` cycles and 16 cycles of each
+       running ``rx_fclk``
+     - 60.2 ns
+   * - ``fabric_rst_n``
+     - 16 ``fabric_clk`` cycles and 16 ``core_clk`` cycles
+     - 40 ns
+
+A stopped ``rx_fclk`` holds its lane's write side in reset until the clock
+runs again and two of its edges have passed. The read side of the crossing
+FIFO stays empty until the write side's release has come back through a
+synchronizer and two further flops, so the two Gray pointers never start
+apart. ``phy_link_up``
+gates capture and completion acceptance only and resets no pointer.
+
+No port accepts a transfer while the logic behind it is in reset. The
+outcome at each port, for an access in the first cycles after each reset and
+for a register write that a reset cuts short, is given in the document
+*Mamore-MLW ports and registers*, section Resets at the ports.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 15 35
+
+   * - Clock
+     - Source
+     - Period
+     - Contents
+   * - ``core_clk``
+     - pin at the west edge centre
+     - 0.941 ns
+     - every unit but the two below, and the TX launch
+   * - ``tx_fclk0`` to ``tx_fclk3``
+     - generated, inverted ``core_clk``, on ports ``tx_fclk[3:0]``
+     - 0.941 ns
+     - no registers
+   * - ``rx_fclk0``, ``rx_fclk1``
+     - pins inside each RX lane's group, east edge
+     - 0.941 ns
+     - capture and the write side of the lane's crossing FIFO
+   * - ``fabric_clk``
+     - pin at the north edge centre
+     - 2.5 ns
+     - AHB slave and register bank
+
+``core_clk``, ``rx_fclk0``, ``rx_fclk1`` and ``fabric_clk`` are mutually
+asynchronous. The periods are rounded down to the picosecond.
+
+Two modes are timed. In ``func``, ``scan_en`` and ``scan_mode`` are 0. In
+``shift`` every clock pin runs at 10 ns (100 MHz), and ``scan_en`` = 1 and
+``scan_mode`` = 1 are held by case analysis. Scan capture is not timed.
+
+The design is fully scanned with mux-D flops. Sixteen chains each stay in one
+domain: 0 to 12 on ``core_clk``, 13 on ``fabric_clk``, 14 on ``rx_fclk0`` and
+15 on ``rx_fclk1``. The flops of the reset synchronizers are not scanned, and
+no chain ends on a synchronizer's first stage. The clock gates of the retain
+and pack banks take ``scan_en`` as their test enable.
+
+Clock structure. Every ``core_clk`` sink and every ``tx_fclk`` pin sees an
+insertion delay of 280 to 350 ps at SS, with a skew within 80 ps and a mean
+near 305 ps. Insertion is padded at the root if it comes out short. Each TX
+lane has its own subtree at its pins. One branch feeds the lane's launch flops
+at the earliest legal arrival, and the other feeds ``mlw_clk_fwd`` and the
+port buffer of ``tx_fclk[n]`` at the latest. Lane-to-lane ``tx_fclk`` skew
+stays within 100 ps. Each ``rx_fclk`` has a local tree of at most 150 ps at SS
+with all capture flops of the lane within 25 ps. ``fabric_clk`` has its own
+tree from the north pin.
+
+Timing budgets
+==============
+
+TX window. Data and valid must change within 60 ps either side of the lane's
+``tx_fclk`` falling edge at the pins. Data leave a launch flop on the
+``core_clk`` rising edge, and the forwarded clock falls at its pin on the same
+edge, so the data reach the pin (clock-to-output + port buffer - 70 ps)
+after the clock edge. Data and clock leave through the same SLVT port buffer
+cell.
+
+.. list-table:: TX budget per lane at SS (ps)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Value
+   * - launch flop clock arrival, earliest legal
+     - 280
+   * - ``tx_fclk`` pin clock arrival, latest legal
+     - 350
+   * - SLVT drive-2 flop clock-to-output into one buffer input
+     - 50
+   * - SLVT drive-4 port buffer into 4 fF
+     - 22
+   * - data at the pin after the ``tx_fclk`` falling edge
+     - +2
+   * - late limit, +60 less 28 setup uncertainty and about 9 OCV
+     - +23
+   * - early limit, -60 plus 8 hold uncertainty and about 9 OCV
+     - -43
+   * - late margin
+     - 21
+   * - early margin
+     - 45
+
+.. list-table:: TX lanes
+   :header-rows: 1
+   :widths: 12 28 20 20 10 10
+
+   * - Lane
+     - Pins
+     - Launch branch (ps)
+     - Forward branch (ps)
+     - Late margin (ps)
+     - Early margin (ps)
+   * - 0
+     - ``tx0_data``, ``tx0_valid``, ``tx_fclk[0]``
+     - 280
+     - 350
+     - 21
+     - 45
+   * - 1
+     - ``tx1_data``, ``tx1_valid``, ``tx_fclk[1]``
+     - 280
+     - 350
+     - 21
+     - 45
+   * - 2
+     - ``tx2_data``, ``tx2_valid``, ``tx_fclk[2]``
+     - 280
+     - 350
+     - 21
+     - 45
+   * - 3
+     - ``tx3_data``, ``tx3_valid``, ``tx_fclk[3]``
+     - 280
+     - 350
+     - 21
+     - 45
+
+Every lane has the same budget, because each is timed against its own
+forwarded clock. With an LVT launch flop, or a flop more than a few microns
+from its buffer, the late margin is gone. The first placement measures the
+window of each lane, and the hand-off table gives it from extracted timing at
+both corners. Launch flops that end up more than 47 ps from the mean arrival
+are listed as registers clocked apart for pin timing.
+
+RX window. Data are valid from 250 ps before to 250 ps after the
+``rx_fclk`` rising edge at the pins, which is an input delay of 0.691 ns
+(max) and 0.250 ns (min) against the pin.
+
+.. list-table:: RX budget per lane at SS (ps)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - Setup
+     - Hold
+   * - data at the pin after the launching edge
+     - 691
+     - 250
+   * - pin to capture flop, one buffer
+     - 30
+     - 20
+   * - capture clock insertion
+     - 941 + 150
+     - 150
+   * - flop setup or hold
+     - 25
+     - 10
+   * - uncertainty
+     - 28
+     - 8
+   * - OCV on the local tree
+     - 8
+     - 8
+   * - margin
+     - 309
+     - 94
+
+Both lanes have this budget. At FF the smaller insertion leaves more hold
+margin.
+
+West ports. Inputs arrive 0.423 ns after the clock edge and outputs must be
+valid 0.376 ns before the next one, both against the mean clock arrival.
+Every west port is registered next to its pin and ``wc_app_ready`` comes
+straight from a flop. An input then has about 440 ps for its buffer and wire
+(941 - 423 - 28 uncertainty - 25 setup - 25 for a flop clocked early), and
+an output about 490 ps for clock-to-output, buffer and wire (941 - 376 - 28
+- 45 for a flop clocked late). The minimum input delay of 0 means an input
+path must exceed the capture flop's lateness over the mean plus its hold time
+and 8 ps, which the hold repair supplies where the path is too short.
+
+North ports. Inputs and outputs have 1.25 ns of the 2.5 ns period outside
+the block, so about 1.2 ns remains inside for each, against which a registered
+AHB interface needs a few hundred picoseconds.
+
+Internal stages. With 0.941 ns less 28 ps of uncertainty and 5% derate, about
+0.87 ns is usable per stage at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 55 20
+
+   * - Stage
+     - Path
+     - Estimate (ps)
+   * - Retain read
+     - SRAM clock-to-output 218 + 10% derate, first 2:1 mux in the channel,
+       up to 90 um to the band between the rows, final 2:1, setup
+     - 450 (estimate)
+   * - Gearbox
+     - 256-bit register, select among eight 32-bit offsets, header beat mux
+     - 250
+   * - Framer output to flight
+     - about 40 um east, fanout to four lanes
+     - 250
+   * - Flight to launch
+     - inside the lane, launch flops at the pins
+     - 100
+   * - CRC32C
+     - XOR tree of depth about 7 over 128 data and 32 state bits
+     - 300
+   * - Fill-offset loop
+     - 16-entry select, 8-bit add, same-queue bypass
+     - 350
+   * - Flush table read
+     - SRAM clock-to-output 218 + 10% derate, entry decode into a register
+     - 350 (estimate)
+
+Commit latency. The path from the completion beat at the RX pins to the
+report at the west pins holds the capture, the crossing FIFO with its pointer
+synchronizer, the pop and acceptance check, the flush table read, the
+later_of compare and committed update, the report register and a flight
+register at the west pins. Zero-delay simulation measures 8.25 core cycles
+against the specification's 10. A synchronizer that resolves late adds up to
+one cycle, and the SRAM read time makes the figure an estimate.
+
+Throughput
+==========
+
+The specification asks for at least 120 payload bits per core cycle for 4 KiB
+appends and 76 for 64-byte appends. Four limits apply. With L payload bytes
+per append, B payload bytes per batch and queue, R the flush round trip in
+core cycles from the flush beat at the TX pins to its completion at the RX
+pins, and D the block's own latency around it:
+
+.. math::
+
+   a = B / L, \quad
+   n = \lceil a (L + 32) / 256 \rceil, \quad
+   f = \lfloor (n - 1) / 4 \rfloor + 1, \quad
+   g = \min(4, n)
+
+   \text{port} = \frac{8L}{\lceil L/16 \rceil + 2}, \quad
+   \text{link} = \frac{8B}{14n + f}
+
+   \text{retain} = \frac{8B}{n} \cdot \frac{128 - g - 1}{R + D}, \quad
+   \text{flush} = \frac{8B}{f} \cdot \frac{64}{R + D}
+
+n is the number of lines per batch, including the padded last one, and f the
+number of flushes per batch. The port carries one beat a cycle and two header
+beats per append. The link carries 14 beats per line and one per flush, and
+the idle beat after about 1% of frames lowers its bound by about 1%, which
+changes no limiting term below. A line
+is freed by the completion of the first flush sent after it, so just before a
+completion arrives the ring holds the g lines sent since the previous flush,
+up to one line drained and not yet sent, and every line drained in the R + D
+cycles since. An entry of the flush table is held for R + D cycles. D is
+taken as 14 cycles, three from the flush decision to the TX pins and about 11
+from the RX pins to the release, which rests on the SRAM estimate. The bound
+is the smallest of the four, in payload bits per core cycle. R is 1063, 2019
+and 4251 cycles for 1, 1.9 and 4 us.
+
+.. list-table:: Bound for 4 KiB appends (bits per cycle)
+   :header-rows: 1
+   :widths: 16 8 8 10 10 16 16 16
+
+   * - Batch per queue
+     - n
+     - f
+     - Port
+     - Link
+     - 1 us
+     - 1.9 us
+     - 4 us
+   * - 4 KiB
+     - 17
+     - 5
+     - 127.0
+     - 134.8
+     - 127.0 port
+     - 116.6 retain
+     - 55.6 retain
+   * - 16 KiB
+     - 65
+     - 17
+     - 127.0
+     - 141.4
+     - 127.0 port
+     - 122.0 retain
+     - 58.2 retain
+   * - 64 KiB
+     - 258
+     - 65
+     - 127.0
+     - 142.6
+     - 127.0 port
+     - 122.9 retain
+     - 58.6 retain
+
+.. list-table:: Bound for 64-byte appends (bits per cycle)
+   :header-rows: 1
+   :widths: 16 8 8 10 10 16 16 16
+
+   * - Batch per queue
+     - n
+     - f
+     - Port
+     - Link
+     - 1 us
+     - 1.9 us
+     - 4 us
+   * - 64 B
+     - 1
+     - 1
+     - 85.3
+     - 34.1
+     - 30.4 flush
+     - 16.1 flush
+     - 7.7 flush
+   * - 4 KiB
+     - 24
+     - 6
+     - 85.3
+     - 95.8
+     - 85.3 port
+     - 82.6 retain
+     - 39.4 retain
+   * - 16 KiB
+     - 96
+     - 24
+     - 85.3
+     - 95.8
+     - 85.3 port
+     - 82.6 retain
+     - 39.4 retain
+   * - 64 KiB
+     - 384
+     - 96
+     - 85.3
+     - 95.8
+     - 85.3 port
+     - 82.6 retain
+     - 39.4 retain
+
+The figures at 1.9 and 4 us are estimates because they contain D. The
+throughput workload sends at least 64 KiB of payload per append size, round
+robin over four queues, with a batch end every 16 KiB per queue and every
+completion returned 1.9 us after its flush leaves the TX pins. Its bounds are
+122.0 for 4 KiB and 82.6 for 64-byte appends. The 4 KiB goal holds while D
+stays below 48 cycles, and each further 17 cycles of D cost about one bit a
+cycle. A short batch pads its last line, so small batches lower the bound, and
+a batch of one 64-byte append is limited by the flush table to about 16 bits a
+cycle at 1.9 us. With all 14 queues active the slot pool keeps up, since full
+lines close at most once in 16 cycles and drain in 8, and shorter lines meet
+the link limit first.
+
+First floorplan
+===============
+
+Outline. The die is 1.6 times as tall as it is wide and sized for 52%
+utilization, counted as the standard cells of the scan-inserted netlist plus
+the macros over the core area. The macros take 13,139 um\ :sup:`2`. With
+about 8,200 um\ :sup:`2` of cells (about 50,000 cells), the first estimate is
+160 by 256 um (40,960 um\ :sup:`2`). The outline is fixed at RTL freeze from
+the synthesized netlist and then held as a goal on ``die_area_um2``. Data
+flow west to east across the short side. Positions below use the south-west
+corner as origin and are approximate.
+
+Retain array. Each ``fakeram_256x128`` is 16.72 by 84 um with all 267 signal
+pins on one long edge, so the eight banks stand upright in two rows of four.
+Each row is two mirrored pairs whose pin edges face an 8 um channel holding
+the first mux stage. The even banks 0, 2, 4 and 6 form the west pairs and the
+odd banks 1, 3, 5 and 7 the east pairs. A 4 um band between the rows holds the
+final 2:1 stage of each mux and the 256-bit read register. The read-data pins
+lie at the low end of a bank's pin edge in R0, so the south row is flipped to
+bring them next to the band. The array is 86.9 by 172 um (4 x 16.72 + 2 x 8 +
+4 by 2 x 84 + 4). The drain buses and the read buses of the far channels cross
+the banks on M5 to M7, which the banks leave free.
+
+.. list-table:: Retain bank placement
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - Bank
+     - Row
+     - Orientation
+     - Pins face
+   * - 0, 1
+     - north
+     - MY
+     - east, into the channel of their pair
+   * - 2, 3
+     - north
+     - R0
+     - west, into the channel of their pair
+   * - 4, 5
+     - south
+     - R180
+     - east, into the channel of their pair
+   * - 6, 7
+     - south
+     - MX
+     - west, into the channel of their pair
+
+.. list-table:: Regions
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Region
+     - About (x, y in um)
+     - Contents
+   * - Ingress
+     - 0 to 18, 90 to 170
+     - west port registers, CRC, the two ingress FIFO banks upright at x 8
+       with pins west
+   * - Packer
+     - 18 to 35, 60 to 220
+     - aligner, slot pool, the four pack banks in a column at x 26, pins west
+   * - Retain array
+     - 36.5 to 123.5, 52 to 224
+     - eight retain banks, channels, band at y 136 to 140
+   * - Framer east strip
+     - 123.5 to 160, 52 to 224
+     - tag array, gearbox, framer output, flight and launch registers of the
+       four TX lanes
+   * - South group
+     - 0 to 160, 0 to 52
+     - RX lanes, commit tracker, two flush banks, queue table and two
+       descriptor banks, with the flight registers of ``wc_commit_*`` at its
+       west end
+   * - North strip
+     - 0 to 160, 224 to 256
+     - AHB slave, register bank, fabric half of the handshake
+
+Macros get a 2 um halo, and the channels between them are sized for their pin
+counts. Macro pins always face their logic.
+
+Pins. Every input has the driving cell ``BUFx4_ASAP7_75t_L`` and every output
+a load of 4 fF. The west and east pins are on M4 and the north and south pins
+on M5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Edge
+     - Count
+     - Order and position
+   * - West
+     - 233
+     - ``core_clk`` at the centre, ``wc_app_*`` around it at y 90 to 170,
+       ``wc_commit_*`` and ``core_rst_n`` near the south end
+   * - North
+     - 88
+     - ``fabric_clk`` at the centre, ``ahb_*`` and ``fabric_rst_n`` around it
+   * - East
+     - 213
+     - from north to south in the PHY's lane order: TX0, TX1, TX2, TX3, RX0,
+       RX1, then ``phy_link_up``. Each lane's pins are contiguous at a
+       0.576 um pitch (24 um a lane), with its forwarded clock in the middle of
+       the group. The TX lanes span about y 90 to 186, around the band, and
+       the RX lanes about y 40 to 70.
+   * - South
+     - 34
+     - ``scan_en``, ``scan_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
+
+Power grid. The macros draw 60 mW (5 mW for each ``fakeram_256x128`` and 2 mW
+for each other macro) and the cells an estimated 40 mW, about 140 mA at 0.7 V.
+The limit of 3% on each rail is 21 mV, so the effective resistance of each
+rail from its feed points must stay under 0.15 ohm. The block is fed on its
+M9 straps at points 50 um apart on each rail, standing in for the chip's
+bumps. The grid is sized for a current density of 5 uA/um\ :sup:`2`, which
+covers the retain array (57 mA over about 15,000 um\ :sup:`2`) with margin.
+Sheet resistances are from the platform's extraction rules (M5 0.46, M6 0.38,
+M8 0.34 and M9 0.36 ohm per square) and via resistances from its RC settings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 13 30 30 15
+
+   * - Layer
+     - Direction
+     - Width and pitch per rail
+     - Drop path
+     - Drop (mV)
+   * - M9
+     - vertical
+     - 5 um at 50 um, on the feed columns, VDD and VSS 25 um apart
+     - 12.5 mA per 50 um segment fed at both ends
+     - 5.6
+   * - M8
+     - horizontal
+     - 1 um at 4.32 um, above the M6 strap of the same rail
+     - 50 um between M9 columns
+     - 2.3
+   * - M7
+     - vertical
+     - via stacks with short pads, every 10.8 um along each M8 strap, at
+       least 8 cuts for each of V6 and V7
+     - 233 uA per stack
+     - 0.5
+   * - M6
+     - horizontal
+     - 0.288 um at 4.32 um
+     - 10.8 um between stacks
+     - 0.4
+   * - M5
+     - vertical
+     - 0.12 um at 2.16 um, joined to macro M4 straps at every crossing
+     - 4.32 um between M6 straps, and the M5 to M6 vias
+     - 0.4
+   * - M1, M2
+     - horizontal
+     - 0.018 um rails on every row
+     - 2.16 um between M5 straps, and the M2 to M5 via stacks
+     - 0.3
+   * - Total
+     -
+     -
+     -
+     - 9.5
+
+The sum is taken at the worst point of each level, which overstates the drop,
+and corresponds to an effective resistance of 0.07 ohm at 140 mA, less than
+half of the bound. M7 carries only the via pads, so signals keep M7 for
+routing. The first full pass runs the static IR analysis with the same macro
+powers, and its figures are estimates because the macro power is not
+characterized.
+
+Sign-off targets
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - Value
+   * - Setup
+     - SS, 0.63 V, 100 C, 5% OCV, every mode
+   * - Hold
+     - SS and FF, every mode
+   * - Uncertainty
+     - 28 ps setup, 8 ps hold
+   * - ``core_clk`` insertion
+     - 280 to 350 ps to every sink and every ``tx_fclk`` pin
+   * - Skew
+     - ``core_clk`` 80 ps, ``tx_fclk`` lane to lane 100 ps
+   * - ``rx_fclk``
+     - insertion 150 ps, spread within a lane 25 ps
+   * - TX window
+     - data and valid within 60 ps of the lane's ``tx_fclk`` falling edge
+   * - RX window
+     - data valid 250 ps before to 250 ps after the ``rx_fclk`` rising edge
+   * - Vt mix
+     - SLVT at most 35% of cells, LVT unrestricted
+   * - Static IR drop
+     - 3% per rail
+   * - Routing
+     - signals up to M7, M8 and M9 for power, supply pins on M9
+   * - Utilization
+     - 52% in the outline fixed at RTL freeze
+   * - Throughput, 4 KiB appends
+     - at least 120 payload bits per core cycle
+   * - Throughput, 64-byte appends
+     - at least 76 payload bits per core cycle
+   * - Commit latency
+     - at most 10 core cycles plus one ``rx_fclk`` cycle
+
+The bench prints the three workload figures from its throughput run. The
+project's own scripts measure utilization, the Vt mix, clock insertion, skew
+and spread, clock-pin slew on the final layout, the TX window and RX margins
+of each lane, the scan shift through every chain and the four-state reset
+check.
+
+Protocol models
+===============
+
+The flush, commit and replay rules are model-checked in Murphi, with
+``make model``, before the commit and replay RTL is written. The message
+model (``model/mlw_messages.m``) runs at reduced sizes (two queues, a ring of four lines with 3-bit
+positions, two flush entries with 2-bit tags, 2-bit epochs and a flush after
+every two lines). It covers flush issue, completion acceptance, superseding,
+later_of, the sweep, link-down and replay with two retrains in a row, and the
+post-reset guard with a core reset and recovery, and it wraps retain
+positions, tags and epochs. Append and line sequences do not wrap in it, so
+their wrap-around is covered by the bench's wrap run. It checks safety
+(nothing committed that the partner lacks, ring and table bounds), not that
+commits keep coming under sustained traffic. The commit pipeline model
+(``model/mlw_commit_pipeline.m``) covers,
+cycle by cycle, the table and record updates, the acceptance window, the
+clear against an allocation in the same cycle, the drain against a sweep of
+the same queue and the order of reports. Their findings, what the models
+leave out and the decisions taken while writing them are added here when they
+have run.
