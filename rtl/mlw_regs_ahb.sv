@@ -6,7 +6,10 @@ module mlw_regs_ahb #(
   input  logic        core_ready,
   input  logic        ahb_hsel,
   input  logic [11:0] ahb_haddr,
+  // NONSEQ and SEQ are answered alike, so htrans[0] is not read
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [1:0]  ahb_htrans,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        ahb_hwrite,
   input  logic [2:0]  ahb_hsize,
   input  logic [31:0] ahb_hwdata,
@@ -72,10 +75,11 @@ module mlw_regs_ahb #(
   assign request_open = request_toggle != acknowledge_sync;
   assign request_launch = core_ready && ((state == STATE_IDLE && start_core && !ahb_hwrite) || state == STATE_WRITE_DATA);
 
+  // ready stays low in reset so that no transfer is taken and lost before the release
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= STATE_IDLE;
-      ahb_hreadyout <= 1'b1;
+      ahb_hreadyout <= 1'b0;
       ahb_hresp <= 1'b0;
     end else begin
       case (state)
@@ -117,12 +121,6 @@ module mlw_regs_ahb #(
             state <= STATE_IDLE;
             ahb_hreadyout <= 1'b1;
           end
-        end
-
-        default: begin
-          state <= STATE_IDLE;
-          ahb_hreadyout <= 1'b1;
-          ahb_hresp <= 1'b0;
         end
       endcase
     end
