@@ -10,39 +10,108 @@
     "rtl/mlw_rf_64x64.sv",
     "rtl/mlw_ram_64x28.sv",
     "rtl/mlw_ram_32x46.sv",
+    "rtl/mlw_crc32c.sv",
     "rtl/mlw_ingress.sv",
     "rtl/mlw_packer.sv",
     "rtl/mlw_framer.sv",
     "rtl/mlw_tx_lane.sv",
+    "rtl/mlw_rx_lane_fifo.sv",
     "rtl/mlw_rx_lane.sv",
     "rtl/mlw_commit.sv",
     "rtl/mlw_queue_table.sv",
+    "rtl/mlw_regs_ahb.sv",
+    "rtl/mlw_regs_core.sv",
     "rtl/mlw_regs.sv",
     "rtl/mlw.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "fabric_clk", "period_ns": 2.5, "target_ns": 2.5},
-    {"port": "rx_fclk[0]", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "rx_fclk[1]", "period_ns": 0.941, "target_ns": 0.941}
+    {
+      "port": "core_clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "fabric_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    },
+    {
+      "port": "rx_fclk[0]",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "rx_fclk[1]",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "fabric_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fabric_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "mlw_tb",
-    "files": ["model/mlw_ref_pkg.sv", "tb/mlw_tb.sv"],
+    "files": [
+      "model/mlw_ref_pkg.sv",
+      "tb/mlw_bench_pkg.sv",
+      "tb/mlw_append_driver.sv",
+      "tb/mlw_ahb_master.sv",
+      "tb/mlw_link_partner.sv",
+      "tb/mlw_commit_monitor.sv",
+      "tb/mlw_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=all_queues",
+      "+test=short_batches",
+      "+test=retrain +seed=3",
+      "+test=core_reset +seed=4",
+      "+test=fabric_reset +seed=5",
+      "+test=reset_min +seed=6",
+      "+test=registers",
+      "+test=wrap +seed=7",
+      "+test=idle +seed=8"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/mlw_ref_pkg.sv",
-  "macros": ["fakeram_256x128", "fakeregfile_128x64", "fakeregfile_64x64", "fakeram7_64x28", "fakeram_32x46"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64",
+    "fakeregfile_64x64",
+    "fakeram7_64x28",
+    "fakeram_32x46"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/mlw_func.sdc", "constraints/mlw_shift.sdc"]},
-  "goal": {"figure": "bench_payload_bits_per_cycle_4k", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/mlw_func.sdc",
+      "constraints/mlw_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_payload_bits_per_cycle_4k",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -123,13 +123,18 @@ module mlw_packer #(
   end
 
   // slot pool
+  // slot_free has no reset, so it is decoded only when valid
+  logic [15:0] released_slot;
+
+  assign released_slot = slot_free_valid ? (16'd1 << slot_free) : 16'd0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_slots <= 16'hFFFF;
       slots_ready <= 1'b0;
       close_ready <= 1'b0;
     end else begin
-      free_slots <= (free_slots & ~(16'(allocate) << free_pick)) | (16'(slot_free_valid) << slot_free);
+      free_slots <= (free_slots & ~(16'(allocate) << free_pick)) | released_slot;
       slots_ready <= free_many || (free_any && !allocate) || slot_free_valid;
       close_ready <= 1'b1;
     end
