@@ -1,5 +1,5 @@
 module mlw #(
-  parameter int NUM_QUEUES = 14
+  parameter int NUM_QUEUES = 9
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -207,7 +207,7 @@ module mlw #(
   logic [7:0]                   flush_pointer;
   logic                         flush_after_batch;
   logic [3:0]                   flush_queue;
-  logic [7:0]                   flush_batch_pos;
+  logic [31:0]                  flush_batch_seq;
   logic [11:0]                  flush_tag;
   logic [7:0]                   epoch;
   logic                         replaying;
@@ -245,13 +245,14 @@ module mlw #(
     .desc_read_queue   (desc_read_queue),
     .desc_ring_base    (desc_ring_base),
     .desc_ring_log2    (desc_ring_log2),
+    .next_line_seq     (next_line_seq),
     .flush_allowed     (flush_allowed),
     .flush_table_full  (flush_table_full),
     .flush_request     (flush_request),
     .flush_pointer     (flush_pointer),
     .flush_after_batch (flush_after_batch),
     .flush_queue       (flush_queue),
-    .flush_batch_pos   (flush_batch_pos),
+    .flush_batch_seq   (flush_batch_seq),
     .flush_tag         (flush_tag),
     .epoch             (epoch),
     .replaying         (replaying),
@@ -339,7 +340,7 @@ module mlw #(
     .flush_pointer     (flush_pointer),
     .flush_after_batch (flush_after_batch),
     .flush_queue       (flush_queue),
-    .flush_batch_pos   (flush_batch_pos),
+    .flush_batch_seq   (flush_batch_seq),
     .flush_allowed     (flush_allowed),
     .flush_table_full  (flush_table_full),
     .flush_tag         (flush_tag),

@@ -1,0 +1,97 @@
+BUILD ?= build/mlw
+NUM_QUEUES ?= 9
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# units not yet written can be stood in by files outside rtl/ (EXTRA_RTL)
+RTL_DIR ?= rtl
+RTL := $(sort $(wildcard $(RTL_DIR)/*.sv)) $(EXTRA_RTL)
+SDC_FUNC := constraints/mlw_func.sdc
+SDC_SHIFT := constraints/mlw_shift.sdc
+
+# slow corner libraries: LVT first (flops, clock buffers), then SLVT, then the macros
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VT_LIBS = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib \
+          $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz
+MACROS := fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64 fakeram7_64x28 fakeram_32x46
+LIB_FILES := $(call VT_LIBS,LVT) $(call VT_LIBS,SLVT) $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+MACRO_LEFS := $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+LEF_FILES := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+# flops without a scan twin, latches, and the platform's congestion bars
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DHLx* DLLx* SDF*
+
+export NUM_QUEUES PLATFORM_DIR LIB_FILES LEF_FILES TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE_CELLS
+export RTL_FILES := $(RTL)
+export SDC_FILE := $(SDC_FUNC)
+export BUILD_DIR := $(BUILD)
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place check picture model clean FORCE
+.DELETE_ON_ERROR:
+
+all: place check picture
+
+# a stamp holds the sum of its stage's inputs and changes only when they do
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FLOW_COMMON := flow/config.tcl flow/setup.tcl flow/rc.tcl
+
+# synthesis
+synth: $(BUILD)/synth/mlw.v
+
+$(BUILD)/stamps/synth: FORCE
+	$(call stamp,$(RTL) tools/synth.tcl $(SDC_FUNC),$(NUM_QUEUES) $(LIB_FILES) $(LEF_FILES) $(DONT_USE_CELLS))
+
+$(BUILD)/synth/mlw.v: $(BUILD)/stamps/synth
+	@mkdir -p $(@D)
+	$(call run_synthesis,$(@D))
+
+# floorplan, macros, pins, taps, power grid and scan flops
+floorplan: $(BUILD)/floorplan/mlw.odb
+
+FLOORPLAN_SCRIPTS := $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power_grid.tcl flow/scan_swap.tcl
+
+$(BUILD)/stamps/floorplan: FORCE $(BUILD)/synth/mlw.v
+	$(call stamp,$(BUILD)/synth/mlw.v $(FLOORPLAN_SCRIPTS) $(SDC_FUNC),$(LIB_FILES) $(LEF_FILES))
+
+$(BUILD)/floorplan/mlw.odb: $(BUILD)/stamps/floorplan
+	@mkdir -p $(@D)
+	$(call run_layout,flow/floorplan.tcl,$(@D)/floorplan.log)
+
+# global placement, chain stitching, repair and legal placement
+place: $(BUILD)/place/mlw.odb
+
+PLACE_SCRIPTS := $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/report_units.tcl
+
+$(BUILD)/stamps/place: FORCE $(BUILD)/floorplan/mlw.odb
+	$(call stamp,$(BUILD)/floorplan/mlw.odb $(PLACE_SCRIPTS) $(SDC_FUNC),)
+
+$(BUILD)/place/mlw.odb: $(BUILD)/stamps/place
+	@mkdir -p $(@D)
+	$(call run_layout,flow/place.tcl,$(@D)/place.log)
+
+# floorplan and scan targets held against the placed design
+check: $(BUILD)/place/mlw.odb
+	$(call run_layout,flow/check_floorplan.tcl,$(BUILD)/place/check.log) || { cat $(BUILD)/place/check.log; exit 1; }
+	@grep -E '^(PASS|FAIL)' $(BUILD)/place/check.log
+
+picture: $(BUILD)/place/mlw.png
+
+$(BUILD)/place/mlw.png: $(BUILD)/place/mlw.odb flow/picture.tcl
+	$(call run_picture,flow/picture.tcl,$(BUILD)/place/picture.log)
+
+model:
+	$(MAKE) -C model
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,86 @@
+set design mlw
+set platform_dir $::env(PLATFORM_DIR)
+set build_dir $::env(BUILD_DIR)
+
+# libraries and cells
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+set port_buffer BUFx4_ASAP7_75t_SL
+set scan_out_buffer BUFx2_ASAP7_75t_L
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DHLx* DLLx*}
+set macro_masters {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64 fakeram7_64x28 fakeram_32x46}
+
+# outline: cells of the scan-inserted netlist plus macros over the core
+set core_utilization 0.52
+set aspect_ratio 1.6
+set core_margin 1.08
+# once the outline is frozen this holds {width height} of the die in um
+set die_size {}
+
+# routing layers
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# macro keep-out, as row cut-outs around every macro
+set macro_halo 1.0
+
+# retain array: two rows of two mirrored pairs, pin edges facing each pair's channel
+set retain_pair_channel 10.0
+set retain_pair_gap 3.0
+set retain_row_gap 8.0
+set retain_south_share 0.55
+
+# pack banks: one column west of the retain array, pins facing the packer
+set pack_column_gap 6.0
+set pack_bank_gap 3.0
+
+# ingress FIFO banks at the west edge, pins facing east
+set ingress_edge_gap 5.0
+set ingress_bank_gap 3.0
+
+# south-east group: flush and descriptor banks
+set south_group_y 6.0
+set flush_east_gap 30.0
+set desc_flush_gap 20.0
+set small_bank_gap 3.0
+
+# pins
+set pin_pitch_east 0.864
+set pin_pitch_west 0.576
+set pin_pitch_north 0.864
+set lane_gap 2.592
+set east_top_margin 4.0
+
+# taps; row pieces narrower than this are dropped, so no cell lands between back-to-back banks
+set tap_distance 25
+set row_min_width 2.0
+
+# power grid: M1/M2 rails, M5/M6 lower mesh, M6 to M8 through short M7 pieces, M8/M9 upper mesh
+set pdn_m5 {width 0.12 pitch 10.8 offset 2.7}
+set pdn_m6 {width 0.288 pitch 10.8 offset 2.7}
+set pdn_m8 {width 1.6 pitch 10.8 offset 2.7}
+set pdn_m9 {width 1.6 pitch 10.8 offset 2.7}
+set pdn_cut_pitch_m6_m8 {0.34 0.08}
+set pdn_cut_pitch_m8_m9 0.114
+
+# scan: chains 0 to 12 on core_clk, 13 fabric_clk, 14 rx_fclk[0], 15 rx_fclk[1]
+set scan_chains {
+  core_clk 13
+  fabric_clk 1
+  rx_fclk[0] 1
+  rx_fclk[1] 1
+}
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
+# the reset synchronizers' own flops stay plain; scan_mode bypasses them
+set scan_exclude {u_core_reset_sync.* *u_fabric_reset_sync.* *u_core_ready_sync.* *u_fabric_ready_sync.* *u_lane_reset_sync.*}
+# TX launch flops get the SLVT drive-2 twin for the lane window
+set tx_launch_flops {gen_tx*u_tx_lane.tx_data* gen_tx*u_tx_lane.tx_valid*}
+set tx_launch_master SDFHx2_ASAP7_75t_SL
+set synchronizer_first_stage {*_sync.stage1*}
+
+# placement
+set place_density 0.55
+set thread_count 8

@@ -1,0 +1,84 @@
+lassign $core_box core_x0 core_y0 core_x1 core_y1
+
+proc snap {value grid} {
+  return [expr {round($value / $grid) * $grid}]
+}
+
+# instances of one macro type by path, indexed by their generate index
+proc find_macros {master pattern} {
+  set found [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master} {
+      continue
+    }
+    if {[regexp $pattern [$inst getName] -> index]} {
+      dict set found $index [$inst getName]
+    }
+  }
+  return $found
+}
+
+# lower-left corner on the manufacturing grid, x on the site and M5 grid, y on the row and M4 grid
+proc put_macro {name x y orientation} {
+  place_macro -macro_name $name -location [list [snap $x 0.432] [snap $y 2.16]] -orientation $orientation
+  [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+}
+
+set retain [find_macros fakeram_256x128 {u_framer[./]gen_retain\\?\[(\d+)\\?\]\.u_retain_bank[./]u_macro$}]
+set pack [find_macros fakeregfile_128x64 {gen_pack\\?\[(\d+)\\?\]\.u_pack_bank[./]u_macro$}]
+set fifo [find_macros fakeregfile_64x64 {u_ingress[./]gen_fifo\\?\[(\d+)\\?\]\.u_fifo_bank[./]u_macro$}]
+set flush [find_macros fakeram7_64x28 {u_commit[./]gen_flush\\?\[(\d+)\\?\]\.u_flush_bank[./]u_macro$}]
+set desc [find_macros fakeram_32x46 {u_queue_table[./]gen_desc\\?\[(\d+)\\?\]\.u_desc_bank[./]u_macro$}]
+foreach {kind count} [list retain 8 pack 4 fifo 2 flush 2 desc 2] {
+  if {[dict size [set $kind]] != $count} {
+    error "floorplan: found [dict size [set $kind]] $kind banks, expected $count"
+  }
+}
+
+set retain_width 16.72
+set retain_height 84.0
+set pack_width 8.36
+set pack_height 33.6
+set fifo_width 8.36
+set fifo_height 28.0
+set flush_width 14.63
+set flush_height 6.0
+set desc_width 6.08
+set desc_height 11.2
+
+# retain array in the middle; row 0 holds banks 0, 2 | 1, 3 and row 1 banks 4, 6 | 5, 7,
+# so that each channel holds one 2:1 stage of the even or the odd read mux
+set pair_width [expr {2 * $retain_width + $retain_pair_channel}]
+set array_width [expr {2 * $pair_width + $retain_pair_gap}]
+set array_height [expr {2 * $retain_height + $retain_row_gap}]
+set array_x0 [expr {($core_x0 + $core_x1 - $array_width) / 2.0}]
+set array_y0 [expr {$core_y0 + $retain_south_share * ($core_y1 - $core_y0 - $array_height)}]
+foreach {row pair west east} {0 0 0 2  0 1 1 3  1 0 4 6  1 1 5 7} {
+  set x [expr {$array_x0 + $pair * ($pair_width + $retain_pair_gap)}]
+  set y [expr {$array_y0 + $row * ($retain_height + $retain_row_gap)}]
+  put_macro [dict get $retain $west] $x $y MY
+  put_macro [dict get $retain $east] [expr {$x + $retain_width + $retain_pair_channel}] $y R0
+}
+
+# pack banks in a column west of the array, pins facing west to the packer
+set pack_x [expr {$array_x0 - $pack_column_gap - $pack_width}]
+set column_height [expr {4 * $pack_height + 3 * $pack_bank_gap}]
+set pack_y0 [expr {$array_y0 + ($array_height - $column_height) / 2.0}]
+for {set bank 0} {$bank < 4} {incr bank} {
+  put_macro [dict get $pack $bank] $pack_x [expr {$pack_y0 + (3 - $bank) * ($pack_height + $pack_bank_gap)}] R0
+}
+
+# ingress FIFO banks at the west edge, centre height, pins facing east to the packer
+set fifo_x [expr {$core_x0 + $ingress_edge_gap}]
+set fifo_y0 [expr {($core_y0 + $core_y1) / 2.0 - $fifo_height - $ingress_bank_gap / 2.0}]
+for {set bank 0} {$bank < 2} {incr bank} {
+  put_macro [dict get $fifo $bank] $fifo_x [expr {$fifo_y0 + (1 - $bank) * ($fifo_height + $ingress_bank_gap)}] MY
+}
+
+# flush and descriptor banks in the south-east, pins facing east to the commit tracker and queue table
+set flush_x [expr {$core_x1 - $flush_east_gap - $flush_width}]
+set desc_x [expr {$flush_x - $desc_flush_gap - $desc_width}]
+for {set bank 0} {$bank < 2} {incr bank} {
+  put_macro [dict get $flush $bank] $flush_x [expr {$core_y0 + $south_group_y + $bank * ($flush_height + $small_bank_gap)}] MY
+  put_macro [dict get $desc $bank] $desc_x [expr {$core_y0 + $south_group_y + $bank * ($desc_height + $small_bank_gap)}] MY
+}

@@ -1,0 +1,29 @@
+source flow/config.tcl
+source flow/setup.tcl
+
+read_db $build_dir/floorplan/mlw.odb
+read_sdc $::env(SDC_FILE)
+source flow/rc.tcl
+
+# first placement, by wire length, for the chain order
+global_placement -density $place_density
+source flow/scan_stitch.tcl
+
+# port buffers, then timing-driven placement of the stitched netlist
+buffer_ports -buffer_cell $port_buffer
+global_placement -incremental -timing_driven -virtual_cts -density $place_density
+
+# slew, load and fanout; scan_en is held by case analysis and gets its tree here
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+improve_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+set stage_dir $build_dir/place
+source flow/report_units.tcl
+
+write_db $build_dir/place/mlw.odb
+write_def $build_dir/place/mlw.def
+write_verilog $build_dir/place/mlw.v

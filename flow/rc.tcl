@@ -1,0 +1,6 @@
+# wire values of the platform; M8 and M9 carry only the grid and get the extraction rules' values
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
