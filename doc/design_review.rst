@@ -24,8 +24,9 @@ the specification and what covers it. Bench runs are named by their
        taken, and the in-order ingress FIFO stalls every queue until a drain
        ends. From 17 queues a queue cannot open a line at all.
      - serious
-     - ``NUM_QUEUES`` is limited to 8 to 14 and no line is closed for slot
-       pressure, as for R23, so two slots always remain for closing lines.
+     - ``NUM_QUEUES`` is limited to 8 to 14 and set to 9, and no line is
+       closed for slot pressure, as for R23, so two slots always remain for
+       closing lines.
      - ``+test=all_queues``, ``+test=workload``
    * - R2
      - A line's pack slot is reused after drain, so when the line is sent or
@@ -60,11 +61,12 @@ the specification and what covers it. Bench runs are named by their
      - A scan flop and a port buffer put TX data about 17 ps after the clock
        edge at the pin, which leaves about 5 ps of late margin.
      - serious
-     - SLVT drive-2 launch flops against SLVT drive-4 port buffers, the same
-       buffer on the forwarded clock, flops at the earliest and forwarded
-       clocks at the latest legal arrival (about 21 ps of margin).
-     - Per-lane TX window table from the first placement, then from extracted
-       timing at both corners
+     - SLVT launch flops and port buffers, the same buffer on the forwarded
+       clock, flops at the earliest and forwarded clocks at the latest legal
+       arrival. The launch path as placed (QN-only scan flop, inverter,
+       buffer) leaves an estimated 8 ps of late margin in the slowest lane.
+     - Per-lane TX window table from placement, where ideal clocks miss by 46
+       to 53 ps, then from extracted timing at both corners
    * - R7
      - A 4 KiB append that is a batch of its own pads a seventeenth line, and
        one 64-byte append per batch needs a flush entry per line, which drops
@@ -80,8 +82,8 @@ the specification and what covers it. Bench runs are named by their
        same tag under a one-bit epoch and commits lines still in flight.
      - serious
      - An 8-bit epoch.
-     - ``model/mlw_messages.m`` with two retrains, ``+test=retrain`` with
-       back-to-back retrains and late completions
+     - ``model/mlw_messages.m`` with two link-downs in a row,
+       ``+test=retrain`` with back-to-back retrains and late completions
    * - R9
      - Resetting only one pointer of an RX crossing FIFO, by link-down or by a
        core reset with ``rx_fclk`` stopped, changes two Gray bits at once and
@@ -135,7 +137,8 @@ the specification and what covers it. Bench runs are named by their
        can leave a valid entry for a flush never answered.
      - minor
      - The clear wins, and nothing is allocated while the link is down.
-     - ``model/mlw_commit_pipeline.m``, ``+test=retrain``
+     - ``model/mlw_commit_pipeline.m``, which finds a counterexample when
+       the allocation wins, ``+test=retrain``
    * - R16
      - later_of on sequences and retain positions fails at wrap-around, and a
        7-bit retain pointer cannot tell a full ring from an empty one.
@@ -147,19 +150,22 @@ the specification and what covers it. Bench runs are named by their
      - About 2,170 macro input pins each need hold buffers at the fast corner,
        2,000 to 4,000 cells not in the cell estimate.
      - minor
-     - ``NUM_QUEUES`` is chosen on the expected placed count with these
-       included.
-     - Cell counts recorded at synthesis, placement and after the tree
+     - ``NUM_QUEUES`` is set to 9, whose expected placed count with tree and
+       hold buffers is about 49,800 cells.
+     - Synthesized counts at 8 and 14 queues (about 41,600 and 46,300
+       cells), counts recorded at placement and after the tree
    * - R18
      - A newer flush's completion frees a full ring first, and lines 128 to
        130 drain, 130 ending a batch. The older flush's late completion with
        pointer 0 then counts line 130 as covered modulo 256, and commits a
        batch that the partner lacks.
      - serious
-     - Superseding: an accepted completion retires every older outstanding
-       flush, whose completions then only release their tag.
-     - ``model/mlw_messages.m``, ``+test=wrap`` with out-of-order completions
-       on a full ring
+     - Superseding. An accepted completion retires every older outstanding
+       flush, whose completions are then dropped, and the commit tracker
+       walks the retired entries to commit the batch ends they carry.
+     - ``model/mlw_messages.m``, which finds a counterexample without
+       superseding, ``+test=wrap`` with out-of-order completions on a full
+       ring
    * - R19
      - After a core reset the line sequence restarts at 0, so the partner
        drops new lines as duplicates while they are reported committed.
@@ -172,7 +178,8 @@ the specification and what covers it. Bench runs are named by their
        completion with tag 0 and epoch 0 then matches a new flush.
      - serious
      - The guard counts only while the link is up and restarts if it falls.
-     - ``model/mlw_messages.m`` with a core reset and an outage,
+     - ``model/mlw_messages.m`` with a core reset and an outage, which finds
+       a counterexample when the guard counts during the outage,
        ``+test=core_reset``
    * - R21
      - Under steady short batches the single pending record of a queue has
@@ -195,6 +202,6 @@ the specification and what covers it. Bench runs are named by their
      - With all 16 queues active, 64-byte appends fall to about 37 bits a
        cycle because slot pressure closes a line per append.
      - serious
-     - ``NUM_QUEUES`` is limited to 8 to 14, slot-pressure close is removed,
-       and the throughput is measured with every queue active.
+     - ``NUM_QUEUES`` is limited to 8 to 14 and set to 9, slot-pressure close
+       is removed, and the throughput is measured with every queue active.
      - ``+test=all_queues``, ``+test=workload``

@@ -13,8 +13,9 @@ the flush and commit rules, are given in the *Mamore-MLW specification*.
 Ports
 =====
 
-The top module is ``mlw`` with the parameter ``NUM_QUEUES`` (8 to 14). Ports
-are listed in the order of the module.
+The top module is ``mlw`` with the parameter ``NUM_QUEUES``, which is 9 in
+this block (the RTL accepts 8 to 14). Ports are listed in the order of the
+module.
 
 .. list-table::
    :header-rows: 1
@@ -172,11 +173,15 @@ Commit report
 write cache takes every report. A report means that every accepted append of
 that queue up to and including ``wc_commit_seq`` is durable in the partner.
 Reports of one queue carry strictly later sequences in the modular sense of
-later_of. A change may be merged into a later report of the same queue, and
-the last report of a queue equals its COMMITTED_SEQ until NEXT_SEQ is
-written, which changes COMMITTED_SEQ without a report. The report for the
-queue of an accepted completion's own entry comes first and within the commit
-latency target.
+later_of. A queue owes at most one report, which carries its value when it
+is sent, so two changes before a report give one report. The last report of
+a queue equals its COMMITTED_SEQ until NEXT_SEQ is written, which changes
+COMMITTED_SEQ without a report. After an accepted completion the queue of its own
+entry is reported first, then the queues committed by the sweep, round robin,
+and then those committed by the walk of superseded entries, one report a
+cycle. The first report meets the commit latency target of the specification
+when the completion finds the commit tracker idle, and a completion that
+arrives during a walk waits up to one cycle per entry still to be read.
 
 TX lanes
 ========
@@ -195,13 +200,23 @@ A completion is captured at the ``rx_fclk[n]`` rising edge where
 ``rxN_valid`` is high, but only while the lane's own synchronized copy of
 ``phy_link_up`` is high. It then crosses into ``core_clk`` through the lane's
 FIFO and is accepted or dropped by the rules of the specification, section
-Flush and commit. The two lanes are independent, and completions arriving on
-both in the same period are taken in either order.
+Flush and commit. The two lanes are independent. Completions that reach the
+commit tracker in the same cycle are merged, and the newer supersedes the
+older.
 
-The lanes have no back-pressure, so a beat that finds its lane's 8-entry
-crossing FIFO full is dropped. The partner answers each flush at most once
-and at most 64 flushes are outstanding, so only a misbehaving partner fills a
-FIFO.
+The lanes have no back-pressure. The commit tracker pops both lanes in every
+cycle outside reset, so a lane's 8-entry crossing FIFO holds only the beats
+still crossing. A beat that finds the FIFO full is dropped, which a partner
+that keeps the rules below never causes.
+
+The partner and the link must keep these rules:
+
+* each flush is answered at most once, with the tag and epoch of its flush
+  beat,
+* a completion reaches the RX pins within 4096 flushes of its own flush.
+
+The tag is a 12-bit flush serial, so an older completion could otherwise
+match a newer flush with the same tag and epoch.
 
 ``phy_link_up`` is an asynchronous level. A change is seen in ``core_clk``
 after a two-flop synchronizer, and it takes effect for completions and flushes
@@ -378,6 +393,12 @@ NEXT_LINE_SEQ is written only while the queue is disabled and has no retained
 line, because the line sequence in a header is rebuilt from it when the line
 is sent. After a core reset all three conditions hold.
 
+Recovery after a core reset loads each queue's NEXT_SEQ with its last
+reported append sequence plus 1 and its NEXT_LINE_SEQ with the line sequence
+that the partner expects next. It does so only after the guard has ended
+(LINK_STATUS bit 2 low) and no line sent before the reset is still in
+flight, and enables the queue afterwards.
+
 Resets at the ports
 ===================
 
@@ -474,10 +495,17 @@ Shared resources and same-cycle events
        dropped, and a completion of that flush, if its beat left, is dropped
        by its old epoch.
    * - Completions on both lanes in one cycle
-     - Taken one after the other in either order. Retain head and committed
-       sequences end the same either way, except that an older entry's own
-       batch can be superseded and then commits through the sweep or a later
-       batch end of its queue.
+     - Both are popped in that cycle. The newer tag is accepted and the older
+       is superseded, and the walk commits the older entry's batch end.
+       Retain head and committed sequences end as if the older had been
+       accepted first.
+   * - Completion while the commit tracker walks superseded entries
+     - The completion waits, merged with any newer one, until the walk ends,
+       up to one cycle per entry still to be read.
+   * - Link-down during a walk
+     - The walk stops. A batch end that it had not reached is either already
+       passed by a newer commit of its queue or commits through the sweep of
+       the replay flush's completion.
    * - Drain of a batch-end line against a sweep clearing that queue's record
      - The drain's new record is kept.
    * - Completion commit against a NEXT_SEQ write of the same queue
@@ -487,8 +515,9 @@ Shared resources and same-cycle events
      - The reject is counted after the clear, so the count reads 1.
    * - Register read against a change of the value
      - The read returns the value before or after the change.
-   * - Own-queue report against pending sweep reports
-     - The own queue is reported first, and sweep reports follow one a cycle.
+   * - Own-queue report against pending sweep and walk reports
+     - The own queue is reported first, then the sweep's queues round robin,
+       then the walk's, one a cycle. A queue owed by both is reported once.
    * - Flush due during the guard, during link-down, or with the table full
      - During the guard the flush is owed, lines go on, and further flushes
        due are merged into it. It is sent when the guard ends, before the

@@ -19,7 +19,7 @@ The block is built in ASAP7 as one flat hardened block with a core clock of
 1.0625 GHz (period 0.941 ns), 18 SRAM macros and about 50,000 placed cells.
 Its ports and registers are specified in the document *Mamore-MLW ports and
 registers*. This document gives the function, the formats, the protocol
-rules, the budgets and the first floorplan.
+rules, the budgets and the floorplan.
 
 Data flow
 =========
@@ -69,7 +69,8 @@ Units and pipeline
        ``core_clk``
    * - ``mlw_commit``
      - Outstanding-flush table, pending batch-end record per queue,
-       completion acceptance, committed sequence per queue and its reports,
+       completion acceptance with the candidate register and the walk of
+       superseded entries, committed sequence per queue and its reports,
        retain head, epoch, post-reset guard
    * - ``mlw_queue_table``
      - Queue descriptors (ring base and configuration) in SRAM, idle
@@ -82,10 +83,12 @@ Units and pipeline
      - One per SRAM type, ``mlw_clock_gate``, ``mlw_sync``,
        ``mlw_reset_sync`` and ``mlw_clk_fwd``
 
-The number of log queues is the parameter ``NUM_QUEUES``, between 8 and 14,
-with 14 for the first synthesis. It is fixed after that synthesis so that the
-placed cell count, with repair, tree and hold buffers, lies nearest to 50,000.
-Queue numbers are always 4 bits wide.
+The number of log queues is the parameter ``NUM_QUEUES``, which is frozen at
+9. The RTL accepts 8 to 14, and queue numbers are always 4 bits wide.
+Synthesis gives about 41,600 cells with 8 queues and 46,300 with 14, and each
+queue adds about 900 cells once placed. With repair, tree and hold buffers, 9
+queues come to about 49,800 placed cells and 10 queues to about 50,700, so 9
+lies nearest to the planned 50,000.
 
 The pipeline keeps one beat a cycle from the append port to the pack banks.
 The ingress's next sequence and the packer's fill offset of each queue are
@@ -277,12 +280,12 @@ RING_CONFIG in cycles in which the framer leaves the descriptor SRAM free, and
 requests a close when the queue's line is open and either the queue is
 disabled or its timeout is non-zero and reached. While the descriptor SRAM is
 free, the close is requested at most about 3 x ``NUM_QUEUES`` + 3 cycles after
-the count reaches the timeout (45 cycles with 14 queues).
+the count reaches the timeout (30 cycles with 9 queues).
 
 The pack banks hold 16 line slots. A queue takes a slot when its line opens,
-and the slot is freed when the framer has drained it. With at most 14 queues
-every queue can hold its open line and at least two slots remain for lines
-that are closing. A queue whose line has closed takes a free slot, or waits
+and the slot is freed when the framer has drained it. With 9 queues (and with
+up to 14) every queue can hold its open line and at least two slots remain for
+lines that are closing. A queue whose line has closed takes a free slot, or waits
 for a drain to free one. No line of another queue is ever closed to make room.
 Bytes arrive at 16 a cycle at most, so a full line closes at most once in 16
 cycles, while a drain takes 8.
@@ -403,7 +406,11 @@ flushes are never merged.
 Flush tags. The tag is a 12-bit flush serial that starts at 0 after a core
 reset and increments with every flush sent. The table entry is the tag's
 low 6 bits. The outstanding flushes are the serials from ``flush_head`` up to
-but not including ``flush_tail``, at most 64 of them.
+but not including ``flush_tail``, at most 64 of them. A completion must reach
+the RX pins within 4096 flushes of its own flush. Later, the serial has
+wrapped, and the completion could match a newer flush with the same tag and
+epoch. The partner and the link must keep this bound, which the interface
+document states for the RX lanes.
 
 Table entry. Each entry holds 56 bits, packed from bit 0. Flush bank k holds
 bits 28k + 27 to 28k.
@@ -468,16 +475,22 @@ the batch sent just before its flush. A full FIFO costs no throughput,
 because 16 lines waiting to be sent keep the link busy for at least 224
 cycles.
 
-Acceptance. A completion with tag t is accepted only if all of these hold:
+Acceptance. The commit tracker pops both RX lanes in every cycle outside
+reset, so the crossing FIFOs never back up. A popped completion with tag t
+passes only if all of these hold:
 
 * the core-synchronized link is up,
 * the post-reset guard is over,
 * its epoch equals the current epoch,
 * (t - ``flush_head``) mod 4096 < (``flush_tail`` - ``flush_head``) mod 4096.
 
-Any other completion is dropped and has no effect.
+Any other completion is dropped and has no effect. Completions that pass are
+merged into one candidate register, which keeps the newest tag in the window.
+A completion older than the candidate, or than the completion being
+processed, is superseded and dropped at once. The tracker accepts the
+candidate when it has finished with the previous completion.
 
-Effect of an accepted completion with entry E and pointer P:
+Effect of an accepted completion with tag t, entry E and pointer P:
 
 1. Superseding. Every outstanding flush older than t is retired,
    ``flush_head`` := t + 1, and their later completions fall outside the
@@ -489,9 +502,20 @@ Effect of an accepted completion with entry E and pointer P:
    (pos - old head) mod 256 < (P - old head) mod 256 takes
    later_of(committed, record sequence), and its record is cleared. The old
    head is ``retain_head`` before this completion.
+5. Walk. The tracker then reads the superseded entries, from the old
+   ``flush_head`` up to t, one table read a cycle. Every entry with has_batch
+   set commits its queue with later_of, because completion t proves that
+   every flush sent before t is durable as well. An allocation takes the table
+   port ahead of a walk read.
 
 later_of(a, b) is b when (b - a) mod 2\ :sup:`32` lies in 1 to
 2\ :sup:`31` - 1, and a otherwise.
+
+A completion that passes while the tracker walks waits in the candidate
+register, up to one cycle per entry still to be read. A link-down aborts the
+walk. A queue that the walk had not reached has either had its record swept
+by completion t, which committed a newer batch end, or still holds a valid
+record, which the sweep of the replay flush's completion commits.
 
 When a drain writes a queue's record in the same cycle as a sweep clears it,
 the new record is kept, because its line is at the tail and no completion can
@@ -504,19 +528,19 @@ epochs by equality in 8 bits. The pointers are one bit wider than the ring
 index so that a full ring differs from an empty one.
 
 Reports. Every change of a committed sequence raises a report on
-``wc_commit_*`` with the queue and the new value. A completion gives at most
-one report per queue, carrying the queue's final value after its own batch
-and the sweep. The entry's own queue is reported first, in the cycle after the
-update, and sweep reports follow one a cycle, round robin. A queue that
-changes again before its report has been sent is reported once, with its
-newest value, so the reports of one queue are strictly later in the sense of
-later_of. Writing NEXT_SEQ = v sets the committed sequence of the queue to
-v - 1 without a report. The write wins over a commit of the queue in the same
-cycle and withdraws a report still owed for the queue.
+``wc_commit_*`` with the queue and its value when the report is sent. A queue
+owes at most one report, so two changes before a report give one report with
+the final value, and the reports of one queue are strictly later in the sense
+of later_of. After an accepted completion the own queue is reported first, in
+the cycle after the update. The queues changed by the sweep follow, one a
+cycle, round robin, and then those changed by the walk. Writing NEXT_SEQ = v
+sets the committed sequence of the queue to v - 1 without a report. The write
+wins over a commit of the queue in the same cycle and withdraws a report still
+owed for the queue.
 
-Commit latency. The report of the entry's own queue must reach the
-``wc_commit_*`` pins within 10 core cycles plus one ``rx_fclk`` cycle of the
-completion beat at the RX pins (the specification's target).
+Commit latency. The report of the accepted completion's own queue must reach
+the ``wc_commit_*`` pins within 10 core cycles plus one ``rx_fclk`` cycle of
+the completion beat at the RX pins (the specification's target).
 
 Retrain and replay
 ==================
@@ -568,9 +592,14 @@ sent until 4096 core cycles have passed with the synchronized link up, and
 the count restarts from 0 whenever the link falls before it ends. The guard
 is over twice the 1.9 us flush round trip, because flushes sent before the
 reset may still be answered, and it counts only while the link is up because
-those answers can only arrive then. Recovery reads the partner's state and
-loads NEXT_SEQ and NEXT_LINE_SEQ of each queue before enabling it, so that
-the partner does not drop new lines as duplicates.
+those answers can only arrive then.
+
+Recovery after a core reset loads each queue's NEXT_SEQ with its last
+reported append sequence plus 1 and its NEXT_LINE_SEQ with the line sequence
+that the partner expects next, and then enables the queue. It does so only
+after the guard has ended and no line sent before the reset is still in
+flight, because the partner would otherwise drop new lines as duplicates or
+take an old line after the new count.
 
 Fabric reset alone. The AHB slave and the fabric half of the handshake are
 reset. The core domain keeps every register, and traffic goes on. The core
@@ -670,9 +699,11 @@ Timing budgets
 TX window. Data and valid must change within 60 ps either side of the lane's
 ``tx_fclk`` falling edge at the pins. Data leave a launch flop on the
 ``core_clk`` rising edge, and the forwarded clock falls at its pin on the same
-edge, so the data reach the pin (clock-to-output + port buffer - 70 ps)
-after the clock edge. Data and clock leave through the same SLVT port buffer
-cell.
+edge. The tree places the launch flops at the earliest legal arrival and the
+forwarded clock at the latest, so the data reach the pin 70 ps less than the
+launch path after the falling edge. The launch path is a scan flop with only
+a QN output, an inverter and the SLVT port buffer, and the forwarded clock
+leaves through the same buffer cell.
 
 .. list-table:: TX budget per lane at SS (ps)
    :header-rows: 1
@@ -684,61 +715,59 @@ cell.
      - 280
    * - ``tx_fclk`` pin clock arrival, latest legal
      - 350
-   * - SLVT drive-2 flop clock-to-output into one buffer input
-     - 50
-   * - SLVT drive-4 port buffer into 4 fF
+   * - SLVT scan flop, clock to QN
+     - 51
+   * - inverter
+     - 12
+   * - SLVT port buffer into 4 fF
      - 22
    * - data at the pin after the ``tx_fclk`` falling edge
-     - +2
+     - +15
    * - late limit, +60 less 28 setup uncertainty and about 9 OCV
      - +23
    * - early limit, -60 plus 8 hold uncertainty and about 9 OCV
      - -43
    * - late margin
-     - 21
+     - 8
    * - early margin
-     - 45
+     - 58
+
+The delays are those of the slowest lane at placement. The launch path takes
+79 to 85 ps, where the first budget allowed 72 for a flop driving the buffer
+directly. With ideal clocks (SS, 5% OCV, 28 ps uncertainty) every TX window
+misses by 46 to 53 ps at placement, and it closes only through the tree's
+70 ps between the launch flops and the forwarded clock. The late margin with
+the tree is the slack at placement plus 70 less about 9 ps of OCV on the
+tree. These are estimates until the tree is built, and the hand-off table
+gives each lane from extracted timing at both corners.
 
 .. list-table:: TX lanes
    :header-rows: 1
-   :widths: 12 28 20 20 10 10
+   :widths: 12 36 26 26
 
    * - Lane
      - Pins
-     - Launch branch (ps)
-     - Forward branch (ps)
-     - Late margin (ps)
-     - Early margin (ps)
+     - Slack at placement, ideal clocks (ps)
+     - Late margin with the tree (ps)
    * - 0
      - ``tx0_data``, ``tx0_valid``, ``tx_fclk[0]``
-     - 280
-     - 350
-     - 21
-     - 45
+     - -47.4
+     - 14
    * - 1
      - ``tx1_data``, ``tx1_valid``, ``tx_fclk[1]``
-     - 280
-     - 350
-     - 21
-     - 45
+     - -53.0
+     - 8
    * - 2
      - ``tx2_data``, ``tx2_valid``, ``tx_fclk[2]``
-     - 280
-     - 350
-     - 21
-     - 45
+     - -46.7
+     - 14
    * - 3
      - ``tx3_data``, ``tx3_valid``, ``tx_fclk[3]``
-     - 280
-     - 350
-     - 21
-     - 45
+     - -46.4
+     - 15
 
-Every lane has the same budget, because each is timed against its own
-forwarded clock. With an LVT launch flop, or a flop more than a few microns
-from its buffer, the late margin is gone. The first placement measures the
-window of each lane, and the hand-off table gives it from extracted timing at
-both corners. Launch flops that end up more than 47 ps from the mean arrival
+A launch flop placed more than a few microns from its buffer, or one that
+ends up more than 47 ps from the mean arrival, loses this margin. Such flops
 are listed as registers clocked apart for pin timing.
 
 RX window. Data are valid from 250 ps before to 250 ps after the
@@ -791,6 +820,11 @@ North ports. Inputs and outputs have 1.25 ns of the 2.5 ns period outside
 the block, so about 1.2 ns remains inside for each, against which a registered
 AHB interface needs a few hundred picoseconds.
 
+Scan ports. In both modes ``scan_in`` and ``scan_out`` have 5 ns in and out
+against the clock of their chain. In ``func`` they get this budget rather
+than a false path, because case analysis on ``scan_en`` already removes every path from
+``scan_in``, and a false path that matches no path is an error at sign-off.
+
 Internal stages. With 0.941 ns less 28 ps of uncertainty and 5% derate, about
 0.87 ns is usable per stage at SS.
 
@@ -824,13 +858,21 @@ Internal stages. With 0.941 ns less 28 ps of uncertainty and 5% derate, about
      - SRAM clock-to-output 218 + 10% derate, entry decode into a register
      - 350 (estimate)
 
+At placement, with ideal clocks, SS, 5% OCV and 28 ps uncertainty, the worst
+``core_clk`` path has +50 ps of slack (the CRC state into its partial
+register), and every unit has at least that much. These figures are
+estimates until the tree is built.
+
 Commit latency. The path from the completion beat at the RX pins to the
 report at the west pins holds the capture, the crossing FIFO with its pointer
 synchronizer, the pop and acceptance check, the flush table read, the
 later_of compare and committed update, the report register and a flight
-register at the west pins. Zero-delay simulation measures 8.25 core cycles
-against the specification's 10. A synchronizer that resolves late adds up to
-one cycle, and the SRAM read time makes the figure an estimate.
+register at the west pins. It measures 9.25 core cycles in zero-delay
+simulation of the commit tracker and RX lane, and 8.0 in the top-level
+testbench, against the specification's 10 plus one ``rx_fclk`` cycle. A
+synchronizer that resolves late adds up to one cycle, and the SRAM read time
+makes both figures estimates. A completion that arrives while the tracker
+walks superseded entries waits up to one cycle per entry still to be read.
 
 Throughput
 ==========
@@ -958,57 +1000,75 @@ completion returned 1.9 us after its flush leaves the TX pins. Its bounds are
 stays below 48 cycles, and each further 17 cycles of D cost about one bit a
 cycle. A short batch pads its last line, so small batches lower the bound, and
 a batch of one 64-byte append is limited by the flush table to about 16 bits a
-cycle at 1.9 us. With all 14 queues active the slot pool keeps up, since full
+cycle at 1.9 us. With all 9 queues active the slot pool keeps up, since full
 lines close at most once in 16 cycles and drain in 8, and shorter lines meet
 the link limit first.
 
-First floorplan
-===============
+Floorplan
+=========
 
-Outline. The die is 1.6 times as tall as it is wide and sized for 52%
-utilization, counted as the standard cells of the scan-inserted netlist plus
-the macros over the core area. The macros take 13,139 um\ :sup:`2`. With
-about 8,200 um\ :sup:`2` of cells (about 50,000 cells), the first estimate is
-160 by 256 um (40,960 um\ :sup:`2`). The outline is fixed at RTL freeze from
-the synthesized netlist and then held as a goal on ``die_area_um2``. Data
-flow west to east across the short side. Positions below use the south-west
-corner as origin and are approximate.
+Outline. The die is 160.056 by 256.230 um (1.601:1 tall) and the core is
+inset by 1.08 um on every side, which gives 40,117 um\ :sup:`2` of core. The
+die is sized for 52% utilization, counted as the standard cells of the
+scan-inserted netlist (7,701 um\ :sup:`2`) plus the macros
+(13,139 um\ :sup:`2`) over the core area, with the width rounded up to the
+site grid and the height to the row grid. Utilization starts at 51.9%. The
+outline is fixed at RTL freeze and then held as a goal on ``die_area_um2``.
+Data flow west to east across the short side. Positions below use the
+south-west corner of the die as origin.
 
 Retain array. Each ``fakeram_256x128`` is 16.72 by 84 um with all 267 signal
 pins on one long edge, so the eight banks stand upright in two rows of four.
-Each row is two mirrored pairs whose pin edges face an 8 um channel holding
-the first mux stage. The even banks 0, 2, 4 and 6 form the west pairs and the
-odd banks 1, 3, 5 and 7 the east pairs. A 4 um band between the rows holds the
-final 2:1 stage of each mux and the 256-bit read register. The read-data pins
-lie at the low end of a bank's pin edge in R0, so the south row is flipped to
-bring them next to the band. The array is 86.9 by 172 um (4 x 16.72 + 2 x 8 +
-4 by 2 x 84 + 4). The drain buses and the read buses of the far channels cross
-the banks on M5 to M7, which the banks leave free.
+Each row is two mirrored pairs, a bank in MY west of a bank in R0, whose pin
+edges face a 10.06 um channel holding the first mux stage. The even banks
+form the west pairs and the odd banks the east pairs, 3.15 um apart. The
+8.9 um between the rows holds the final 2:1 stage of each mux and the 256-bit
+read register. The array spans x 35.0 to 125.2 um
+(4 x 16.72 + 2 x 10.06 + 3.15) and y 43.2 to 220.1 um (2 x 84 + 8.9). It is
+centred east to west and leaves about 42 um below it for the south group and
+35 um above it for the north strip. The drain buses and the read buses of the
+far channels cross the banks on M5 to M7, which the banks leave free.
 
-.. list-table:: Retain bank placement
+.. list-table:: Macro placement
    :header-rows: 1
-   :widths: 15 15 15 55
+   :widths: 26 14 36 24
 
-   * - Bank
-     - Row
+   * - Macros
      - Orientation
+     - Lower-left corner (x, y in um)
      - Pins face
-   * - 0, 1
-     - north
+   * - Retain banks 0, 4
      - MY
-     - east, into the channel of their pair
-   * - 2, 3
-     - north
+     - 35.0, 43.2 and 35.0, 136.1
+     - east, into the channel
+   * - Retain banks 2, 6
      - R0
-     - west, into the channel of their pair
-   * - 4, 5
-     - south
-     - R180
-     - east, into the channel of their pair
-   * - 6, 7
-     - south
-     - MX
-     - west, into the channel of their pair
+     - 61.8, 43.2 and 61.8, 136.1
+     - west, into the channel
+   * - Retain banks 1, 5
+     - MY
+     - 81.6, 43.2 and 81.6, 136.1
+     - east, into the channel
+   * - Retain banks 3, 7
+     - R0
+     - 108.4, 43.2 and 108.4, 136.1
+     - west, into the channel
+   * - Pack banks 0 to 3
+     - R0
+     - column at x 20.7, y 170.6, 133.9, 97.2 and 60.5
+     - west, to the packer
+   * - Ingress FIFO banks 0, 1
+     - MY
+     - 6.0, 129.6 and 6.0, 99.4, around centre height
+     - east, to the packer
+   * - Descriptor banks 0, 1
+     - MY
+     - 88.1, 6.5 and 88.1, 21.6
+     - east, to the queue table
+   * - Flush banks 0, 1
+     - MY
+     - 114.5, 6.5 and 114.5, 15.1
+     - east, to the commit tracker
 
 .. list-table:: Regions
    :header-rows: 1
@@ -1018,30 +1078,29 @@ the banks on M5 to M7, which the banks leave free.
      - About (x, y in um)
      - Contents
    * - Ingress
-     - 0 to 18, 90 to 170
-     - west port registers, CRC, the two ingress FIFO banks upright at x 8
-       with pins west
+     - 0 to 20, 90 to 170
+     - west port registers, CRC, the two ingress FIFO banks
    * - Packer
-     - 18 to 35, 60 to 220
-     - aligner, slot pool, the four pack banks in a column at x 26, pins west
+     - 14 to 35, 55 to 210
+     - aligner, slot pool, the four pack banks
    * - Retain array
-     - 36.5 to 123.5, 52 to 224
-     - eight retain banks, channels, band at y 136 to 140
+     - 35.0 to 125.2, 43.2 to 220.1
+     - eight retain banks, channels, band at y 127.2 to 136.1
    * - Framer east strip
-     - 123.5 to 160, 52 to 224
+     - 125.2 to 160, 43 to 220
      - tag array, gearbox, framer output, flight and launch registers of the
        four TX lanes
    * - South group
-     - 0 to 160, 0 to 52
-     - RX lanes, commit tracker, two flush banks, queue table and two
-       descriptor banks, with the flight registers of ``wc_commit_*`` at its
-       west end
+     - 0 to 160, 0 to 43
+     - RX lanes, commit tracker, flush banks, queue table and descriptor
+       banks, with the flight registers of ``wc_commit_*`` at its west end
    * - North strip
-     - 0 to 160, 224 to 256
+     - 0 to 160, 220 to 256
      - AHB slave, register bank, fabric half of the handshake
 
-Macros get a 2 um halo, and the channels between them are sized for their pin
-counts. Macro pins always face their logic.
+Every macro has a 1 um halo, kept free of cells by cutting the rows, and row
+pieces narrower than 2 um are dropped so that no cell lands between banks
+placed back to back.
 
 Pins. Every input has the driving cell ``BUFx4_ASAP7_75t_L`` and every output
 a load of 4 fF. The west and east pins are on M4 and the north and south pins
@@ -1049,91 +1108,116 @@ on M5.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 18 70
+   :widths: 12 10 12 66
 
    * - Edge
      - Count
+     - Pitch (um)
      - Order and position
    * - West
-     - 233
-     - ``core_clk`` at the centre, ``wc_app_*`` around it at y 90 to 170,
-       ``wc_commit_*`` and ``core_rst_n`` near the south end
+     - 232
+     - 0.576
+     - ``core_clk`` at the centre, ``wc_app_data`` above it (y 129 to 203),
+       then ``wc_app_valid``, ``wc_app_ready``, ``wc_app_desc`` and
+       ``wc_commit_*`` below it (y 127 to 68)
    * - North
      - 88
-     - ``fabric_clk`` at the centre, ``ahb_*`` and ``fabric_rst_n`` around it
+     - 0.864
+     - ``fabric_clk`` at the centre, ``fabric_rst_n`` and the AHB inputs
+       west of it, the AHB outputs east of it
    * - East
      - 213
+     - 0.864
      - from north to south in the PHY's lane order: TX0, TX1, TX2, TX3, RX0,
-       RX1, then ``phy_link_up``. Each lane's pins are contiguous at a
-       0.576 um pitch (24 um a lane), with its forwarded clock in the middle of
-       the group. The TX lanes span about y 90 to 186, around the band, and
-       the RX lanes about y 40 to 70.
+       RX1, then ``phy_link_up``, starting 4 um below the north edge with
+       2.6 um between lanes. Each lane's forwarded clock is in the middle of
+       its group. The TX lanes span about y 100 to 252, the RX lanes about
+       y 57 to 97, and ``phy_link_up`` is at about y 54.
    * - South
-     - 34
-     - ``scan_en``, ``scan_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 35
+     - 4.3
+     - ``core_rst_n``, ``scan_mode``, ``scan_en``, then ``scan_in[n]`` beside
+       ``scan_out[n]`` for each chain, spread over the edge
 
-Power grid. The macros draw 60 mW (5 mW for each ``fakeram_256x128`` and 2 mW
-for each other macro) and the cells an estimated 40 mW, about 140 mA at 0.7 V.
-The limit of 3% on each rail is 21 mV, so the effective resistance of each
-rail from its feed points must stay under 0.15 ohm. The block is fed on its
-M9 straps at points 50 um apart on each rail, standing in for the chip's
-bumps. The grid is sized for a current density of 5 uA/um\ :sup:`2`, which
-covers the retain array (57 mA over about 15,000 um\ :sup:`2`) with margin.
-Sheet resistances are from the platform's extraction rules (M5 0.46, M6 0.38,
-M8 0.34 and M9 0.36 ohm per square) and via resistances from its RC settings.
+Power grid. The macros draw 60 mW (5 mW for each ``fakeram_256x128`` and
+2 mW for each other macro) and the cells an estimated 40 mW, about 140 mA at
+0.7 V. The limit of 3% on each rail is 21 mV, so the effective resistance of
+each rail from its feed must stay under 0.15 ohm. The supply pins are the M9
+straps, which stand in for the chip's bumps and feed the grid along their
+whole length. VDD and VSS straps alternate, 5.4 um apart on M5 to M9.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 13 30 30 15
+   :widths: 12 13 75
 
    * - Layer
      - Direction
-     - Width and pitch per rail
-     - Drop path
-     - Drop (mV)
+     - Straps per net
    * - M9
      - vertical
-     - 5 um at 50 um, on the feed columns, VDD and VSS 25 um apart
-     - 12.5 mA per 50 um segment fed at both ends
-     - 5.6
+     - 1.6 um at 10.8 um, supply pins, 196 cuts to each M8 strap crossed
    * - M8
      - horizontal
-     - 1 um at 4.32 um, above the M6 strap of the same rail
-     - 50 um between M9 columns
-     - 2.3
+     - 1.6 um at 10.8 um, directly above the M6 strap of the same net
    * - M7
      - vertical
-     - via stacks with short pads, every 10.8 um along each M8 strap, at
-       least 8 cuts for each of V6 and V7
-     - 233 uA per stack
-     - 0.5
+     - no straps, only the stacked M6 to M8 vias along the whole strap
    * - M6
      - horizontal
-     - 0.288 um at 4.32 um
-     - 10.8 um between stacks
-     - 0.4
+     - 0.288 um at 10.8 um, two cuts to each M5 strap crossed
    * - M5
      - vertical
-     - 0.12 um at 2.16 um, joined to macro M4 straps at every crossing
-     - 4.32 um between M6 straps, and the M5 to M6 vias
-     - 0.4
+     - 0.12 um at 10.8 um, joined to the macro M4 straps at every crossing
+       and to the cell rails by V2 to V4 stacks
    * - M1, M2
      - horizontal
-     - 0.018 um rails on every row
-     - 2.16 um between M5 straps, and the M2 to M5 via stacks
-     - 0.3
+     - 0.018 um rails on every row, joined by V1 along their length
+
+The worst point is a retain bank (7.1 mA over 16.72 by 84 um) that only one
+M5 strap of a net crosses, which holds for one net of every bank. Its current
+rises through the M4 straps of the bank (110 per net), one V4 cut to the M5
+strap at each, the M5 strap, the M6 crossings every 10.8 um and the M6 and
+M8 pair to the nearest M9 strap. Sheet resistances are from the platform's
+extraction rules (M4 0.49, M5 0.46, M6 0.38 and M8 0.34 ohm per square) and
+cut resistances from its RC settings.
+
+.. list-table:: Drop at the worst point
+   :header-rows: 1
+   :widths: 60 25 15
+
+   * - Path
+     - Current
+     - Drop (mV)
+   * - Macro M4 strap, up to 10.1 um on one side of the M5 strap
+     - 39 uA on that side
+     - 1.0
+   * - V4, one cut at 11.8 ohm per M4 strap
+     - 65 uA
+     - 0.8
+   * - M5 strap, 3.8 ohm/um, M6 crossings 10.8 um apart
+     - 85 uA/um
+     - 4.8
+   * - V5, two cuts at 11.8 ohm per crossing
+     - 0.9 mA
+     - 5.4
+   * - M6 and M8 in parallel, 0.18 ohm/um, up to 5.4 um to an M9 strap on
+       each side
+     - 0.9 mA
+     - 0.5
+   * - V8 and the M9 strap
+     - 0.9 mA
+     - 0.03
    * - Total
      -
-     -
-     -
-     - 9.5
+     - 12.5
 
-The sum is taken at the worst point of each level, which overstates the drop,
-and corresponds to an effective resistance of 0.07 ohm at 140 mA, less than
-half of the bound. M7 carries only the via pads, so signals keep M7 for
-routing. The first full pass runs the static IR analysis with the same macro
-powers, and its figures are estimates because the macro power is not
-characterized.
+The sum takes the worst point of each level and so overstates the drop. It
+corresponds to an effective resistance of about 0.09 ohm at 140 mA, against
+the bound of 0.15. In the standard-cell area, at 5 uA/um\ :sup:`2`, the same
+sum gives about 8.4 mV. M7 is left to signals except over the M6 and M8
+straps. The static IR analysis of the first full pass measures the drop with
+the same macro powers, and its figures are estimates because the macro power
+is not characterized.
 
 Sign-off targets
 ================
@@ -1184,20 +1268,55 @@ check.
 Protocol models
 ===============
 
-The flush, commit and replay rules are model-checked in Murphi, with
-``make model``, before the commit and replay RTL is written. The message
-model (``model/mlw_messages.m``) runs at reduced sizes (two queues, a ring of four lines with 3-bit
-positions, two flush entries with 2-bit tags, 2-bit epochs and a flush after
-every two lines). It covers flush issue, completion acceptance, superseding,
-later_of, the sweep, link-down and replay with two retrains in a row, and the
-post-reset guard with a core reset and recovery, and it wraps retain
-positions, tags and epochs. Append and line sequences do not wrap in it, so
-their wrap-around is covered by the bench's wrap run. It checks safety
-(nothing committed that the partner lacks, ring and table bounds), not that
-commits keep coming under sustained traffic. The commit pipeline model
-(``model/mlw_commit_pipeline.m``) covers,
-cycle by cycle, the table and record updates, the acceptance window, the
-clear against an allocation in the same cycle, the drain against a sweep of
-the same queue and the order of reports. Their findings, what the models
-leave out and the decisions taken while writing them are added here when they
-have run.
+The flush, commit and replay rules are model-checked in Murphi with
+``make model``. Both models check ownership (no line freed and no append
+committed that the partner lacks, and the ring and table bounds), data (the
+partner holds what was appended), order (commits and reports of a queue only
+move forward) and liveness (every batch end is committed and reported).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Model
+     - Scope
+     - Size
+   * - ``model/mlw_messages.m``
+     - messages on the link: flush issue with the batch-end FIFO,
+       acceptance, superseding and the walk, later_of, the sweep, link-down
+       and replay with two link-downs in a row, a core reset with the guard
+       and recovery. Two queues, a ring of four lines, two table entries,
+       2-bit tags and epochs.
+     - about 16 million states, 144 s
+   * - ``model/mlw_commit_pipeline.m``
+     - the commit tracker cycle by cycle: table and record updates, the
+       candidate register and the walk, the acceptance window, the clear
+       against an allocation in the same cycle, the drain against a sweep of
+       the same queue and the order of reports. A ring of two lines with
+       wrapping positions and one link-down.
+     - about 200,000 states, 26 s
+
+The models leave out the wrap-around of append and line sequences, which the
+testbench's wrap run covers. The pipeline model leaves out two retrains in a
+row, the guard and core reset, which the message model covers, and neither
+model has the arbitration between the two RX lanes.
+
+Two rules come from the models. A completion must return within 4096 flushes
+of its flush (section Flush and commit), and recovery after a core reset
+follows the order given in section Resets. The models assume both.
+
+The earlier rules fail in the models as follows.
+
+* Without superseding (R18 in the *Mamore-MLW design review*), the message
+  model finds a late completion of an older flush that arrives after a newer
+  completion has freed the ring and the positions have wrapped. Its pointer
+  then counts a newly drained batch-end line as covered, and it commits an
+  append that the partner does not hold.
+* With a guard that also counts while the link is down (R20), the message
+  model finds a core reset followed by an outage that outlasts the guard. A
+  completion from before the reset, with tag 0 and epoch 0, then
+  matches the first flush after the reset and commits lines not yet durable.
+* With an allocation that wins over the clear at link-down (R15), the
+  pipeline model finds the link down with an entry of the old epoch still
+  outstanding. Its completion is dropped by the epoch check, so the table is
+  not empty while the link is down.
