@@ -57,6 +57,10 @@ package mlw_ref_pkg;
 
   bit          queue_enabled [QUEUE_IDS];
   bit          early_close_allowed [QUEUE_IDS];
+  bit          enable_unknown [QUEUE_IDS];
+  bit          undecided [QUEUE_IDS];
+  logic [63:0] undecided_desc [QUEUE_IDS];
+  int unsigned undecided_key [QUEUE_IDS];
   logic [31:0] next_seq [QUEUE_IDS];
   logic [31:0] committed [QUEUE_IDS];
   logic [31:0] line_seq_base [QUEUE_IDS];
@@ -151,6 +155,8 @@ package mlw_ref_pkg;
     for (int q = 0; q < QUEUE_IDS; q++) begin
       queue_enabled[q] = 0;
       early_close_allowed[q] = 0;
+      enable_unknown[q] = 0;
+      undecided[q] = 0;
       next_seq[q] = 0;
       committed[q] = 32'hFFFF_FFFF;
       line_seq_base[q] = 0;
@@ -178,6 +184,17 @@ package mlw_ref_pkg;
 
     queue = descriptor_queue(desc);
     length = descriptor_length(desc);
+
+    // enable written around the first beat, settled later from the block's registers
+    if (queue < num_queues && enable_unknown[queue] && length != 0 && length <= MAX_LENGTH) begin
+      if (undecided[queue])
+        report_error($sformatf("two appends of queue %0d while its enable was changing", queue));
+      undecided[queue] = 1;
+      undecided_desc[queue] = desc;
+      undecided_key[queue] = key;
+      return 0;
+    end
+
     if (queue >= num_queues || !queue_enabled[queue] || length == 0 || length > MAX_LENGTH) begin
       reject_count++;
       return 0;
@@ -346,6 +363,19 @@ package mlw_ref_pkg;
         break;
     end
     committed[queue] = seq;
+  endfunction
+
+  // outcome of an append that raced its queue's enable, read back from the block
+  function automatic void resolve_append(int queue, bit accepted);
+    bit enabled;
+    if (!undecided[queue])
+      return;
+    undecided[queue] = 0;
+    enable_unknown[queue] = 0;
+    enabled = queue_enabled[queue];
+    queue_enabled[queue] = accepted;
+    void'(accept_append(undecided_desc[queue], undecided_key[queue]));
+    queue_enabled[queue] = enabled;
   endfunction
 
   // NEXT_SEQ written while the queue is disabled

@@ -46,6 +46,7 @@ package mlw_bench_pkg;
   int  duplicate_percent = 0;
   int  duplicate_delay = 200;
   int  stale_percent = 0;
+  int  stale_burst_percent = 0;
   bit  deliver_while_down = 0;
   logic [31:0] ring_base [16];
   logic [4:0]  ring_log2 [16];
@@ -67,13 +68,22 @@ package mlw_bench_pkg;
     int          queue;
     logic [31:0] seq;
     realtime     capture;
+    bit          timed;
+    int          incarnation;
   } latency_record_t;
 
   latency_record_t latency_pending [$];
   realtime worst_latency = 0;
   int  latency_samples = 0;
+  int  latency_checked = 0;
   bit  latency_enable = 1;
   int  commit_reports = 0;
+  realtime link_event_time = 0;
+
+  // latency bound in core cycles, from one rx_fclk cycle after the capture edge to the launching edge
+  localparam int LATENCY_CYCLES = 10;
+  localparam int QUIET_BEFORE = 12;
+  localparam int QUIET_AFTER = 12;
 
   function automatic int unsigned take_key();
     next_key++;
@@ -81,12 +91,23 @@ package mlw_bench_pkg;
   endfunction
 
   // completion of a flush that follows a batch-end line, captured at the RX pins
-  function automatic void note_completion(int queue, logic [31:0] seq, realtime capture);
+  function automatic void note_completion(int queue, logic [31:0] seq, realtime capture, bit timed);
     latency_record_t record;
+    if (!seq_later(committed[queue], seq))
+      return;
     record.queue = queue;
     record.seq = seq;
     record.capture = capture;
+    record.timed = timed && (capture - link_event_time) > QUIET_BEFORE * core_period;
+    record.incarnation = incarnation;
     latency_pending.push_back(record);
+  endfunction
+
+  // another completion close behind may merge with the pending one, so the bound is not applied
+  function automatic void note_later_completion(realtime capture);
+    foreach (latency_pending[i])
+      if (capture - latency_pending[i].capture < QUIET_AFTER * core_period)
+        latency_pending[i].timed = 0;
   endfunction
 
   // report on wc_commit, timed at the edge that launched it
@@ -98,6 +119,8 @@ package mlw_bench_pkg;
       if (latency_pending[i].queue == queue && latency_pending[i].seq == seq) begin
         realtime latency;
         latency = report_time - latency_pending[i].capture;
+        if (latency_pending[i].timed)
+          latency_checked++;
         if (latency_enable) begin
           latency_samples++;
           if (latency > worst_latency)
@@ -109,6 +132,30 @@ package mlw_bench_pkg;
         latency_pending.delete(i);
       else
         i++;
+    end
+  endfunction
+
+  // own-queue reports still missing at the bound, judged at the edge given
+  function automatic void check_latency(realtime edge_time);
+    int i;
+    i = 0;
+    while (i < latency_pending.size()) begin
+      latency_record_t record;
+      record = latency_pending[i];
+      if (record.incarnation != incarnation || !seq_later(committed[record.queue], record.seq)
+          || link_event_time > record.capture - QUIET_BEFORE * core_period) begin
+        latency_pending.delete(i);
+        continue;
+      end
+      if (edge_time - record.capture > LATENCY_CYCLES * core_period + 0.001) begin
+        if (record.timed) begin
+          report_error($sformatf("queue %0d batch end %0h not reported %0d core cycles after its completion",
+                                 record.queue, record.seq, LATENCY_CYCLES));
+        end
+        latency_pending.delete(i);
+        continue;
+      end
+      i++;
     end
   endfunction
 

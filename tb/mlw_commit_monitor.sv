@@ -14,6 +14,8 @@ module mlw_commit_monitor (
 
   int reset_cycles = 0;
   int run_cycles = 0;
+  bit trace = 0;
+  initial trace = $test$plusargs("latency_trace");
 
   always @(negedge clk) begin
     if (core_in_reset) begin
@@ -37,9 +39,12 @@ module mlw_commit_monitor (
         if (commit_valid === 1'b1) begin
           if ($isunknown({commit_queue, commit_seq}))
             report_error("wc_commit report has unknown bits");
+          if (trace)
+            $display("commit %0.3f queue %0d seq %0h", $realtime - core_high, commit_queue, commit_seq);
           check_commit(int'(commit_queue), commit_seq);
           note_commit(int'(commit_queue), commit_seq, $realtime - core_high);
         end
+        check_latency($realtime - core_high);
       end
     end
   end

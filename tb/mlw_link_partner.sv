@@ -52,6 +52,15 @@ module mlw_link_partner (
   int           cut_frames = 0;
   int           reset_cycles = 0;
   int           run_cycles = 0;
+  int           stale_bursts = 0;
+  bit           latency_trace = 0;
+  initial latency_trace = $test$plusargs("latency_trace");
+
+  // newest completion that the block can have accepted, for the latency bound
+  bit           newest_valid = 0;
+  logic [11:0]  newest_tag = '0;
+  realtime      newest_capture = 0;
+  int           newest_walk = 0;
 
   // flush records, indexed by flush id
   longint       snapshot_store [$];
@@ -95,6 +104,7 @@ module mlw_link_partner (
     flush_due = 0;
     last_line_batch = 0;
     last_tag_valid = 0;
+    newest_valid = 0;
   endfunction
 
   // lines and flushes sent before the last core reset belong to an old image
@@ -193,6 +203,9 @@ module mlw_link_partner (
       report_error($sformatf("flush %03h sent %0.1f ns before the guard may end", tag, no_flush_before - launch));
     if (strict_flush_order && !flush_due)
       report_error($sformatf("flush %03h sent after %0d lines with no batch end", tag, lines_since_flush));
+    if (latency_trace)
+      $display("flush %0.3f tag %03h epoch %0d batch %b queue %0d seq %0h", launch, tag, beat[31:24],
+               last_line_batch, last_line_queue, last_line_batch_seq);
     last_tag = tag;
     last_tag_valid = 1;
     flushes_seen++;
@@ -233,6 +246,23 @@ module mlw_link_partner (
       stale.epoch = item.epoch - 8'd1 - 8'($urandom % 3);
       stale.due = launch + (completion_delay / 2) * core_period;
       schedule(1 - lane, stale);
+    end
+
+    // copies with the epoch wrong in one bit, every bit on both lanes, ahead of the real one
+    if (stale_burst_percent > 0 && flush_has_batch[id] && ($urandom % 100) < stale_burst_percent) begin
+      stale_bursts++;
+      for (int burst_lane = 0; burst_lane < 2; burst_lane++) begin
+        int rotation;
+        rotation = int'($urandom % 8);
+        for (int k = 0; k < 8; k++) begin
+          completion_t stale;
+          stale = item;
+          stale.genuine = 0;
+          stale.epoch = item.epoch ^ (8'h01 << ((k + rotation) % 8));
+          stale.due = launch + (completion_delay / 2) * core_period;
+          schedule(burst_lane, stale);
+        end
+      end
     end
     schedule(lane, item);
     if (duplicate_percent > 0 && ($urandom % 100) < duplicate_percent) begin
@@ -329,12 +359,18 @@ module mlw_link_partner (
 
   // link events
   always @(negedge phy_link_up) begin
+    link_event_time = $realtime;
+    if (latency_trace)
+      $display("link down %0.3f", $realtime);
     if (!core_in_reset && $realtime > core_release_time + 10 * core_period && epoch_known)
       partner_epoch = partner_epoch + 8'd1;
     forget_link_state();
   end
 
   always @(posedge phy_link_up) begin
+    link_event_time = $realtime;
+    if (latency_trace)
+      $display("link up %0.3f", $realtime);
     forget_link_state();
     replay_window = 1;
   end
@@ -352,16 +388,38 @@ module mlw_link_partner (
     completion_t item;
     int id;
     longint snapshot [QUEUE_IDS];
+    realtime capture;
     item = lane_queue[lane].pop_front();
     completions_sent++;
     id = item.flush_id;
+    capture = $realtime + rx_period[lane] * 1.5;
+    if (latency_trace)
+      $display("deliver %0.3f lane %0d tag %03h epoch %0d genuine %b partner epoch %0d", $realtime, lane, item.tag,
+               item.epoch, item.genuine, partner_epoch);
     if (item.genuine) begin
       for (int q = 0; q < QUEUE_IDS; q++)
         snapshot[q] = snapshot_store[id * QUEUE_IDS + q];
       make_durable(snapshot, snapshot_incarnation[id]);
-      if (flush_has_batch[id] && snapshot_incarnation[id] == incarnation
-          && item.epoch == partner_epoch)
-        note_completion(flush_queue[id], flush_batch_seq[id], $realtime + rx_period[lane] * 1.5);
+      if (snapshot_incarnation[id] == incarnation && item.epoch == partner_epoch && phy_link_up) begin
+        logic [11:0] distance;
+        bit timed;
+        distance = item.tag - newest_tag;
+        timed = newest_valid && distance == 12'd1
+                && capture - newest_capture >= (QUIET_BEFORE + 2 * newest_walk) * core_period;
+        note_later_completion(capture);
+        if (latency_trace)
+          $display("completion %0.3f lane %0d tag %03h epoch %0d capture %0.3f batch %b queue %0d seq %0h timed %b newest %b %03h walk %0d",
+                   $realtime, lane, item.tag, item.epoch, capture, flush_has_batch[id], flush_queue[id],
+                   flush_batch_seq[id], timed, newest_valid, newest_tag, newest_walk);
+        if (flush_has_batch[id])
+          note_completion(flush_queue[id], flush_batch_seq[id], capture, timed);
+        if (!newest_valid || (distance != 0 && distance <= 12'd64)) begin
+          newest_walk = newest_valid ? int'(distance) - 1 : 64;
+          newest_tag = item.tag;
+          newest_valid = 1;
+          newest_capture = capture;
+        end
+      end
     end
     return {item.epoch, item.tag};
   endfunction

@@ -206,6 +206,7 @@ module mlw_tb;
              test_name, seed, accepted_appends, accepted_payload, new_lines_seen, frames_seen, flushes_seen);
     $display("bench: %0d completions sent, %0d commit reports, %0d replayed lines, %0d cut frames, %0.1f us",
              completions_sent, commit_reports, u_partner.replay_lines, u_partner.cut_frames, $realtime / 1000.0);
+    $display("bench: %0d commits held to the latency bound, %0d stale bursts", latency_checked, u_partner.stale_bursts);
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -548,7 +549,9 @@ module mlw_tb;
     if (latency_samples == 0)
       report_error("no commit latency was measured");
     $display("FIGURE commit_latency_core_cycles %0.2f", worst_latency / core_period);
-    $display("bench: %0d latency samples", latency_samples);
+    $display("bench: %0d latency samples, %0d held to the bound", latency_samples, latency_checked);
+    if (latency_checked == 0)
+      report_error("no completion was held to the commit latency bound");
     check_queue_registers();
   endtask
 
@@ -562,6 +565,7 @@ module mlw_tb;
     completion_jitter = 400;
     duplicate_percent = 5;
     stale_percent = 5;
+    stale_burst_percent = 100;
     gap_percent = 10 + $urandom % 30;
     count = 300;
     void'($value$plusargs("appends=%d", count));
@@ -624,6 +628,11 @@ module mlw_tb;
       push_append(i % 4, 64, 1);
     measure(256 * 64, "short_batch_payload_bits_per_cycle_64b", bits);
     wait_committed(12000);
+
+    // headers that cross byte 256, so a full line and its batch-end line close together
+    for (int i = 0; i < 320; i++)
+      push_append(i % 4, LINE_BYTES - HEADER_BYTES + 1 + $urandom % (HEADER_BYTES - 1) + LINE_BYTES * ($urandom % 3), 1);
+    wait_committed(12000);
     check_queue_registers();
   endtask
 
@@ -655,16 +664,20 @@ module mlw_tb;
 
   // retrain: drops mid-frame, two in a row, late and lost completions
   task automatic test_retrain();
+    int replay_flush;
+    int limit;
+
     completion_delay = 500;
     completion_jitter = 100;
     duplicate_percent = 10;
     stale_percent = 10;
+    stale_burst_percent = 60;
     gap_percent = 10;
-    setup_queues(4);
+    setup_queues(num_queues);
     wait_guard();
     traffic_on = 1;
     fork
-      background_traffic(4, 20);
+      background_traffic(num_queues, 20);
     join_none
     cycles(2000);
 
@@ -684,6 +697,16 @@ module mlw_tb;
     cycles(2000);
     check_link_status(1, "after two retrains");
 
+    // short outages until the epoch has passed 32
+    for (int i = 0; i < 36; i++) begin
+      set_link(0);
+      cycles(16 + $urandom % 24);
+      set_link(1);
+      cycles(60 + $urandom % 200);
+    end
+    cycles(1500);
+    check_link_status(1, "after many retrains");
+
     // lost completions
     drop_percent = 40;
     cycles(2000);
@@ -700,19 +723,42 @@ module mlw_tb;
     traffic_on = 0;
     wait_appends_sent();
     stale_percent = 0;
+    stale_burst_percent = 0;
     duplicate_percent = 0;
+    completion_jitter = 0;
 
-    // last batches retained through a retrain: only the replay flush can commit them
+    // last batch of every queue retained through a retrain, so only the sweep of the replay
+    // flush can commit them, and full lines drained behind the replay
     hold_completions = 1;
     final_batches(enable_mask);
     wait_appends_sent();
-    for (int q = 0; q < 4; q++)
+    for (int q = 0; q < num_queues; q++)
       wait_sent(q, 3000);
     cycles(100);
     set_link(0);
     cycles(50);
+    replay_flush = flushes_seen;
     set_link(1);
+    push_append(0, LINE_BYTES - HEADER_BYTES, 0);
+    push_append(1, LINE_BYTES - HEADER_BYTES, 0);
+    limit = 0;
+    while (flushes_seen == replay_flush && limit < 5000) begin
+      @(posedge core_clk);
+      limit++;
+    end
     hold_completions = 0;
+    limit = 0;
+    while (!u_partner.newest_valid && limit < 5000) begin
+      @(posedge core_clk);
+      limit++;
+    end
+    if (!u_partner.newest_valid)
+      report_error("the replay flush was never completed");
+    cycles(LATENCY_CYCLES + num_queues + 3);
+    for (int q = 0; q < num_queues; q++)
+      if (uncommitted_batches(q) > 0)
+        report_error($sformatf("queue %0d: batch end %0h not reported after the sweep of the replay flush",
+                               q, last_batch_seq[q]));
     wait_committed(20000);
     check_link_status(1, "end");
     check_queue_registers();
@@ -965,6 +1011,54 @@ module mlw_tb;
       report_error($sformatf("%s (%s %03h size %0d) did not get ERROR", what, write ? "write" : "read", addr, size));
   endtask
 
+  // QUEUE_ENABLE written against the first beat of an append of that queue, swept over the
+  // cycle in which the enable takes effect. The append must be accepted whole or rejected whole.
+  task automatic enable_race(int queue);
+    int accepted_count;
+    int rejected_count;
+    logic [15:0] others;
+    others = enable_mask & ~(16'h1 << queue);
+    accepted_count = 0;
+    rejected_count = 0;
+    for (int offset = 0; offset < 40; offset++) begin
+      logic [31:0] seq_value;
+      logic [31:0] reject_value;
+      bit accepted;
+      set_enables(others);
+      enable_unknown[queue] = 1;
+      fork
+        set_enables(others | (16'h1 << queue));
+        begin
+          cycles(offset);
+          push_append(queue, 17 + $urandom % 48, 0);
+        end
+      join
+      wait_appends_sent();
+      reg_read(queue_reg(queue, QREG_NEXT_SEQ), seq_value);
+      reg_read(REG_REJECT_COUNT, reject_value);
+      accepted = seq_value == next_seq[queue] + 32'd1;
+      if (!accepted && seq_value != next_seq[queue])
+        report_error($sformatf("enable race %0d: NEXT_SEQ moved from %08h to %08h", offset, next_seq[queue],
+                               seq_value));
+      if (reject_value != 32'(reject_count + (accepted ? 0 : 1)))
+        report_error($sformatf("enable race %0d: REJECT_COUNT %0d with the append %s", offset, reject_value,
+                               accepted ? "accepted" : "rejected"));
+      if (!undecided[queue])
+        report_error($sformatf("enable race %0d: the append was not seen", offset));
+      resolve_append(queue, accepted);
+      if (accepted)
+        accepted_count++;
+      else
+        rejected_count++;
+    end
+    set_enables(others);
+    wait_sent(queue, 400);
+    set_enables(others | (16'h1 << queue));
+    if (accepted_count == 0 || rejected_count == 0)
+      report_error($sformatf("enable race: %0d appends accepted and %0d rejected, the sweep missed the edge",
+                             accepted_count, rejected_count));
+  endtask
+
   // register map, access rules and errors
   task automatic test_registers();
     logic [31:0] value;
@@ -1081,6 +1175,7 @@ module mlw_tb;
     reg_write(REG_REJECT_COUNT, 32'hA5A5_0000);
     reg_expect(REG_REJECT_COUNT, 32'h0);
     reject_count = 0;
+    enable_race(3);
 
     // guard, commits and retained lines
     wait_guard();

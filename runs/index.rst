@@ -1,0 +1,52 @@
+====
+Runs
+====
+
+One row for each run that decided something. Timing is at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV and 28 ps setup uncertainty; WNS and TNS are
+for ``core_clk`` unless the record says otherwise. Figures that rest on the
+typical-only SRAM views are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - First placement, 14 queues
+     - d12e937 with an uncommitted top
+     - placement
+     - +50.4 (TX windows -53.0)
+     - 0 (TX -6,317)
+     - not timed
+     - not routed
+     - not routed
+     - 8,110
+     - `first placement <first_placement.rst>`_
+   * - Mutation and coverage, first bench
+     - f032c98
+     - RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `mutants <mutants_first.rst>`_
+   * - Early sign-off of the constraints
+     - 02e9743 and later
+     - placement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `constraints <constraints_early.rst>`_
