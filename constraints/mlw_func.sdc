@@ -102,8 +102,15 @@ set_max_delay -ignore_clock_latency -from $async_inputs 800
 # reason: an asynchronous level has no hold relation
 set_false_path -hold -from $async_inputs
 
-# scan ports carry no functional data
-# reason: scan_in is read only while scan_en is 1, which case analysis excludes here
-set_false_path -from [get_ports scan_in*]
-# reason: scan_out only shifts while scan_en is 1, which case analysis excludes here
-set_false_path -to [get_ports scan_out*]
+# scan ports: each chain against its own clock, at the shift budget
+# case analysis on scan_en already removes the scan_in paths here, so no exception is needed
+set chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk
+                  core_clk core_clk core_clk core_clk fabric_clk rx_fclk0 rx_fclk1}
+for {set chain 0} {$chain < 16} {incr chain} {
+  set clock [lindex $chain_clocks $chain]
+  set mean [at_mean_arrival $clock]
+  set_input_delay {*}$mean -max 5000 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$mean -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$mean -max 5000 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$mean -min 0 [get_ports "scan_out\[$chain\]"]
+}

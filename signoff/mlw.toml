@@ -35,6 +35,13 @@ model = ["sim/macros/fakeram7_64x28.sv"]
 name = "fakeram_32x46"
 model = ["sim/macros/fakeram_32x46.sv"]
 
+# scan ports keep the shift budget in the functional mode too
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
