@@ -71,14 +71,17 @@ $(BUILD)/floorplan/mlw.odb: $(BUILD)/stamps/floorplan
 # global placement, chain stitching, repair and legal placement
 place: $(BUILD)/place/mlw.odb
 
-PLACE_SCRIPTS := $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/report_units.tcl
+PLACE_SCRIPTS := $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/report_units.tcl flow/check_place.tcl
 
 $(BUILD)/stamps/place: FORCE $(BUILD)/floorplan/mlw.odb
-	$(call stamp,$(BUILD)/floorplan/mlw.odb $(PLACE_SCRIPTS) $(SDC_FUNC),)
+	$(call stamp,$(BUILD)/floorplan/mlw.odb $(PLACE_SCRIPTS) $(SDC_FUNC) $(SDC_SHIFT),)
 
+# placement, constraints, macros and supplies are checked in both modes before the stage counts as built
 $(BUILD)/place/mlw.odb: $(BUILD)/stamps/place
 	@mkdir -p $(@D)
 	$(call run_layout,flow/place.tcl,$(@D)/place.log)
+	SDC_FILE=$(SDC_FUNC) $(call run_layout,flow/check_place.tcl,$(@D)/check_func.log) || { grep '^FAIL' $(@D)/check_func.log || tail -n 5 $(@D)/check_func.log; exit 1; }
+	SDC_FILE=$(SDC_SHIFT) $(call run_layout,flow/check_place.tcl,$(@D)/check_shift.log) || { grep '^FAIL' $(@D)/check_shift.log || tail -n 5 $(@D)/check_shift.log; exit 1; }
 
 # floorplan and scan targets held against the placed design
 check: $(BUILD)/place/mlw.odb
@@ -90,8 +93,91 @@ picture: $(BUILD)/place/mlw.png
 $(BUILD)/place/mlw.png: $(BUILD)/place/mlw.odb flow/picture.tcl
 	$(call run_picture,flow/picture.tcl,$(BUILD)/place/picture.log)
 
+# clock trees, root padding, TX lane branches, setup and hold repair
+.PHONY: cts route final gds clocks
+
+cts: $(BUILD)/cts/mlw.odb
+
+CTS_SCRIPTS := $(FLOW_COMMON) flow/corners.tcl flow/clock_tree_helpers.tcl flow/cts.tcl flow/report_units.tcl
+
+$(BUILD)/stamps/cts: FORCE $(BUILD)/place/mlw.odb
+	$(call stamp,$(BUILD)/place/mlw.odb $(CTS_SCRIPTS) $(SDC_FUNC),)
+
+$(BUILD)/cts/mlw.odb: $(BUILD)/stamps/cts
+	@mkdir -p $(@D)
+	$(call run_layout,flow/cts.tcl,$(@D)/cts.log)
+
+# global route, repair on its wires, detailed route
+route: $(BUILD)/route/mlw.odb
+
+ROUTE_SCRIPTS := $(FLOW_COMMON) flow/corners.tcl flow/clock_tree_helpers.tcl flow/route.tcl flow/report_units.tcl
+
+$(BUILD)/stamps/route: FORCE $(BUILD)/cts/mlw.odb
+	$(call stamp,$(BUILD)/cts/mlw.odb $(ROUTE_SCRIPTS) $(SDC_FUNC),)
+
+$(BUILD)/route/mlw.odb: $(BUILD)/stamps/route
+	@mkdir -p $(@D)
+	$(call run_layout,flow/route.tcl,$(@D)/route.log)
+
+# fill, extraction and the sign-off views
+final: $(BUILD)/final/mlw.odb
+
+FINAL_SCRIPTS := $(FLOW_COMMON) flow/corners.tcl flow/clock_tree_helpers.tcl flow/finish.tcl flow/report_units.tcl
+
+$(BUILD)/stamps/final: FORCE $(BUILD)/route/mlw.odb
+	$(call stamp,$(BUILD)/route/mlw.odb $(FINAL_SCRIPTS) $(SDC_FUNC),)
+
+$(BUILD)/final/mlw.odb: $(BUILD)/stamps/final
+	@mkdir -p $(@D)
+	$(call run_layout,flow/finish.tcl,$(@D)/finish.log)
+
+# the macros have no layout in the platform and stay black boxes
+gds: $(BUILD)/final/mlw.gds
+
+$(BUILD)/final/mlw.gds: $(BUILD)/final/mlw.odb flow/stream_gds.py
+	$(call run_stream,$(BUILD)/final/mlw.def,$@,fake.*,$(BUILD)/final/stream.log) || { tail $(BUILD)/final/stream.log; exit 1; }
+
+# clock latency, slew and the lane windows, one corner a session
+clocks: $(BUILD)/final/clocks_ss.rpt $(BUILD)/final/clocks_ff.rpt
+
+$(BUILD)/final/clocks_%.rpt: $(BUILD)/final/mlw.odb flow/clock_report.tcl
+	REPORT_STAGE=final REPORT_CORNER=$* $(call run_layout,flow/clock_report.tcl,$(BUILD)/final/clock_report_$*.log)
+
+$(BUILD)/final/mlw.png: $(BUILD)/final/mlw.odb flow/picture.tcl
+	PICTURE_STAGE=final $(call run_picture,flow/picture.tcl,$(BUILD)/final/picture.log)
+
 model:
 	$(MAKE) -C model
 
 clean:
 	rm -rf $(BUILD)
+
+# continuous integration
+CI_OUT ?= build/ci
+CI_CORES ?= 8
+CI_STEPS := ci-function ci-flow equiv ci-early check
+
+include tools/eqcheck.mk
+
+.PHONY: ci $(CI_STEPS)
+
+# every step runs, so that one failure does not hide the next
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then result=PASS; passed=$$((passed + 1)); \
+	  else result=FAIL; failed=$$((failed + 1)); fi; \
+	  echo "$$result $$step in $$(($$(date +%s) - start)) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function:
+	signoff run signoff/mlw.toml -j $(CI_CORES) --only lock,design,bench,mutants --out $(CI_OUT)/function
+
+ci-flow:
+	$(MAKE) --no-print-directory synth floorplan place
+
+ci-early: $(BUILD)/place/mlw.odb
+	signoff run signoff/mlw.toml -j $(CI_CORES) --early $(BUILD)/place/mlw.def --out $(CI_OUT)/early
