@@ -1,7 +1,10 @@
 -- Reduced sizes: 2 queues, a retain ring of 4 lines with 3-bit positions,
--- 2 flush table entries with 2-bit tags, 2-bit epochs and a flush after every
--- 2 lines. Append and line sequences do not wrap here (each queue makes at
--- most 2 appends per life of the block), so later_of is a plain maximum.
+-- 2 flush table entries with 2-bit tags, 2-bit epochs, a flush after every
+-- 2 lines and a batch-end FIFO of 2. Append and line sequences do not wrap
+-- here (each queue makes at most 2 appends per life of the block), so
+-- later_of is a plain maximum. A completion is taken whole in one step,
+-- walk included, so the walk is never cut by a link down here and both
+-- lanes are one unordered set. The commit pipeline model has the cycles.
 
 const
   QUEUES: 2;
@@ -12,6 +15,7 @@ const
   SERIALS: 8;
   EPOCHS: 4;
   EVERY: 2;
+  FIFO_DEPTH: 2;
   APPENDS: 2;
   LINES: 4;
   TX_DEPTH: 2;
@@ -37,6 +41,8 @@ type
   tx_count_t: 0..TX_DEPTH;
   rx_slot_t: 0..RX_DEPTH-1;
   count_t: 0..EVERY;
+  fifo_slot_t: 0..FIFO_DEPTH-1;
+  fifo_count_t: 0..FIFO_DEPTH;
 
   due_t: enum { NO_FLUSH, FLUSH_AFTER_LINE, FLUSH_AFTER_REPLAY };
   kind_t: enum { LINE, FLUSH };
@@ -82,6 +88,18 @@ type
     position: position_t;
   end;
 
+  batch_t: record
+    position: position_t;
+    queue: queue_t;
+    append: append_t;
+  end;
+
+  sent_batch_t: record
+    valid: boolean;
+    queue: queue_t;
+    append: append_t;
+  end;
+
 var
   -- block
   enabled: boolean;
@@ -96,6 +114,9 @@ var
   replay_end: position_t;
   due: due_t;
   lines_since_flush: count_t;
+  fifo: array [fifo_slot_t] of batch_t;
+  fifo_count: fifo_count_t;
+  carry: sent_batch_t;
   flush_head: serial_t;
   flush_tail: serial_t;
   table: array [entry_t] of flush_entry_t;
@@ -114,6 +135,7 @@ var
 
   -- write cache and checker bookkeeping
   reported: array [queue_t] of committed_t;
+  last_sent: sent_batch_t;
   last_batch: array [queue_t] of committed_t;
   append_line: array [queue_t] of array [append_t] of line_t;
   life: life_t;
@@ -166,6 +188,24 @@ begin
   undefine tx[tx_count];
 end;
 
+procedure fifo_pop();
+begin
+  for i: fifo_slot_t do
+    if i + 1 < fifo_count then
+      fifo[i] := fifo[i + 1];
+    endif;
+  endfor;
+  fifo_count := fifo_count - 1;
+  undefine fifo[fifo_count];
+end;
+
+procedure clear_sent(var sent: sent_batch_t);
+begin
+  sent.valid := false;
+  undefine sent.queue;
+  undefine sent.append;
+end;
+
 procedure commit(queue: queue_t; append: append_t);
 begin
   if append > committed[queue] then
@@ -187,6 +227,7 @@ end;
 ruleset queue: queue_t; batch_end: boolean do
   rule "append and drain"
     enabled & next_append[queue] < APPENDS & !ring_full()
+    & (!batch_end | fifo_count < FIFO_DEPTH)
   ==>
   var append: append_t;
   begin
@@ -201,6 +242,10 @@ ruleset queue: queue_t; batch_end: boolean do
       pending[queue].append := append;
       pending[queue].position := retain_tail;
       last_batch[queue] := append;
+      fifo[fifo_count].position := retain_tail;
+      fifo[fifo_count].queue := queue;
+      fifo[fifo_count].append := append;
+      fifo_count := fifo_count + 1;
     endif;
     next_append[queue] := append + 1;
     next_line[queue] := next_line[queue] + 1;
@@ -210,14 +255,31 @@ endruleset;
 
 -- framer sends a line, first time or replay
 
+-- A flush owed while flushes are not allowed (post-reset guard) lets lines
+-- go on, and the owed flush then carries the latest batch end sent.
 rule "send line"
-  link_up & due = NO_FLUSH & tx_count < TX_DEPTH
+  link_up & (due = NO_FLUSH | !guard_over) & tx_count < TX_DEPTH
   & send != (replaying ? replay_end : retain_tail)
 ==>
 var message: message_t;
 var line: retain_tag_t;
+var sent_batch: boolean;
 begin
   line := retain[send % RING];
+  sent_batch := fifo_count > 0 & fifo[0].position = send;
+  assert replaying | (line.batch_end = sent_batch) "batch end sent first time is not at the fifo head";
+  if sent_batch then
+    if !replaying then
+      carry.valid := true;
+      carry.queue := fifo[0].queue;
+      carry.append := fifo[0].append;
+      last_sent.valid := true;
+      last_sent.queue := line.queue;
+      last_sent.append := line.append;
+    endif;
+    fifo_pop();
+  endif;
+
   undefine message;
   message.kind := LINE;
   message.queue := line.queue;
@@ -234,7 +296,7 @@ begin
     endif;
   elsif line.batch_end then
     due := FLUSH_AFTER_LINE;
-  else
+  elsif due = NO_FLUSH then
     lines_since_flush := lines_since_flush + 1;
     if lines_since_flush = EVERY then
       due := FLUSH_AFTER_LINE;
@@ -242,9 +304,12 @@ begin
   endif;
 end;
 
--- A completion is assumed to return within TAGS flushes while the link stays
--- up (4096 flushes take at least 4096 cycles, beyond any flight), so a tag is
--- not reused while its last flush or completion of this link life is in flight.
+-- Assumption: a completion returns within 4096 flushes of its own flush
+-- while the link stays up, as the specification states for the partner (the
+-- tags are 12-bit flush serials). Here that bound is TAGS flushes, so a tag
+-- is not reused while a flush or completion of this link life with that tag
+-- is in flight. Without it a late completion is taken for the newer flush
+-- with the same tag and frees lines the partner does not hold.
 function tag_in_flight(tag: tag_t): boolean;
 begin
   return (exists i: tx_slot_t do
@@ -260,23 +325,21 @@ rule "send flush"
   & !tag_in_flight(flush_tail % TAGS)
 ==>
 var message: message_t;
-var last: position_t;
-var line: retain_tag_t;
 var entry: entry_t;
 begin
   entry := flush_tail % ENTRIES;
   table[entry].pointer := send;
   table[entry].epoch := epoch;
-  table[entry].has_batch := false;
-  if due = FLUSH_AFTER_LINE then
-    last := (send + POSITIONS - 1) % POSITIONS;
-    line := retain[last % RING];
-    if line.batch_end & pending[line.queue].valid & pending[line.queue].position = last then
-      table[entry].has_batch := true;
-      table[entry].queue := line.queue;
-      table[entry].append := pending[line.queue].append;
-    endif;
+  table[entry].has_batch := carry.valid;
+  if carry.valid then
+    table[entry].queue := carry.queue;
+    table[entry].append := carry.append;
   endif;
+  assert table[entry].has_batch = last_sent.valid
+         & (last_sent.valid -> table[entry].queue = last_sent.queue & table[entry].append = last_sent.append)
+         "flush does not carry the batch end sent before it";
+  clear_sent(carry);
+  clear_sent(last_sent);
 
   undefine message;
   message.kind := FLUSH;
@@ -337,6 +400,8 @@ ruleset slot: rx_slot_t do
   var old_head: position_t;
   var position: position_t;
   var index: index_t;
+  var old_flush_head: serial_t;
+  var superseded: flush_entry_t;
   begin
     completion := rx[slot];
     undefine rx[slot];
@@ -362,11 +427,7 @@ ruleset slot: rx_slot_t do
       assert completion.serial = serial & completion.life = life & !completion.old "completion accepted for another flush";
 
       -- supersede older flushes
-      for k: serial_t do
-        if serial_distance(flush_head, k) <= offset then
-          undefine table[k % ENTRIES];
-        endif;
-      endfor;
+      old_flush_head := flush_head;
       flush_head := (serial + 1) % SERIALS;
 
       -- own queue, then sweep
@@ -380,6 +441,25 @@ ruleset slot: rx_slot_t do
           pending[queue].valid := false;
           undefine pending[queue].append;
           undefine pending[queue].position;
+        endif;
+      endfor;
+
+      -- walk the superseded entries
+      for k: serial_t do
+        if serial_distance(old_flush_head, k) < offset then
+          superseded := table[k % ENTRIES];
+          if superseded.has_batch then
+            commit(superseded.queue, superseded.append);
+          endif;
+        endif;
+      endfor;
+
+      -- every batch end carried up to t is committed
+      for k: serial_t do
+        if serial_distance(old_flush_head, k) <= offset then
+          superseded := table[k % ENTRIES];
+          assert !superseded.has_batch | superseded.append <= committed[superseded.queue] "retired batch end left uncommitted";
+          undefine table[k % ENTRIES];
         endif;
       endfor;
     endif;
@@ -398,6 +478,8 @@ begin
   due := NO_FLUSH;
   replaying := false;
   undefine replay_end;
+  clear_sent(carry);
+  clear_sent(last_sent);
   downs := downs + 1;
   life := life + 1;
 end;
@@ -442,6 +524,10 @@ begin
   undefine replay_end;
   due := NO_FLUSH;
   lines_since_flush := 0;
+  undefine fifo;
+  fifo_count := 0;
+  clear_sent(carry);
+  clear_sent(last_sent);
   flush_head := 0;
   flush_tail := 0;
   undefine table;
@@ -483,11 +569,12 @@ begin
   guard_over := true;
 end;
 
--- Software recovery after the guard: the write cache restarts each queue
--- after its last reported append, and the next line sequence continues from
--- the partner's own count, so that no new line is taken for a duplicate.
+-- Software recovery once no beat from before the reset is in flight, which
+-- may be before the guard ends: the write cache restarts each queue after its
+-- last reported append, and the next line sequence continues from the
+-- partner's own count, so that no new line is taken for a duplicate.
 rule "recovery"
-  !enabled & guard_over
+  !enabled & !old_in_flight()
 ==>
 begin
   for queue: queue_t do
@@ -512,6 +599,10 @@ begin
   undefine replay_end;
   due := NO_FLUSH;
   lines_since_flush := 0;
+  undefine fifo;
+  fifo_count := 0;
+  clear_sent(carry);
+  clear_sent(last_sent);
   flush_head := 0;
   flush_tail := 0;
   undefine table;
@@ -536,6 +627,11 @@ begin
 end;
 
 -- ownership and order
+
+invariant "batch-end FIFO holds unsent lines only"
+  forall i: fifo_slot_t do
+    i < fifo_count -> distance(send, fifo[i].position) < distance(send, retain_tail)
+  endforall;
 
 invariant "no more lines retained than the ring holds"
   distance(retain_head, send) <= distance(retain_head, retain_tail)
