@@ -103,7 +103,6 @@ set_max_delay -ignore_clock_latency -from $async_inputs 800
 set_false_path -hold -from $async_inputs
 
 # scan ports: each chain against its own clock, at the shift budget
-# case analysis on scan_en already removes the scan_in paths here, so no exception is needed
 set chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk
                   core_clk core_clk core_clk core_clk fabric_clk rx_fclk0 rx_fclk1}
 for {set chain 0} {$chain < 16} {incr chain} {
@@ -114,3 +113,8 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set_output_delay {*}$mean -max 5000 [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$mean -min 0 [get_ports "scan_out\[$chain\]"]
 }
+
+# reason: scan_in is shifted only with scan_en at 1, never in this mode; its hold check stays
+set_false_path -setup -from [get_ports scan_in*]
+# reason: scan_out only carries shifted data with scan_en at 1, never in this mode; its hold check stays
+set_false_path -setup -to [get_ports scan_out*]
