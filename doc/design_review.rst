@@ -49,7 +49,8 @@ the specification and what covers it. Bench runs are named by their
      - serious
      - A 64-entry sideband FIFO in flops gives each beat's queue, bytes, kind
        and batch end.
-     - ``+test=random`` with appends interleaved across queues
+     - ``+test=random`` with appends interleaved across queues,
+       ``+test=short_batches`` with batch-end headers straddling byte 256
    * - R5
      - Two stacks of four 84 um retain banks are 336 um tall in a 256 um die,
        and rotated they are wider than the die.
@@ -76,14 +77,17 @@ the specification and what covers it. Bench runs are named by their
        workload stated as group commit, and the bound tabulated against batch
        size and round trip. Padding stays because the link carries full
        lines.
-     - ``+test=workload`` figure lines as goals, ``+test=short_batch``
+     - ``+test=workload`` figure lines as goals, ``+test=short_batches``
    * - R8
      - A completion that outlives two retrains matches a new flush with the
        same tag under a one-bit epoch and commits lines still in flight.
      - serious
      - An 8-bit epoch.
      - ``model/mlw_messages.m`` with two link-downs in a row,
-       ``+test=retrain`` with back-to-back retrains and late completions
+       ``+test=retrain`` with back-to-back retrains, late completions and
+       more than 32 retrains in one run, and stale completions whose epoch
+       differs from the current one in each single bit, there and in
+       ``+test=random``
    * - R9
      - Resetting only one pointer of an RX crossing FIFO, by link-down or by a
        core reset with ``rx_fclk`` stopped, changes two Gray bits at once and
@@ -103,7 +107,7 @@ the specification and what covers it. Bench runs are named by their
        halves of the handshake, and ``core_ready`` gives core addresses an
        ERROR response.
      - ``+test=core_reset``, ``+test=fabric_reset``, ``+test=reset_min``,
-       ``+test=regs``
+       ``+test=registers``
    * - R11
      - A core reset with the link up resets the epoch while old completions
        are in flight, so an old completion frees new lines that are not yet
@@ -124,7 +128,8 @@ the specification and what covers it. Bench runs are named by their
        read and its write-back of that pointer is lost.
      - minor
      - Descriptor writes to an enabled queue get ERROR.
-     - ``+test=regs``
+     - ``+test=registers``, with an enable write racing the first beat of an
+       append at 40 offsets
    * - R14
      - An idle close and an append to the same queue in one cycle both write
        the fill offset.
@@ -145,7 +150,7 @@ the specification and what covers it. Bench runs are named by their
      - minor
      - Modular comparison, and retain pointers one bit wider than the index.
      - ``+test=wrap`` with sequences preset near wrap-around and the ring
-       filled
+       filled, every batch end held to the commit latency as for R21
    * - R17
      - About 2,170 macro input pins each need hold buffers at the fast corner,
        2,000 to 4,000 cells not in the cell estimate.
@@ -189,7 +194,12 @@ the specification and what covers it. Bench runs are named by their
      - A 16-entry batch-end FIFO in the framer carries each batch end from
        drain to send, and the flush after a batch-end line carries its queue
        and sequence. The record is kept for the sweep and the replay flush.
-     - ``+test=short_batch``, ``model/mlw_commit_pipeline.m``
+     - ``model/mlw_commit_pipeline.m``, ``+test=workload``,
+       ``+test=short_batches`` and ``+test=wrap``, in which every batch end
+       is reported within the commit latency of the specification after the
+       completion of its own flush while the tracker is idle, and
+       ``+test=retrain``, whose replay flush sweeps every queue and reports
+       each batch end within 10 + ``NUM_QUEUES`` + 3 cycles
    * - R22
      - Merging a batch end's flush into one already queued leaves the last
        batch of a burst without a flush, and it never commits.
@@ -197,7 +207,7 @@ the specification and what covers it. Bench runs are named by their
      - A flush follows every batch-end line. Flushes are merged only while
        the post-reset guard holds them back, and the merged flush carries the
        latest batch end sent.
-     - ``+test=short_batch``, ``+test=random``
+     - ``+test=short_batches``, ``+test=random``
    * - R23
      - With all 16 queues active, 64-byte appends fall to about 37 bits a
        cycle because slot pressure closes a line per append.

@@ -770,6 +770,13 @@ A launch flop placed more than a few microns from its buffer, or one that
 ends up more than 47 ps from the mean arrival, loses this margin. Such flops
 are listed as registers clocked apart for pin timing.
 
+The TX ports carry a multicycle path of 0 for setup and -1 for hold from
+``core_clk`` to each ``tx_fclk``. Setup and hold are then both checked on the
+falling edge that comes from the same ``core_clk`` rising edge as the launch.
+The testbench's link partner samples every lane on the ``tx_fclk`` rising
+edge, half a cycle later, and checks every beat, which serves as the
+functional check of this exception.
+
 RX window. Data are valid from 250 ps before to 250 ps after the
 ``rx_fclk`` rising edge at the pins, which is an input delay of 0.691 ns
 (max) and 0.250 ns (min) against the pin.
@@ -821,9 +828,9 @@ the block, so about 1.2 ns remains inside for each, against which a registered
 AHB interface needs a few hundred picoseconds.
 
 Scan ports. In both modes ``scan_in`` and ``scan_out`` have 5 ns in and out
-against the clock of their chain. In ``func`` they get this budget rather
-than a false path, because case analysis on ``scan_en`` already removes every path from
-``scan_in``, and a false path that matches no path is an error at sign-off.
+against the clock of their chain. In ``func`` their setup is cut by a false
+path, because they never carry data outside shift, and their hold checks
+stay.
 
 Internal stages. With 0.941 ns less 28 ps of uncertainty and 5% derate, about
 0.87 ns is usable per stage at SS.
@@ -1269,54 +1276,100 @@ Protocol models
 ===============
 
 The flush, commit and replay rules are model-checked in Murphi with
-``make model``. Both models check ownership (no line freed and no append
-committed that the partner lacks, and the ring and table bounds), data (the
-partner holds what was appended), order (commits and reports of a queue only
-move forward) and liveness (every batch end is committed and reported).
+``make model``. Both models follow the batch-end FIFO and the superseding
+walk of section Flush and commit. They check ownership (no line freed and no
+append committed that the partner lacks, and the ring and table bounds), data
+(the partner holds what was appended), order (commits and reports of a queue
+only move forward) and liveness (every batch end is committed and reported).
+Both pass every invariant and the liveness property.
 
-.. list-table::
+.. list-table:: Model results with 4 threads
    :header-rows: 1
-   :widths: 30 45 25
+   :widths: 24 50 14 12
 
    * - Model
      - Scope
-     - Size
+     - States
+     - Time
    * - ``model/mlw_messages.m``
-     - messages on the link: flush issue with the batch-end FIFO,
+     - messages on the link: flush issue with a batch-end FIFO of 2,
        acceptance, superseding and the walk, later_of, the sweep, link-down
        and replay with two link-downs in a row, a core reset with the guard
        and recovery. Two queues, a ring of four lines, two table entries,
        2-bit tags and epochs.
-     - about 16 million states, 144 s
+     - 18,667,997
+     - 185 s
    * - ``model/mlw_commit_pipeline.m``
      - the commit tracker cycle by cycle: table and record updates, the
        candidate register and the walk, the acceptance window, the clear
        against an allocation in the same cycle, the drain against a sweep of
-       the same queue and the order of reports. A ring of two lines with
-       wrapping positions and one link-down.
-     - about 200,000 states, 26 s
+       the same queue and the order of reports. A batch-end FIFO of 1, a ring
+       of three lines (six positions) so that the walk can be reached, and
+       one link-down.
+     - 491,895
+     - 103 s
 
-The models leave out the wrap-around of append and line sequences, which the
-testbench's wrap run covers. The pipeline model leaves out two retrains in a
-row, the guard and core reset, which the message model covers, and neither
-model has the arbitration between the two RX lanes.
+The pipeline model has a second start state in which one-line batches of a
+queue drain ahead of the link without end. Its append sequences wrap modulo
+16, and an invariant requires the uncommitted appends of every queue to fit
+the window of later_of. A queue that stops committing breaks it.
 
-Two rules come from the models. A completion must return within 4096 flushes
-of its flush (section Flush and commit), and recovery after a core reset
-follows the order given in section Resets. The models assume both.
+A liveness property in Murphi only asks that a good state remain reachable,
+so it cannot see a queue starved by a schedule that repeats forever.
+Starvation is caught by the window invariant instead. The pipeline model
+walks at most one superseded entry. Walks of two or more entries are kept
+clear of the reuse of their table entries by rate alone, which no model
+checks. The walk reads one entry a cycle, and flushes are at least 15 cycles
+apart.
 
-The earlier rules fail in the models as follows.
+The message model takes a completion, walk included, in one step, so a
+link-down never cuts a walk there, and its sequences do not wrap. The
+pipeline model reads the table in one cycle, where the RTL takes two, and
+leaves out two retrains in a row, the guard, core reset and merged flushes,
+which the message model covers. Neither model has the arbitration between
+the two RX lanes, and the wrap-around of line sequences is left to the
+testbench's wrap run.
 
-* Without superseding (R18 in the *Mamore-MLW design review*), the message
-  model finds a late completion of an older flush that arrives after a newer
-  completion has freed the ring and the positions have wrapped. Its pointer
-  then counts a newly drained batch-end line as covered, and it commits an
-  append that the partner does not hold.
-* With a guard that also counts while the link is down (R20), the message
-  model finds a core reset followed by an outage that outlasts the guard. A
-  completion from before the reset, with tag 0 and epoch 0, then
-  matches the first flush after the reset and commits lines not yet durable.
-* With an allocation that wins over the clear at link-down (R15), the
-  pipeline model finds the link down with an entry of the old epoch still
-  outstanding. Its completion is dropped by the epoch check, so the table is
-  not empty while the link is down.
+The models assume that a completion returns within 4096 flushes of its own
+flush (12-bit tags), which section Flush and commit requires of the partner,
+and that recovery after a core reset follows the order given in section
+Resets.
+
+A copy of a model without one of the rules fails as follows (R numbers from
+the *Mamore-MLW design review*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Rule left out
+     - Counterexample
+   * - superseding (R18)
+     - In the message model a late completion of an older flush arrives
+       after a newer completion has freed the ring and the positions have
+       wrapped. Its pointer then counts a newly drained batch-end line as
+       covered, and it commits an append that the partner does not hold.
+   * - batch-end FIFO, with the pending record looked up at send (R21)
+     - The flush does not carry the batch end sent before it. In the
+       pipeline model's second start state ``retain_head`` advances while the
+       committed sequence of the queue stays at -1.
+   * - the walk (R18)
+     - Queue 1's batch end is carried by flush E0, and a newer batch of
+       queue 1 drains beyond the pointer of flush E1. The completion of E1
+       supersedes E0, and its sweep misses queue 1, so the retired batch end
+       is left uncommitted.
+   * - tag bound (4096 flushes)
+     - A tag is reused while a completion with that tag is in flight, and a
+       retained line is freed before the partner holds it.
+   * - FIFO pop at replay
+     - A batch-end line that is first sent in a replay leaves its entry in
+       the FIFO, which then holds a line already sent.
+   * - guard paused while the link is down (R20)
+     - In the message model a core reset is followed by an outage that
+       outlasts the guard. A completion from before the reset, with tag 0
+       and epoch 0, then matches the first flush after the reset and commits
+       lines not yet durable.
+   * - clear wins over an allocation at link-down (R15)
+     - In the pipeline model the link goes down with an entry of the old
+       epoch still outstanding. Its completion is dropped by the epoch check,
+       so the table is not empty while the link is down.

@@ -25,3 +25,9 @@ a locked budget. The SDC keeps the windows as specified, the items stand in
 
 After the change ``constrained`` and ``exceptions`` passed; ``sdc`` fails only
 on the lane items listed as pending.
+
+Later, the first full timing run showed that with a 5 ns budget the scan
+ports' paths are timed in the functional mode against the 0.941 ns clock
+(``scan_in[11]`` to an SI pin, -4.27 ns). Those paths never carry data
+outside shift, so the functional SDC now cuts their setup with a written
+reason and keeps their hold checks; the early run still passes.
