@@ -14,3 +14,11 @@ run_layout = $(LAYOUT_TOOL) -no_splash -threads $(LAYOUT_THREADS) -exit $(1) > $
 # pictures: OpenROAD draws the DEF offscreen
 PICTURE_TOOL = openroad
 run_picture = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_splash -exit $(1) > $(2) 2>&1
+
+# GDS: KLayout streams the DEF with the platform's layer map and merges the cell layouts;
+# arguments are DEF, GDS, the cells that may stay empty, and log
+STREAM_TOOL = klayout
+STREAM_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+STREAM_CELLS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+run_stream = $(STREAM_TOOL) -zz -rd in_def=$(1) -rd out_gds=$(2) -rd allow_empty='$(3)' -rd tech=$(STREAM_TECH) \
+  -rd lefs='$(LEF_FILES)' -rd cells='$(STREAM_CELLS)' -r flow/stream_gds.py > $(4) 2>&1
