@@ -77,7 +77,7 @@ set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 D
 # the reset synchronizers' own flops stay plain; scan_mode bypasses them
 set scan_exclude {u_core_reset_sync.* *u_fabric_reset_sync.* *u_core_ready_sync.* *u_fabric_ready_sync.* *u_lane_reset_sync.*}
 # TX launch flops get the SLVT drive-2 twin for the lane window
-set tx_launch_flops {gen_tx*u_tx_lane.tx_data* gen_tx*u_tx_lane.tx_valid*}
+set tx_launch_flops {gen_tx*u_tx_lane.launch_data_n* gen_tx*u_tx_lane.launch_valid_n*}
 set tx_launch_master SDFHx2_ASAP7_75t_SL
 set synchronizer_first_stage {*_sync.stage1*}
 

@@ -1,0 +1,254 @@
+source flow/config.tcl
+source flow/corners.tcl
+source flow/clock_tree_helpers.tcl
+
+read_db $build_dir/place/mlw.odb
+read_sdc $::env(SDC_FILE)
+flow_constraints
+source flow/rc.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_period [get_property [get_clocks core_clk] period]
+
+# trees of every clock; estimates take clock wires on M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 40
+set clock_max_slew 40
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none
+estimate_parasitics -placement
+
+proc register_latencies {} {
+  set values {}
+  foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+    lappend values [slow_latency [get_full_name $pin]]
+  }
+  return $values
+}
+
+# root padding: the insertion delay is raised at the port, not trimmed in the tree
+set core_clk_mean_target 308.0
+set clock_pad_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set root_box [[$block findBTerm core_clk] getBBox]
+set root_x [expr {double([$root_box xMax]) / $dbu + 2.0}]
+set root_y [expr {double([$root_box yMin]) / $dbu}]
+set pads 0
+set pad_step 15.0
+set mean [mean_of [register_latencies]]
+puts [format "core_clk mean latency before padding %.1f ps" $mean]
+while {abs($mean + $pad_step - $core_clk_mean_target) < abs($mean - $core_clk_mean_target) && $pads < 8} {
+  insert_buffer -net core_clk -buffer_cell $clock_root_buffer -buffer_name clock_pad -net_name core_clk_pad \
+    -location [list [expr {$root_x + 1.0 * $pads}] $root_y]
+  incr pads
+  estimate_parasitics -placement
+  set padded [mean_of [register_latencies]]
+  set pad_step [expr {$padded - $mean}]
+  set mean $padded
+  puts [format "core_clk mean latency after %d pad cells %.1f ps" $pads $mean]
+}
+
+# the last pad cell takes the drive that lands the mean nearest the target
+if {$pads > 0} {
+  set last_pad [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets core_clk] -filter "direction == input"]]]
+  set choices {}
+  foreach master $clock_pad_cells {
+    [$block findInst $last_pad] swapMaster [[ord::get_db] findMaster $master]
+    estimate_parasitics -placement
+    lappend choices [list [expr {abs([mean_of [register_latencies]] - $core_clk_mean_target)}] $master]
+  }
+  [$block findInst $last_pad] swapMaster [[ord::get_db] findMaster [lindex [lsort -real -index 0 $choices] 0 1]]
+  estimate_parasitics -placement
+  puts [format "core_clk mean latency with %s last %.1f ps" [lindex [lsort -real -index 0 $choices] 0 1] \
+    [mean_of [register_latencies]]]
+}
+
+# sinks under the floor, mostly SRAM clock pins that the tree reaches early, get a buffer of their own
+# on each leaf net; the floor leaves room for what routing takes off the estimate
+set core_clk_floor 290.0
+set early_sink_buffer BUFx12_ASAP7_75t_L
+set early_sinks {}
+foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+  set name [get_full_name $pin]
+  if {[string match {gen_tx\[*\].u_tx_lane.tx_*} $name]} {
+    continue
+  }
+  if {[slow_latency $name] < $core_clk_floor} {
+    dict lappend early_sinks [get_full_name [get_nets -of_objects $pin]] $name
+  }
+}
+set delayed 0
+dict for {net pins} $early_sinks {
+  set box [[[$block findInst [get_full_name [get_cells -of_objects [get_pins [lindex $pins 0]]]]] \
+    findITerm [get_property [get_pins [lindex $pins 0]] name]] getBBox]
+  insert_buffer -buffer_cell $early_sink_buffer -load_pins [get_pins $pins] -buffer_name early_sink \
+    -net_name early_sink_clk -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+  incr delayed [llength $pins]
+}
+estimate_parasitics -placement
+set latencies [register_latencies]
+puts [format "core_clk after delaying %d early sinks on %d nets: min %.1f, mean %.1f ps" $delayed \
+  [dict size $early_sinks] [tcl::mathfunc::min {*}$latencies] [mean_of $latencies]]
+
+# TX lanes: the launch flops move to buffers of their own, fed from the level of the tree that gives the
+# earliest legal arrival; the forwarding inverter follows one of them through a delay chain, so that the
+# two branches part at the lane and OCV counts only on the short uncommon part
+proc lane_flops {lane} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^gen_tx\\\[$lane\\\]\\.u_tx_lane\\.launch_(data|valid)_n" [plain_name [$inst getName]]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc centroid {insts} {
+  set x_sum 0
+  set y_sum 0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    incr x_sum $x
+    incr y_sum $y
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {double($x_sum) / [llength $insts] / $dbu}] [expr {double($y_sum) / [llength $insts] / $dbu}]
+}
+
+set tx_lane_buffer BUFx12_ASAP7_75t_L
+set tx_delay_cell BUFx2_ASAP7_75t_L
+set tx_launch_target 290.0
+set tx_launch_tolerance 8.0
+set tx_fclk_limit 358.0
+set tx_window_gap 63.0
+set tx_tuning_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+foreach lane {0 1 2 3} {
+  set flops [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}}}} [lane_flops $lane]]
+  set inverter [$block findInst "gen_tx\\\[$lane\\\].u_tx_lane.u_clk_fwd.u_inv"]
+  set launch_pin [iterm_name [[lindex $flops 0] findITerm CLK]]
+  set tree_net [[[lindex $flops 0] findITerm CLK] getNet]
+
+  # two launch buffers, south and north half of the lane, on one root net
+  set half [expr {[llength $flops] / 2}]
+  set lane_root [new_clock_net "tx_lane${lane}_root_clk"]
+  set lane_buffers {}
+  foreach part {south north} members [list [lrange $flops 0 [expr {$half - 1}]] [lrange $flops $half end]] {
+    lassign [centroid $members] x y
+    set buffer [new_clock_cell $tx_lane_buffer "tx_lane${lane}_${part}_buf" $x $y]
+    set net [new_clock_net "tx_lane${lane}_${part}_clk"]
+    [$buffer findITerm A] connect $lane_root
+    [$buffer findITerm Y] connect $net
+    foreach flop $members {
+      set clock_pin [$flop findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect $net
+    }
+    lappend lane_buffers $buffer
+  }
+  lassign [centroid $flops] lane_x lane_y
+  set root_driver [new_clock_cell $tx_lane_buffer "tx_lane${lane}_root" [expr {$lane_x - 2.0}] $lane_y]
+  [$root_driver findITerm A] connect $tree_net
+  [$root_driver findITerm Y] connect $lane_root
+
+  # climb the tree while the launch flops are late, then add cells ahead of the lane root
+  # where the last level was too early
+  set feed_pin [$root_driver findITerm A]
+  estimate_parasitics -placement
+  while {[slow_latency $launch_pin] > $tx_launch_target + $tx_launch_tolerance} {
+    set driver [net_driver [$feed_pin getNet]]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set upper [[[$driver getInst] findITerm A] getNet]
+    $feed_pin disconnect
+    $feed_pin connect $upper
+    estimate_parasitics -placement
+  }
+  set feeds 0
+  while {[slow_latency $launch_pin] < $tx_launch_target && $feeds < 8} {
+    set cell [new_clock_cell $tx_delay_cell "tx_lane${lane}_feed$feeds" [expr {$lane_x - 3.0}] $lane_y]
+    set feed_net [new_clock_net "tx_lane${lane}_feed${feeds}_clk"]
+    [$cell findITerm A] connect [$feed_pin getNet]
+    [$cell findITerm Y] connect $feed_net
+    $feed_pin disconnect
+    $feed_pin connect $feed_net
+    set feed_pin [$cell findITerm A]
+    incr feeds
+    estimate_parasitics -placement
+  }
+  if {$feeds > 0} {
+    tune_cell [$feed_pin getInst] $launch_pin rise $tx_launch_target above
+  }
+  puts "lane $lane: launch root fed from [[$feed_pin getNet] getName]"
+
+  # delay chain to the forwarding inverter from the launch buffer nearer to it, one cell at a time
+  lassign [$inverter getLocation] inverter_x inverter_y
+  set nearest [lindex [lsort -real -index 0 [lmap buffer $lane_buffers {
+    list [expr {abs([lindex [$buffer getLocation] 1] - $inverter_y)}] $buffer
+  }]] 0 1]
+  set chain_net [[$nearest findITerm Y] getNet]
+  set forward_pin [$inverter findITerm A]
+  $forward_pin disconnect
+  $forward_pin connect $chain_net
+  set stages 0
+  estimate_parasitics -placement
+  set tx_fclk_target [expr {min($tx_fclk_limit, [slow_latency $launch_pin] + $tx_window_gap)}]
+  while {[slow_latency "tx_fclk\[$lane\]" fall] < $tx_fclk_target && $stages < 8} {
+    set cell [new_clock_cell $tx_delay_cell "tx_lane${lane}_delay$stages" \
+      [expr {double($inverter_x) / $dbu - 2.0}] [expr {double($inverter_y) / $dbu}]]
+    set next_net [new_clock_net "tx_lane${lane}_delay${stages}_clk"]
+    [$cell findITerm A] connect $chain_net
+    [$cell findITerm Y] connect $next_net
+    $forward_pin disconnect
+    $forward_pin connect $next_net
+    set chain_net $next_net
+    incr stages
+    estimate_parasitics -placement
+  }
+  if {$stages > 0} {
+    tune_cell [$block findInst "tx_lane${lane}_delay[expr {$stages - 1}]"] "tx_fclk\[$lane\]" fall $tx_fclk_target below
+  }
+
+  # a last cell that still overshoots the limit goes again, and the one before it is tuned instead
+  if {$stages > 1 && [slow_latency "tx_fclk\[$lane\]" fall] > $tx_fclk_limit} {
+    incr stages -1
+    set last [$block findInst "tx_lane${lane}_delay$stages"]
+    set last_net [[$last findITerm Y] getNet]
+    set previous_net [[$last findITerm A] getNet]
+    $forward_pin disconnect
+    $forward_pin connect $previous_net
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $last_net
+    estimate_parasitics -placement
+    tune_cell [$block findInst "tx_lane${lane}_delay[expr {$stages - 1}]"] "tx_fclk\[$lane\]" fall $tx_fclk_target below
+  }
+  set_dont_touch [get_cells "tx_lane${lane}_*"]
+  puts [format "lane %d: launch %.1f ps after %d feed cells, tx_fclk %.1f ps after %d delay cells" $lane \
+    [slow_latency $launch_pin] $feeds [slow_latency "tx_fclk\[$lane\]" fall] $stages]
+}
+detailed_placement
+
+# port budgets follow the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+flow_constraints
+source flow/rc.tcl
+estimate_parasitics -placement
+
+# setup, then hold at both corners with room for routing
+set setup_margin 10.0
+set hold_margin 10.0
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+set stage_dir $build_dir/cts
+source flow/report_units.tcl
+report_cts -out_file $stage_dir/cts.rpt
+
+write_db $build_dir/cts/mlw.odb
+write_def $build_dir/cts/mlw.def
+write_verilog $build_dir/cts/mlw.v
