@@ -23,15 +23,23 @@ module mlw_tx_lane (
   end
 
   // launch flops at the pins
+  // they hold the complement, so the scan flop's inverting output drives the port buffer
+  // with no inverter between them, which the TX window's late margin needs
+  logic        launch_valid_n;
+  logic [39:0] launch_data_n;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tx_valid <= 1'b0;
-      tx_data  <= 40'd0;
+      launch_valid_n <= 1'b1;
+      launch_data_n  <= {40{1'b1}};
     end else begin
-      tx_valid <= flight_valid;
-      tx_data  <= flight_data;
+      launch_valid_n <= ~flight_valid;
+      launch_data_n  <= ~flight_data;
     end
   end
+
+  assign tx_valid = ~launch_valid_n;
+  assign tx_data  = ~launch_data_n;
 
   mlw_clk_fwd u_clk_fwd (
     .clk_in  (clk),
