@@ -18,7 +18,7 @@ typical-only SRAM views are estimates.
      - Hold WNS (ps)
      - Overflow
      - DRC
-     - Cell area (um2)
+     - Standard cells
      - Record
    * - First placement, 14 queues
      - d12e937 with an uncommitted top
@@ -28,7 +28,7 @@ typical-only SRAM views are estimates.
      - not timed
      - not routed
      - not routed
-     - 8,110
+     - 50,301 placed
      - `first placement <first_placement.rst>`_
    * - Mutation and coverage, first bench
      - f032c98
@@ -50,3 +50,13 @@ typical-only SRAM views are estimates.
      - -
      - -
      - `constraints <constraints_early.rst>`_
+   * - First routed layout, 14 queues
+     - 27d2a03 flow, netlist of the first placement
+     - GDS, whole sign-off
+     - +5.5 (TX), core_clk +38
+     - 0
+     - +24.4 SS, +9.0 FF
+     - 0
+     - 45 (M7.W.2)
+     - 53,324
+     - `first route <first_route.rst>`_
