@@ -68,6 +68,12 @@ $(BUILD)/floorplan/mlw.odb: $(BUILD)/stamps/floorplan
 	@mkdir -p $(@D)
 	$(call run_layout,flow/floorplan.tcl,$(@D)/floorplan.log)
 
+# feed points of the sign-off IR check, read off the floorplan's M8 and M9 straps
+.PHONY: power-sources
+power-sources: $(BUILD)/floorplan/mlw.odb
+	$(call run_layout,flow/power_sources.tcl,$(BUILD)/floorplan/power_sources.log)
+	@sed -n '/^sources/,/^\]/p' $(BUILD)/floorplan/power_sources.log
+
 # global placement, chain stitching, repair and legal placement
 place: $(BUILD)/place/mlw.odb
 
@@ -142,6 +148,27 @@ clocks: $(BUILD)/final/clocks_ss.rpt $(BUILD)/final/clocks_ff.rpt
 
 $(BUILD)/final/clocks_%.rpt: $(BUILD)/final/mlw.odb flow/clock_report.tcl
 	REPORT_STAGE=final REPORT_CORNER=$* $(call run_layout,flow/clock_report.tcl,$(BUILD)/final/clock_report_$*.log)
+
+# whole sign-off: every stage to GDS, the sign-off command, then the project's own checks on its
+# result; every step runs, and the target fails if any of them failed
+SIGNOFF_OUT ?= build/signoff/mlw
+SIGNOFF_ARGS ?=
+SIGNOFF_SPEF := $(addprefix $(SIGNOFF_OUT)/parasitics/,SS.spef TT.spef FF.spef)
+
+.PHONY: signoff
+signoff: $(BUILD)/final/mlw.gds
+	@failed=0; \
+	for step in "signoff run signoff/mlw.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)" \
+	  "checks/reset_x.sh rtl" \
+	  "checks/reset_x.sh $(BUILD)/final/mlw.v" \
+	  "checks/scan_chains.sh $(BUILD)/final/mlw.v" \
+	  "checks/targets.sh $(BUILD)/final/mlw.def $(SIGNOFF_SPEF)"; do \
+	  echo "== $$step"; \
+	  if $$step; then result=PASS; else result=FAIL; failed=$$((failed + 1)); fi; \
+	  echo "$$result $$step"; \
+	done; \
+	echo "make signoff: $$failed of 5 steps failed"; \
+	test $$failed -eq 0
 
 $(BUILD)/final/mlw.png: $(BUILD)/final/mlw.odb flow/picture.tcl
 	PICTURE_STAGE=final $(call run_picture,flow/picture.tcl,$(BUILD)/final/picture.log)

@@ -230,7 +230,8 @@ if {abs([um [expr {([$fabric_box xMin] + [$fabric_box xMax]) / 2}]] - $die_width
   fail "fabric_clk is not at the north centre"
 }
 
-# routing layers: signals to M7, supplies on M1, M2 and M4 to M9 with M7 only in via stacks
+# routing layers: signals to M7, supplies on M1, M2 and M4 to M9; M7 is a north-south layer, and the
+# deck allows none of its shapes, vias included, to be wider than 0.64 um east to west
 if {[layer_level $max_routing_layer] > [layer_level M7]} {
   fail "flow setting max_routing_layer is $max_routing_layer, above M7"
 }
@@ -239,13 +240,18 @@ if {[$block getMaxRoutingLayer] > [layer_level M7]} {
 }
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
+    set wide {}
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
-        if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} {
-          fail "[$net getName] has an M7 strap; M7 joins M6 and M8 only through vias"
-          break
+        foreach shape [expr {[$box isVia] ? [$box getViaBoxes] : [list $box]}] {
+          if {[[$shape getTechLayer] getName] eq "M7" && [um [$shape getDX]] > 0.64} {
+            lappend wide [format "%.3f x %.3f um" [um [$shape getDX]] [um [$shape getDY]]]
+          }
         }
       }
+    }
+    if {[llength $wide] > 0} {
+      fail "[$net getName] has [llength $wide] M7 shapes wider than 0.64 um east to west, such as [lindex $wide 0]"
     }
     continue
   }

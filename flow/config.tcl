@@ -58,13 +58,22 @@ set east_top_margin 4.0
 set tap_distance 25
 set row_min_width 2.0
 
-# power grid: M1/M2 rails, M5/M6 lower mesh, M6 to M8 through short M7 pieces, M8/M9 upper mesh
-set pdn_m5 {width 0.12 pitch 10.8 offset 2.7}
-set pdn_m6 {width 0.288 pitch 10.8 offset 2.7}
-set pdn_m8 {width 1.6 pitch 10.8 offset 2.7}
-set pdn_m9 {width 1.6 pitch 10.8 offset 2.7}
-set pdn_cut_pitch_m6_m8 {0.34 0.08}
+# power grid: M1/M2 rails, M5/M6 lower mesh, M7 north-south straps joining M6 to M8, M8/M9 upper mesh
+set pdn_m5 {width 0.12 pitch 5.4 offset 2.7}
+set pdn_m6 {width 0.288 pitch 5.4 offset 2.7}
+set pdn_m7 {width 0.544 pitch 5.4 offset 1.35}
+set pdn_m8 {width 1.6 pitch 5.4 offset 1.35}
+set pdn_m9 {width 1.6 pitch 5.4 offset 1.35}
+set pdn_cut_pitch_m6_m7 0.078
+set pdn_cut_pitch_m7_m8 0.078
 set pdn_cut_pitch_m8_m9 0.114
+# small and register-file banks draw the most current per area, so each gets a dense grid
+# of its own from its M4 straps up to the core M8; the retain banks get denser M5 only
+set pdn_dense_macros {fakeram7_64x28 fakeram_32x46 fakeregfile_64x64 fakeregfile_128x64}
+set pdn_dense_m5 {width 0.12 pitch 1.08 offset 0.27}
+set pdn_dense_m6 {width 0.288 pitch 2.16 offset 0.54}
+set pdn_dense_m7 {width 0.544 pitch 2.16 offset 0.27}
+set pdn_retain_m5 {width 0.12 pitch 2.16 offset 0.54}
 
 # scan: chains 0 to 12 on core_clk, 13 fabric_clk, 14 rx_fclk[0], 15 rx_fclk[1]
 set scan_chains {

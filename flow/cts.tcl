@@ -117,11 +117,12 @@ proc centroid {insts} {
 
 set tx_lane_buffer BUFx12_ASAP7_75t_L
 set tx_delay_cell BUFx2_ASAP7_75t_L
-set tx_launch_target 290.0
+set tx_launch_target 283.0
 set tx_launch_tolerance 8.0
-set tx_fclk_limit 358.0
-set tx_window_gap 63.0
-set tx_tuning_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set tx_fclk_limit 342.0
+set tx_window_gap 59.0
+set lane_trims {}
+set tx_tuning_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 foreach lane {0 1 2 3} {
   set flops [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}}}} [lane_flops $lane]]
   set inverter [$block findInst "gen_tx\\\[$lane\\\].u_tx_lane.u_clk_fwd.u_inv"]
@@ -166,6 +167,13 @@ foreach lane {0 1 2 3} {
   }
   set feeds 0
   while {[slow_latency $launch_pin] < $tx_launch_target && $feeds < 8} {
+    # a weaker lane root closes a shortfall smaller than one more cell; else it stays as built
+    tune_cell $root_driver $launch_pin rise $tx_launch_target above
+    if {[slow_latency $launch_pin] >= $tx_launch_target} {
+      break
+    }
+    $root_driver swapMaster [[ord::get_db] findMaster $tx_lane_buffer]
+    estimate_parasitics -placement
     set cell [new_clock_cell $tx_delay_cell "tx_lane${lane}_feed$feeds" [expr {$lane_x - 3.0}] $lane_y]
     set feed_net [new_clock_net "tx_lane${lane}_feed${feeds}_clk"]
     [$cell findITerm A] connect [$feed_pin getNet]
@@ -178,6 +186,11 @@ foreach lane {0 1 2 3} {
   }
   if {$feeds > 0} {
     tune_cell [$feed_pin getInst] $launch_pin rise $tx_launch_target above
+  }
+
+  # one cell's drive steps are about 10 ps, too coarse for the window, so the cell after it is tuned too
+  if {$feeds > 1} {
+    tune_cell [$block findInst "tx_lane${lane}_feed[expr {$feeds - 2}]"] $launch_pin rise $tx_launch_target above
   }
   puts "lane $lane: launch root fed from [[$feed_pin getNet] getName]"
 
@@ -223,6 +236,14 @@ foreach lane {0 1 2 3} {
     tune_cell [$block findInst "tx_lane${lane}_delay[expr {$stages - 1}]"] "tx_fclk\[$lane\]" fall $tx_fclk_target below
   }
   set_dont_touch [get_cells "tx_lane${lane}_*"]
+
+  # the cells that set each branch, tuned again after repair
+  set launch_cell [expr {$feeds > 0 ? [$feed_pin getInst] : "NULL"}]
+  if {[[$root_driver getMaster] getName] ne $tx_lane_buffer} {
+    set launch_cell $root_driver
+  }
+  set forward_cell [expr {$stages > 0 ? [$block findInst "tx_lane${lane}_delay[expr {$stages - 1}]"] : "NULL"}]
+  dict set lane_trims $lane [list $launch_pin $launch_cell $forward_cell]
   puts [format "lane %d: launch %.1f ps after %d feed cells, tx_fclk %.1f ps after %d delay cells" $lane \
     [slow_latency $launch_pin] $feeds [slow_latency "tx_fclk\[$lane\]" fall] $stages]
 }
@@ -241,6 +262,22 @@ set hold_margin 10.0
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# repair upsizes the launch flops, which adds up to 8 ps to both branches of a lane
+dict for {lane trim} $lane_trims {
+  lassign $trim launch_pin launch_cell forward_cell
+  unset_dont_touch [get_cells "tx_lane${lane}_*"]
+  if {$launch_cell ne "NULL"} {
+    tune_cell $launch_cell $launch_pin rise $tx_launch_target above
+  }
+  if {$forward_cell ne "NULL"} {
+    set tx_fclk_target [expr {min($tx_fclk_limit, [slow_latency $launch_pin] + $tx_window_gap)}]
+    tune_cell $forward_cell "tx_fclk\[$lane\]" fall $tx_fclk_target below
+  }
+  set_dont_touch [get_cells "tx_lane${lane}_*"]
+  puts [format "lane %d after repair: launch %.1f ps, tx_fclk %.1f ps" $lane \
+    [slow_latency $launch_pin] [slow_latency "tx_fclk\[$lane\]" fall]]
+}
 detailed_placement
 check_placement -verbose
 

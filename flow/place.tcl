@@ -13,6 +13,22 @@ source flow/scan_stitch.tcl
 buffer_ports -buffer_cell $port_buffer
 global_placement -incremental -timing_driven -virtual_cts -density $place_density
 
+# TX launch flops go beside the port buffers that they drive: the lane window has no room
+# for a wire of varying length between them
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![string match [lindex $tx_launch_flops 0] $name] && ![string match [lindex $tx_launch_flops 1] $name]} {
+    continue
+  }
+  foreach load [[[$inst findITerm QN] getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      lassign [[$load getInst] getLocation] x y
+      $inst setLocation [expr {$x - [[$inst getMaster] getWidth]}] $y
+    }
+  }
+}
+
 # slew, load and fanout; scan_en is held by case analysis and gets its tree here
 estimate_parasitics -placement
 repair_design -case_ports

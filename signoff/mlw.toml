@@ -113,3 +113,17 @@ what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "HTRANS[0] tells SEQ from NONSEQ transfers, which a slave that treats every transfer alike does not need"
 
+# feed points standing in for the bumps: each rail on a 50 um pitch, set on the crossings of
+# its own M8 and M9 straps, as printed by make power-sources
+[power]
+sources.VDD = [
+  ["M9", 5.130, 26.730], ["M9", 5.130, 75.330], ["M9", 5.130, 123.930], ["M9", 5.130, 177.930], ["M9", 5.130, 226.530],
+  ["M9", 53.730, 26.730], ["M9", 53.730, 75.330], ["M9", 53.730, 123.930], ["M9", 53.730, 177.930], ["M9", 53.730, 226.530],
+  ["M9", 102.330, 26.730], ["M9", 102.330, 75.330], ["M9", 102.330, 123.930], ["M9", 102.330, 177.930], ["M9", 102.330, 226.530],
+  ["M9", 156.330, 26.730], ["M9", 156.330, 75.330], ["M9", 156.330, 123.930], ["M9", 156.330, 177.930], ["M9", 156.330, 226.530],
+]
+sources.VSS = [
+  ["M9", 29.430, 24.030], ["M9", 29.430, 78.030], ["M9", 29.430, 126.630], ["M9", 29.430, 175.230], ["M9", 29.430, 223.830],
+  ["M9", 78.030, 24.030], ["M9", 78.030, 78.030], ["M9", 78.030, 126.630], ["M9", 78.030, 175.230], ["M9", 78.030, 223.830],
+  ["M9", 126.630, 24.030], ["M9", 126.630, 78.030], ["M9", 126.630, 126.630], ["M9", 126.630, 175.230], ["M9", 126.630, 223.830],
+]
