@@ -201,7 +201,7 @@ ci:
 	test $$failed -eq 0
 
 ci-function:
-	signoff run signoff/mlw.toml -j $(CI_CORES) --only lock,design,bench,mutants --out $(CI_OUT)/function
+	signoff run signoff/mlw.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 
 ci-flow:
 	$(MAKE) --no-print-directory synth floorplan place

@@ -56,18 +56,23 @@ the specification and what covers it. Bench runs are named by their
        and rotated they are wider than the die.
      - serious
      - Two rows of four upright banks, each row two mirrored pairs around a
-       channel, about 87 by 172 um.
-     - First floorplan, its picture and the floorplan check
+       channel. In the final layout the array is 90.16 by 176.88 um in a die
+       of 157.464 by 252.180 um, with 41 um south of it and 34 um north of it.
+     - The floorplan check, and the macro placements of the final layout in
+       the sign-off run of the frozen design
    * - R6
      - A scan flop and a port buffer put TX data about 17 ps after the clock
        edge at the pin, which leaves about 5 ps of late margin.
      - serious
      - SLVT launch flops and port buffers, the same buffer on the forwarded
-       clock, flops at the earliest and forwarded clocks at the latest legal
-       arrival. The launch path as placed (QN-only scan flop, inverter,
-       buffer) leaves an estimated 8 ps of late margin in the slowest lane.
-     - Per-lane TX window table from placement, where ideal clocks miss by 46
-       to 53 ps, then from extracted timing at both corners
+       clock, launch flops early and forwarded clocks late in the legal
+       range. The launch flops hold the complement of the lane data, so no
+       inverter sits between the QN-only scan flop and its buffer. The final
+       layout leaves 9.5 ps of late margin in the slowest lane (lane 2) at
+       SS.
+     - Per-lane TX window table of the flow's clock report at SS and FF, and
+       the output setup and hold checks of the sign-off run of the frozen
+       design (9.6 ps worst)
    * - R7
      - A 4 KiB append that is a batch of its own pads a seventeenth line, and
        one 64-byte append per batch needs a flush entry per line, which drops
@@ -156,9 +161,11 @@ the specification and what covers it. Bench runs are named by their
        2,000 to 4,000 cells not in the cell estimate.
      - minor
      - ``NUM_QUEUES`` is set to 9, whose expected placed count with tree and
-       hold buffers is about 49,800 cells.
+       hold buffers was about 49,800 cells. The final layout has 49,868
+       placed cells.
      - Synthesized counts at 8 and 14 queues (about 41,600 and 46,300
-       cells), counts recorded at placement and after the tree
+       cells), and the placed count of the sign-off run of the frozen
+       design
    * - R18
      - A newer flush's completion frees a full ring first, and lines 128 to
        130 drain, 130 ending a batch. The older flush's late completion with

@@ -88,7 +88,8 @@ The number of log queues is the parameter ``NUM_QUEUES``, which is frozen at
 Synthesis gives about 41,600 cells with 8 queues and 46,300 with 14, and each
 queue adds about 900 cells once placed. With repair, tree and hold buffers, 9
 queues come to about 49,800 placed cells and 10 queues to about 50,700, so 9
-lies nearest to the planned 50,000.
+lies nearest to the planned 50,000. The routed layout of the frozen design has
+49,868 placed cells.
 
 The pipeline keeps one beat a cycle from the append port to the pack banks.
 The ingress's next sequence and the packer's fill offset of each queue are
@@ -684,11 +685,12 @@ no chain ends on a synchronizer's first stage. The clock gates of the retain
 and pack banks take ``scan_en`` as their test enable.
 
 Clock structure. Every ``core_clk`` sink and every ``tx_fclk`` pin sees an
-insertion delay of 280 to 350 ps at SS, with a skew within 80 ps and a mean
-near 305 ps. Insertion is padded at the root if it comes out short. Each TX
-lane has its own subtree at its pins. One branch feeds the lane's launch flops
-at the earliest legal arrival, and the other feeds ``mlw_clk_fwd`` and the
-port buffer of ``tx_fclk[n]`` at the latest. Lane-to-lane ``tx_fclk`` skew
+insertion delay of 280 to 350 ps at SS, with a skew within 80 ps. The tree
+is padded at the root; as built its mean is 317.5 ps. Each TX lane has its
+own subtree at its pins. One branch feeds the lane's launch flops early in the
+legal range, and the other feeds ``mlw_clk_fwd`` and the port buffer of
+``tx_fclk[n]`` through a tuned delay, 51 to 59 ps later, which sets the lane's
+window. Lane-to-lane ``tx_fclk`` skew
 stays within 100 ps. Each ``rx_fclk`` has a local tree of at most 150 ps at SS
 with all capture flops of the lane within 25 ps. ``fabric_clk`` has its own
 tree from the north pin.
@@ -699,83 +701,76 @@ Timing budgets
 TX window. Data and valid must change within 60 ps either side of the lane's
 ``tx_fclk`` falling edge at the pins. Data leave a launch flop on the
 ``core_clk`` rising edge, and the forwarded clock falls at its pin on the same
-edge. The tree places the launch flops at the earliest legal arrival and the
-forwarded clock at the latest, so the data reach the pin 70 ps less than the
-launch path after the falling edge. The launch path is a scan flop with only
-a QN output, an inverter and the SLVT port buffer, and the forwarded clock
-leaves through the same buffer cell.
+edge. The tree places the launch flops early in the legal range and the
+forwarded clock late, so the data reach the pin later than the falling edge
+by the launch path less this gap. A launch flop holds the complement of the lane
+data, so its inverting output drives the SLVT port buffer directly and no
+inverter is left in the launch path. The forwarded clock leaves through the
+same buffer cell.
 
-.. list-table:: TX budget per lane at SS (ps)
+The TX ports carry a multicycle path of 0 for setup and -1 for hold from
+``core_clk`` to each ``tx_fclk``. Setup and hold are then both checked on the
+falling edge that comes from the same ``core_clk`` rising edge as the launch,
+and the late margin is the setup slack and the early margin the hold slack of
+the lane's ports, with the uncertainty and OCV of the constraints. The
+testbench's link partner samples every lane on the ``tx_fclk`` rising edge,
+half a cycle later, and checks every beat, which serves as the functional
+check of this exception.
+
+The flow's clock report on the extracted final layout gives each lane's clock
+arrivals and margins. At SS the launch flops see 284.8 to 295.4 ps and the
+forwarded clocks 343.3 to 346.7 ps, 51 to 59 ps later. Lane 2 has the least
+late margin, and the same path (``tx2_data[22]``) is the worst setup path of
+the sign-off run of the frozen design at 9.6 ps.
+
+.. list-table:: TX lanes in the final layout (ps)
    :header-rows: 1
-   :widths: 70 30
-
-   * - Item
-     - Value
-   * - launch flop clock arrival, earliest legal
-     - 280
-   * - ``tx_fclk`` pin clock arrival, latest legal
-     - 350
-   * - SLVT scan flop, clock to QN
-     - 51
-   * - inverter
-     - 12
-   * - SLVT port buffer into 4 fF
-     - 22
-   * - data at the pin after the ``tx_fclk`` falling edge
-     - +15
-   * - late limit, +60 less 28 setup uncertainty and about 9 OCV
-     - +23
-   * - early limit, -60 plus 8 hold uncertainty and about 9 OCV
-     - -43
-   * - late margin
-     - 8
-   * - early margin
-     - 58
-
-The delays are those of the slowest lane at placement. The launch path takes
-79 to 85 ps, where the first budget allowed 72 for a flop driving the buffer
-directly. With ideal clocks (SS, 5% OCV, 28 ps uncertainty) every TX window
-misses by 46 to 53 ps at placement, and it closes only through the tree's
-70 ps between the launch flops and the forwarded clock. The late margin with
-the tree is the slack at placement plus 70 less about 9 ps of OCV on the
-tree. These are estimates until the tree is built, and the hand-off table
-gives each lane from extracted timing at both corners.
-
-.. list-table:: TX lanes
-   :header-rows: 1
-   :widths: 12 36 26 26
+   :widths: 8 14 14 12 13 13 13 13
 
    * - Lane
-     - Pins
-     - Slack at placement, ideal clocks (ps)
-     - Late margin with the tree (ps)
+     - Launch arrival, SS
+     - ``tx_fclk`` arrival, SS
+     - Late margin, SS
+     - Early margin, SS
+     - Late margin, FF
+     - Early margin, FF
+     - ``tx_fclk`` arrival, FF
    * - 0
-     - ``tx0_data``, ``tx0_valid``, ``tx_fclk[0]``
-     - -47.4
-     - 14
+     - 284.8 to 287.2
+     - 343.3
+     - 12.4
+     - 42.5
+     - 19.3
+     - 46.1
+     - 207.4
    * - 1
-     - ``tx1_data``, ``tx1_valid``, ``tx_fclk[1]``
-     - -53.0
-     - 8
+     - 286.3 to 288.1
+     - 344.2
+     - 12.0
+     - 42.3
+     - 18.7
+     - 47.0
+     - 208.1
    * - 2
-     - ``tx2_data``, ``tx2_valid``, ``tx_fclk[2]``
-     - -46.7
-     - 14
+     - 293.1 to 295.4
+     - 346.7
+     - 9.5
+     - 48.0
+     - 17.6
+     - 49.3
+     - 207.7
    * - 3
-     - ``tx3_data``, ``tx3_valid``, ``tx_fclk[3]``
-     - -46.4
-     - 15
+     - 288.8 to 290.8
+     - 344.4
+     - 11.3
+     - 45.9
+     - 18.0
+     - 48.8
+     - 204.2
 
 A launch flop placed more than a few microns from its buffer, or one that
 ends up more than 47 ps from the mean arrival, loses this margin. Such flops
 are listed as registers clocked apart for pin timing.
-
-The TX ports carry a multicycle path of 0 for setup and -1 for hold from
-``core_clk`` to each ``tx_fclk``. Setup and hold are then both checked on the
-falling edge that comes from the same ``core_clk`` rising edge as the launch.
-The testbench's link partner samples every lane on the ``tx_fclk`` rising
-edge, half a cycle later, and checks every beat, which serves as the
-functional check of this exception.
 
 RX window. Data are valid from 250 ps before to 250 ps after the
 ``rx_fclk`` rising edge at the pins, which is an input delay of 0.691 ns
@@ -810,8 +805,29 @@ RX window. Data are valid from 250 ps before to 250 ps after the
      - 309
      - 94
 
-Both lanes have this budget. At FF the smaller insertion leaves more hold
-margin.
+Both lanes have this budget. In the final layout each ``rx_fclk`` tree
+comes to 70 to 75 ps at SS rather than the 150 budgeted, which moves margin
+from setup to hold. The flow's clock report gives these margins (ps):
+
+.. list-table:: RX lanes in the final layout (ps)
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Lane
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+   * - 0
+     - 199.3
+     - 211.0
+     - 210.8
+     - 219.5
+   * - 1
+     - 196.6
+     - 215.6
+     - 211.5
+     - 221.2
 
 West ports. Inputs arrive 0.423 ns after the clock edge and outputs must be
 valid 0.376 ns before the next one, both against the mean clock arrival.
@@ -865,18 +881,20 @@ Internal stages. With 0.941 ns less 28 ps of uncertainty and 5% derate, about
      - SRAM clock-to-output 218 + 10% derate, entry decode into a register
      - 350 (estimate)
 
-At placement, with ideal clocks, SS, 5% OCV and 28 ps uncertainty, the worst
-``core_clk`` path has +50 ps of slack (the CRC state into its partial
-register), and every unit has at least that much. These figures are
-estimates until the tree is built.
+In the sign-off run of the frozen design the worst register-to-register
+path at SS has 50.8 ps of slack (a pending batch-end record into the
+committed sequence, in the commit tracker), and the worst setup path of all
+is the TX window at 9.6 ps. The worst hold slack is 6.9 ps at FF. Paths that
+start or end at an SRAM rest on its typical-only views, so these figures are
+estimates.
 
 Commit latency. The path from the completion beat at the RX pins to the
 report at the west pins holds the capture, the crossing FIFO with its pointer
 synchronizer, the pop and acceptance check, the flush table read, the
 later_of compare and committed update, the report register and a flight
 register at the west pins. It measures 9.25 core cycles in zero-delay
-simulation of the commit tracker and RX lane, and 8.0 in the top-level
-testbench, against the specification's 10 plus one ``rx_fclk`` cycle. A
+simulation of the commit tracker and RX lane, and 8.98 in the top-level
+testbench of the sign-off run of the frozen design, against the specification's 10 plus one ``rx_fclk`` cycle. A
 synchronizer that resolves late adds up to one cycle, and the SRAM read time
 makes both figures estimates. A completion that arrives while the tracker
 walks superseded entries waits up to one cycle per entry still to be read.
@@ -1014,14 +1032,16 @@ the link limit first.
 Floorplan
 =========
 
-Outline. The die is 160.056 by 256.230 um (1.601:1 tall) and the core is
-inset by 1.08 um on every side, which gives 40,117 um\ :sup:`2` of core. The
-die is sized for 52% utilization, counted as the standard cells of the
-scan-inserted netlist (7,701 um\ :sup:`2`) plus the macros
-(13,139 um\ :sup:`2`) over the core area, with the width rounded up to the
-site grid and the height to the row grid. Utilization starts at 51.9%. The
-outline is fixed at RTL freeze and then held as a goal on ``die_area_um2``.
-Data flow west to east across the short side. Positions below use the
+Outline. The die is 157.464 by 252.180 um (1.60:1 tall), which is
+39,709 um\ :sup:`2`. The core is inset by 1.08 um on every side, so it is
+155.304 by 250.020 um and 38,829 um\ :sup:`2`, holding 926 rows. The die was
+sized for 52% utilization, counted as the standard cells (7,013.5
+um\ :sup:`2`) plus the macros (13,139.3 um\ :sup:`2`) over the core area,
+with the width rounded up to the site grid and the height to the row grid.
+This outline was frozen at RTL freeze with a utilization of 51.9% at the
+floorplan. After the tree, repair and hold buffers the sign-off run of the
+frozen design counts 49,868 placed cells of 7,747.7 um\ :sup:`2`, which is
+54.4%. Data flow west to east across the short side. Positions below use the
 south-west corner of the die as origin.
 
 Retain array. Each ``fakeram_256x128`` is 16.72 by 84 um with all 267 signal
@@ -1029,14 +1049,14 @@ pins on one long edge, so the eight banks stand upright in two rows of four.
 Each row is two mirrored pairs, a bank in MY west of a bank in R0, whose pin
 edges face a 10.06 um channel holding the first mux stage. The even banks
 form the west pairs and the odd banks the east pairs, 3.15 um apart. The
-8.9 um between the rows holds the final 2:1 stage of each mux and the 256-bit
-read register. The array spans x 35.0 to 125.2 um
-(4 x 16.72 + 2 x 10.06 + 3.15) and y 43.2 to 220.1 um (2 x 84 + 8.9). It is
-centred east to west and leaves about 42 um below it for the south group and
-35 um above it for the north strip. The drain buses and the read buses of the
-far channels cross the banks on M5 to M7, which the banks leave free.
+8.88 um between the rows holds the final 2:1 stage of each mux and the
+256-bit read register. The array spans x 33.70 to 123.86 um and y 41.04 to
+217.92 um. It is centred east to west and leaves 41 um below it for the south
+group and 34 um above it for the north strip. The drain buses and the read
+buses of the far channels cross the banks on M5 to M7, which the banks leave
+free apart from the power straps.
 
-.. list-table:: Macro placement
+.. list-table:: Macro placement in the final layout
    :header-rows: 1
    :widths: 26 14 36 24
 
@@ -1046,35 +1066,35 @@ far channels cross the banks on M5 to M7, which the banks leave free.
      - Pins face
    * - Retain banks 0, 4
      - MY
-     - 35.0, 43.2 and 35.0, 136.1
+     - 33.696, 41.040 and 33.696, 133.920
      - east, into the channel
    * - Retain banks 2, 6
      - R0
-     - 61.8, 43.2 and 61.8, 136.1
+     - 60.480, 41.040 and 60.480, 133.920
      - west, into the channel
    * - Retain banks 1, 5
      - MY
-     - 81.6, 43.2 and 81.6, 136.1
+     - 80.352, 41.040 and 80.352, 133.920
      - east, into the channel
    * - Retain banks 3, 7
      - R0
-     - 108.4, 43.2 and 108.4, 136.1
+     - 107.136, 41.040 and 107.136, 133.920
      - west, into the channel
    * - Pack banks 0 to 3
      - R0
-     - column at x 20.7, y 170.6, 133.9, 97.2 and 60.5
+     - column at x 19.440, y 168.480, 131.760, 95.040 and 58.320
      - west, to the packer
    * - Ingress FIFO banks 0, 1
      - MY
-     - 6.0, 129.6 and 6.0, 99.4, around centre height
+     - 6.048, 127.440 and 6.048, 97.200, around centre height
      - east, to the packer
    * - Descriptor banks 0, 1
      - MY
-     - 88.1, 6.5 and 88.1, 21.6
+     - 85.536, 6.480 and 85.536, 21.600
      - east, to the queue table
    * - Flush banks 0, 1
      - MY
-     - 114.5, 6.5 and 114.5, 15.1
+     - 111.888, 6.480 and 111.888, 15.120
      - east, to the commit tracker
 
 .. list-table:: Regions
@@ -1085,24 +1105,24 @@ far channels cross the banks on M5 to M7, which the banks leave free.
      - About (x, y in um)
      - Contents
    * - Ingress
-     - 0 to 20, 90 to 170
+     - 0 to 19, 95 to 160
      - west port registers, CRC, the two ingress FIFO banks
    * - Packer
-     - 14 to 35, 55 to 210
+     - 14 to 34, 55 to 205
      - aligner, slot pool, the four pack banks
    * - Retain array
-     - 35.0 to 125.2, 43.2 to 220.1
-     - eight retain banks, channels, band at y 127.2 to 136.1
+     - 33.7 to 123.9, 41.0 to 217.9
+     - eight retain banks, channels, band at y 125.0 to 133.9
    * - Framer east strip
-     - 125.2 to 160, 43 to 220
+     - 123.9 to 157.5, 41 to 218
      - tag array, gearbox, framer output, flight and launch registers of the
        four TX lanes
    * - South group
-     - 0 to 160, 0 to 43
+     - 0 to 157.5, 0 to 41
      - RX lanes, commit tracker, flush banks, queue table and descriptor
        banks, with the flight registers of ``wc_commit_*`` at its west end
    * - North strip
-     - 0 to 160, 220 to 256
+     - 0 to 157.5, 218 to 252
      - AHB slave, register bank, fabric half of the handshake
 
 Every macro has a 1 um halo, kept free of cells by cutting the rows, and row
@@ -1124,9 +1144,9 @@ on M5.
    * - West
      - 232
      - 0.576
-     - ``core_clk`` at the centre, ``wc_app_data`` above it (y 129 to 203),
-       then ``wc_app_valid``, ``wc_app_ready``, ``wc_app_desc`` and
-       ``wc_commit_*`` below it (y 127 to 68)
+     - ``core_clk`` at the centre (y 126.1), ``wc_app_data`` above it
+       (y 127 to 200), then ``wc_app_valid``, ``wc_app_ready``,
+       ``wc_app_desc`` and ``wc_commit_*`` below it (y 125 to 66)
    * - North
      - 88
      - 0.864
@@ -1138,22 +1158,21 @@ on M5.
      - from north to south in the PHY's lane order: TX0, TX1, TX2, TX3, RX0,
        RX1, then ``phy_link_up``, starting 4 um below the north edge with
        2.6 um between lanes. Each lane's forwarded clock is in the middle of
-       its group. The TX lanes span about y 100 to 252, the RX lanes about
-       y 57 to 97, and ``phy_link_up`` is at about y 54.
+       its group. The TX lanes span about y 96 to 248, the RX lanes about
+       y 53 to 93, and ``phy_link_up`` is at about y 49.
    * - South
      - 35
      - 4.3
      - ``core_rst_n``, ``scan_mode``, ``scan_en``, then ``scan_in[n]`` beside
        ``scan_out[n]`` for each chain, spread over the edge
 
-Power grid. The macros draw 60 mW (5 mW for each ``fakeram_256x128`` and
-2 mW for each other macro) and the cells an estimated 40 mW, about 140 mA at
-0.7 V. The limit of 3% on each rail is 21 mV, so the effective resistance of
-each rail from its feed must stay under 0.15 ohm. The supply pins are the M9
-straps, which stand in for the chip's bumps and feed the grid along their
-whole length. VDD and VSS straps alternate, 5.4 um apart on M5 to M9.
+Power grid. VDD and VSS straps alternate on M5 to M9, 2.7 um apart, so each
+net has a strap every 5.4 um on each of these layers. The M9 straps are the
+supply pins. M6 and M8 both run east to west and never meet in one via
+stack, so M7 carries north-south straps of its own, each joined to the M6
+and M8 straps that it crosses.
 
-.. list-table::
+.. list-table:: Core grid
    :header-rows: 1
    :widths: 12 13 75
 
@@ -1162,115 +1181,165 @@ whole length. VDD and VSS straps alternate, 5.4 um apart on M5 to M9.
      - Straps per net
    * - M9
      - vertical
-     - 1.6 um at 10.8 um, supply pins, 196 cuts to each M8 strap crossed
+     - 1.6 um at 5.4 um, supply pins, V8 cuts at 0.114 um pitch to each M8
+       strap crossed
    * - M8
      - horizontal
-     - 1.6 um at 10.8 um, directly above the M6 strap of the same net
+     - 1.6 um at 5.4 um
    * - M7
      - vertical
-     - no straps, only the stacked M6 to M8 vias along the whole strap
+     - 0.544 um at 5.4 um, V6 and V7 cuts at 0.078 um pitch to each M6 and
+       M8 strap crossed
    * - M6
      - horizontal
-     - 0.288 um at 10.8 um, two cuts to each M5 strap crossed
+     - 0.288 um at 5.4 um, joined to each M5 strap crossed
    * - M5
      - vertical
-     - 0.12 um at 10.8 um, joined to the macro M4 straps at every crossing
-       and to the cell rails by V2 to V4 stacks
+     - 0.12 um at 5.4 um, joined to the cell rails by V2 to V4 stacks
    * - M1, M2
      - horizontal
      - 0.018 um rails on every row, joined by V1 along their length
 
-The worst point is a retain bank (7.1 mA over 16.72 by 84 um) that only one
-M5 strap of a net crosses, which holds for one net of every bank. Its current
-rises through the M4 straps of the bank (110 per net), one V4 cut to the M5
-strap at each, the M5 strap, the M6 crossings every 10.8 um and the M6 and
-M8 pair to the nearest M9 strap. Sheet resistances are from the platform's
-extraction rules (M4 0.49, M5 0.46, M6 0.38 and M8 0.34 ohm per square) and
-cut resistances from its RC settings.
+The register files and the small banks draw the most current for their area,
+so each of them (``fakeregfile_128x64``, ``fakeregfile_64x64``,
+``fakeram7_64x28`` and ``fakeram_32x46``) has a dense grid of its own over
+its outline. It has M5 straps of 0.12 um at 1.08 um per net, joined to the
+macro's M4 straps at every crossing, M6 straps of 0.288 um and M7 straps of
+0.544 um, both at 2.16 um per net, and reaches the core M8 through the M7
+straps. The retain banks have M5 straps of 0.12 um at 2.16 um per net, joined
+to their M4 straps and to the core M6 that crosses them.
 
-.. list-table:: Drop at the worst point
+The static IR analysis feeds each rail with ideal supplies at points on its
+own M9 straps, which stand in for the chip's bumps, about 50 um apart.
+
+.. list-table:: Supply feed points on M9 (um)
    :header-rows: 1
-   :widths: 60 25 15
+   :widths: 12 44 44
 
-   * - Path
-     - Current
+   * - Rail
+     - x
+     - y
+   * - VDD (20)
+     - 5.13, 53.73, 102.33, 156.33
+     - 26.73, 75.33, 123.93, 177.93, 226.53
+   * - VSS (15)
+     - 29.43, 78.03, 126.63
+     - 24.03, 78.03, 126.63, 175.23, 223.83
+
+The limit of 3% on each rail is 21 mV at 0.7 V. The sign-off run of the
+frozen design measures 129.7 mW on the workload run at TT, 101.4 mW of it
+in the macros, which is about 185 mA. Its static IR analysis gives the drops
+below.
+
+.. list-table:: Static IR drop, sign-off run of the frozen design
+   :header-rows: 1
+   :widths: 12 16 14 58
+
+   * - Rail
      - Drop (mV)
-   * - Macro M4 strap, up to 10.1 um on one side of the M5 strap
-     - 39 uA on that side
-     - 1.0
-   * - V4, one cut at 11.8 ohm per M4 strap
-     - 65 uA
-     - 0.8
-   * - M5 strap, 3.8 ohm/um, M6 crossings 10.8 um apart
-     - 85 uA/um
-     - 4.8
-   * - V5, two cuts at 11.8 ohm per crossing
-     - 0.9 mA
-     - 5.4
-   * - M6 and M8 in parallel, 0.18 ohm/um, up to 5.4 um to an M9 strap on
-       each side
-     - 0.9 mA
-     - 0.5
-   * - V8 and the M9 strap
-     - 0.9 mA
-     - 0.03
-   * - Total
-     -
-     - 12.5
+     - Drop (%)
+     - Worst point (x, y in um)
+   * - VDD
+     - 14.5
+     - 2.08
+     - flush bank 0, at 119.2, 9.6
+   * - VSS
+     - 15.1
+     - 2.16
+     - port buffer ``input305`` at the west edge, at 1.4, 126.4
 
-The sum takes the worst point of each level and so overstates the drop. It
-corresponds to an effective resistance of about 0.09 ohm at 140 mA, against
-the bound of 0.15. In the standard-cell area, at 5 uA/um\ :sup:`2`, the same
-sum gives about 8.4 mV. M7 is left to signals except over the M6 and M8
-straps. The static IR analysis of the first full pass measures the drop with
-the same macro powers, and its figures are estimates because the macro power
-is not characterized.
+Both drops are estimates. The macro power is only what the platform Liberty
+files and the sign-off settings (5 mW for each ``fakeram_256x128``, 2 mW for
+each other macro) state, because the macros are not characterized, and the
+switching activity comes from a simulation without cell delays, so glitch
+power is left out.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 7f0edf9, the last commit that changes ``rtl/``,
+with ``NUM_QUEUES`` at 9. The outline is frozen with it: the die is 157.464
+by 252.180 um (39,709.3 um\ :sup:`2`, 1.601:1 tall) and the core, inset by
+1.08 um, is 155.304 by 250.020 um (38,829.1 um\ :sup:`2`). The floorplan
+derives this from 52% utilization of the scan-inserted standard cells
+(7,013.5 um\ :sup:`2`) plus the macros (13,139.3 um\ :sup:`2`) and holds it
+from then on; the sign-off configuration holds ``die_area_um2`` to it as a
+goal. A later change to the RTL needs a reason from a report, a review or a
+failing test.
 
 Sign-off targets
 ================
 
+The as-built figures come from the sign-off run of the frozen design and, for
+clock insertion and the lane windows, from the flow's clock report on the
+extracted final layout. Every timing figure that rests on the typical-only
+SRAM views is an estimate, and so are the power and IR figures.
+
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 24 32 44
 
    * - Target
      - Value
+     - As built
    * - Setup
      - SS, 0.63 V, 100 C, 5% OCV, every mode
+     - 9.6 ps worst (``func``, SS, ``tx2_data[22]``), 50.8 ps register to
+       register (``func``, SS), 4.06 ns in ``shift``
    * - Hold
      - SS and FF, every mode
+     - 6.9 ps worst (FF, both modes), 21.8 ps at SS
    * - Uncertainty
      - 28 ps setup, 8 ps hold
+     - as constrained
    * - ``core_clk`` insertion
      - 280 to 350 ps to every sink and every ``tx_fclk`` pin
+     - 284.8 to 346.7 ps at SS, mean 317.5 ps
    * - Skew
      - ``core_clk`` 80 ps, ``tx_fclk`` lane to lane 100 ps
+     - 47.1 ps over the ``core_clk`` registers and 61.8 ps over every sink
+       at SS, ``tx_fclk`` 3.4 ps lane to lane
    * - ``rx_fclk``
      - insertion 150 ps, spread within a lane 25 ps
+     - 75.0 ps mean and 2.5 ps spread on lane 0, 70.3 ps and 3.1 ps on
+       lane 1, at SS
    * - TX window
      - data and valid within 60 ps of the lane's ``tx_fclk`` falling edge
+     - late margin 9.5 ps and early margin 42.3 ps at worst (SS), table in
+       section Timing budgets
    * - RX window
      - data valid 250 ps before to 250 ps after the ``rx_fclk`` rising edge
+     - 196.6 ps setup and 211.0 ps hold margin at worst (SS)
    * - Vt mix
      - SLVT at most 35% of cells, LVT unrestricted
+     - measured by the project's scripts
    * - Static IR drop
      - 3% per rail
+     - 2.16% (15.1 mV) on VSS and 2.08% (14.5 mV) on VDD, estimates
    * - Routing
      - signals up to M7, M8 and M9 for power, supply pins on M9
+     - signals on M2 to M7, power on M1, M2 and M5 to M9 with the macro grids
+       on M4 to M7, 0 router and 0 DRC violations
    * - Utilization
      - 52% in the outline fixed at RTL freeze
+     - 51.9% at the floorplan, 54.4% with the 49,868 placed cells
    * - Throughput, 4 KiB appends
      - at least 120 payload bits per core cycle
+     - 122.71
    * - Throughput, 64-byte appends
      - at least 76 payload bits per core cycle
+     - 83.12, and 83.72 with every queue active
    * - Commit latency
      - at most 10 core cycles plus one ``rx_fclk`` cycle
+     - 8.98 core cycles
 
 The bench prints the three workload figures from its throughput run. The
 project's own scripts measure utilization, the Vt mix, clock insertion, skew
 and spread, clock-pin slew on the final layout, the TX window and RX margins
 of each lane, the scan shift through every chain and the four-state reset
-check.
+check. The TX and RX windows are measured per lane by these scripts, because
+the sign-off command's lane entries bind no port, and its constraint check
+stays open on these three items while every other check passes.
 
 Protocol models
 ===============

@@ -15,7 +15,7 @@ set core_utilization 0.52
 set aspect_ratio 1.6
 set core_margin 1.08
 # once the outline is frozen this holds {width height} of the die in um
-set die_size {}
+set die_size {157.464 252.180}
 
 # routing layers
 set min_routing_layer M2
