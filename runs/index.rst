@@ -60,3 +60,13 @@ typical-only SRAM views are estimates.
      - 45 (M7.W.2)
      - 53,324
      - `first route <first_route.rst>`_
+   * - Frozen design, 9 queues
+     - 7f0edf9 RTL, 5c320cb flow
+     - GDS, whole sign-off (OPEN)
+     - +9.6 (TX), core_clk +50.8
+     - 0
+     - +21.8 SS, +6.9 FF
+     - 0
+     - 0
+     - 49,868
+     - `frozen design <frozen_signoff.rst>`_
