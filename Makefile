@@ -149,6 +149,38 @@ clocks: $(BUILD)/final/clocks_ss.rpt $(BUILD)/final/clocks_ff.rpt
 $(BUILD)/final/clocks_%.rpt: $(BUILD)/final/mlw.odb flow/clock_report.tcl
 	REPORT_STAGE=final REPORT_CORNER=$* $(call run_layout,flow/clock_report.tcl,$(BUILD)/final/clock_report_$*.log)
 
+# hand-off views: abstract, one Liberty view a corner, and copies of the final files
+.PHONY: handoff
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_FILES := $(HANDOFF)/mlw.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/mlw_$(corner).lib) \
+  $(addprefix $(HANDOFF)/,mlw.gds mlw.v mlw.spef $(notdir $(SDC_FUNC) $(SDC_SHIFT)))
+
+handoff: $(HANDOFF_FILES)
+
+$(HANDOFF)/mlw.lef: $(BUILD)/final/mlw.odb flow/config.tcl flow/handoff.tcl
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	$(call run_layout,flow/handoff.tcl,$(HANDOFF_WORK)/lef.log) || { tail -n 5 $(HANDOFF_WORK)/lef.log; exit 1; }
+
+# the timing views leave out the board driver, which would otherwise be counted into every arc
+$(HANDOFF_WORK)/mlw_func_views.sdc: $(SDC_FUNC)
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(HANDOFF)/mlw_%.lib: $(BUILD)/final/mlw.odb $(BUILD)/final/mlw.spef $(HANDOFF_WORK)/mlw_func_views.sdc flow/config.tcl flow/handoff.tcl
+	@mkdir -p $(@D)
+	HANDOFF_CORNER=$* SDC_FILE=$(HANDOFF_WORK)/mlw_func_views.sdc $(call run_layout,flow/handoff.tcl,$(HANDOFF_WORK)/lib_$*.log) || { tail -n 5 $(HANDOFF_WORK)/lib_$*.log; exit 1; }
+
+$(addprefix $(HANDOFF)/,mlw.gds mlw.v mlw.spef): $(HANDOFF)/%: $(BUILD)/final/% $(BUILD)/final/mlw.odb
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
 # whole sign-off: every stage to GDS, the sign-off command, then the project's own checks on its
 # result; every step runs, and the target fails if any of them failed
 SIGNOFF_OUT ?= build/signoff/mlw
