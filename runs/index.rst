@@ -70,3 +70,13 @@ typical-only SRAM views are estimates.
      - 0
      - 49,868
      - `frozen design <frozen_signoff.rst>`_
+   * - TX lane repeaters (not kept)
+     - scratch build from 540d8c5
+     - clock tree, own checks
+     - TX late +9.4 to +10.2
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - `TX lane slew <tx_lane_slew.rst>`_
