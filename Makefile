@@ -137,6 +137,10 @@ $(BUILD)/final/mlw.odb: $(BUILD)/stamps/final
 	@mkdir -p $(@D)
 	$(call run_layout,flow/finish.tcl,$(@D)/finish.log)
 
+# written by the same stage
+$(BUILD)/final/mlw.def $(BUILD)/final/mlw.v $(BUILD)/final/mlw.spef: $(BUILD)/final/mlw.odb
+	@test -s $@
+
 # the macros have no layout in the platform and stay black boxes
 gds: $(BUILD)/final/mlw.gds
 
