@@ -60,14 +60,38 @@ output_ns = [0.0, 1.25]
 
 # TX lanes: data and valid within 60 ps of the lane's tx_fclk falling edge, at the pins
 [[timing.port]]
-name = "tx?_*"
+name = "tx0_*"
+modes = ["func"]
+output_ns = [0.06, -0.06]
+against = "pin"
+
+[[timing.port]]
+name = "tx1_*"
+modes = ["func"]
+output_ns = [0.06, -0.06]
+against = "pin"
+
+[[timing.port]]
+name = "tx2_*"
+modes = ["func"]
+output_ns = [0.06, -0.06]
+against = "pin"
+
+[[timing.port]]
+name = "tx3_*"
 modes = ["func"]
 output_ns = [0.06, -0.06]
 against = "pin"
 
 # RX lanes: data valid from 250 ps before to 250 ps after the rx_fclk rising edge, at the pins
 [[timing.port]]
-name = "rx?_*"
+name = "rx0_*"
+modes = ["func"]
+input_ns = [0.25, 0.691]
+against = "pin"
+
+[[timing.port]]
+name = "rx1_*"
 modes = ["func"]
 input_ns = [0.25, 0.691]
 against = "pin"
@@ -106,3 +130,9 @@ min = 76
 [[goal]]
 figure = "bench_commit_latency_core_cycles"
 max = 10
+
+# outline frozen at RTL freeze: 52% starting utilization, 1.6:1 tall
+[[goal]]
+figure = "die_area_um2"
+min = 39709.2
+max = 39709.3

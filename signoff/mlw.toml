@@ -42,12 +42,6 @@ modes = ["func"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
-# the outline frozen at RTL freeze
-[[goal]]
-figure = "die_area_um2"
-min = 39709.2
-max = 39709.3
-
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
