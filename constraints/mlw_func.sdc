@@ -24,6 +24,9 @@ create_clock -name fabric_clk -period $fabric_period [get_ports fabric_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# clock-path slew, held at every pin of every tree on the final layout
+set_max_transition -clock_path 60 [all_clocks]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
