@@ -45,7 +45,10 @@ read_def $::env(DEF)
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
 } else {
+  # the flow's clock wire values; without them clock nets take the platform's 51 ohm/um, and the
+  # upper tree reads about twice the extracted slew
   source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 read_sdc constraints/mlw_$mode.sdc
