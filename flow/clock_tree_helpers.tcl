@@ -89,3 +89,61 @@ proc tune_cell {inst pin edge target side} {
   $inst swapMaster [[ord::get_db] findMaster $best]
   estimate_parasitics -placement
 }
+
+proc slowest_load {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set slew [get_property [get_pins [iterm_name $iterm]] slew_max]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
+# every pin of the four trees, from each clock port through buffers, inverters and gates to the sinks
+proc clock_tree_pins {} {
+  set pins {}
+  set seen [dict create]
+  set nets {}
+  foreach port {core_clk fabric_clk rx_fclk[0] rx_fclk[1]} {
+    lappend nets [[[ord::get_db_block] findBTerm $port] getNet]
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set name [iterm_name $iterm]
+      if {[dict exists $seen $name]} {
+        continue
+      }
+      dict set seen $name 1
+      lappend pins $name
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB|ICG)} $master]} {
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+proc report_clock_tree_slew {} {
+  set worst 0.0
+  set worst_pin none
+  foreach name [clock_tree_pins] {
+    set slew [get_property [get_pins $name] slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+      set worst_pin $name
+    }
+  }
+  puts [format "worst clock-tree slew %.1f ps at %s" $worst $worst_pin]
+}

@@ -19,6 +19,39 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none
 estimate_parasitics -placement
 
+# the builder sizes every level for the leaves' aim, and its long upper nets reach the SDC's clock-path
+# limit once routed; their drivers step up in size, from the root down, until each net's slowest load
+# is within the trunk aim
+set trunk_slew_aim 45.0
+set trunk_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set resized 0
+foreach port {core_clk fabric_clk rx_fclk[0] rx_fclk[1]} {
+  set level [list [[$block findBTerm $port] getNet]]
+  while {[llength $level]} {
+    set next {}
+    foreach net $level {
+      set driver [net_driver $net]
+      if {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        set size [lsearch -exact $trunk_sizes [[$inst getMaster] getName]]
+        while {$size >= 0 && $size < [llength $trunk_sizes] - 1 && [slowest_load $net] > $trunk_slew_aim} {
+          incr size
+          $inst swapMaster [[ord::get_db] findMaster [lindex $trunk_sizes $size]]
+          estimate_parasitics -placement
+          incr resized
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getInst] findITerm Y] ne "NULL" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          lappend next [[[$iterm getInst] findITerm Y] getNet]
+        }
+      }
+    }
+    set level $next
+  }
+}
+puts "tree drivers stepped up $resized times for the trunk aim of $trunk_slew_aim ps"
+
 proc register_latencies {} {
   set values {}
   foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
@@ -27,8 +60,161 @@ proc register_latencies {} {
   return $values
 }
 
-# root padding: the insertion delay is raised at the port, not trimmed in the tree
+# TX lanes: the launch flops move to buffers of their own, fed from the level of the tree that gives the
+# earliest legal arrival; the forwarding inverter follows one of them through a delay chain, so that the
+# two branches part at the lane and OCV counts only on the short uncommon part
+proc lane_flops {lane} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^gen_tx\\\[$lane\\\]\\.u_tx_lane\\.launch_(data|valid)_n" [plain_name [$inst getName]]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc centroid {insts} {
+  set x_sum 0
+  set y_sum 0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    incr x_sum $x
+    incr y_sum $y
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {double($x_sum) / [llength $insts] / $dbu}] [expr {double($y_sum) / [llength $insts] / $dbu}]
+}
+
+set tx_lane_buffer BUFx12_ASAP7_75t_L
+set tx_delay_cell BUFx2_ASAP7_75t_L
+set tx_launch_target 283.0
+set tx_launch_tolerance 8.0
+set tx_fclk_limit 342.0
+set tx_window_gap 59.0
+set lane_trims {}
+set tx_tuning_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# a branch longer than one segment is repeated; the segment is the longest run of clock wire after which
+# a repeater's load still sees a third of the clock-path limit at SS (the plan's clocking section)
+set branch_buffer BUFx12f_ASAP7_75t_L
+set branch_segment 80.0
+
+proc branch_source {net} {
+  set driver [net_driver $net]
+  if {$driver ne "NULL"} {
+    lassign [[$driver getInst] getLocation] x y
+  } else {
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    set x [$box xMax]
+    set y [$box yMin]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+}
+
+# repeaters from the tap net's driver to the lane root, along x first, then y; the first sits at the driver,
+# so that the tree net carries no more than a short stub
+proc build_branch {lane tap_net target_pin} {
+  lassign [branch_source $tap_net] from_x from_y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [[$target_pin getInst] getLocation] to_x to_y
+  set to_x [expr {double($to_x) / $dbu}]
+  set to_y [expr {double($to_y) / $dbu}]
+  set run_x [expr {$to_x - $from_x}]
+  set run_y [expr {$to_y - $from_y}]
+  set length [expr {abs($run_x) + abs($run_y)}]
+  set cells {}
+  set net $tap_net
+  if {$length > $::branch_segment} {
+    set count [expr {int(ceil($length / $::branch_segment))}]
+    for {set index 0} {$index < $count} {incr index} {
+      set along [expr {$index * $length / $count}]
+      if {$along <= abs($run_x)} {
+        set x [expr {$from_x + ($run_x < 0 ? -$along : $along)}]
+        set y $from_y
+      } else {
+        set x $to_x
+        set y [expr {$from_y + ($run_y < 0 ? -1 : 1) * ($along - abs($run_x))}]
+      }
+      set cell [new_clock_cell $::branch_buffer "tx_lane${lane}_branch$index" $x $y]
+      set next [new_clock_net "tx_lane${lane}_branch${index}_clk"]
+      [$cell findITerm A] connect $net
+      [$cell findITerm Y] connect $next
+      set net $next
+      lappend cells $cell
+    }
+  }
+  $target_pin disconnect
+  $target_pin connect $net
+  return $cells
+}
+
+proc remove_branch {cells target_pin} {
+  $target_pin disconnect
+  set nets {}
+  foreach cell $cells {
+    lappend nets [[$cell findITerm Y] getNet]
+    odb::dbInst_destroy $cell
+  }
+  foreach net $nets {
+    odb::dbNet_destroy $net
+  }
+}
+
+# the launch flops should land the target after padding, which raises every sink alike
 set core_clk_mean_target 308.0
+set unpadded_mean [mean_of [register_latencies]]
+set branch_target [expr {$tx_launch_target - ($core_clk_mean_target - $unpadded_mean)}]
+puts [format "TX launch target before padding %.1f ps (tree mean %.1f ps)" $branch_target $unpadded_mean]
+
+set lane_parts {}
+foreach lane {0 1 2 3} {
+  set flops [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}}}} [lane_flops $lane]]
+  set inverter [$block findInst "gen_tx\\\[$lane\\\].u_tx_lane.u_clk_fwd.u_inv"]
+  set launch_pin [iterm_name [[lindex $flops 0] findITerm CLK]]
+  set tree_net [[[lindex $flops 0] findITerm CLK] getNet]
+
+  # two launch buffers, south and north half of the lane, on one root net
+  set half [expr {[llength $flops] / 2}]
+  set lane_root [new_clock_net "tx_lane${lane}_root_clk"]
+  set lane_buffers {}
+  foreach part {south north} members [list [lrange $flops 0 [expr {$half - 1}]] [lrange $flops $half end]] {
+    lassign [centroid $members] x y
+    set buffer [new_clock_cell $tx_lane_buffer "tx_lane${lane}_${part}_buf" $x $y]
+    set net [new_clock_net "tx_lane${lane}_${part}_clk"]
+    [$buffer findITerm A] connect $lane_root
+    [$buffer findITerm Y] connect $net
+    foreach flop $members {
+      set clock_pin [$flop findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect $net
+    }
+    lappend lane_buffers $buffer
+  }
+  lassign [centroid $flops] lane_x lane_y
+  set root_driver [new_clock_cell $tx_lane_buffer "tx_lane${lane}_root" [expr {$lane_x - 2.0}] $lane_y]
+  [$root_driver findITerm Y] connect $lane_root
+
+  # climb the tree from the lane's leaf net while the launch flops come late, rebuilding the branch each time
+  set root_pin [$root_driver findITerm A]
+  set tap_net $tree_net
+  set branch [build_branch $lane $tap_net $root_pin]
+  estimate_parasitics -placement
+  while {[slow_latency $launch_pin] > $branch_target + $tx_launch_tolerance} {
+    set driver [net_driver $tap_net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    remove_branch $branch $root_pin
+    set tap_net [[[$driver getInst] findITerm A] getNet]
+    set branch [build_branch $lane $tap_net $root_pin]
+    estimate_parasitics -placement
+  }
+  puts [format "lane %d: branch of %d repeaters from %s, launch %.1f ps" $lane [llength $branch] [$tap_net getName] \
+    [slow_latency $launch_pin]]
+  dict set lane_parts $lane [list $flops $inverter $launch_pin $root_driver $lane_buffers $lane_x $lane_y]
+}
+
+# root padding: the insertion delay is raised at the port, not trimmed in the tree
 set clock_pad_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set root_box [[$block findBTerm core_clk] getBBox]
 set root_x [expr {double([$root_box xMax]) / $dbu + 2.0}]
@@ -70,7 +256,7 @@ set early_sink_buffer BUFx12_ASAP7_75t_L
 set early_sinks {}
 foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
   set name [get_full_name $pin]
-  if {[string match {gen_tx\[*\].u_tx_lane.tx_*} $name]} {
+  if {[string match tx_lane* [get_full_name [get_nets -of_objects $pin]]]} {
     continue
   }
   if {[slow_latency $name] < $core_clk_floor} {
@@ -90,81 +276,11 @@ set latencies [register_latencies]
 puts [format "core_clk after delaying %d early sinks on %d nets: min %.1f, mean %.1f ps" $delayed \
   [dict size $early_sinks] [tcl::mathfunc::min {*}$latencies] [mean_of $latencies]]
 
-# TX lanes: the launch flops move to buffers of their own, fed from the level of the tree that gives the
-# earliest legal arrival; the forwarding inverter follows one of them through a delay chain, so that the
-# two branches part at the lane and OCV counts only on the short uncommon part
-proc lane_flops {lane} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp "^gen_tx\\\[$lane\\\]\\.u_tx_lane\\.launch_(data|valid)_n" [plain_name [$inst getName]]]} {
-      lappend found $inst
-    }
-  }
-  return $found
-}
-
-proc centroid {insts} {
-  set x_sum 0
-  set y_sum 0
-  foreach inst $insts {
-    lassign [$inst getLocation] x y
-    incr x_sum $x
-    incr y_sum $y
-  }
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  list [expr {double($x_sum) / [llength $insts] / $dbu}] [expr {double($y_sum) / [llength $insts] / $dbu}]
-}
-
-set tx_lane_buffer BUFx12_ASAP7_75t_L
-set tx_delay_cell BUFx2_ASAP7_75t_L
-set tx_launch_target 283.0
-set tx_launch_tolerance 8.0
-set tx_fclk_limit 342.0
-set tx_window_gap 59.0
-set lane_trims {}
-set tx_tuning_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-foreach lane {0 1 2 3} {
-  set flops [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}}}} [lane_flops $lane]]
-  set inverter [$block findInst "gen_tx\\\[$lane\\\].u_tx_lane.u_clk_fwd.u_inv"]
-  set launch_pin [iterm_name [[lindex $flops 0] findITerm CLK]]
-  set tree_net [[[lindex $flops 0] findITerm CLK] getNet]
-
-  # two launch buffers, south and north half of the lane, on one root net
-  set half [expr {[llength $flops] / 2}]
-  set lane_root [new_clock_net "tx_lane${lane}_root_clk"]
-  set lane_buffers {}
-  foreach part {south north} members [list [lrange $flops 0 [expr {$half - 1}]] [lrange $flops $half end]] {
-    lassign [centroid $members] x y
-    set buffer [new_clock_cell $tx_lane_buffer "tx_lane${lane}_${part}_buf" $x $y]
-    set net [new_clock_net "tx_lane${lane}_${part}_clk"]
-    [$buffer findITerm A] connect $lane_root
-    [$buffer findITerm Y] connect $net
-    foreach flop $members {
-      set clock_pin [$flop findITerm CLK]
-      $clock_pin disconnect
-      $clock_pin connect $net
-    }
-    lappend lane_buffers $buffer
-  }
-  lassign [centroid $flops] lane_x lane_y
-  set root_driver [new_clock_cell $tx_lane_buffer "tx_lane${lane}_root" [expr {$lane_x - 2.0}] $lane_y]
-  [$root_driver findITerm A] connect $tree_net
-  [$root_driver findITerm Y] connect $lane_root
-
-  # climb the tree while the launch flops are late, then add cells ahead of the lane root
-  # where the last level was too early
+# TX lanes after padding: cells ahead of the lane root where the launch is early, then the delay chain
+# to the forwarding inverter
+dict for {lane parts} $lane_parts {
+  lassign $parts flops inverter launch_pin root_driver lane_buffers lane_x lane_y
   set feed_pin [$root_driver findITerm A]
-  estimate_parasitics -placement
-  while {[slow_latency $launch_pin] > $tx_launch_target + $tx_launch_tolerance} {
-    set driver [net_driver [$feed_pin getNet]]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set upper [[[$driver getInst] findITerm A] getNet]
-    $feed_pin disconnect
-    $feed_pin connect $upper
-    estimate_parasitics -placement
-  }
   set feeds 0
   while {[slow_latency $launch_pin] < $tx_launch_target && $feeds < 8} {
     # a weaker lane root closes a shortfall smaller than one more cell; else it stays as built

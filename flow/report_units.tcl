@@ -64,3 +64,6 @@ report_checks -path_delay min -group_path_count 1 -digits 1 >> $stage_dir/timing
 report_wns -digits 1
 report_tns -digits 1
 puts [read [open $stage_dir/timing_units.rpt]]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  report_clock_tree_slew
+}
