@@ -695,6 +695,73 @@ stays within 100 ps. Each ``rx_fclk`` has a local tree of at most 150 ps at SS
 with all capture flops of the lane within 25 ps. ``fabric_clk`` has its own
 tree from the north pin.
 
+Clock-path slew. Both SDC files limit the slew on every clock path to 60 ps
+(``set_max_transition -clock_path``), and the limit holds at every pin of
+every tree at each corner and mode of the final layout. The slow corner
+binds. A clock wire's slew at its far end grows with the square of its
+length, so a long run is cut into segments of equal length with a repeater at
+each cut. The segment length comes from a chain of equal repeaters, each
+driving one segment into the next, estimated at SS with the sign-off
+extraction rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment (um)
+     - 40
+     - 60
+     - 80
+     - 100
+     - 120
+     - 150
+   * - BUFx12f, slew at the next input (ps)
+     - 18
+     - 24
+     - 31
+     - 35
+     - 39
+     - 52
+   * - BUFx24, slew at the next input (ps)
+     - 18
+     - 23
+     - 29
+     - 33
+     - 37
+     - 50
+   * - BUFx12f, delay per segment (ps)
+     - 25
+     - 29
+     - 31
+     - 35
+     - 38
+     - 45
+
+Past about 100 um the wire sets the slew and a larger driver gains little.
+An 80 um segment with a BUFx12f repeater leaves about half the limit, which
+covers a routed length 1.0 to 1.5 times the half-perimeter (as measured on
+the upper ``core_clk`` nets of the frozen layout) and the difference
+between estimate and extraction. A TX lane's branch that runs more than one
+segment from its tap is therefore repeated every 80 um at most, with the first
+repeater beside the tap's driver so that the tree net carries only a short
+stub. The tap is the lowest point of the lane's own path up the tree at which
+the launch flops still arrive early enough. The branches are built before
+the root padding is chosen, so the padding absorbs them.
+
+The tree builder sizes its upper levels for the leaves' aim of 40 ps, and on
+the frozen layout its long upper nets (100 to 180 um of wire to 3 to 14
+loads) read 52 to 61 ps once extracted. After the tree is built, each tree
+driver, from the root down, is stepped up through BUFx12, BUFx16f and BUFx24
+until the slowest load of its net is within 45 ps at SS. The lowest levels
+are already within that aim and keep their cells.
+
+The flow's estimates read the sign-off extraction rules, and so price each
+wire by the layers it will be routed on. On the rebuilt layout the estimated
+slowest-load slew of every clock net is within 6 ps of the extracted figure,
+which is the tolerance that the build relies on. A check run with the
+platform's default clock wire values (51 ohm/um) reads the upper tree at
+several times its extracted slew, so the own check uses the flow's values
+whenever it runs without a SPEF.
+
 Timing budgets
 ==============
 
