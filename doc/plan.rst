@@ -899,6 +899,155 @@ synchronizer that resolves late adds up to one cycle, and the SRAM read time
 makes both figures estimates. A completion that arrives while the tracker
 walks superseded entries waits up to one cycle per entry still to be read.
 
+Timing constraints
+==================
+
+Each mode has an SDC of its own, ``constraints/mlw_func.sdc`` and
+``constraints/mlw_shift.sdc``, arranged by clock and interface with the
+budgets of section Timing budgets. Both source the sign-off command's helper
+for budgets against the mean clock arrival, which sets no exception.
+
+The table gives every exception of the two modes, 16 lines in all. A line
+inside a loop is given once, with the total over its runs. The endpoint
+counts were made by ``checks/exceptions.tcl`` (``make -f Makefile -f
+checks/exceptions.mk exceptions``) on the final layout of the sign-off run of
+the frozen design, with the slow-corner libraries and the layout's SPEF. The
+script leaves the path exceptions unapplied while it counts, so an endpoint
+that two lines cover is counted for both, and it fails on a line that matches
+nothing, never runs or cannot be parsed. For case analysis the count is of
+the pins that the held port reaches through buffers.
+
+.. list-table:: Timing exceptions
+   :header-rows: 1
+   :widths: 9 20 27 12 32
+
+   * - Line
+     - Exception
+     - Paths covered
+     - Endpoints
+     - Reason
+   * - func 42
+     - case analysis, ``scan_en`` = 0
+     - scan enable of every scan flop and test enable of the 16 bank clock
+       gates
+     - 10,427 pins
+     - ``scan_en`` is held at 0 outside test
+   * - func 44
+     - case analysis, ``scan_mode`` = 0
+     - bypass select of the six reset synchronizers
+     - 12 pins
+     - ``scan_mode`` is held at 0 outside test
+   * - func 74
+     - multicycle 0, setup, one per lane
+     - ``core_clk`` launch flops to ``txN_data`` and ``txN_valid``, against
+       the falling edge of ``tx_fclkN``
+     - 164 (41 a lane)
+     - The launch and the falling edge of the forwarded clock at the pin come
+       from the same ``core_clk`` rising edge, so the window is checked on
+       that edge. The partner samples at the next rising edge of ``tx_fclkN``.
+   * - func 76
+     - multicycle -1, hold, one per lane
+     - as func 74
+     - 164
+     - Hold is checked on the same edge as setup.
+   * - func 93
+     - max delay 800 ps without clock latency, for each ordered pair of
+       ``core_clk`` with ``rx_fclk0``, ``rx_fclk1`` and ``fabric_clk``
+     - first stages of the pointer, reset and toggle synchronizers, the RX
+       FIFO read word and the words of the register handshake
+     - 137 (4 from ``core_clk`` into each RX lane, 25 from each lane, 37
+       into ``fabric_clk``, 42 from it)
+     - The clocks are asynchronous. Every crossing passes a two-flop
+       synchronizer, a Gray-coded pointer or a word held stable across the
+       handshake, and the bound keeps the bits of a pointer or word within
+       one destination cycle.
+   * - func 95
+     - false path, hold, the same pairs
+     - as func 93
+     - 137
+     - Asynchronous clocks have no hold relation.
+   * - func 101
+     - max delay 800 ps without clock latency, from ``core_rst_n``,
+       ``fabric_rst_n`` and ``phy_link_up``
+     - asynchronous clears of the six reset synchronizers, the three
+       link-status synchronizers, and through the clear of each RX lane's
+       reset synchronizer its write pointers and the first stage of its
+       write-reset synchronizer
+     - 33 (12 clears, 21 D pins)
+     - These inputs are asynchronous levels, and each enters through a
+       synchronizer or an asynchronous clear.
+   * - func 103
+     - false path, hold, the same inputs
+     - as func 101
+     - 33
+     - An asynchronous level has no hold relation.
+   * - func 118
+     - false path, setup, from ``scan_in``
+     - each chain input to the SI pin of its first flop
+     - 16
+     - With ``scan_en`` at 0 (func 42, which holds all 10,411 scan enables)
+       every scan flop takes its D input, so no ``scan_in`` value reaches a
+       register. The hold checks stay.
+   * - func 120
+     - false path, setup, to ``scan_out``
+     - the last flop of each chain through its output buffer
+     - 16
+     - In this mode the port carries the last flop's functional value, which
+       the chip must not sample outside shift. The hold checks stay.
+   * - shift 34
+     - case analysis, ``scan_en`` = 1
+     - as func 42
+     - 10,427 pins
+     - The tester holds ``scan_en`` at 1 for the whole shift.
+   * - shift 36
+     - case analysis, ``scan_mode`` = 1
+     - as func 44
+     - 12 pins
+     - The tester holds ``scan_mode`` at 1 for the whole shift.
+   * - shift 73
+     - max delay 5 ns without clock latency, the pairs of func 93
+     - as func 93
+     - 137
+     - Every scan flop takes SI while shifting and each chain stays in one
+       domain, so no shifted bit crosses a clock boundary.
+   * - shift 75
+     - false path, hold, the same pairs
+     - as func 93
+     - 137
+     - Asynchronous clocks have no hold relation.
+   * - shift 80
+     - max delay 5 ns without clock latency, from the inputs of func 101
+     - with ``scan_mode`` at 1 the reset synchronizers are bypassed, so the
+       resets reach every register that they clear
+     - 1,813 (12 clears, 1,801 D pins)
+     - The resets and ``phy_link_up`` are held still during a shift.
+   * - shift 82
+     - false path, hold, the same inputs
+     - as shift 80
+     - 1,813
+     - As shift 80.
+
+In all, 364 endpoints in ``func`` and 1,943 in ``shift`` lie under at least
+one path exception. The sign-off run of the frozen design records 16
+exceptions and 4,614 excepted endpoints of 46,131 timed. That is exactly
+twice 364 plus 1,943, but how the sign-off command counts them was not
+established.
+
+Four lines act inside one clock, and none of them has a formal proof or an
+assertion. The TX multicycle paths (func 74 and 76) are covered only by the
+top-level testbench, whose link partner samples every lane at the rising
+edge of ``tx_fclk`` and checks each beat against the reference model. That
+simulation has no cell delays, so it checks the edge relation and not the
+window. The setup cut from ``scan_in`` (func 118) rests on the structure that
+the count shows, every endpoint an SI pin and every scan enable held. The
+RTL has no chains (``scan_out`` is tied to 0 until they are stitched after
+placement) and the testbench drives ``scan_en`` at 0, so no simulation
+exercises it. The setup cut to ``scan_out`` (func 120) rests on the chip
+never sampling ``scan_out`` outside shift, which the *Mamore-MLW integration
+notes* state and nothing in the block can check. The scan shift simulation
+holds both resets high and ``phy_link_up`` low, which is the condition under
+which shift 80 and 82 hold, but no assertion checks that a tester does so.
+
 Throughput
 ==========
 
