@@ -1,0 +1,410 @@
+============================
+Mamore-MLW integration notes
+============================
+
+The block ``mlw`` is one hard macro of 157.464 by 252.180 um in ASAP7, placed
+once on the chip with its east edge against the link PHY. The write cache
+connects on the west edge, the AHB-Lite fabric on the north edge and scan and
+the core reset on the south edge. Inside its outline the block routes signals
+on M2 to M7 and its power grid on M1, M2 and M5 to M9, with the supply pins on
+M9. Its ports and registers are specified in the
+*Mamore-MLW ports and registers*, and its function, budgets and floorplan in
+the *Mamore-MLW specification*.
+
+Figures below come from the final layout of the frozen design (RTL at commit
+7f0edf9), as signed off in the run that *Sign-off of the frozen design*
+records, and each names the run that made it:
+
+* the sign-off run, the whole run of the sign-off command recorded in
+  *Sign-off of the frozen design*,
+* the own check, ``checks/targets.tcl`` on the same layout with the sign-off
+  run's SS and FF parasitics, as the same record gives it,
+* the clock report, ``make clocks`` on the same layout with the flow's own
+  extraction,
+* the chain trace, ``checks/scan_trace.tcl`` on the netlist of the same
+  layout.
+
+A clock-tree rebuild will change every clock and lane figure.
+
+Outline and pins
+================
+
+The die is 157.464 by 252.180 um (1.601:1 tall) with its origin at the south
+west corner, and the core is inset by 1.08 um on every side. The outline was
+frozen at RTL freeze. The 568 signal pins lie on the die edge, on M4 on the
+west and east edges (0.084 by 0.024 um) and on M5 on the north and south
+edges (0.024 by 0.084 um). Positions are pin centres, read from the DEF of
+the final layout, where ``flow/pins.tcl`` placed them.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+   :widths: 9 7 10 9 65
+
+   * - Edge
+     - Layer
+     - Pins (in, out)
+     - Pitch (um)
+     - Order and position
+   * - West
+     - M4
+     - 232 (194, 38)
+     - 0.576
+     - ``core_clk`` at y 126.108. ``wc_app_data[0]`` to ``wc_app_data[127]``
+       upwards from y 127.260 to 200.412. ``wc_app_valid``,
+       ``wc_app_ready``, ``wc_app_desc[63:0]``, ``wc_commit_valid``,
+       ``wc_commit_queue[3:0]`` and ``wc_commit_seq[31:0]`` downwards from
+       y 124.956 to 66.204.
+   * - North
+     - M5
+     - 88 (54, 34)
+     - 0.864
+     - ``fabric_clk`` at x 78.732. ``fabric_rst_n``, ``ahb_hsel``,
+       ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``,
+       ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]`` and ``ahb_hready`` westwards
+       from x 77.004 to 32.076. ``ahb_hreadyout``, ``ahb_hresp`` and
+       ``ahb_hrdata[31:0]`` eastwards from x 80.460 to 108.972.
+   * - East
+     - M4
+     - 213 (45, 168)
+     - 0.864
+     - the link lanes in the PHY's lane order, y 248.172 to 49.452 (next
+       table)
+   * - South
+     - M5
+     - 35 (19, 16)
+     - 4.272
+     - ``core_rst_n`` at x 6.156, ``scan_mode`` at 10.428, ``scan_en`` at
+       14.700, then ``scan_in[n]`` beside ``scan_out[n]`` for each chain, up
+       to x 151.308 (section Scan)
+
+East edge
+---------
+
+The east pins follow the PHY's lane order from north to south: TX0, TX1,
+TX2, TX3, RX0, RX1 and then ``phy_link_up``. Each lane's pins are
+contiguous, with its forwarded clock in the middle of the group, and 2.592 um
+are added between lanes. Within a lane the pins run north to south in the
+order given.
+
+.. list-table:: East pins, north to south
+   :header-rows: 1
+   :widths: 12 8 46 18 16
+
+   * - Group
+     - Pins
+     - Order
+     - y (um)
+     - Clock pin y (um)
+   * - TX0
+     - 42
+     - ``tx0_data[0]`` to ``tx0_data[19]``, ``tx_fclk[0]``, ``tx0_data[20]``
+       to ``tx0_data[39]``, ``tx0_valid``
+     - 248.172 to 212.748
+     - 230.892
+   * - TX1
+     - 42
+     - as TX0, lane 1
+     - 209.292 to 173.868
+     - 192.012
+   * - TX2
+     - 42
+     - as TX0, lane 2
+     - 170.412 to 134.988
+     - 153.132
+   * - TX3
+     - 42
+     - as TX0, lane 3
+     - 131.532 to 96.108
+     - 114.252
+   * - RX0
+     - 22
+     - ``rx0_data[0]`` to ``rx0_data[9]``, ``rx_fclk[0]``, ``rx0_data[10]``
+       to ``rx0_data[19]``, ``rx0_valid``
+     - 92.652 to 74.508
+     - 84.012
+   * - RX1
+     - 22
+     - as RX0, lane 1
+     - 71.052 to 52.908
+     - 62.412
+   * - Link status
+     - 1
+     - ``phy_link_up``
+     - 49.452
+     -
+
+Every input is timed with the driving cell ``BUFx4_ASAP7_75t_L`` and every
+output with a load of 4 fF, and every switching port is buffered inside the
+block.
+
+Clocks
+======
+
+The block has four clock pins. ``core_clk`` runs the datapath and the TX
+launch, ``fabric_clk`` the AHB slave and its register bank, and each
+``rx_fclk[n]`` the capture of its RX lane. The four are mutually
+asynchronous. In the shift mode every clock pin runs at 10 ns.
+
+The insertion delay is from the clock pin to the clock pins of the sinks,
+midway between early and late arrival. For ``core_clk`` it includes the
+``tx_fclk`` pins, and the specification requires 280 to 350 ps at SS to every
+sink so that the chip's trees to the write cache and the PHY can be matched
+to it.
+
+.. list-table:: Clock pins and insertion delay inside the block (ps)
+   :header-rows: 1
+   :widths: 13 15 11 27 11 11 12
+
+   * - Pin
+     - Position
+     - Period
+     - SS
+     - TT mean
+     - FF mean
+     - Sinks
+   * - ``core_clk``
+     - west, y 126.108
+     - 0.941 ns
+     - 284.9 to 345.9 (own check), mean 317.2 (sign-off run)
+     - 235.0
+     - 188.3
+     - 9,937 registers, 18 macros, 4 ``tx_fclk`` pins
+   * - ``fabric_clk``
+     - north, x 78.732
+     - 2.5 ns
+     - mean 79.9 (sign-off run), 78.1 to 80.5 (clock report)
+     - 58.1
+     - 45.3
+     - 84 registers
+   * - ``rx_fclk[0]``
+     - east, y 84.012
+     - 0.941 ns nominal
+     - at most 75.0 with 2.1 spread (own check), mean 74.0 (sign-off run)
+     - 54.5
+     - 43.1
+     - 201 registers
+   * - ``rx_fclk[1]``
+     - east, y 62.412
+     - 0.941 ns nominal
+     - at most 70.9 with 2.7 spread (own check), mean 69.6 (sign-off run)
+     - 51.4
+     - 41.0
+     - 201 registers
+
+The TT and FF means are from the sign-off run, and the sink counts from the
+clock report. The skew over the ``core_clk`` registers and macros is 48.2 ps
+at SS (own check). The west and north port budgets count from the mean
+arrival at the block's registers, so the chip adds the mean insertion above
+to the clock edge at the pin when it times the write cache and the fabric.
+The registers on port paths lie within 32.2 ps of that mean at SS (sign-off
+run).
+
+Forwarded TX clocks
+-------------------
+
+``tx_fclk[n]`` is ``core_clk`` inverted, through ``mlw_clk_fwd`` and a port
+buffer in lane n's own subtree, and runs whenever ``core_clk`` runs, in reset
+too. Data and valid of a lane leave launch flops on the ``core_clk`` rising
+edge and change at the pins within 60 ps either side of the falling edge of
+that lane's ``tx_fclk``. The PHY samples them at the next rising edge of
+``tx_fclk``, half a period later. The SDC states this as an output delay of
+-60 ps (max) and 60 ps (min) against that falling edge, checked on the edge
+that the same ``core_clk`` edge makes (multicycle 0 for setup and -1 for
+hold).
+
+At SS the forwarded clocks fall at their pins 342.9 to 345.9 ps after the
+``core_clk`` rising edge at its pin, with 3.1 ps between lanes (own check),
+and the launch flops see 284.8 to 295.4 ps (clock report). At FF the
+forwarded clocks fall 204.2 to 208.1 ps after it (clock report). The margin
+of each lane against its window is in section Lane timing.
+
+RX local trees
+--------------
+
+Each ``rx_fclk[n]`` pin lies in the middle of its lane's pins and drives a
+small tree of its own, which clocks the lane's capture flops, its reset and
+link-status synchronizers and the write side of its crossing FIFO (201
+registers). The 21 capture flops take the pins with no logic in front of
+them. For the PHY only the window at the pins counts, where data and valid
+must be stable from 250 ps before to 250 ps after the ``rx_fclk`` rising
+edge. The specification allows up to 150 ps of insertion and 25 ps of spread
+within a lane, and both trees are well inside that (table above).
+
+``rx_fclk`` may stop. Its lane's write side then stays in reset from a core
+reset until the clock runs again and two of its edges have passed, and the
+read side stays empty until that release has come back into ``core_clk``.
+
+Resets
+======
+
+Both resets are active low, asserted asynchronously and released through a
+two-stage reset synchronizer in each clock that they clear. A synchronizer
+clears its output at once and releases it at the second rising edge of its
+clock, so each domain leaves reset at the third rising edge after its reset
+input rises, or the fourth if that rise falls inside the synchronizer's
+recovery window. With ``scan_mode`` at 1 every synchronizer is bypassed.
+
+.. list-table:: Reset pins
+   :header-rows: 1
+   :widths: 14 14 30 24 18
+
+   * - Pin
+     - Position
+     - Synchronizers (clock)
+     - Minimum low time
+     - With every clock running
+   * - ``core_rst_n``
+     - south, x 6.156
+     - ``u_core_reset_sync`` (``core_clk``), ``u_regs.u_core_ready_sync``
+       (``fabric_clk``), ``u_rx_lane0.u_lane_reset_sync`` (``rx_fclk[0]``),
+       ``u_rx_lane1.u_lane_reset_sync`` (``rx_fclk[1]``)
+     - 64 ``core_clk`` cycles, 16 ``fabric_clk`` cycles and 16 cycles of
+       each running ``rx_fclk``
+     - 60.2 ns
+   * - ``fabric_rst_n``
+     - north, x 77.004
+     - ``u_regs.u_fabric_reset_sync`` (``fabric_clk``),
+       ``u_regs.u_fabric_ready_sync`` (``core_clk``)
+     - 16 ``fabric_clk`` cycles and 16 ``core_clk`` cycles
+     - 40 ns
+
+The specification sets no order between the two resets. Either can be
+asserted alone, and both can be asserted together. What each reset alone
+clears, and the outcome at each port in the first cycles after it, are given
+in the specification, section Resets, and in the *Mamore-MLW ports and
+registers*, section Resets at the ports. After
+``core_rst_n`` is released the block drops every completion and sends no
+flush until 4096 ``core_clk`` cycles have passed with the link up, and
+software restores each queue's sequences only after that.
+
+The reset pins and ``phy_link_up`` have no port budget. They are bounded
+inside the block by a maximum delay of 800 ps to their synchronizers, and
+the recovery slack of ``core_rst_n`` is 511 ps at SS (sign-off run).
+
+Power
+=====
+
+VDD and VSS each have 29 supply pins, the block's vertical M9 straps, 1.6 um
+wide at 5.4 um per net and 2.7 um from the other net's straps. They run from
+y 1.071 um to 251.109 um (VDD) or 251.630 um (VSS). The VDD straps lie at
+x 5.130 + 5.4 k um and the VSS straps at x 2.430 + 5.4 k um, for k = 0 to 28.
+Below them the M8 straps run east to west, 1.6 um wide at 5.4 um per net, 46
+of VDD (y 5.130 to 248.130) and 47 of VSS (y 2.430 to 250.830). The chip
+connects to the block's supply through the M9 straps.
+
+The static IR analysis of the sign-off run feeds each rail with ideal
+supplies at points where one of its own M9 straps crosses one of its own M8
+straps, standing in for the chip's bumps. For each rail they are about 50 um
+apart in both directions, each at the strap crossing nearest its grid point,
+with the VDD and VSS columns about 25 um apart. ``flow/power_sources.tcl``
+(``make power-sources``) prints them for the sign-off configuration.
+
+.. list-table:: Feed points of the IR analysis, on M9 (um)
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Rail
+     - x
+     - y
+   * - VDD (20)
+     - 5.130, 53.730, 102.330, 156.330
+     - 26.730, 75.330, 123.930, 177.930, 226.530
+   * - VSS (15)
+     - 29.430, 78.030, 126.630
+     - 24.030, 78.030, 126.630, 175.230, 223.830
+
+The block draws 129.7 mW at TT on the bench's workload, 101.4 mW of it in the
+macros, which is about 185 mA at 0.7 V (sign-off run). The specification
+limits the static drop to 3% per rail (21 mV at 0.7 V), and the block's own
+share of it is the drop from these feed points. Because the drops of the
+levels add, the chip's grid from its bumps down to the same points must
+stay within the rest.
+
+.. list-table:: Static IR drop from the feed points, sign-off run
+   :header-rows: 1
+   :widths: 12 16 18 24 30
+
+   * - Rail
+     - Drop
+     - Share of the 3%
+     - Left for the chip
+     - Worst point (x, y in um)
+   * - VDD
+     - 14.5 mV, 2.08%
+     - 69%
+     - 0.92%, 6.5 mV
+     - flush bank 0, 119.2, 9.6
+   * - VSS
+     - 15.1 mV, 2.16%
+     - 72%
+     - 0.84%, 5.9 mV
+     - input buffer of ``wc_app_valid``, 1.4, 126.4
+
+These figures are estimates, because the macro power is only what the
+platform's typical-only views and the sign-off settings (5 mW for each
+``fakeram_256x128``, 2 mW for each other macro) give, and the switching
+activity comes from a simulation without cell delays.
+
+Scan
+====
+
+The block is fully scanned with mux-D flops in 16 chains, each inside one
+clock domain. Only the flops of the reset synchronizers are left out. In a
+shift every clock pin runs at 10 ns and ``scan_en`` and ``scan_mode`` are held
+at 1, while ``core_rst_n`` and ``fabric_rst_n`` are held high. ``scan_in[n]``
+and ``scan_out[n]`` are timed at 5 ns in and out against the mean arrival of
+the chain's clock, in both modes. Capture is not timed.
+
+Each flop passes its inverted output to the next, so a chain of odd length
+inverts. The chains were stitched by location after the first placement
+(``flow/scan_stitch.tcl``), up the west half of each slab and down the east
+half, so that both ends lie at the south edge.
+
+.. list-table:: Scan chains (chain trace)
+   :header-rows: 1
+   :widths: 9 18 17 17 13 26
+
+   * - Chain
+     - Clock
+     - ``scan_in`` x (um)
+     - ``scan_out`` x (um)
+     - Flops
+     - From input to output
+   * - 0 to 11
+     - ``core_clk``
+     - 18.924 + 8.544 n
+     - 23.196 + 8.544 n
+     - 764 each
+     - upright
+   * - 12
+     - ``core_clk``
+     - 121.452
+     - 125.724
+     - 765
+     - inverted
+   * - 13
+     - ``fabric_clk``
+     - 129.996
+     - 134.268
+     - 80
+     - upright
+   * - 14
+     - ``rx_fclk[0]``
+     - 138.540
+     - 142.812
+     - 199
+     - inverted
+   * - 15
+     - ``rx_fclk[1]``
+     - 147.036
+     - 151.308
+     - 199
+     - inverted
+
+The 16 chains hold 10,411 flops. The scan shift simulation
+(``checks/scan_chains.sh``), run with the own checks after the sign-off run,
+passed through every chain.
+
+Outside test the chip must hold ``scan_en`` and ``scan_mode`` at 0, and must
+not sample ``scan_out``, which then carries the last flop's functional value.
+The functional SDC assumes both, and cuts the setup checks of the scan ports.
