@@ -408,3 +408,114 @@ passed through every chain.
 Outside test the chip must hold ``scan_en`` and ``scan_mode`` at 0, and must
 not sample ``scan_out``, which then carries the last flop's functional value.
 The functional SDC assumes both, and cuts the setup checks of the scan ports.
+
+Views
+=====
+
+``make handoff`` writes the hand-off views into ``build/mlw/handoff``. This
+section gives what each view is made from and what it is known to leave out,
+and it is completed when the views have been checked against the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 30 34
+
+   * - View
+     - File
+     - Made from
+     - Leaves out
+   * - GDS
+     - ``mlw.gds``
+     - the final DEF, with the platform's cell layouts
+     - the SRAM macros, which have no layout in the platform and stay empty
+   * - LEF
+     - ``mlw.lef``
+     - an abstract of the final layout
+     - not yet stated
+   * - Liberty
+     - ``mlw_SS.lib``, ``mlw_TT.lib``, ``mlw_FF.lib``
+     - a timing model of the final layout at each corner, from the
+       functional SDC without its driving cells and the layout's own SPEF
+     - the shift mode, and the exceptions given with ``-to`` (the TX
+       multicycle paths and the setup cut to ``scan_out``), so the views may
+       be tighter than the block
+   * - Netlist
+     - ``mlw.v``
+     - the final netlist
+     - not yet stated
+   * - SPEF
+     - ``mlw.spef``
+     - the flow's own extraction of the final layout
+     - the sign-off run's parasitics, which are extracted afresh
+   * - SDC
+     - ``mlw_func.sdc``, ``mlw_shift.sdc``
+     - copies of the block's constraints
+     - the helper that they source for budgets against the mean clock
+       arrival, which belongs to the sign-off command
+
+No check compares the Liberty views with the layout yet, and the release run
+has not been made.
+
+Lane timing
+===========
+
+The hand-off table gives, for each lane at SS and FF from extracted timing,
+the TX window margins and the RX setup and hold margins. It is made again
+after the clock tree is rebuilt. The figures below are from the own check of
+the frozen design's sign-off run. The late margin is the setup slack and the
+early margin the hold slack of the lane's ports, both against the 60 ps
+window with the uncertainty and OCV of the constraints.
+
+.. list-table:: TX lanes, own check (ps)
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Lane
+     - Late margin, SS
+     - Early margin, SS
+     - Late margin, FF
+     - Early margin, FF
+   * - 0
+     - 12.5
+     - 42.6
+     - 19.4
+     - 46.1
+   * - 1
+     - 12.3
+     - 42.3
+     - 18.8
+     - 47.0
+   * - 2
+     - 9.6
+     - 47.9
+     - 17.7
+     - 49.3
+   * - 3
+     - 11.1
+     - 46.0
+     - 17.9
+     - 48.8
+
+.. list-table:: RX lanes, own check (ps)
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Lane
+     - Setup margin, SS
+     - Hold margin, SS
+     - Setup margin, FF
+     - Hold margin, FF
+   * - 0
+     - 198.6
+     - 212.0
+     - 210.5
+     - 220.0
+   * - 1
+     - 195.7
+     - 216.3
+     - 211.1
+     - 221.7
+
+Lane 2 has the least late margin, and its ``tx2_data[22]`` is also the worst
+setup path of the sign-off run (9.6 ps at SS). No lane path passes an SRAM,
+so these figures do not rest on the typical-only SRAM views.
