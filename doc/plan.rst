@@ -993,18 +993,18 @@ the pins that the held port reaches through buffers.
      - Paths covered
      - Endpoints
      - Reason
-   * - func 42
+   * - func 45
      - case analysis, ``scan_en`` = 0
      - scan enable of every scan flop and test enable of the 16 bank clock
        gates
      - 10,427 pins
      - ``scan_en`` is held at 0 outside test
-   * - func 44
+   * - func 47
      - case analysis, ``scan_mode`` = 0
      - bypass select of the six reset synchronizers
      - 12 pins
      - ``scan_mode`` is held at 0 outside test
-   * - func 74
+   * - func 77
      - multicycle 0, setup, one per lane
      - ``core_clk`` launch flops to ``txN_data`` and ``txN_valid``, against
        the falling edge of ``tx_fclkN``
@@ -1012,12 +1012,12 @@ the pins that the held port reaches through buffers.
      - The launch and the falling edge of the forwarded clock at the pin come
        from the same ``core_clk`` rising edge, so the window is checked on
        that edge. The partner samples at the next rising edge of ``tx_fclkN``.
-   * - func 76
+   * - func 79
      - multicycle -1, hold, one per lane
-     - as func 74
+     - as func 77
      - 164
      - Hold is checked on the same edge as setup.
-   * - func 93
+   * - func 96
      - max delay 800 ps without clock latency, for each ordered pair of
        ``core_clk`` with ``rx_fclk0``, ``rx_fclk1`` and ``fabric_clk``
      - first stages of the pointer, reset and toggle synchronizers, the RX
@@ -1028,12 +1028,12 @@ the pins that the held port reaches through buffers.
        synchronizer, a Gray-coded pointer or a word held stable across the
        handshake, and the bound keeps the bits of a pointer or word within
        one destination cycle.
-   * - func 95
+   * - func 98
      - false path, hold, the same pairs
-     - as func 93
+     - as func 96
      - 137
      - Asynchronous clocks have no hold relation.
-   * - func 101
+   * - func 104
      - max delay 800 ps without clock latency, from ``core_rst_n``,
        ``fabric_rst_n`` and ``phy_link_up``
      - asynchronous clears of the six reset synchronizers, the three
@@ -1043,56 +1043,56 @@ the pins that the held port reaches through buffers.
      - 33 (12 clears, 21 D pins)
      - These inputs are asynchronous levels, and each enters through a
        synchronizer or an asynchronous clear.
-   * - func 103
+   * - func 106
      - false path, hold, the same inputs
-     - as func 101
+     - as func 104
      - 33
      - An asynchronous level has no hold relation.
-   * - func 118
+   * - func 121
      - false path, setup, from ``scan_in``
      - each chain input to the SI pin of its first flop
      - 16
-     - With ``scan_en`` at 0 (func 42, which holds all 10,411 scan enables)
+     - With ``scan_en`` at 0 (func 45, which holds all 10,411 scan enables)
        every scan flop takes its D input, so no ``scan_in`` value reaches a
        register. The hold checks stay.
-   * - func 120
+   * - func 123
      - false path, setup, to ``scan_out``
      - the last flop of each chain through its output buffer
      - 16
      - In this mode the port carries the last flop's functional value, which
        the chip must not sample outside shift. The hold checks stay.
-   * - shift 34
+   * - shift 37
      - case analysis, ``scan_en`` = 1
-     - as func 42
+     - as func 45
      - 10,427 pins
      - The tester holds ``scan_en`` at 1 for the whole shift.
-   * - shift 36
+   * - shift 39
      - case analysis, ``scan_mode`` = 1
-     - as func 44
+     - as func 47
      - 12 pins
      - The tester holds ``scan_mode`` at 1 for the whole shift.
-   * - shift 73
-     - max delay 5 ns without clock latency, the pairs of func 93
-     - as func 93
+   * - shift 76
+     - max delay 5 ns without clock latency, the pairs of func 96
+     - as func 96
      - 137
      - Every scan flop takes SI while shifting and each chain stays in one
        domain, so no shifted bit crosses a clock boundary.
-   * - shift 75
+   * - shift 78
      - false path, hold, the same pairs
-     - as func 93
+     - as func 96
      - 137
      - Asynchronous clocks have no hold relation.
-   * - shift 80
-     - max delay 5 ns without clock latency, from the inputs of func 101
+   * - shift 83
+     - max delay 5 ns without clock latency, from the inputs of func 104
      - with ``scan_mode`` at 1 the reset synchronizers are bypassed, so the
        resets reach every register that they clear
      - 1,813 (12 clears, 1,801 D pins)
      - The resets and ``phy_link_up`` are held still during a shift.
-   * - shift 82
+   * - shift 85
      - false path, hold, the same inputs
-     - as shift 80
+     - as shift 83
      - 1,813
-     - As shift 80.
+     - As shift 83.
 
 In all, 364 endpoints in ``func`` and 1,943 in ``shift`` lie under at least
 one path exception. The sign-off run of the frozen design records 16
@@ -1101,19 +1101,19 @@ twice 364 plus 1,943, but how the sign-off command counts them was not
 established.
 
 Four lines act inside one clock, and none of them has a formal proof or an
-assertion. The TX multicycle paths (func 74 and 76) are covered only by the
+assertion. The TX multicycle paths (func 77 and 79) are covered only by the
 top-level testbench, whose link partner samples every lane at the rising
 edge of ``tx_fclk`` and checks each beat against the reference model. That
 simulation has no cell delays, so it checks the edge relation and not the
-window. The setup cut from ``scan_in`` (func 118) rests on the structure that
+window. The setup cut from ``scan_in`` (func 121) rests on the structure that
 the count shows, every endpoint an SI pin and every scan enable held. The
 RTL has no chains (``scan_out`` is tied to 0 until they are stitched after
 placement) and the testbench drives ``scan_en`` at 0, so no simulation
-exercises it. The setup cut to ``scan_out`` (func 120) rests on the chip
+exercises it. The setup cut to ``scan_out`` (func 123) rests on the chip
 never sampling ``scan_out`` outside shift, which the *Mamore-MLW integration
 notes* state and nothing in the block can check. The scan shift simulation
 holds both resets high and ``phy_link_up`` low, which is the condition under
-which shift 80 and 82 hold, but no assertion checks that a tester does so.
+which shift 83 and 85 hold, but no assertion checks that a tester does so.
 
 Throughput
 ==========
