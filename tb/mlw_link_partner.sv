@@ -34,6 +34,29 @@ module mlw_link_partner (
   always @(posedge tx_fclk[2]) lane2_sample <= {tx2_valid, tx2_data};
   always @(posedge tx_fclk[3]) lane3_sample <= {tx3_valid, tx3_data};
 
+  // the TX window is timed on the tx_fclk falling edge made by the launching core_clk edge
+  // (multicycle 0 for setup, -1 for hold), so data and valid may change only at that edge
+  realtime lane_fall [4] = '{default: -1.0};
+  logic [40:0] lane_seen [4];
+
+  always @(negedge tx_fclk[0]) lane_fall[0] = $realtime;
+  always @(negedge tx_fclk[1]) lane_fall[1] = $realtime;
+  always @(negedge tx_fclk[2]) lane_fall[2] = $realtime;
+  always @(negedge tx_fclk[3]) lane_fall[3] = $realtime;
+
+  task automatic check_lane_edge(int lane, logic [40:0] value);
+    if (lane_fall[lane] >= 0.0 && !$isunknown(lane_seen[lane]) && value !== lane_seen[lane] &&
+        $realtime != lane_fall[lane])
+      report_error($sformatf("lane %0d data or valid changed at %0t, away from the tx_fclk falling edge at %0t",
+        lane, $realtime, lane_fall[lane]));
+    lane_seen[lane] = value;
+  endtask
+
+  always @({tx0_valid, tx0_data}) check_lane_edge(0, {tx0_valid, tx0_data});
+  always @({tx1_valid, tx1_data}) check_lane_edge(1, {tx1_valid, tx1_data});
+  always @({tx2_valid, tx2_data}) check_lane_edge(2, {tx2_valid, tx2_data});
+  always @({tx3_valid, tx3_data}) check_lane_edge(3, {tx3_valid, tx3_data});
+
   // frame state
   int           frame_beat = 0;
   logic [159:0] header_beat = '0;
