@@ -22,3 +22,8 @@ STREAM_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 STREAM_CELLS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 run_stream = $(STREAM_TOOL) -zz -rd in_def=$(1) -rd out_gds=$(2) -rd allow_empty='$(3)' -rd tech=$(STREAM_TECH) \
   -rd lefs='$(LEF_FILES)' -rd cells='$(STREAM_CELLS)' -r flow/stream_gds.py > $(4) 2>&1
+
+# own checks in Python: KLayout's interpreter, which also reads GDS; arguments are the script with
+# its arguments, and log
+CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
+run_check_script = $(CHECK_PYTHON) $(1) > $(2) 2>&1
