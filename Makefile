@@ -153,31 +153,54 @@ clocks: $(BUILD)/final/clocks_ss.rpt $(BUILD)/final/clocks_ff.rpt
 $(BUILD)/final/clocks_%.rpt: $(BUILD)/final/mlw.odb flow/clock_report.tcl
 	REPORT_STAGE=final REPORT_CORNER=$* $(call run_layout,flow/clock_report.tcl,$(BUILD)/final/clock_report_$*.log)
 
-# hand-off views: abstract, one Liberty view a corner, and copies of the final files
+# hand-off views: abstract, a Liberty view for each mode and corner from that corner's sign-off
+# extraction, and the netlists, parasitics and constraints
 .PHONY: handoff
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
+# the final stage and the sign-off extraction; a copy elsewhere can stand in for either
+HANDOFF_FINAL ?= $(BUILD)/final
+HANDOFF_PARASITICS ?= build/signoff/mlw/parasitics
+HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
-HANDOFF_FILES := $(HANDOFF)/mlw.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/mlw_$(corner).lib) \
-  $(addprefix $(HANDOFF)/,mlw.gds mlw.v mlw.spef $(notdir $(SDC_FUNC) $(SDC_SHIFT)))
+HANDOFF_VIEWS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),mlw_$(mode)_$(corner)))
+HANDOFF_ASYNC := core_rst_n fabric_rst_n phy_link_up
+HANDOFF_FILES := $(addprefix $(HANDOFF)/,mlw.lef mlw.gds mlw.v mlw_pg.v \
+  $(foreach view,$(HANDOFF_VIEWS),$(view).lib $(view)_arrival.tcl) \
+  $(foreach corner,$(HANDOFF_CORNERS),mlw_$(corner).spef) \
+  $(notdir $(SDC_FUNC) $(SDC_SHIFT)))
 
 handoff: $(HANDOFF_FILES)
 
-$(HANDOFF)/mlw.lef: $(BUILD)/final/mlw.odb flow/config.tcl flow/handoff.tcl
-	@mkdir -p $(@D) $(HANDOFF_WORK)
-	$(call run_layout,flow/handoff.tcl,$(HANDOFF_WORK)/lef.log) || { tail -n 5 $(HANDOFF_WORK)/lef.log; exit 1; }
+$(HANDOFF)/mlw.lef $(HANDOFF)/mlw_pg.v &: $(HANDOFF_FINAL)/mlw.odb flow/handoff.tcl
+	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	HANDOFF_DB=$(HANDOFF_FINAL)/mlw.odb HANDOFF_LEF=$(HANDOFF)/mlw.lef HANDOFF_NETLIST=$(HANDOFF)/mlw_pg.v \
+	  $(call run_layout,flow/handoff.tcl,$(HANDOFF_WORK)/lef.log) || { tail -n 5 $(HANDOFF_WORK)/lef.log; exit 1; }
 
 # the timing views leave out the board driver, which would otherwise be counted into every arc
-$(HANDOFF_WORK)/mlw_func_views.sdc: $(SDC_FUNC)
+$(HANDOFF_WORK)/mlw_%_views.sdc: constraints/mlw_%.sdc
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(HANDOFF)/mlw_%.lib: $(BUILD)/final/mlw.odb $(BUILD)/final/mlw.spef $(HANDOFF_WORK)/mlw_func_views.sdc flow/config.tcl flow/handoff.tcl
-	@mkdir -p $(@D)
-	HANDOFF_CORNER=$* SDC_FILE=$(HANDOFF_WORK)/mlw_func_views.sdc $(call run_layout,flow/handoff.tcl,$(HANDOFF_WORK)/lib_$*.log) || { tail -n 5 $(HANDOFF_WORK)/lib_$*.log; exit 1; }
+# one session a view, since with a second corner loaded the fast view gets the slow clock-to-output;
+# arguments are mode and corner
+handoff_view = HANDOFF_CORNER=$(2) HANDOFF_DB=$(HANDOFF_FINAL)/mlw.odb HANDOFF_SPEF=$(HANDOFF)/mlw_$(2).spef \
+  SDC_FILE=$(HANDOFF_WORK)/mlw_$(1)_views.sdc HANDOFF_ASYNC='$(HANDOFF_ASYNC)' \
+  HANDOFF_LIB=$(HANDOFF)/mlw_$(1)_$(2).lib HANDOFF_ARRIVAL=$(HANDOFF)/mlw_$(1)_$(2)_arrival.tcl \
+  $(call run_layout,flow/handoff.tcl,$(HANDOFF_WORK)/lib_$(1)_$(2).log) || { tail -n 5 $(HANDOFF_WORK)/lib_$(1)_$(2).log; exit 1; }
 
-$(addprefix $(HANDOFF)/,mlw.gds mlw.v mlw.spef): $(HANDOFF)/%: $(BUILD)/final/% $(BUILD)/final/mlw.odb
+$(HANDOFF)/mlw_func_%.lib $(HANDOFF)/mlw_func_%_arrival.tcl: $(HANDOFF_FINAL)/mlw.odb $(HANDOFF)/mlw_%.spef $(HANDOFF_WORK)/mlw_func_views.sdc flow/handoff.tcl
+	$(call handoff_view,func,$*)
+
+$(HANDOFF)/mlw_shift_%.lib $(HANDOFF)/mlw_shift_%_arrival.tcl: $(HANDOFF_FINAL)/mlw.odb $(HANDOFF)/mlw_%.spef $(HANDOFF_WORK)/mlw_shift_views.sdc flow/handoff.tcl
+	$(call handoff_view,shift,$*)
+
+$(HANDOFF)/mlw_%.spef: $(HANDOFF_PARASITICS)/%.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(addprefix $(HANDOFF)/,mlw.gds mlw.v): $(HANDOFF)/%: $(HANDOFF_FINAL)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
