@@ -155,10 +155,11 @@ $(BUILD)/final/clocks_%.rpt: $(BUILD)/final/mlw.odb flow/clock_report.tcl
 
 # hand-off views: abstract, a Liberty view for each mode and corner from that corner's sign-off
 # extraction, and the netlists, parasitics and constraints
-.PHONY: handoff
+.PHONY: handoff handoff-tests
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_CHECK := $(BUILD)/handoff_check
 # the final stage and the sign-off extraction; a copy elsewhere can stand in for either
 HANDOFF_FINAL ?= $(BUILD)/final
 HANDOFF_PARASITICS ?= build/signoff/mlw/parasitics
@@ -171,12 +172,18 @@ HANDOFF_FILES := $(addprefix $(HANDOFF)/,mlw.lef mlw.gds mlw.v mlw_pg.v \
   $(foreach corner,$(HANDOFF_CORNERS),mlw_$(corner).spef) \
   $(notdir $(SDC_FUNC) $(SDC_SHIFT)))
 
-handoff: $(HANDOFF_FILES)
+handoff: $(HANDOFF_FILES) $(HANDOFF_WORK)/lef_check.log
 
 $(HANDOFF)/mlw.lef $(HANDOFF)/mlw_pg.v &: $(HANDOFF_FINAL)/mlw.odb flow/handoff.tcl
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	HANDOFF_DB=$(HANDOFF_FINAL)/mlw.odb HANDOFF_LEF=$(HANDOFF)/mlw.lef HANDOFF_NETLIST=$(HANDOFF)/mlw_pg.v \
 	  $(call run_layout,flow/handoff.tcl,$(HANDOFF_WORK)/lef.log) || { tail -n 5 $(HANDOFF_WORK)/lef.log; exit 1; }
+
+# the abstract's outline and every pin's shapes and layers against the final DEF and GDS
+$(HANDOFF_WORK)/lef_check.log: $(HANDOFF)/mlw.lef $(HANDOFF_FINAL)/mlw.def $(HANDOFF_FINAL)/mlw.gds checks/handoff_lef.py
+	$(call run_check_script,checks/handoff_lef.py $(HANDOFF)/mlw.lef $(HANDOFF_FINAL)/mlw.def $(HANDOFF_FINAL)/mlw.gds $(STREAM_TECH),$@) \
+	  || { tail -n 20 $@; exit 1; }
+	@tail -n 1 $@
 
 # the timing views leave out the board driver, which would otherwise be counted into every arc
 $(HANDOFF_WORK)/mlw_%_views.sdc: constraints/mlw_%.sdc
@@ -207,6 +214,23 @@ $(addprefix $(HANDOFF)/,mlw.gds mlw.v): $(HANDOFF)/%: $(HANDOFF_FINAL)/%
 $(HANDOFF)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
+
+# every bad input must be caught: altered copies of the abstract
+handoff-tests: $(HANDOFF)/mlw.lef $(HANDOFF_FINAL)/mlw.def $(HANDOFF_FINAL)/mlw.gds checks/handoff_lef.py
+	@mkdir -p $(HANDOFF_CHECK)
+	@failed=0; \
+	for case in tests/cases/handoff_lef_*.sed; do \
+	  altered=$(HANDOFF_CHECK)/$$(basename $$case .sed).lef; \
+	  sed -f $$case $(HANDOFF)/mlw.lef > $$altered; \
+	  if cmp -s $$altered $(HANDOFF)/mlw.lef; then \
+	    echo "FAIL $$case alters nothing"; failed=1; \
+	  elif $(call run_check_script,checks/handoff_lef.py $$altered $(HANDOFF_FINAL)/mlw.def $(HANDOFF_FINAL)/mlw.gds $(STREAM_TECH),$$altered.log); then \
+	    echo "FAIL $$case passed the abstract check"; failed=1; \
+	  else \
+	    echo "PASS $$case caught: $$(head -n 1 $$altered.log)"; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
 
 # whole sign-off: every stage to GDS, the sign-off command, then the project's own checks on its
 # result; every step runs, and the target fails if any of them failed
