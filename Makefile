@@ -154,8 +154,8 @@ $(BUILD)/final/clocks_%.rpt: $(BUILD)/final/mlw.odb flow/clock_report.tcl
 	REPORT_STAGE=final REPORT_CORNER=$* $(call run_layout,flow/clock_report.tcl,$(BUILD)/final/clock_report_$*.log)
 
 # hand-off views: abstract, a Liberty view for each mode and corner from that corner's sign-off
-# extraction, and the netlists, parasitics and constraints
-.PHONY: handoff handoff-tests
+# extraction, the netlists, parasitics and constraints, and the constraints of a top that holds the view
+.PHONY: handoff handoff-check handoff-tests
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
@@ -170,7 +170,7 @@ HANDOFF_ASYNC := core_rst_n fabric_rst_n phy_link_up
 HANDOFF_FILES := $(addprefix $(HANDOFF)/,mlw.lef mlw.gds mlw.v mlw_pg.v \
   $(foreach view,$(HANDOFF_VIEWS),$(view).lib $(view)_arrival.tcl) \
   $(foreach corner,$(HANDOFF_CORNERS),mlw_$(corner).spef) \
-  $(notdir $(SDC_FUNC) $(SDC_SHIFT)))
+  $(notdir $(SDC_FUNC) $(SDC_SHIFT)) $(foreach mode,$(HANDOFF_MODES),mlw_chip_$(mode).sdc))
 
 handoff: $(HANDOFF_FILES) $(HANDOFF_WORK)/lef_check.log
 
@@ -215,9 +215,57 @@ $(HANDOFF)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
-# every bad input must be caught: altered copies of the abstract
-handoff-tests: $(HANDOFF)/mlw.lef $(HANDOFF_FINAL)/mlw.def $(HANDOFF_FINAL)/mlw.gds checks/handoff_lef.py
-	@mkdir -p $(HANDOFF_CHECK)
+$(HANDOFF)/mlw_chip_%.sdc: checks/handoff_chip_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# views against flat timing: a top that brings the block's ports straight out, timed once with the
+# final netlist and that corner's extraction and once with the view, under the same constraints
+HANDOFF_CHECK_CORNERS := SS FF
+# ps; the view's tables follow flat timing to about 1 ps, while the faults that a view can carry
+# (the board driver counted into every arc, about 25 ps, or another corner's delays) are far larger.
+# A view that meets where flat timing misses fails whatever the difference.
+HANDOFF_TOLERANCE := 3
+HANDOFF_REPORTS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS),\
+  $(HANDOFF_CHECK)/flat_$(mode)_$(corner).txt $(HANDOFF_CHECK)/view_$(mode)_$(corner).txt))
+
+$(HANDOFF_CHECK)/mlw_top.v: $(HANDOFF_FINAL)/mlw.v checks/handoff_wrapper.py
+	@mkdir -p $(@D)
+	$(call run_check_script,checks/handoff_wrapper.py $< $@,$@.log) || { cat $@.log; exit 1; }
+
+# arguments are mode, corner and the report; the stem of a report is MODE_CORNER
+handoff_timing = CORNER=$(2) WRAPPER=$(HANDOFF_CHECK)/mlw_top.v ARRIVAL=$(HANDOFF)/mlw_$(1)_$(2)_arrival.tcl \
+  TOP_SDC=checks/handoff_chip_$(1).sdc REPORT=$(3) $(call run_layout,checks/handoff_timing.tcl,$(3).log) \
+  || { tail -n 5 $(3).log; exit 1; }
+stem_mode = $(word 1,$(subst _, ,$(1)))
+stem_corner = $(word 2,$(subst _, ,$(1)))
+
+$(HANDOFF_CHECK)/flat_%.txt: $(HANDOFF_CHECK)/mlw_top.v $(HANDOFF_FILES) checks/handoff_timing.tcl checks/handoff_chip_func.sdc checks/handoff_chip_shift.sdc
+	BLOCK=$(HANDOFF_FINAL)/mlw.v SPEF=$(HANDOFF)/mlw_$(call stem_corner,$*).spef \
+	  $(call handoff_timing,$(call stem_mode,$*),$(call stem_corner,$*),$@)
+
+$(HANDOFF_CHECK)/view_%.txt: $(HANDOFF_CHECK)/mlw_top.v $(HANDOFF_FILES) checks/handoff_timing.tcl checks/handoff_chip_func.sdc checks/handoff_chip_shift.sdc
+	VIEW=$(HANDOFF)/mlw_$*.lib $(call handoff_timing,$(call stem_mode,$*),$(call stem_corner,$*),$@)
+
+# arguments are mode, table, and CORNER FLAT VIEW for each corner
+handoff_compare = checks/handoff_compare.py --mode $(1) --tolerance $(HANDOFF_TOLERANCE) --flat-only '$(HANDOFF_ASYNC)' \
+  --table $(2) $(3)
+handoff_pairs = $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(corner) $(HANDOFF_CHECK)/flat_$(1)_$(corner).txt $(HANDOFF_CHECK)/view_$(1)_$(corner).txt)
+
+handoff-check: $(HANDOFF_REPORTS) checks/handoff_compare.py
+	@failed=0; \
+	$(foreach mode,$(HANDOFF_MODES),\
+	  $(call run_check_script,$(call handoff_compare,$(mode),$(HANDOFF_CHECK)/timing_$(mode).rst,$(call handoff_pairs,$(mode))),$(HANDOFF_CHECK)/timing_$(mode).log) \
+	    || { grep -v '^PASS' $(HANDOFF_CHECK)/timing_$(mode).log | head -n 20; failed=1; }; \
+	  tail -n 1 $(HANDOFF_CHECK)/timing_$(mode).log;) \
+	test $$failed -eq 0
+
+# every bad input must be caught: altered copies of the abstract and a view of the wrong corner
+$(HANDOFF_CHECK)/wrong_corner.txt: $(HANDOFF_CHECK)/mlw_top.v $(HANDOFF_FILES) checks/handoff_timing.tcl checks/handoff_chip_func.sdc
+	VIEW=$(HANDOFF)/mlw_func_FF.lib $(call handoff_timing,func,SS,$@)
+
+handoff-tests: $(HANDOFF)/mlw.lef $(HANDOFF_FINAL)/mlw.def $(HANDOFF_FINAL)/mlw.gds $(HANDOFF_CHECK)/flat_func_SS.txt \
+  $(HANDOFF_CHECK)/wrong_corner.txt checks/handoff_lef.py checks/handoff_compare.py
 	@failed=0; \
 	for case in tests/cases/handoff_lef_*.sed; do \
 	  altered=$(HANDOFF_CHECK)/$$(basename $$case .sed).lef; \
@@ -230,6 +278,11 @@ handoff-tests: $(HANDOFF)/mlw.lef $(HANDOFF_FINAL)/mlw.def $(HANDOFF_FINAL)/mlw.
 	    echo "PASS $$case caught: $$(head -n 1 $$altered.log)"; \
 	  fi; \
 	done; \
+	if $(call run_check_script,$(call handoff_compare,func,$(HANDOFF_CHECK)/wrong_corner.rst,SS $(HANDOFF_CHECK)/flat_func_SS.txt $(HANDOFF_CHECK)/wrong_corner.txt),$(HANDOFF_CHECK)/wrong_corner.log); then \
+	  echo "FAIL the FF view passed at SS"; failed=1; \
+	else \
+	  echo "PASS the FF view at SS caught: $$(tail -n 1 $(HANDOFF_CHECK)/wrong_corner.log)"; \
+	fi; \
 	test $$failed -eq 0
 
 # whole sign-off: every stage to GDS, the sign-off command, then the project's own checks on its
