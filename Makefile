@@ -155,7 +155,7 @@ $(BUILD)/final/clocks_%.rpt: $(BUILD)/final/mlw.odb flow/clock_report.tcl
 
 # hand-off views: abstract, a Liberty view for each mode and corner from that corner's sign-off
 # extraction, the netlists, parasitics and constraints, and the constraints of a top that holds the view
-.PHONY: handoff handoff-check handoff-tests
+.PHONY: handoff handoff-check handoff-tests lanes
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
@@ -260,12 +260,13 @@ handoff-check: $(HANDOFF_REPORTS) checks/handoff_compare.py
 	  tail -n 1 $(HANDOFF_CHECK)/timing_$(mode).log;) \
 	test $$failed -eq 0
 
-# every bad input must be caught: altered copies of the abstract and a view of the wrong corner
+# every bad input must be caught: altered copies of the abstract, a view of the wrong corner and
+# a lane that misses its window
 $(HANDOFF_CHECK)/wrong_corner.txt: $(HANDOFF_CHECK)/mlw_top.v $(HANDOFF_FILES) checks/handoff_timing.tcl checks/handoff_chip_func.sdc
 	VIEW=$(HANDOFF)/mlw_func_FF.lib $(call handoff_timing,func,SS,$@)
 
 handoff-tests: $(HANDOFF)/mlw.lef $(HANDOFF_FINAL)/mlw.def $(HANDOFF_FINAL)/mlw.gds $(HANDOFF_CHECK)/flat_func_SS.txt \
-  $(HANDOFF_CHECK)/wrong_corner.txt checks/handoff_lef.py checks/handoff_compare.py
+  $(HANDOFF_CHECK)/wrong_corner.txt checks/handoff_lef.py checks/handoff_compare.py checks/handoff_lanes.py
 	@failed=0; \
 	for case in tests/cases/handoff_lef_*.sed; do \
 	  altered=$(HANDOFF_CHECK)/$$(basename $$case .sed).lef; \
@@ -283,7 +284,24 @@ handoff-tests: $(HANDOFF)/mlw.lef $(HANDOFF_FINAL)/mlw.def $(HANDOFF_FINAL)/mlw.
 	else \
 	  echo "PASS the FF view at SS caught: $$(tail -n 1 $(HANDOFF_CHECK)/wrong_corner.log)"; \
 	fi; \
+	if $(call run_check_script,checks/handoff_lanes.py tests/cases/handoff_lanes_miss.log $(HANDOFF_CHECK)/lanes_miss.rst,$(HANDOFF_CHECK)/lanes_miss.log); then \
+	  echo "FAIL tests/cases/handoff_lanes_miss.log passed the lane table"; failed=1; \
+	else \
+	  echo "PASS tests/cases/handoff_lanes_miss.log caught: $$(tail -n 1 $(HANDOFF_CHECK)/lanes_miss.log)"; \
+	fi; \
 	test $$failed -eq 0
+
+# the per-lane table from the extracted final layout at SS and FF, from the lane lines of
+# checks/targets.tcl; its exit status also counts figures that are not the lanes', so only those
+# lines are judged, and a session that stops early leaves them out
+lanes: $(HANDOFF_FINAL)/mlw.def $(HANDOFF_PARASITICS)/SS.spef $(HANDOFF_PARASITICS)/FF.spef checks/targets.tcl checks/handoff_lanes.py
+	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	DEF=$(HANDOFF_FINAL)/mlw.def CORNER=ss MODE=func SPEF=$(HANDOFF_PARASITICS)/SS.spef \
+	  $(call run_layout,checks/targets.tcl,$(HANDOFF_WORK)/lanes_ss.log) || true
+	DEF=$(HANDOFF_FINAL)/mlw.def CORNER=ff MODE=func SPEF=$(HANDOFF_PARASITICS)/FF.spef \
+	  $(call run_layout,checks/targets.tcl,$(HANDOFF_WORK)/lanes_ff.log) || true
+	@$(call run_check_script,checks/handoff_lanes.py $(HANDOFF_WORK)/lanes_ss.log $(HANDOFF_WORK)/lanes_ff.log $(HANDOFF)/mlw_lanes.rst,$(HANDOFF_WORK)/lanes.log); \
+	  status=$$?; cat $(HANDOFF_WORK)/lanes.log; exit $$status
 
 # whole sign-off: every stage to GDS, the sign-off command, then the project's own checks on its
 # result; every step runs, and the target fails if any of them failed
