@@ -153,37 +153,155 @@ clocks: $(BUILD)/final/clocks_ss.rpt $(BUILD)/final/clocks_ff.rpt
 $(BUILD)/final/clocks_%.rpt: $(BUILD)/final/mlw.odb flow/clock_report.tcl
 	REPORT_STAGE=final REPORT_CORNER=$* $(call run_layout,flow/clock_report.tcl,$(BUILD)/final/clock_report_$*.log)
 
-# hand-off views: abstract, one Liberty view a corner, and copies of the final files
-.PHONY: handoff
+# hand-off views: abstract, a Liberty view for each mode and corner from that corner's sign-off
+# extraction, the netlists, parasitics and constraints, and the constraints of a top that holds the view
+.PHONY: handoff handoff-check handoff-tests lanes
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_CHECK := $(BUILD)/handoff_check
+# the final stage and the sign-off extraction; a copy elsewhere can stand in for either
+HANDOFF_FINAL ?= $(BUILD)/final
+HANDOFF_PARASITICS ?= build/signoff/mlw/parasitics
+HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
-HANDOFF_FILES := $(HANDOFF)/mlw.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/mlw_$(corner).lib) \
-  $(addprefix $(HANDOFF)/,mlw.gds mlw.v mlw.spef $(notdir $(SDC_FUNC) $(SDC_SHIFT)))
+HANDOFF_VIEWS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),mlw_$(mode)_$(corner)))
+HANDOFF_ASYNC := core_rst_n fabric_rst_n phy_link_up
+HANDOFF_FILES := $(addprefix $(HANDOFF)/,mlw.lef mlw.gds mlw.v mlw_pg.v \
+  $(foreach view,$(HANDOFF_VIEWS),$(view).lib $(view)_arrival.tcl) \
+  $(foreach corner,$(HANDOFF_CORNERS),mlw_$(corner).spef) \
+  $(notdir $(SDC_FUNC) $(SDC_SHIFT)) $(foreach mode,$(HANDOFF_MODES),mlw_chip_$(mode).sdc))
 
-handoff: $(HANDOFF_FILES)
+handoff: $(HANDOFF_FILES) $(HANDOFF_WORK)/lef_check.log
 
-$(HANDOFF)/mlw.lef: $(BUILD)/final/mlw.odb flow/config.tcl flow/handoff.tcl
-	@mkdir -p $(@D) $(HANDOFF_WORK)
-	$(call run_layout,flow/handoff.tcl,$(HANDOFF_WORK)/lef.log) || { tail -n 5 $(HANDOFF_WORK)/lef.log; exit 1; }
+$(HANDOFF)/mlw.lef $(HANDOFF)/mlw_pg.v &: $(HANDOFF_FINAL)/mlw.odb flow/handoff.tcl
+	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	HANDOFF_DB=$(HANDOFF_FINAL)/mlw.odb HANDOFF_LEF=$(HANDOFF)/mlw.lef HANDOFF_NETLIST=$(HANDOFF)/mlw_pg.v \
+	  $(call run_layout,flow/handoff.tcl,$(HANDOFF_WORK)/lef.log) || { tail -n 5 $(HANDOFF_WORK)/lef.log; exit 1; }
+
+# the abstract's outline and every pin's shapes and layers against the final DEF and GDS
+$(HANDOFF_WORK)/lef_check.log: $(HANDOFF)/mlw.lef $(HANDOFF_FINAL)/mlw.def $(HANDOFF_FINAL)/mlw.gds checks/handoff_lef.py
+	$(call run_check_script,checks/handoff_lef.py $(HANDOFF)/mlw.lef $(HANDOFF_FINAL)/mlw.def $(HANDOFF_FINAL)/mlw.gds $(STREAM_TECH),$@) \
+	  || { tail -n 20 $@; exit 1; }
+	@tail -n 1 $@
 
 # the timing views leave out the board driver, which would otherwise be counted into every arc
-$(HANDOFF_WORK)/mlw_func_views.sdc: $(SDC_FUNC)
+$(HANDOFF_WORK)/mlw_%_views.sdc: constraints/mlw_%.sdc
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(HANDOFF)/mlw_%.lib: $(BUILD)/final/mlw.odb $(BUILD)/final/mlw.spef $(HANDOFF_WORK)/mlw_func_views.sdc flow/config.tcl flow/handoff.tcl
-	@mkdir -p $(@D)
-	HANDOFF_CORNER=$* SDC_FILE=$(HANDOFF_WORK)/mlw_func_views.sdc $(call run_layout,flow/handoff.tcl,$(HANDOFF_WORK)/lib_$*.log) || { tail -n 5 $(HANDOFF_WORK)/lib_$*.log; exit 1; }
+# one session a view, since with a second corner loaded the fast view gets the slow clock-to-output;
+# arguments are mode and corner
+handoff_view = HANDOFF_CORNER=$(2) HANDOFF_DB=$(HANDOFF_FINAL)/mlw.odb HANDOFF_SPEF=$(HANDOFF)/mlw_$(2).spef \
+  SDC_FILE=$(HANDOFF_WORK)/mlw_$(1)_views.sdc HANDOFF_ASYNC='$(HANDOFF_ASYNC)' \
+  HANDOFF_LIB=$(HANDOFF)/mlw_$(1)_$(2).lib HANDOFF_ARRIVAL=$(HANDOFF)/mlw_$(1)_$(2)_arrival.tcl \
+  $(call run_layout,flow/handoff.tcl,$(HANDOFF_WORK)/lib_$(1)_$(2).log) || { tail -n 5 $(HANDOFF_WORK)/lib_$(1)_$(2).log; exit 1; }
 
-$(addprefix $(HANDOFF)/,mlw.gds mlw.v mlw.spef): $(HANDOFF)/%: $(BUILD)/final/% $(BUILD)/final/mlw.odb
+$(HANDOFF)/mlw_func_%.lib $(HANDOFF)/mlw_func_%_arrival.tcl: $(HANDOFF_FINAL)/mlw.odb $(HANDOFF)/mlw_%.spef $(HANDOFF_WORK)/mlw_func_views.sdc flow/handoff.tcl
+	$(call handoff_view,func,$*)
+
+$(HANDOFF)/mlw_shift_%.lib $(HANDOFF)/mlw_shift_%_arrival.tcl: $(HANDOFF_FINAL)/mlw.odb $(HANDOFF)/mlw_%.spef $(HANDOFF_WORK)/mlw_shift_views.sdc flow/handoff.tcl
+	$(call handoff_view,shift,$*)
+
+$(HANDOFF)/mlw_%.spef: $(HANDOFF_PARASITICS)/%.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(addprefix $(HANDOFF)/,mlw.gds mlw.v): $(HANDOFF)/%: $(HANDOFF_FINAL)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
 $(HANDOFF)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
+
+$(HANDOFF)/mlw_chip_%.sdc: checks/handoff_chip_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# views against flat timing: a top that brings the block's ports straight out, timed once with the
+# final netlist and that corner's extraction and once with the view, under the same constraints
+HANDOFF_CHECK_CORNERS := SS FF
+# ps; the view's tables follow flat timing to about 1 ps, while the faults that a view can carry
+# (the board driver counted into every arc, about 25 ps, or another corner's delays) are far larger.
+# A view that meets where flat timing misses fails whatever the difference.
+HANDOFF_TOLERANCE := 3
+HANDOFF_REPORTS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS),\
+  $(HANDOFF_CHECK)/flat_$(mode)_$(corner).txt $(HANDOFF_CHECK)/view_$(mode)_$(corner).txt))
+
+$(HANDOFF_CHECK)/mlw_top.v: $(HANDOFF_FINAL)/mlw.v checks/handoff_wrapper.py
+	@mkdir -p $(@D)
+	$(call run_check_script,checks/handoff_wrapper.py $< $@,$@.log) || { cat $@.log; exit 1; }
+
+# arguments are mode, corner and the report; the stem of a report is MODE_CORNER
+handoff_timing = CORNER=$(2) WRAPPER=$(HANDOFF_CHECK)/mlw_top.v ARRIVAL=$(HANDOFF)/mlw_$(1)_$(2)_arrival.tcl \
+  TOP_SDC=checks/handoff_chip_$(1).sdc REPORT=$(3) $(call run_layout,checks/handoff_timing.tcl,$(3).log) \
+  || { tail -n 5 $(3).log; exit 1; }
+stem_mode = $(word 1,$(subst _, ,$(1)))
+stem_corner = $(word 2,$(subst _, ,$(1)))
+
+$(HANDOFF_CHECK)/flat_%.txt: $(HANDOFF_CHECK)/mlw_top.v $(HANDOFF_FILES) checks/handoff_timing.tcl checks/handoff_chip_func.sdc checks/handoff_chip_shift.sdc
+	BLOCK=$(HANDOFF_FINAL)/mlw.v SPEF=$(HANDOFF)/mlw_$(call stem_corner,$*).spef \
+	  $(call handoff_timing,$(call stem_mode,$*),$(call stem_corner,$*),$@)
+
+$(HANDOFF_CHECK)/view_%.txt: $(HANDOFF_CHECK)/mlw_top.v $(HANDOFF_FILES) checks/handoff_timing.tcl checks/handoff_chip_func.sdc checks/handoff_chip_shift.sdc
+	VIEW=$(HANDOFF)/mlw_$*.lib $(call handoff_timing,$(call stem_mode,$*),$(call stem_corner,$*),$@)
+
+# arguments are mode, table, and CORNER FLAT VIEW for each corner
+handoff_compare = checks/handoff_compare.py --mode $(1) --tolerance $(HANDOFF_TOLERANCE) --flat-only '$(HANDOFF_ASYNC)' \
+  --table $(2) $(3)
+handoff_pairs = $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(corner) $(HANDOFF_CHECK)/flat_$(1)_$(corner).txt $(HANDOFF_CHECK)/view_$(1)_$(corner).txt)
+
+handoff-check: $(HANDOFF_REPORTS) checks/handoff_compare.py
+	@failed=0; \
+	$(foreach mode,$(HANDOFF_MODES),\
+	  $(call run_check_script,$(call handoff_compare,$(mode),$(HANDOFF_CHECK)/timing_$(mode).rst,$(call handoff_pairs,$(mode))),$(HANDOFF_CHECK)/timing_$(mode).log) \
+	    || { grep -v '^PASS' $(HANDOFF_CHECK)/timing_$(mode).log | head -n 20; failed=1; }; \
+	  tail -n 1 $(HANDOFF_CHECK)/timing_$(mode).log;) \
+	test $$failed -eq 0
+
+# every bad input must be caught: altered copies of the abstract, a view of the wrong corner and
+# a lane that misses its window
+$(HANDOFF_CHECK)/wrong_corner.txt: $(HANDOFF_CHECK)/mlw_top.v $(HANDOFF_FILES) checks/handoff_timing.tcl checks/handoff_chip_func.sdc
+	VIEW=$(HANDOFF)/mlw_func_FF.lib $(call handoff_timing,func,SS,$@)
+
+handoff-tests: $(HANDOFF)/mlw.lef $(HANDOFF_FINAL)/mlw.def $(HANDOFF_FINAL)/mlw.gds $(HANDOFF_CHECK)/flat_func_SS.txt \
+  $(HANDOFF_CHECK)/wrong_corner.txt checks/handoff_lef.py checks/handoff_compare.py checks/handoff_lanes.py
+	@failed=0; \
+	for case in tests/cases/handoff_lef_*.sed; do \
+	  altered=$(HANDOFF_CHECK)/$$(basename $$case .sed).lef; \
+	  sed -f $$case $(HANDOFF)/mlw.lef > $$altered; \
+	  if cmp -s $$altered $(HANDOFF)/mlw.lef; then \
+	    echo "FAIL $$case alters nothing"; failed=1; \
+	  elif $(call run_check_script,checks/handoff_lef.py $$altered $(HANDOFF_FINAL)/mlw.def $(HANDOFF_FINAL)/mlw.gds $(STREAM_TECH),$$altered.log); then \
+	    echo "FAIL $$case passed the abstract check"; failed=1; \
+	  else \
+	    echo "PASS $$case caught: $$(head -n 1 $$altered.log)"; \
+	  fi; \
+	done; \
+	if $(call run_check_script,$(call handoff_compare,func,$(HANDOFF_CHECK)/wrong_corner.rst,SS $(HANDOFF_CHECK)/flat_func_SS.txt $(HANDOFF_CHECK)/wrong_corner.txt),$(HANDOFF_CHECK)/wrong_corner.log); then \
+	  echo "FAIL the FF view passed at SS"; failed=1; \
+	else \
+	  echo "PASS the FF view at SS caught: $$(tail -n 1 $(HANDOFF_CHECK)/wrong_corner.log)"; \
+	fi; \
+	if $(call run_check_script,checks/handoff_lanes.py tests/cases/handoff_lanes_miss.log $(HANDOFF_CHECK)/lanes_miss.rst,$(HANDOFF_CHECK)/lanes_miss.log); then \
+	  echo "FAIL tests/cases/handoff_lanes_miss.log passed the lane table"; failed=1; \
+	else \
+	  echo "PASS tests/cases/handoff_lanes_miss.log caught: $$(tail -n 1 $(HANDOFF_CHECK)/lanes_miss.log)"; \
+	fi; \
+	test $$failed -eq 0
+
+# the per-lane table from the extracted final layout at SS and FF, from the lane lines of
+# checks/targets.tcl; its exit status also counts figures that are not the lanes', so only those
+# lines are judged, and a session that stops early leaves them out
+lanes: $(HANDOFF_FINAL)/mlw.def $(HANDOFF_PARASITICS)/SS.spef $(HANDOFF_PARASITICS)/FF.spef checks/targets.tcl checks/handoff_lanes.py
+	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	DEF=$(HANDOFF_FINAL)/mlw.def CORNER=ss MODE=func SPEF=$(HANDOFF_PARASITICS)/SS.spef \
+	  $(call run_layout,checks/targets.tcl,$(HANDOFF_WORK)/lanes_ss.log) || true
+	DEF=$(HANDOFF_FINAL)/mlw.def CORNER=ff MODE=func SPEF=$(HANDOFF_PARASITICS)/FF.spef \
+	  $(call run_layout,checks/targets.tcl,$(HANDOFF_WORK)/lanes_ff.log) || true
+	@$(call run_check_script,checks/handoff_lanes.py $(HANDOFF_WORK)/lanes_ss.log $(HANDOFF_WORK)/lanes_ff.log $(HANDOFF)/mlw_lanes.rst,$(HANDOFF_WORK)/lanes.log); \
+	  status=$$?; cat $(HANDOFF_WORK)/lanes.log; exit $$status
 
 # whole sign-off: every stage to GDS, the sign-off command, then the project's own checks on its
 # result; every step runs, and the target fails if any of them failed
