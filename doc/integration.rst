@@ -412,13 +412,15 @@ The functional SDC assumes both, and cuts the setup checks of the scan ports.
 Views
 =====
 
-``make handoff`` writes the hand-off views into ``build/mlw/handoff``. This
-section gives what each view is made from and what it is known to leave out,
-and it is completed when the views have been checked against the layout.
+``make handoff`` writes the hand-off views into ``build/mlw/handoff`` from the
+final database and the sign-off run's extraction, and checks the LEF against
+the layout. ``make handoff-check`` times the Liberty views in a small top
+against flat timing of the routed block, and ``make lanes`` writes the lane
+table of section Lane timing.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 22 30 34
+   :widths: 14 24 30 32
 
    * - View
      - File
@@ -430,31 +432,79 @@ and it is completed when the views have been checked against the layout.
      - the SRAM macros, which have no layout in the platform and stay empty
    * - LEF
      - ``mlw.lef``
-     - an abstract of the final layout
-     - not yet stated
+     - an abstract of the final layout, with VDD and VSS on M9
+     - antenna data. Its outline and every pin shape and layer are compared
+       with the final DEF and GDS, and the comparison fails on any difference;
+       obstructions are not compared.
    * - Liberty
-     - ``mlw_SS.lib``, ``mlw_TT.lib``, ``mlw_FF.lib``
-     - a timing model of the final layout at each corner, from the
-       functional SDC without its driving cells and the layout's own SPEF
-     - the shift mode, and the exceptions given with ``-to`` (the TX
-       multicycle paths and the setup cut to ``scan_out``), so the views may
-       be tighter than the block
+     - ``mlw_func_SS.lib`` to ``mlw_func_FF.lib``, ``mlw_shift_SS.lib`` to
+       ``mlw_shift_FF.lib``
+     - a timing model of the final layout for each mode and corner, each in a
+       session with one corner loaded, from that corner's sign-off SPEF and
+       the mode's SDC without its driving cells
+     - the relations listed below, which the chip constrains itself
+   * - Mean arrival
+     - ``mlw_<mode>_<corner>_arrival.tcl``
+     - the block's mean clock arrival at its registers, per clock
+     - nothing. The port budgets count from it.
    * - Netlist
-     - ``mlw.v``
+     - ``mlw.v``, ``mlw_pg.v``
      - the final netlist
-     - not yet stated
+     - supply connections in ``mlw.v``. ``mlw_pg.v`` has VDD and VSS as ports
+       and connects them at every instance, macros, fill and taps included.
    * - SPEF
-     - ``mlw.spef``
-     - the flow's own extraction of the final layout
-     - the sign-off run's parasitics, which are extracted afresh
+     - ``mlw_SS.spef``, ``mlw_TT.spef``, ``mlw_FF.spef``
+     - the sign-off run's extraction at each corner
+     - nothing
    * - SDC
-     - ``mlw_func.sdc``, ``mlw_shift.sdc``
-     - copies of the block's constraints
-     - the helper that they source for budgets against the mean clock
-       arrival, which belongs to the sign-off command
+     - ``mlw_func.sdc``, ``mlw_shift.sdc``, ``mlw_chip_func.sdc``,
+       ``mlw_chip_shift.sdc``
+     - the block's constraints, and the same budgets restated for a top that
+       holds the Liberty view
+     - the helper that the block's SDCs source for budgets against the mean
+       clock arrival, which belongs to the sign-off command. A top sources the
+       arrival file of its corner before the chip SDC.
 
-No check compares the Liberty views with the layout yet, and the release run
-has not been made.
+The Liberty delay arcs are nominal, so the chip applies its own OCV derates
+to the instance. The setup and hold checks already carry the block's own
+derates. ``core_clk``, ``fabric_clk`` and ``rx_fclk[1:0]`` are clock pins.
+``tx_fclk[3:0]`` are clock outputs with negative-unate arcs from ``core_clk``,
+and the chip creates one generated clock on each, with source ``core_clk``,
+divided by 1 and inverted. Port budgets count from the block's mean clock
+arrival at its registers, measured from an ideal edge at the block's pin, and
+the chip adds its own latency up to the pin.
+
+Timed in a top with the chip SDC, every port's worst setup and hold slack on
+the views lies within 1.1 ps of flat timing at SS and FF in both modes, against
+a tolerance of 3 ps, except the TX lanes below. A view of the wrong corner
+fails the comparison. TT views are written but not compared.
+
+The views leave out four relations, which the chip constrains as follows:
+
+- TX window. The chip sets output delays on ``txN_data`` and ``txN_valid``
+  against the falling edge of ``tx_fclkN``, -60 ps max and 60 ps min at the
+  pins, with multicycle 0 for setup and -1 for hold. On the view, data and
+  forwarded clock share a clock branch inside the block that gets no
+  reconvergence credit, which costs 31 to 33 ps at SS and 18 to 19 ps at FF,
+  so the lanes read about 20 ps short at SS. The window is signed off on the
+  flat block (section Lane timing). The chip either times the lanes from
+  ``mlw.v`` with the corner's SPEF, or takes the lane table and times only
+  from the block's pins to the abutting PHY.
+- ``scan_out`` in functional mode. The chip adds ``set_false_path -setup``
+  through the instance's ``scan_out`` pins, since the view keeps their late
+  arcs. The ``scan_in`` setup cut is already in the functional view.
+- ``core_rst_n``, ``fabric_rst_n`` and ``phy_link_up``. The views have no
+  check on them. The block bounds its own part from the pin to the first
+  synchronizer stage at 800 ps in functional mode and 5 ns in shift, with
+  clock latency ignored. The chip bounds its path to the pins with
+  ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``.
+- Mode. ``scan_en`` and ``scan_mode`` are 0 in functional mode and 1 in shift,
+  and the view of the matching mode is used.
+
+With the TX multicycle paths, the ``scan_out`` cut and the clock crossing
+exceptions removed from the view's SDC, the functional SS view came out the
+same byte for byte, so these relations are not lost by the views but belong
+to the chip's constraints.
 
 Lane timing
 ===========
