@@ -1,12 +1,12 @@
 #!/usr/bin/env bash
 # usage: checks/targets.sh LAYOUT.def [SS.spef TT.spef FF.spef]
-# CLOCK_TREE=0 for a layout that has no clock tree yet
+# CLOCK_TREE=0 for a layout that has no clock tree yet; TARGETS_WORK names the folder for the logs
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 layout=${1:?usage: checks/targets.sh LAYOUT.def [SS.spef TT.spef FF.spef]}
 declare -A spef=([ss]=${2:-} [tt]=${3:-} [ff]=${4:-})
-work=build/checks/targets
+work=${TARGETS_WORK:-build/checks/targets}
 mkdir -p "$work"
 [ -s "$layout" ] || { echo "FAIL targets: no layout $layout"; exit 1; }
 
