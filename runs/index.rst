@@ -80,3 +80,13 @@ typical-only SRAM views are estimates.
      - -
      - -
      - `TX lane slew <tx_lane_slew.rst>`_
+   * - Clock trees rebuilt, lane budgets binding
+     - a6c238e
+     - GDS, whole sign-off (PASS), own checks
+     - +8.7 (TX), core_clk +31.8 (flow)
+     - 0
+     - +26.0 SS, +7.4 FF
+     - 0
+     - 0
+     - 49,628
+     - `clock tree rebuild <clock_tree_rebuild.rst>`_
