@@ -11,20 +11,25 @@ M9. Its ports and registers are specified in the
 *Mamore-MLW ports and registers*, and its function, budgets and floorplan in
 the *Mamore-MLW specification*.
 
-Figures below come from the final layout of the frozen design (RTL at commit
-7f0edf9), as signed off in the run that *Sign-off of the frozen design*
-records, and each names the run that made it:
+Figures below come from the final layout of commit a6c238e, on which the
+clock trees were rebuilt for clock-path slew with the RTL still at commit
+7f0edf9. That layout passed the sign-off run of commit a6c238e, which
+*Clock trees rebuilt for clock-path slew* records. Each figure names the run
+or report that made it:
 
-* the sign-off run, the whole run of the sign-off command recorded in
-  *Sign-off of the frozen design*,
+* the sign-off run, the run of the sign-off command in that ``make signoff``,
 * the own check, ``checks/targets.tcl`` on the same layout with the sign-off
-  run's SS and FF parasitics, as the same record gives it,
+  run's SS, TT and FF parasitics and the scan shift simulation
+  ``checks/scan_chains.sh`` on its netlist, which the same ``make signoff``
+  ran after the sign-off command,
 * the clock report, ``make clocks`` on the same layout with the flow's own
   extraction,
-* the chain trace, ``checks/scan_trace.tcl`` on the netlist of the same
-  layout.
+* the lane table, ``make lanes`` from the sign-off run's SS and FF
+  parasitics (section Lane timing),
+* the view comparison, ``make handoff-check`` on the hand-off views of the
+  same layout (section Views).
 
-A clock-tree rebuild will change every clock and lane figure.
+Another rebuild of the clock trees will change every clock and lane figure.
 
 Outline and pins
 ================
@@ -165,38 +170,38 @@ to it.
    * - ``core_clk``
      - west, y 126.108
      - 0.941 ns
-     - 284.9 to 345.9 (own check), mean 317.2 (sign-off run)
-     - 235.0
-     - 188.3
+     - 281.3 to 344.9 (own check), mean 309.1 (sign-off run)
+     - 229.8
+     - 184.2
      - 9,937 registers, 18 macros, 4 ``tx_fclk`` pins
    * - ``fabric_clk``
      - north, x 78.732
      - 2.5 ns
-     - mean 79.9 (sign-off run), 78.1 to 80.5 (clock report)
-     - 58.1
-     - 45.3
+     - mean 80.2 (sign-off run), 79.0 to 81.6 (clock report)
+     - 58.9
+     - 46.5
      - 84 registers
    * - ``rx_fclk[0]``
      - east, y 84.012
      - 0.941 ns nominal
-     - at most 75.0 with 2.1 spread (own check), mean 74.0 (sign-off run)
-     - 54.5
-     - 43.1
+     - at most 76.8 with 2.4 spread (own check), mean 75.3 (sign-off run)
+     - 55.4
+     - 43.9
      - 201 registers
    * - ``rx_fclk[1]``
      - east, y 62.412
      - 0.941 ns nominal
-     - at most 70.9 with 2.7 spread (own check), mean 69.6 (sign-off run)
-     - 51.4
-     - 41.0
+     - at most 71.9 with 1.5 spread (own check), mean 71.0 (sign-off run)
+     - 52.3
+     - 41.5
      - 201 registers
 
 The TT and FF means are from the sign-off run, and the sink counts from the
-clock report. The skew over the ``core_clk`` registers and macros is 48.2 ps
+clock report. The skew over the ``core_clk`` registers and macros is 40.7 ps
 at SS (own check). The west and north port budgets count from the mean
 arrival at the block's registers, so the chip adds the mean insertion above
 to the clock edge at the pin when it times the write cache and the fabric.
-The registers on port paths lie within 32.2 ps of that mean at SS (sign-off
+The registers on port paths lie within 27.8 ps of that mean at SS (sign-off
 run).
 
 Forwarded TX clocks
@@ -212,10 +217,10 @@ that lane's ``tx_fclk``. The PHY samples them at the next rising edge of
 that the same ``core_clk`` edge makes (multicycle 0 for setup and -1 for
 hold).
 
-At SS the forwarded clocks fall at their pins 342.9 to 345.9 ps after the
-``core_clk`` rising edge at its pin, with 3.1 ps between lanes (own check),
-and the launch flops see 284.8 to 295.4 ps (clock report). At FF the
-forwarded clocks fall 204.2 to 208.1 ps after it (clock report). The margin
+At SS the forwarded clocks fall at their pins 338.7 to 344.9 ps after the
+``core_clk`` rising edge at its pin, with 6.2 ps between lanes (own check),
+and the launch flops see 281.6 to 288.2 ps (clock report). At FF the
+forwarded clocks fall 201.0 to 205.9 ps after it (clock report). The margin
 of each lane against its window is in section Lane timing.
 
 RX local trees
@@ -279,7 +284,7 @@ software restores each queue's sequences only after that.
 
 The reset pins and ``phy_link_up`` have no port budget. They are bounded
 inside the block by a maximum delay of 800 ps to their synchronizers, and
-the recovery slack of ``core_rst_n`` is 511 ps at SS (sign-off run).
+the recovery slack of ``core_rst_n`` is 551 ps at SS (sign-off run).
 
 Power
 =====
@@ -313,8 +318,8 @@ with the VDD and VSS columns about 25 um apart. ``flow/power_sources.tcl``
      - 29.430, 78.030, 126.630
      - 24.030, 78.030, 126.630, 175.230, 223.830
 
-The block draws 129.7 mW at TT on the bench's workload, 101.4 mW of it in the
-macros, which is about 185 mA at 0.7 V (sign-off run). The specification
+The block draws 129.9 mW at TT on the bench's workload, 101.3 mW of it in the
+macros, which is about 186 mA at 0.7 V (sign-off run). The specification
 limits the static drop to 3% per rail (21 mV at 0.7 V), and the block's own
 share of it is the drop from these feed points. Because the drops of the
 levels add, the chip's grid from its bumps down to the same points must
@@ -335,10 +340,10 @@ stay within the rest.
      - 0.92%, 6.5 mV
      - flush bank 0, 119.2, 9.6
    * - VSS
-     - 15.1 mV, 2.16%
-     - 72%
-     - 0.84%, 5.9 mV
-     - input buffer of ``wc_app_valid``, 1.4, 126.4
+     - 14.8 mV, 2.11%
+     - 70%
+     - 0.89%, 6.2 mV
+     - ingress FIFO bank 0, 10.2, 141.4
 
 These figures are estimates, because the macro power is only what the
 platform's typical-only views and the sign-off settings (5 mW for each
@@ -360,7 +365,7 @@ inverts. The chains were stitched by location after the first placement
 (``flow/scan_stitch.tcl``), up the west half of each slab and down the east
 half, so that both ends lie at the south edge.
 
-.. list-table:: Scan chains (chain trace)
+.. list-table:: Scan chains (own check)
    :header-rows: 1
    :widths: 9 18 17 17 13 26
 
@@ -402,8 +407,7 @@ half, so that both ends lie at the south edge.
      - inverted
 
 The 16 chains hold 10,411 flops. The scan shift simulation
-(``checks/scan_chains.sh``), run with the own checks after the sign-off run,
-passed through every chain.
+(``checks/scan_chains.sh``) on the final netlist passed through every chain.
 
 Outside test the chip must hold ``scan_en`` and ``scan_mode`` at 0, and must
 not sample ``scan_out``, which then carries the last flop's functional value.
@@ -474,10 +478,13 @@ divided by 1 and inverted. Port budgets count from the block's mean clock
 arrival at its registers, measured from an ideal edge at the block's pin, and
 the chip adds its own latency up to the pin.
 
-Timed in a top with the chip SDC, every port's worst setup and hold slack on
-the views lies within 1.1 ps of flat timing at SS and FF in both modes, against
-a tolerance of 3 ps, except the TX lanes below. A view of the wrong corner
-fails the comparison. TT views are written but not compared.
+Timed in a top with the chip SDC, every port's setup and hold slack on the
+views agrees with flat timing within the tolerance of 3 ps at SS and FF in
+both modes. The largest difference found is 0.9 ps, on the setup of
+``scan_out[13]`` in shift at SS (view comparison). For the TX lanes this
+holds once the reconvergence credit described below is taken out of the flat
+slack. A view of the wrong corner fails the comparison. TT views are written
+but not compared.
 
 The views leave out four relations, which the chip constrains as follows:
 
@@ -485,8 +492,8 @@ The views leave out four relations, which the chip constrains as follows:
   against the falling edge of ``tx_fclkN``, -60 ps max and 60 ps min at the
   pins, with multicycle 0 for setup and -1 for hold. On the view, data and
   forwarded clock share a clock branch inside the block that gets no
-  reconvergence credit, which costs 31 to 33 ps at SS and 18 to 19 ps at FF,
-  so the lanes read about 20 ps short at SS. The window is signed off on the
+  reconvergence credit, which costs 31 to 37 ps at SS and 18 to 22 ps at FF,
+  so the lanes read 18 to 22 ps short at SS. The window is signed off on the
   flat block (section Lane timing). The chip either times the lanes from
   ``mlw.v`` with the corner's SPEF, or takes the lane table and times only
   from the block's pins to the abutting PHY.
@@ -511,12 +518,13 @@ Lane timing
 
 The hand-off table gives, for each lane at SS and FF from extracted timing,
 the TX window margins and the RX setup and hold margins. It is made again
-after the clock tree is rebuilt. The figures below are from the own check of
-the frozen design's sign-off run. The late margin is the setup slack and the
-early margin the hold slack of the lane's ports, both against the 60 ps
-window with the uncertainty and OCV of the constraints.
+whenever the clock trees are rebuilt. The figures below are the lane table
+that ``make lanes`` wrote from the parasitics of the sign-off run of commit
+a6c238e. The late margin is the setup slack and the early margin the hold
+slack of the lane's ports, both against the 60 ps window with the uncertainty
+and OCV of the constraints.
 
-.. list-table:: TX lanes, own check (ps)
+.. list-table:: TX lanes, lane table (ps)
    :header-rows: 1
    :widths: 12 22 22 22 22
 
@@ -526,27 +534,27 @@ window with the uncertainty and OCV of the constraints.
      - Late margin, FF
      - Early margin, FF
    * - 0
-     - 12.5
-     - 42.6
-     - 19.4
-     - 46.1
+     - 11.7
+     - 42.9
+     - 18.5
+     - 47.4
    * - 1
-     - 12.3
-     - 42.3
-     - 18.8
-     - 47.0
+     - 8.7
+     - 41.6
+     - 17.1
+     - 45.4
    * - 2
-     - 9.6
-     - 47.9
-     - 17.7
-     - 49.3
+     - 13.5
+     - 43.4
+     - 20.1
+     - 46.4
    * - 3
-     - 11.1
-     - 46.0
-     - 17.9
-     - 48.8
+     - 11.5
+     - 45.7
+     - 18.3
+     - 48.6
 
-.. list-table:: RX lanes, own check (ps)
+.. list-table:: RX lanes, lane table (ps)
    :header-rows: 1
    :widths: 12 22 22 22 22
 
@@ -556,16 +564,17 @@ window with the uncertainty and OCV of the constraints.
      - Setup margin, FF
      - Hold margin, FF
    * - 0
-     - 198.6
-     - 212.0
-     - 210.5
-     - 220.0
+     - 199.6
+     - 211.6
+     - 213.4
+     - 220.2
    * - 1
-     - 195.7
-     - 216.3
-     - 211.1
-     - 221.7
+     - 197.0
+     - 214.6
+     - 211.6
+     - 221.9
 
-Lane 2 has the least late margin, and its ``tx2_data[22]`` is also the worst
-setup path of the sign-off run (9.6 ps at SS). No lane path passes an SRAM,
-so these figures do not rest on the typical-only SRAM views.
+Lane 1 has the least late and early margin at both corners, and its
+``tx1_data[24]`` is also the worst setup path of the sign-off run (8.7 ps at
+SS). No lane path passes an SRAM, so these figures do not rest on the
+typical-only SRAM views.
