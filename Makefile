@@ -339,6 +339,7 @@ CI_CORES ?= 8
 CI_STEPS := ci-function ci-flow equiv ci-early check
 
 include tools/eqcheck.mk
+include checks/exceptions.mk
 
 .PHONY: ci $(CI_STEPS)
 

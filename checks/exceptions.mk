@@ -1,5 +1,5 @@
-# what each timing exception covers on a routed layout, one mode a session; with the main Makefile:
-#   make -f Makefile -f checks/exceptions.mk exceptions EXCEPTIONS_LAYOUT=DIR EXCEPTIONS_OUT=DIR
+# what each timing exception covers on a routed layout, one mode a session:
+#   make exceptions [EXCEPTIONS_LAYOUT=DIR EXCEPTIONS_OUT=DIR]
 EXCEPTIONS_LAYOUT ?= $(BUILD)/final
 EXCEPTIONS_OUT ?= $(BUILD)/exceptions
 EXCEPTIONS_MODES ?= func shift
