@@ -80,6 +80,16 @@ typical-only SRAM views are estimates.
      - -
      - -
      - `TX lane slew <tx_lane_slew.rst>`_
+   * - Lane budgets binding, frozen layout
+     - 6e44654 layout, limits of 1b55eca
+     - timing group of the sign-off
+     - +9.6 (TX)
+     - 0
+     - +6.9 FF
+     - -
+     - -
+     - 49,868
+     - `lane budgets <lane_budgets.rst>`_
    * - Clock trees rebuilt, lane budgets binding
      - a6c238e
      - GDS, whole sign-off (PASS), own checks
