@@ -88,8 +88,8 @@ The number of log queues is the parameter ``NUM_QUEUES``, which is frozen at
 Synthesis gives about 41,600 cells with 8 queues and 46,300 with 14, and each
 queue adds about 900 cells once placed. With repair, tree and hold buffers, 9
 queues come to about 49,800 placed cells and 10 queues to about 50,700, so 9
-lies nearest to the planned 50,000. The routed layout of the frozen design has
-49,868 placed cells.
+lies nearest to the planned 50,000. The routed layout of commit a6c238e has
+49,628 placed cells.
 
 The pipeline keeps one beat a cycle from the append port to the pack banks.
 The ingress's next sequence and the packer's fill offset of each queue are
@@ -686,14 +686,14 @@ and pack banks take ``scan_en`` as their test enable.
 
 Clock structure. Every ``core_clk`` sink and every ``tx_fclk`` pin sees an
 insertion delay of 280 to 350 ps at SS, with a skew within 80 ps. The tree
-is padded at the root; as built its mean is 317.5 ps. Each TX lane has its
-own subtree at its pins. One branch feeds the lane's launch flops early in the
-legal range, and the other feeds ``mlw_clk_fwd`` and the port buffer of
-``tx_fclk[n]`` through a tuned delay, 51 to 59 ps later, which sets the lane's
-window. Lane-to-lane ``tx_fclk`` skew
-stays within 100 ps. Each ``rx_fclk`` has a local tree of at most 150 ps at SS
-with all capture flops of the lane within 25 ps. ``fabric_clk`` has its own
-tree from the north pin.
+is padded at the root, and as built its mean is 309.1 ps (sign-off run of
+commit a6c238e). Each TX lane has its own subtree at its pins. One branch
+feeds the lane's launch flops early in the legal range, and the other feeds
+``mlw_clk_fwd`` and the port buffer of ``tx_fclk[n]`` through a tuned delay
+that sets the lane's window (54 to 59 ps later in the flow's clock report).
+Lane-to-lane ``tx_fclk`` skew stays within 100 ps. Each ``rx_fclk`` has a
+local tree of at most 150 ps at SS with all capture flops of the lane within
+25 ps. ``fabric_clk`` has its own tree from the north pin.
 
 Clock-path slew. Both SDC files limit the slew on every clock path to 60 ps
 (``set_max_transition -clock_path``), and the limit holds at every pin of
@@ -784,13 +784,15 @@ testbench's link partner samples every lane on the ``tx_fclk`` rising edge,
 half a cycle later, and checks every beat, which serves as the functional
 check of this exception.
 
-The flow's clock report on the extracted final layout gives each lane's clock
-arrivals and margins. At SS the launch flops see 284.8 to 295.4 ps and the
-forwarded clocks 343.3 to 346.7 ps, 51 to 59 ps later. Lane 2 has the least
-late margin, and the same path (``tx2_data[22]``) is the worst setup path of
-the sign-off run of the frozen design at 9.6 ps.
+The flow's clock report on the extracted final layout of commit a6c238e gives
+each lane's clock arrivals, and the lane table, made from the parasitics of
+the sign-off run of commit a6c238e, gives its margins. At SS the launch flops
+see 281.6 to 288.2 ps and the forwarded clocks 339.5 to 343.9 ps, 54 to 59 ps
+later. Lane 1 has the least late and early margin at both corners, and its
+``tx1_data[24]`` is the worst setup path of the sign-off run of commit a6c238e
+at 8.7 ps.
 
-.. list-table:: TX lanes in the final layout (ps)
+.. list-table:: TX lanes in the final layout of commit a6c238e (ps)
    :header-rows: 1
    :widths: 8 14 14 12 13 13 13 13
 
@@ -803,37 +805,37 @@ the sign-off run of the frozen design at 9.6 ps.
      - Early margin, FF
      - ``tx_fclk`` arrival, FF
    * - 0
-     - 284.8 to 287.2
-     - 343.3
-     - 12.4
-     - 42.5
-     - 19.3
-     - 46.1
-     - 207.4
+     - 286.7 to 288.2
+     - 343.9
+     - 11.7
+     - 42.9
+     - 18.5
+     - 47.4
+     - 205.9
    * - 1
-     - 286.3 to 288.1
-     - 344.2
-     - 12.0
-     - 42.3
-     - 18.7
-     - 47.0
-     - 208.1
+     - 281.6 to 283.1
+     - 341.0
+     - 8.7
+     - 41.6
+     - 17.1
+     - 45.4
+     - 203.6
    * - 2
-     - 293.1 to 295.4
-     - 346.7
-     - 9.5
-     - 48.0
-     - 17.6
-     - 49.3
-     - 207.7
+     - 283.0 to 284.7
+     - 340.8
+     - 13.5
+     - 43.4
+     - 20.1
+     - 46.4
+     - 203.3
    * - 3
-     - 288.8 to 290.8
-     - 344.4
-     - 11.3
-     - 45.9
-     - 18.0
-     - 48.8
-     - 204.2
+     - 284.0 to 285.9
+     - 339.5
+     - 11.5
+     - 45.7
+     - 18.3
+     - 48.6
+     - 201.0
 
 A launch flop placed more than a few microns from its buffer, or one that
 ends up more than 47 ps from the mean arrival, loses this margin. Such flops
@@ -872,11 +874,11 @@ RX window. Data are valid from 250 ps before to 250 ps after the
      - 309
      - 94
 
-Both lanes have this budget. In the final layout each ``rx_fclk`` tree
-comes to 70 to 75 ps at SS rather than the 150 budgeted, which moves margin
-from setup to hold. The flow's clock report gives these margins (ps):
+Both lanes have this budget. In the final layout of commit a6c238e each
+``rx_fclk`` tree comes to 71 to 77 ps at SS rather than the 150 budgeted,
+which moves margin from setup to hold. The lane table gives these margins:
 
-.. list-table:: RX lanes in the final layout (ps)
+.. list-table:: RX lanes in the final layout of commit a6c238e (ps)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -886,15 +888,15 @@ from setup to hold. The flow's clock report gives these margins (ps):
      - Setup, FF
      - Hold, FF
    * - 0
-     - 199.3
-     - 211.0
-     - 210.8
-     - 219.5
+     - 199.6
+     - 211.6
+     - 213.4
+     - 220.2
    * - 1
-     - 196.6
-     - 215.6
-     - 211.5
-     - 221.2
+     - 197.0
+     - 214.6
+     - 211.6
+     - 221.9
 
 West ports. Inputs arrive 0.423 ns after the clock edge and outputs must be
 valid 0.376 ns before the next one, both against the mean clock arrival.
@@ -948,12 +950,12 @@ Internal stages. With 0.941 ns less 28 ps of uncertainty and 5% derate, about
      - SRAM clock-to-output 218 + 10% derate, entry decode into a register
      - 350 (estimate)
 
-In the sign-off run of the frozen design the worst register-to-register
-path at SS has 50.8 ps of slack (a pending batch-end record into the
-committed sequence, in the commit tracker), and the worst setup path of all
-is the TX window at 9.6 ps. The worst hold slack is 6.9 ps at FF. Paths that
-start or end at an SRAM rest on its typical-only views, so these figures are
-estimates.
+In the sign-off run of commit a6c238e the worst internal path at SS has
+41.2 ps of slack, from a CRC32C state bit into the write data of ingress FIFO
+bank 0 (31.8 ps with the flow's own extraction), and the worst setup path of
+all is the TX window at 8.7 ps. The worst hold slack is 7.4 ps at FF. Paths
+that start or end at an SRAM rest on its typical-only views, so these figures
+are estimates.
 
 Commit latency. The path from the completion beat at the RX pins to the
 report at the west pins holds the capture, the crossing FIFO with its pointer
@@ -961,10 +963,11 @@ synchronizer, the pop and acceptance check, the flush table read, the
 later_of compare and committed update, the report register and a flight
 register at the west pins. It measures 9.25 core cycles in zero-delay
 simulation of the commit tracker and RX lane, and 8.98 in the top-level
-testbench of the sign-off run of the frozen design, against the specification's 10 plus one ``rx_fclk`` cycle. A
-synchronizer that resolves late adds up to one cycle, and the SRAM read time
-makes both figures estimates. A completion that arrives while the tracker
-walks superseded entries waits up to one cycle per entry still to be read.
+testbench of the sign-off run of commit a6c238e, against the specification's
+10 plus one ``rx_fclk`` cycle. A synchronizer that resolves late adds up to
+one cycle, and the SRAM read time makes both figures estimates. A completion
+that arrives while the tracker walks superseded entries waits up to one cycle
+per entry still to be read.
 
 Timing constraints
 ==================
@@ -1095,10 +1098,10 @@ the pins that the held port reaches through buffers.
      - As shift 83.
 
 In all, 364 endpoints in ``func`` and 1,943 in ``shift`` lie under at least
-one path exception. The sign-off run of the frozen design records 16
-exceptions and 4,614 excepted endpoints of 46,131 timed. That is exactly
-twice 364 plus 1,943, but how the sign-off command counts them was not
-established.
+one path exception. The sign-off run of commit a6c238e records 16
+exceptions and 4,614 excepted endpoints of 46,131 timed, as the frozen
+design's run did. That is exactly twice 364 plus 1,943, but how the sign-off
+command counts them was not established.
 
 Four lines act inside one clock, and none of them has a formal proof or an
 assertion. The TX multicycle paths (func 77 and 79) are covered only by the
@@ -1255,9 +1258,9 @@ sized for 52% utilization, counted as the standard cells (7,013.5
 um\ :sup:`2`) plus the macros (13,139.3 um\ :sup:`2`) over the core area,
 with the width rounded up to the site grid and the height to the row grid.
 This outline was frozen at RTL freeze with a utilization of 51.9% at the
-floorplan. After the tree, repair and hold buffers the sign-off run of the
-frozen design counts 49,868 placed cells of 7,747.7 um\ :sup:`2`, which is
-54.4%. Data flow west to east across the short side. Positions below use the
+floorplan. After the tree, repair and hold buffers the sign-off run of
+commit a6c238e counts 49,628 placed cells of 7,706.1 um\ :sup:`2`, which is
+54.3%. Data flow west to east across the short side. Positions below use the
 south-west corner of the die as origin.
 
 Retain array. Each ``fakeram_256x128`` is 16.72 by 84 um with all 267 signal
@@ -1442,12 +1445,11 @@ own M9 straps, which stand in for the chip's bumps, about 50 um apart.
      - 29.43, 78.03, 126.63
      - 24.03, 78.03, 126.63, 175.23, 223.83
 
-The limit of 3% on each rail is 21 mV at 0.7 V. The sign-off run of the
-frozen design measures 129.7 mW on the workload run at TT, 101.4 mW of it
-in the macros, which is about 185 mA. Its static IR analysis gives the drops
-below.
+The limit of 3% on each rail is 21 mV at 0.7 V. The sign-off run of commit
+a6c238e measures 129.9 mW on the workload run at TT, 101.3 mW of it in the
+macros, which is about 186 mA. Its static IR analysis gives the drops below.
 
-.. list-table:: Static IR drop, sign-off run of the frozen design
+.. list-table:: Static IR drop, sign-off run of commit a6c238e
    :header-rows: 1
    :widths: 12 16 14 58
 
@@ -1460,9 +1462,9 @@ below.
      - 2.08
      - flush bank 0, at 119.2, 9.6
    * - VSS
-     - 15.1
-     - 2.16
-     - port buffer ``input305`` at the west edge, at 1.4, 126.4
+     - 14.8
+     - 2.11
+     - ingress FIFO bank 0, at 10.2, 141.4
 
 Both drops are estimates. The macro power is only what the platform Liberty
 files and the sign-off settings (5 mW for each ``fakeram_256x128``, 2 mW for
@@ -1486,10 +1488,14 @@ failing test.
 Sign-off targets
 ================
 
-The as-built figures come from the sign-off run of the frozen design and, for
-clock insertion and the lane windows, from the flow's clock report on the
-extracted final layout. Every timing figure that rests on the typical-only
-SRAM views is an estimate, and so are the power and IR figures.
+The as-built figures come from the sign-off run of commit a6c238e and from
+the project's own checks, which the same ``make signoff`` ran on that layout
+with the run's parasitics. At that commit the clock trees had been rebuilt
+for clock-path slew and the RTL was still that of commit 7f0edf9 (run record
+*Clock trees rebuilt for clock-path slew*). The lane windows come from the
+lane table of the same layout, and a figure from the flow's clock report is
+marked as such. Every timing figure that rests on the typical-only SRAM views
+is an estimate, and so are the power and IR figures.
 
 .. list-table::
    :header-rows: 1
@@ -1500,45 +1506,48 @@ SRAM views is an estimate, and so are the power and IR figures.
      - As built
    * - Setup
      - SS, 0.63 V, 100 C, 5% OCV, every mode
-     - 9.6 ps worst (``func``, SS, ``tx2_data[22]``), 50.8 ps register to
-       register (``func``, SS), 4.06 ns in ``shift``
+     - 8.7 ps worst (``func``, SS, ``tx1_data[24]``), 41.2 ps on internal
+       paths (``func``, SS), 4.18 ns in ``shift``
    * - Hold
      - SS and FF, every mode
-     - 6.9 ps worst (FF, both modes), 21.8 ps at SS
+     - 7.4 ps worst (FF, both modes), 26.0 ps at SS (25.3 ps in ``shift``)
    * - Uncertainty
      - 28 ps setup, 8 ps hold
      - as constrained
    * - ``core_clk`` insertion
      - 280 to 350 ps to every sink and every ``tx_fclk`` pin
-     - 284.8 to 346.7 ps at SS, mean 317.5 ps
+     - 281.3 to 344.9 ps at SS (own check), mean 309.1 ps
    * - Skew
      - ``core_clk`` 80 ps, ``tx_fclk`` lane to lane 100 ps
-     - 47.1 ps over the ``core_clk`` registers and 61.8 ps over every sink
-       at SS, ``tx_fclk`` 3.4 ps lane to lane
+     - 40.7 ps over the ``core_clk`` registers and macros (own check) and
+       62.3 ps over every sink (clock report) at SS, ``tx_fclk`` 6.2 ps lane
+       to lane (own check)
    * - ``rx_fclk``
      - insertion 150 ps, spread within a lane 25 ps
-     - 75.0 ps mean and 2.5 ps spread on lane 0, 70.3 ps and 3.1 ps on
-       lane 1, at SS
+     - at most 76.8 ps with 2.4 ps spread on lane 0, 71.9 ps and 1.5 ps on
+       lane 1, at SS (own check)
    * - TX window
      - data and valid within 60 ps of the lane's ``tx_fclk`` falling edge
-     - late margin 9.5 ps and early margin 42.3 ps at worst (SS), table in
-       section Timing budgets
+     - late margin 8.7 ps and early margin 41.6 ps at worst (SS, lane 1),
+       table in section Timing budgets
    * - RX window
      - data valid 250 ps before to 250 ps after the ``rx_fclk`` rising edge
-     - 196.6 ps setup and 211.0 ps hold margin at worst (SS)
+     - 197.0 ps setup (lane 1) and 211.6 ps hold margin (lane 0) at worst
+       (SS)
    * - Vt mix
      - SLVT at most 35% of cells, LVT unrestricted
-     - measured by the project's scripts
+     - 7.2% of cells SLVT (own check)
    * - Static IR drop
      - 3% per rail
-     - 2.16% (15.1 mV) on VSS and 2.08% (14.5 mV) on VDD, estimates
+     - 2.11% (14.8 mV) on VSS and 2.08% (14.5 mV) on VDD, estimates
    * - Routing
      - signals up to M7, M8 and M9 for power, supply pins on M9
      - signals on M2 to M7, power on M1, M2 and M5 to M9 with the macro grids
        on M4 to M7, 0 router and 0 DRC violations
    * - Utilization
      - 52% in the outline fixed at RTL freeze
-     - 51.9% at the floorplan, 54.4% with the 49,868 placed cells
+     - 51.9% at the floorplan, 52.0% of the scan-inserted cells in the final
+       layout (own check), 54.3% with the 49,628 placed cells
    * - Throughput, 4 KiB appends
      - at least 120 payload bits per core cycle
      - 122.71
