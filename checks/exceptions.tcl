@@ -29,7 +29,8 @@ read_db $layout/mlw.odb
 set path_commands {set_false_path set_multicycle_path set_max_delay set_min_delay}
 set other_exceptions {set_case_analysis set_disable_timing set_clock_groups set_data_check}
 set plain_commands {source set foreach for if create_clock create_generated_clock set_clock_uncertainty
-                    set_propagated_clock set_timing_derate set_driving_cell set_load set_input_delay set_output_delay}
+                    set_propagated_clock set_timing_derate set_driving_cell set_load set_input_delay set_output_delay
+                    set_max_transition}
 
 proc braced_words {command} {
   set words {}

@@ -979,9 +979,10 @@ for budgets against the mean clock arrival, which sets no exception.
 
 The table gives every exception of the two modes, 16 lines in all. A line
 inside a loop is given once, with the total over its runs. The endpoint
-counts were made by ``checks/exceptions.tcl`` (``make -f Makefile -f
-checks/exceptions.mk exceptions``) on the final layout of the sign-off run of
-the frozen design, with the slow-corner libraries and the layout's SPEF. The
+counts were made by ``checks/exceptions.tcl`` (``make exceptions``) on the
+final layout of the sign-off run of the frozen design, with the slow-corner
+libraries and the layout's SPEF, and came out the same on the layout of
+commit a6c238e. The
 script leaves the path exceptions unapplied while it counts, so an endpoint
 that two lines cover is counted for both, and it fails on a line that matches
 nothing, never runs or cannot be parsed. For case analysis the count is of
@@ -1537,6 +1538,9 @@ is an estimate, and so are the power and IR figures.
    * - Vt mix
      - SLVT at most 35% of cells, LVT unrestricted
      - 7.2% of cells SLVT (own check)
+   * - Clock-path slew
+     - 60 ps at every pin of every tree, each corner and mode
+     - 48.4 ps at SS, 40.6 ps at TT and 39.9 ps at FF (own check)
    * - Static IR drop
      - 3% per rail
      - 2.11% (14.8 mV) on VSS and 2.08% (14.5 mV) on VDD, estimates
