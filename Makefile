@@ -100,7 +100,7 @@ $(BUILD)/place/mlw.png: $(BUILD)/place/mlw.odb flow/picture.tcl
 	$(call run_picture,flow/picture.tcl,$(BUILD)/place/picture.log)
 
 # clock trees, root padding, TX lane branches, setup and hold repair
-.PHONY: cts route final gds clocks
+.PHONY: cts route eco final gds clocks
 
 cts: $(BUILD)/cts/mlw.odb
 
@@ -125,13 +125,25 @@ $(BUILD)/route/mlw.odb: $(BUILD)/stamps/route
 	@mkdir -p $(@D)
 	$(call run_layout,flow/route.tcl,$(@D)/route.log)
 
+# TX lane delay cells tuned again on the extracted routed layout, and their nets routed again
+eco: $(BUILD)/eco/mlw.odb
+
+ECO_SCRIPTS := $(FLOW_COMMON) flow/corners.tcl flow/clock_tree_helpers.tcl flow/eco.tcl
+
+$(BUILD)/stamps/eco: FORCE $(BUILD)/route/mlw.odb
+	$(call stamp,$(BUILD)/route/mlw.odb $(ECO_SCRIPTS) $(SDC_FUNC),)
+
+$(BUILD)/eco/mlw.odb: $(BUILD)/stamps/eco
+	@mkdir -p $(@D)
+	$(call run_layout,flow/eco.tcl,$(@D)/eco.log)
+
 # fill, extraction and the sign-off views
 final: $(BUILD)/final/mlw.odb
 
 FINAL_SCRIPTS := $(FLOW_COMMON) flow/corners.tcl flow/clock_tree_helpers.tcl flow/finish.tcl flow/report_units.tcl
 
-$(BUILD)/stamps/final: FORCE $(BUILD)/route/mlw.odb
-	$(call stamp,$(BUILD)/route/mlw.odb $(FINAL_SCRIPTS) $(SDC_FUNC),)
+$(BUILD)/stamps/final: FORCE $(BUILD)/eco/mlw.odb
+	$(call stamp,$(BUILD)/eco/mlw.odb $(FINAL_SCRIPTS) $(SDC_FUNC),)
 
 $(BUILD)/final/mlw.odb: $(BUILD)/stamps/final
 	@mkdir -p $(@D)

@@ -2,7 +2,7 @@ source flow/config.tcl
 source flow/corners.tcl
 source flow/clock_tree_helpers.tcl
 
-read_db $build_dir/route/mlw.odb
+read_db $build_dir/eco/mlw.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 flow_constraints

@@ -1,0 +1,93 @@
+source flow/config.tcl
+source flow/corners.tcl
+source flow/clock_tree_helpers.tcl
+
+read_db $build_dir/route/mlw.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+flow_constraints
+source flow/rc.tcl
+set block [ord::get_db_block]
+set core_period [get_property [get_clocks core_clk] period]
+set stage_dir $build_dir/eco
+
+# the kit has one set of extraction rules, so both corners read the same parasitics
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $stage_dir/routed.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $stage_dir/routed.spef
+}
+
+# each lane's delay chain was tuned on estimates, which miss the forwarded clock by up to 4 ps either
+# way, so the tree aims 8 ps under the 350 ps limit; on the extracted wires the last delay cell is
+# tuned again, toward a target 4 ps under the limit, which is more than this extraction and the
+# sign-off run's were seen to differ by; the window's early side has over 35 ps to give
+set tx_fclk_target 346.0
+set tx_tuning_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set changed {}
+foreach lane {0 1 2 3} {
+  set last ""
+  foreach inst [$block getInsts] {
+    if {[regexp "^tx_lane${lane}_delay(\[0-9\]+)$" [$inst getName]] && ($last eq "" || [$inst getName] > [$last getName])} {
+      set last $inst
+    }
+  }
+  if {$last eq ""} {
+    continue
+  }
+  set target $tx_fclk_target
+  set before [slow_latency "tx_fclk\[$lane\]" fall]
+  set original [[$last getMaster] getName]
+  $last setDoNotTouch 0
+  set choices {}
+  foreach master $tx_tuning_cells {
+    $last swapMaster [[ord::get_db] findMaster $master]
+    set latency [slow_latency "tx_fclk\[$lane\]" fall]
+    if {$latency <= $target} {
+      lappend choices [list [expr {$target - $latency}] $master $latency]
+    }
+  }
+  set best [lindex [lsort -real -index 0 $choices] 0]
+  if {$best eq "" || ([lindex $best 2] <= $before && $before <= $target)} {
+    set best [list 0 $original $before]
+  }
+  $last swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+  $last setDoNotTouch 1
+  if {[lindex $best 1] ne $original} {
+    lappend changed $last
+  }
+  puts [format "lane %d: %s %s -> %s, tx_fclk %.1f -> %.1f ps (target %.1f)" $lane [$last getName] $original \
+    [lindex $best 1] $before [lindex $best 2] $target]
+}
+
+# the new cells are legalized with every other cell held, and their nets routed again
+if {[llength $changed]} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+  global_route -start_incremental
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+    -output_drc $stage_dir/drc.rpt
+}
+
+write_db $stage_dir/mlw.odb
+write_def $stage_dir/mlw.def
