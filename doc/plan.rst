@@ -695,6 +695,17 @@ Lane-to-lane ``tx_fclk`` skew stays within 100 ps. Each ``rx_fclk`` has a
 local tree of at most 150 ps at SS with all capture flops of the lane within
 25 ps. ``fabric_clk`` has its own tree from the north pin.
 
+The forwarded clocks are placed in two steps. The tree aims each lane's
+``tx_fclk`` at 342 ps, 8 ps under the limit, because the estimates that it
+is built on missed the extracted arrival of single lanes by -1.3 to +4.0 ps.
+After detailed routing an ECO step extracts the layout as the sign-off run
+does and resizes the last delay cell of each lane toward 346 ps, which
+leaves 4 ps for the difference between the flow's extraction and the
+sign-off run's (about 1.4 ps as measured). Every ps that the forwarded clock
+comes later adds a ps to the lane's late margin and takes one from its early
+margin, which has more than 35 ps to spare. Only the resized cells move, and
+only their nets are routed again.
+
 Clock-path slew. Both SDC files limit the slew on every clock path to 60 ps
 (``set_max_transition -clock_path``), and the limit holds at every pin of
 every tree at each corner and mode of the final layout. The slow corner
