@@ -32,7 +32,7 @@ export BUILD_DIR := $(BUILD)
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place check picture model clean FORCE
+.PHONY: all synth floorplan place check picture model formal formal-refute clean FORCE
 .DELETE_ON_ERROR:
 
 all: place check picture
@@ -211,6 +211,13 @@ $(BUILD)/final/mlw.png: $(BUILD)/final/mlw.odb flow/picture.tcl
 
 model:
 	$(MAKE) -C model
+
+# equivalence proofs of the surviving mutants
+formal:
+	$(MAKE) -C formal formal BUILD=$(abspath build/formal)
+
+formal-refute:
+	$(MAKE) -C formal refute BUILD=$(abspath build/formal)
 
 clean:
 	rm -rf $(BUILD)
