@@ -40,6 +40,16 @@ typical-only SRAM views are estimates.
      - -
      - -
      - `mutants <mutants_first.rst>`_
+   * - Equivalence proof of the queue-table survivors
+     - 6e44654 RTL
+     - RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `queue-table survivors <mutants_queue_table.rst>`_
    * - Early sign-off of the constraints
      - 02e9743 and later
      - placement

@@ -1,6 +1,6 @@
-=========================
+===========================
 First mutation and coverage
-=========================
+===========================
 
 The sign-off command's coverage and mutation checks ran on the first passing
 bench (twelve runs). Coverage was 99.8% of lines and 99.5% of branches; the
@@ -33,7 +33,7 @@ applied again, each by at least one run, and the check drew 30 of 30 caught
 over all modules and 18 of 20 in control logic. The two survivors of that
 draw, ``rtl/mlw_queue_table.sv`` lines 77 and 91, both hold ``config_load``
 at 1, so the register that takes the descriptor bank's read data reloads it
-every cycle. The SRAM's read data changes only on a read, so the register
-holds the same value either way; this is reasoning, not a proof (the check's
-own proof cuts the SRAM out), and they stand as survivors that the bars
-allow.
+every cycle. The check's own proof cuts the SRAM out and cannot decide
+them. Both are proved equivalent at the block's ports in *Equivalence of the
+queue-table survivors*, and the check still counts them as survivors, which
+the bars allow.
