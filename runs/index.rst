@@ -110,3 +110,13 @@ typical-only SRAM views are estimates.
      - 0
      - 49,628
      - `clock tree rebuild <clock_tree_rebuild.rst>`_
+   * - TX lane retune (ECO stage), clean checkout
+     - bef2e07
+     - GDS, whole sign-off (PASS) with ``--record``, own checks
+     - +11.0 (TX), core_clk +31.8 (flow)
+     - 0
+     - +26.0 SS, +7.4 FF
+     - 0
+     - 0
+     - 49,628
+     - `TX lane ECO <tx_lane_eco.rst>`_

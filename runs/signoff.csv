@@ -5,17 +5,17 @@ mlw,bench_payload_bits_per_cycle_4k,122.71
 mlw,bench_payload_bits_per_cycle_64b,83.12
 mlw,bench_short_batch_payload_bits_per_cycle_4k,117.86
 mlw,bench_short_batch_payload_bits_per_cycle_64b,16.13
-mlw,cell_area_um2,7747.7
+mlw,cell_area_um2,7705.95
 mlw,core_area_um2,38829.1
 mlw,die_area_um2,39709.3
 mlw,excepted_endpoints,4614
 mlw,exceptions,16
-mlw,hold_slack_ns,0.006877
+mlw,hold_slack_ns,0.007415
 mlw,max_delays_ns,5.8
 mlw,multicycles,-1
 mlw,period_ns,0.941
-mlw,power_mw,129.733
-mlw,setup_slack_ns,0.009614
+mlw,power_mw,129.9
+mlw,setup_slack_ns,0.010953
 mlw,synth_cells,42357
 mlw,timed_endpoints,46131
-mlw,wire_length_um,519468
+mlw,wire_length_um,517054
