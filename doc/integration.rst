@@ -11,11 +11,11 @@ M9. Its ports and registers are specified in the
 *Mamore-MLW ports and registers*, and its function, budgets and floorplan in
 the *Mamore-MLW specification*.
 
-Figures below come from the final layout of commit a6c238e, on which the
-clock trees were rebuilt for clock-path slew with the RTL still at commit
-7f0edf9. That layout passed the sign-off run of commit a6c238e, which
-*Clock trees rebuilt for clock-path slew* records. Each figure names the run
-or report that made it:
+Figures below come from the final layout of commit bef2e07, which
+``make signoff`` built from a clean checkout with the RTL still at commit
+7f0edf9. In that flow an ECO step retunes each TX lane's forwarded clock on
+the extracted routed layout. That layout passed the sign-off run of commit
+bef2e07. Each figure names the run or report that made it:
 
 * the sign-off run, the run of the sign-off command in that ``make signoff``,
 * the own check, ``checks/targets.tcl`` on the same layout with the sign-off
@@ -29,7 +29,8 @@ or report that made it:
 * the view comparison, ``make handoff-check`` on the hand-off views of the
   same layout (section Views).
 
-Another rebuild of the clock trees will change every clock and lane figure.
+Another rebuild of the clock trees, or a change to the lane delays, will
+change every clock and lane figure.
 
 Outline and pins
 ================
@@ -170,7 +171,7 @@ to it.
    * - ``core_clk``
      - west, y 126.108
      - 0.941 ns
-     - 281.3 to 344.9 (own check), mean 309.1 (sign-off run)
+     - 280.9 to 346.8 (own check), mean 309.1 (sign-off run)
      - 229.8
      - 184.2
      - 9,937 registers, 18 macros, 4 ``tx_fclk`` pins
@@ -197,11 +198,11 @@ to it.
      - 201 registers
 
 The TT and FF means are from the sign-off run, and the sink counts from the
-clock report. The skew over the ``core_clk`` registers and macros is 40.7 ps
+clock report. The skew over the ``core_clk`` registers and macros is 41.1 ps
 at SS (own check). The west and north port budgets count from the mean
 arrival at the block's registers, so the chip adds the mean insertion above
 to the clock edge at the pin when it times the write cache and the fabric.
-The registers on port paths lie within 27.8 ps of that mean at SS (sign-off
+The registers on port paths lie within 28.1 ps of that mean at SS (sign-off
 run).
 
 Forwarded TX clocks
@@ -217,10 +218,10 @@ that lane's ``tx_fclk``. The PHY samples them at the next rising edge of
 that the same ``core_clk`` edge makes (multicycle 0 for setup and -1 for
 hold).
 
-At SS the forwarded clocks fall at their pins 338.7 to 344.9 ps after the
-``core_clk`` rising edge at its pin, with 6.2 ps between lanes (own check),
-and the launch flops see 281.6 to 288.2 ps (clock report). At FF the
-forwarded clocks fall 201.0 to 205.9 ps after it (clock report). The margin
+At SS the forwarded clocks fall at their pins 342.6 to 346.8 ps after the
+``core_clk`` rising edge at its pin, with 4.2 ps between lanes (own check),
+and the launch flops see 281.2 to 288.2 ps (clock report). At FF the
+forwarded clocks fall 204.7 to 207.6 ps after it (clock report). The margin
 of each lane against its window is in section Lane timing.
 
 RX local trees
@@ -493,7 +494,7 @@ The views leave out four relations, which the chip constrains as follows:
   pins, with multicycle 0 for setup and -1 for hold. On the view, data and
   forwarded clock share a clock branch inside the block that gets no
   reconvergence credit, which costs 31 to 37 ps at SS and 18 to 22 ps at FF,
-  so the lanes read 18 to 22 ps short at SS. The window is signed off on the
+  so the lanes read 14 to 20 ps short at SS. The window is signed off on the
   flat block (section Lane timing). The chip either times the lanes from
   ``mlw.v`` with the corner's SPEF, or takes the lane table and times only
   from the block's pins to the abutting PHY.
@@ -518,11 +519,11 @@ Lane timing
 
 The hand-off table gives, for each lane at SS and FF from extracted timing,
 the TX window margins and the RX setup and hold margins. It is made again
-whenever the clock trees are rebuilt. The figures below are the lane table
-that ``make lanes`` wrote from the parasitics of the sign-off run of commit
-a6c238e. The late margin is the setup slack and the early margin the hold
-slack of the lane's ports, both against the 60 ps window with the uncertainty
-and OCV of the constraints.
+whenever the clock trees or the lane delays change. The figures below are the
+lane table that ``make lanes`` wrote from the parasitics of the sign-off run
+of commit bef2e07. The late margin is the setup slack and the early margin
+the hold slack of the lane's ports, both against the 60 ps window with the
+uncertainty and OCV of the constraints.
 
 .. list-table:: TX lanes, lane table (ps)
    :header-rows: 1
@@ -534,25 +535,25 @@ and OCV of the constraints.
      - Late margin, FF
      - Early margin, FF
    * - 0
-     - 11.7
-     - 42.9
-     - 18.5
-     - 47.4
-   * - 1
-     - 8.7
-     - 41.6
-     - 17.1
-     - 45.4
-   * - 2
-     - 13.5
-     - 43.4
-     - 20.1
-     - 46.4
-   * - 3
-     - 11.5
+     - 13.7
+     - 41.1
+     - 20.2
      - 45.7
-     - 18.3
-     - 48.6
+   * - 1
+     - 11.0
+     - 38.9
+     - 18.1
+     - 44.2
+   * - 2
+     - 17.6
+     - 38.6
+     - 22.3
+     - 44.0
+   * - 3
+     - 16.7
+     - 40.1
+     - 22.0
+     - 44.6
 
 .. list-table:: RX lanes, lane table (ps)
    :header-rows: 1
@@ -574,7 +575,7 @@ and OCV of the constraints.
      - 211.6
      - 221.9
 
-Lane 1 has the least late and early margin at both corners, and its
-``tx1_data[24]`` is also the worst setup path of the sign-off run (8.7 ps at
-SS). No lane path passes an SRAM, so these figures do not rest on the
-typical-only SRAM views.
+Lane 1 has the least late margin at both corners, and its ``tx1_data[24]``
+is also the worst setup path of the sign-off run (11.0 ps at SS). Lane 2 has
+the least early margin at both corners. No lane path passes an SRAM, so
+these figures do not rest on the typical-only SRAM views.

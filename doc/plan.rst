@@ -88,7 +88,7 @@ The number of log queues is the parameter ``NUM_QUEUES``, which is frozen at
 Synthesis gives about 41,600 cells with 8 queues and 46,300 with 14, and each
 queue adds about 900 cells once placed. With repair, tree and hold buffers, 9
 queues come to about 49,800 placed cells and 10 queues to about 50,700, so 9
-lies nearest to the planned 50,000. The routed layout of commit a6c238e has
+lies nearest to the planned 50,000. The routed layout of commit bef2e07 has
 49,628 placed cells.
 
 The pipeline keeps one beat a cycle from the append port to the pack banks.
@@ -687,13 +687,13 @@ and pack banks take ``scan_en`` as their test enable.
 Clock structure. Every ``core_clk`` sink and every ``tx_fclk`` pin sees an
 insertion delay of 280 to 350 ps at SS, with a skew within 80 ps. The tree
 is padded at the root, and as built its mean is 309.1 ps (sign-off run of
-commit a6c238e). Each TX lane has its own subtree at its pins. One branch
+commit bef2e07). Each TX lane has its own subtree at its pins. One branch
 feeds the lane's launch flops early in the legal range, and the other feeds
 ``mlw_clk_fwd`` and the port buffer of ``tx_fclk[n]`` through a tuned delay
-that sets the lane's window (54 to 59 ps later in the flow's clock report).
-Lane-to-lane ``tx_fclk`` skew stays within 100 ps. Each ``rx_fclk`` has a
-local tree of at most 150 ps at SS with all capture flops of the lane within
-25 ps. ``fabric_clk`` has its own tree from the north pin.
+that sets the lane's window (57.5 to 62.4 ps later in the flow's clock
+report). Lane-to-lane ``tx_fclk`` skew stays within 100 ps. Each
+``rx_fclk`` has a local tree of at most 150 ps at SS with all capture flops
+of the lane within 25 ps. ``fabric_clk`` has its own tree from the north pin.
 
 The forwarded clocks are placed in two steps. The tree aims each lane's
 ``tx_fclk`` at 342 ps, 8 ps under the limit, because the estimates that it
@@ -795,15 +795,15 @@ testbench's link partner samples every lane on the ``tx_fclk`` rising edge,
 half a cycle later, and checks every beat, which serves as the functional
 check of this exception.
 
-The flow's clock report on the extracted final layout of commit a6c238e gives
+The flow's clock report on the extracted final layout of commit bef2e07 gives
 each lane's clock arrivals, and the lane table, made from the parasitics of
-the sign-off run of commit a6c238e, gives its margins. At SS the launch flops
-see 281.6 to 288.2 ps and the forwarded clocks 339.5 to 343.9 ps, 54 to 59 ps
-later. Lane 1 has the least late and early margin at both corners, and its
-``tx1_data[24]`` is the worst setup path of the sign-off run of commit a6c238e
-at 8.7 ps.
+the sign-off run of commit bef2e07, gives its margins. At SS the launch flops
+see 281.2 to 288.2 ps and the forwarded clocks 343.6 to 345.7 ps, 57.5 to
+62.4 ps later. Lane 1 has the least late margin at both corners, and its
+``tx1_data[24]`` is the worst setup path of the sign-off run of commit bef2e07
+at 11.0 ps. Lane 2 has the least early margin at both corners.
 
-.. list-table:: TX lanes in the final layout of commit a6c238e (ps)
+.. list-table:: TX lanes in the final layout of commit bef2e07 (ps)
    :header-rows: 1
    :widths: 8 14 14 12 13 13 13 13
 
@@ -817,36 +817,36 @@ at 8.7 ps.
      - ``tx_fclk`` arrival, FF
    * - 0
      - 286.7 to 288.2
-     - 343.9
-     - 11.7
-     - 42.9
-     - 18.5
-     - 47.4
-     - 205.9
-   * - 1
-     - 281.6 to 283.1
-     - 341.0
-     - 8.7
-     - 41.6
-     - 17.1
-     - 45.4
-     - 203.6
-   * - 2
-     - 283.0 to 284.7
-     - 340.8
-     - 13.5
-     - 43.4
-     - 20.1
-     - 46.4
-     - 203.3
-   * - 3
-     - 284.0 to 285.9
-     - 339.5
-     - 11.5
+     - 345.7
+     - 13.7
+     - 41.1
+     - 20.2
      - 45.7
-     - 18.3
-     - 48.6
-     - 201.0
+     - 207.6
+   * - 1
+     - 281.2 to 283.1
+     - 343.6
+     - 11.0
+     - 38.9
+     - 18.1
+     - 44.2
+     - 204.7
+   * - 2
+     - 283.0 to 284.1
+     - 345.3
+     - 17.6
+     - 38.6
+     - 22.3
+     - 44.0
+     - 205.6
+   * - 3
+     - 284.0 to 286.1
+     - 344.9
+     - 16.7
+     - 40.1
+     - 22.0
+     - 44.6
+     - 204.9
 
 A launch flop placed more than a few microns from its buffer, or one that
 ends up more than 47 ps from the mean arrival, loses this margin. Such flops
@@ -885,11 +885,11 @@ RX window. Data are valid from 250 ps before to 250 ps after the
      - 309
      - 94
 
-Both lanes have this budget. In the final layout of commit a6c238e each
+Both lanes have this budget. In the final layout of commit bef2e07 each
 ``rx_fclk`` tree comes to 71 to 77 ps at SS rather than the 150 budgeted,
 which moves margin from setup to hold. The lane table gives these margins:
 
-.. list-table:: RX lanes in the final layout of commit a6c238e (ps)
+.. list-table:: RX lanes in the final layout of commit bef2e07 (ps)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -961,10 +961,10 @@ Internal stages. With 0.941 ns less 28 ps of uncertainty and 5% derate, about
      - SRAM clock-to-output 218 + 10% derate, entry decode into a register
      - 350 (estimate)
 
-In the sign-off run of commit a6c238e the worst internal path at SS has
+In the sign-off run of commit bef2e07 the worst internal path at SS has
 41.2 ps of slack, from a CRC32C state bit into the write data of ingress FIFO
 bank 0 (31.8 ps with the flow's own extraction), and the worst setup path of
-all is the TX window at 8.7 ps. The worst hold slack is 7.4 ps at FF. Paths
+all is the TX window at 11.0 ps. The worst hold slack is 7.4 ps at FF. Paths
 that start or end at an SRAM rest on its typical-only views, so these figures
 are estimates.
 
@@ -974,7 +974,7 @@ synchronizer, the pop and acceptance check, the flush table read, the
 later_of compare and committed update, the report register and a flight
 register at the west pins. It measures 9.25 core cycles in zero-delay
 simulation of the commit tracker and RX lane, and 8.98 in the top-level
-testbench of the sign-off run of commit a6c238e, against the specification's
+testbench of the sign-off run of commit bef2e07, against the specification's
 10 plus one ``rx_fclk`` cycle. A synchronizer that resolves late adds up to
 one cycle, and the SRAM read time makes both figures estimates. A completion
 that arrives while the tracker walks superseded entries waits up to one cycle
@@ -1110,7 +1110,7 @@ the pins that the held port reaches through buffers.
      - As shift 83.
 
 In all, 364 endpoints in ``func`` and 1,943 in ``shift`` lie under at least
-one path exception. The sign-off run of commit a6c238e records 16
+one path exception. The sign-off run of commit bef2e07 records 16
 exceptions and 4,614 excepted endpoints of 46,131 timed, as the frozen
 design's run did. That is exactly twice 364 plus 1,943, but how the sign-off
 command counts them was not established.
@@ -1271,7 +1271,7 @@ um\ :sup:`2`) plus the macros (13,139.3 um\ :sup:`2`) over the core area,
 with the width rounded up to the site grid and the height to the row grid.
 This outline was frozen at RTL freeze with a utilization of 51.9% at the
 floorplan. After the tree, repair and hold buffers the sign-off run of
-commit a6c238e counts 49,628 placed cells of 7,706.1 um\ :sup:`2`, which is
+commit bef2e07 counts 49,628 placed cells of 7,706.0 um\ :sup:`2`, which is
 54.3%. Data flow west to east across the short side. Positions below use the
 south-west corner of the die as origin.
 
@@ -1458,10 +1458,10 @@ own M9 straps, which stand in for the chip's bumps, about 50 um apart.
      - 24.03, 78.03, 126.63, 175.23, 223.83
 
 The limit of 3% on each rail is 21 mV at 0.7 V. The sign-off run of commit
-a6c238e measures 129.9 mW on the workload run at TT, 101.3 mW of it in the
+bef2e07 measures 129.9 mW on the workload run at TT, 101.3 mW of it in the
 macros, which is about 186 mA. Its static IR analysis gives the drops below.
 
-.. list-table:: Static IR drop, sign-off run of commit a6c238e
+.. list-table:: Static IR drop, sign-off run of commit bef2e07
    :header-rows: 1
    :widths: 12 16 14 58
 
@@ -1500,14 +1500,14 @@ failing test.
 Sign-off targets
 ================
 
-The as-built figures come from the sign-off run of commit a6c238e and from
-the project's own checks, which the same ``make signoff`` ran on that layout
-with the run's parasitics. At that commit the clock trees had been rebuilt
-for clock-path slew and the RTL was still that of commit 7f0edf9 (run record
-*Clock trees rebuilt for clock-path slew*). The lane windows come from the
-lane table of the same layout, and a figure from the flow's clock report is
-marked as such. Every timing figure that rests on the typical-only SRAM views
-is an estimate, and so are the power and IR figures.
+The as-built figures come from the sign-off run of commit bef2e07 and from
+the project's own checks, which the same ``make signoff`` ran from a clean
+checkout on that layout with the run's parasitics. At that commit the RTL is
+still that of commit 7f0edf9, and the flow's ECO step has retuned each TX
+lane's forwarded clock on the extracted routed layout. The lane windows come
+from the lane table of the same layout, and a figure from the flow's clock
+report is marked as such. Every timing figure that rests on the typical-only
+SRAM views is an estimate, and so are the power and IR figures.
 
 .. list-table::
    :header-rows: 1
@@ -1518,21 +1518,21 @@ is an estimate, and so are the power and IR figures.
      - As built
    * - Setup
      - SS, 0.63 V, 100 C, 5% OCV, every mode
-     - 8.7 ps worst (``func``, SS, ``tx1_data[24]``), 41.2 ps on internal
+     - 11.0 ps worst (``func``, SS, ``tx1_data[24]``), 41.2 ps on internal
        paths (``func``, SS), 4.18 ns in ``shift``
    * - Hold
      - SS and FF, every mode
-     - 7.4 ps worst (FF, both modes), 26.0 ps at SS (25.3 ps in ``shift``)
+     - 7.4 ps worst (FF, both modes), 26.0 ps at SS (25.1 ps in ``shift``)
    * - Uncertainty
      - 28 ps setup, 8 ps hold
      - as constrained
    * - ``core_clk`` insertion
      - 280 to 350 ps to every sink and every ``tx_fclk`` pin
-     - 281.3 to 344.9 ps at SS (own check), mean 309.1 ps
+     - 280.9 to 346.8 ps at SS (own check), mean 309.1 ps
    * - Skew
      - ``core_clk`` 80 ps, ``tx_fclk`` lane to lane 100 ps
-     - 40.7 ps over the ``core_clk`` registers and macros (own check) and
-       62.3 ps over every sink (clock report) at SS, ``tx_fclk`` 6.2 ps lane
+     - 41.1 ps over the ``core_clk`` registers and macros (own check) and
+       64.5 ps over every sink (clock report) at SS, ``tx_fclk`` 4.2 ps lane
        to lane (own check)
    * - ``rx_fclk``
      - insertion 150 ps, spread within a lane 25 ps
@@ -1540,8 +1540,8 @@ is an estimate, and so are the power and IR figures.
        lane 1, at SS (own check)
    * - TX window
      - data and valid within 60 ps of the lane's ``tx_fclk`` falling edge
-     - late margin 8.7 ps and early margin 41.6 ps at worst (SS, lane 1),
-       table in section Timing budgets
+     - late margin 11.0 ps (SS, lane 1) and early margin 38.6 ps (SS, lane 2)
+       at worst, table in section Timing budgets
    * - RX window
      - data valid 250 ps before to 250 ps after the ``rx_fclk`` rising edge
      - 197.0 ps setup (lane 1) and 211.6 ps hold margin (lane 0) at worst
@@ -1577,9 +1577,8 @@ The bench prints the three workload figures from its throughput run. The
 project's own scripts measure utilization, the Vt mix, clock insertion, skew
 and spread, clock-pin slew on the final layout, the TX window and RX margins
 of each lane, the scan shift through every chain and the four-state reset
-check. The TX and RX windows are measured per lane by these scripts, because
-the sign-off command's lane entries bind no port, and its constraint check
-stays open on these three items while every other check passes.
+check. The sign-off command's constraint check also binds the budget of every
+lane at its pins, and passed in the same run.
 
 Protocol models
 ===============
