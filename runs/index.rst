@@ -120,3 +120,13 @@ typical-only SRAM views are estimates.
      - 0
      - 49,628
      - `TX lane ECO <tx_lane_eco.rst>`_
+   * - Release 1.0
+     - bef2e07, same build as above
+     - release bars (PASS), hand-off views and their checks
+     - +11.0 (TX)
+     - 0
+     - +26.0 SS, +7.4 FF
+     - 0
+     - 0
+     - 49,628
+     - `release 1.0 <release_1_0.rst>`_
