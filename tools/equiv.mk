@@ -1,0 +1,25 @@
+EQUIV_TOOL = eqcheck
+EQUIV_THREADS ?= 8
+EQUIV_NETLIST ?= $(BUILD)/place/mlw.v
+EQUIV_DIR ?= $(BUILD)/equiv
+
+comma := ,
+space := $(subst x,,x x)
+EQUIV_LIBERTY = [$(subst $(space),$(comma)$(space),$(foreach lib,$(LIB_FILES),'$(lib)'))]
+
+.PHONY: equiv
+
+# the reference is written straight from the RTL, and the synthesis stages guide the search
+# scan_out is driven only after stitching, so it is taken off the reference and off a copy of the netlist
+# eqcheck refuses paths through links and inputs beside its job file, so it runs in the resolved folder
+equiv: $(BUILD)/place/mlw.odb
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH_TOOL) ref --top mlw -G NUM_QUEUES=$(NUM_QUEUES) $(addprefix --lib ,$(LIB_FILES)) --remove-port scan_out \
+	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL) > $(EQUIV_DIR)/ref.log 2>&1
+	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
+	perl -0777 -pe 's{^(module\s+mlw\s*\()(.*?)(\);)}{$$1 . join(",", grep { !/^\s*scan_out\s*$$/ } split(/,/, $$2)) . $$3}se; \
+	  s/^(\s*)output(\s+\[\d+:\d+\])?\s+scan_out\s*;/$$1wire$$2 scan_out;/m' $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/mlw.v
+	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
+	cd "$$(readlink -f $(EQUIV_DIR))" && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 || { tail -n 8 run.log; exit 1; }
+	@grep -h -o 'Verdict: .*' $(EQUIV_DIR)/equiv.log | cut -c1-160
