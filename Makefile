@@ -357,7 +357,7 @@ CI_OUT ?= build/ci
 CI_CORES ?= 8
 CI_STEPS := ci-function ci-flow equiv ci-early check
 
-include tools/eqcheck.mk
+include tools/equiv.mk
 include checks/exceptions.mk
 
 .PHONY: ci $(CI_STEPS)
