@@ -756,7 +756,11 @@ segment from its tap is therefore repeated every 80 um at most, with the first
 repeater beside the tap's driver so that the tree net carries only a short
 stub. The tap is the lowest point of the lane's own path up the tree at which
 the launch flops still arrive early enough. The branches are built before
-the root padding is chosen, so the padding absorbs them.
+the root padding is chosen, so the padding absorbs them. A non-default rule
+on the long runs was considered and not used. The technology allows only
+widths from its width table on M4 to M7 (0.12 um and up on M4 and M5, 0.16
+um and up on M6 and M7, five times the minimum), and the repeaters and the
+trunk sizing below meet the limit with about 12 ps to spare at SS.
 
 The tree builder sizes its upper levels for the leaves' aim of 40 ps, and on
 the frozen layout its long upper nets (100 to 180 um of wire to 3 to 14
@@ -1115,20 +1119,24 @@ exceptions and 4,614 excepted endpoints of 46,131 timed, as the frozen
 design's run did. That is exactly twice 364 plus 1,943, but how the sign-off
 command counts them was not established.
 
-Four lines act inside one clock, and none of them has a formal proof or an
-assertion. The TX multicycle paths (func 77 and 79) are covered only by the
-top-level testbench, whose link partner samples every lane at the rising
-edge of ``tx_fclk`` and checks each beat against the reference model. That
-simulation has no cell delays, so it checks the edge relation and not the
-window. The setup cut from ``scan_in`` (func 121) rests on the structure that
-the count shows, every endpoint an SI pin and every scan enable held. The
-RTL has no chains (``scan_out`` is tied to 0 until they are stitched after
-placement) and the testbench drives ``scan_en`` at 0, so no simulation
-exercises it. The setup cut to ``scan_out`` (func 123) rests on the chip
-never sampling ``scan_out`` outside shift, which the *Mamore-MLW integration
-notes* state and nothing in the block can check. The scan shift simulation
-holds both resets high and ``phy_link_up`` low, which is the condition under
-which shift 83 and 85 hold, but no assertion checks that a tester does so.
+Four lines act inside one clock. The TX multicycle paths (func 77 and 79)
+have a testbench assertion: the link partner reports any change of a lane's
+data or valid away from the falling edge of that lane's ``tx_fclk``, which is
+the edge relation that the multicycle states. All twelve runs pass it, and a
+copy of the lane whose launch registers take the falling ``core_clk`` edge
+fails it in the first cycle. The partner also samples every lane at the
+rising edge of ``tx_fclk`` and checks each beat against the reference model.
+The simulation has no cell delays, so it checks the edge relation and not the
+window, which the timing checks hold. The setup cut from ``scan_in`` (func
+121) has a proof: the equivalence check holds ``scan_en`` and ``scan_mode`` at
+0 and proves the stitched netlist equal to the RTL, in which ``scan_in``
+reaches no register, so with ``scan_en`` at 0 no ``scan_in`` value reaches a
+register or an output of the block. The setup cut to ``scan_out`` (func 123)
+rests on the chip never sampling ``scan_out`` outside shift, which the
+*Mamore-MLW integration notes* state and nothing in the block can check. The
+scan shift simulation holds both resets high and ``phy_link_up`` low, which is
+the condition under which shift 83 and 85 hold, but no assertion checks that
+a tester does so.
 
 Throughput
 ==========
