@@ -796,8 +796,9 @@ falling edge that comes from the same ``core_clk`` rising edge as the launch,
 and the late margin is the setup slack and the early margin the hold slack of
 the lane's ports, with the uncertainty and OCV of the constraints. The
 testbench's link partner samples every lane on the ``tx_fclk`` rising edge,
-half a cycle later, and checks every beat, which serves as the functional
-check of this exception.
+half a cycle later, and checks every beat. It also asserts that a lane's
+data and valid change only at that lane's ``tx_fclk`` falling edge, which is
+the testbench assertion of this exception.
 
 The flow's clock report on the extracted final layout of commit bef2e07 gives
 each lane's clock arrivals, and the lane table, made from the parasitics of
