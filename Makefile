@@ -159,6 +159,40 @@ gds: $(BUILD)/final/mlw.gds
 $(BUILD)/final/mlw.gds: $(BUILD)/final/mlw.odb flow/stream_gds.py
 	$(call run_stream,$(BUILD)/final/mlw.def,$@,fake.*,$(BUILD)/final/stream.log) || { tail $(BUILD)/final/stream.log; exit 1; }
 
+# release 1.1 is an ECO on the release 1.0 database; rtl/, tb/ and model/ stay as released, and the
+# ECO's patches are applied to a copy of them in the build folder
+ECO_PATCHES := eco/drop_count.patch
+ECO_SRC := $(BUILD)/eco_src
+ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
+ECO_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv model/*.sv))
+
+.PHONY: eco-src eco-synth
+
+eco-src: $(ECO_SRC)/applied
+
+$(BUILD)/stamps/eco_src: FORCE
+	$(call stamp,$(ECO_PATCHES) $(ECO_SOURCES),)
+
+$(ECO_SRC)/applied: $(BUILD)/stamps/eco_src
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+$(ECO_RTL): $(ECO_SRC)/applied
+	@test -s $@
+
+# the patched RTL, synthesized as release 1.0 was
+eco-synth: $(BUILD)/eco_synth/mlw.v
+
+$(BUILD)/stamps/eco_synth: FORCE $(ECO_SRC)/applied
+	$(call stamp,$(ECO_RTL) tools/synth.tcl $(SDC_FUNC),$(NUM_QUEUES) $(LIB_FILES) $(LEF_FILES) $(DONT_USE_CELLS))
+
+$(BUILD)/eco_synth/mlw.v: $(BUILD)/stamps/eco_synth
+	@mkdir -p $(@D)
+	RTL_FILES='$(ECO_RTL)' $(call run_synthesis,$(@D))
+
 # clock latency, slew and the lane windows, one corner a session
 clocks: $(BUILD)/final/clocks_ss.rpt $(BUILD)/final/clocks_ff.rpt
 

@@ -296,6 +296,11 @@ address not listed are unmapped.
      - core
      - RO
      - ``NUM_QUEUES``
+   * - 0x020
+     - DROP_COUNT
+     - core
+     - RW
+     - 0
    * - 0x100 + 0x20 q
      - RING_BASE
      - core
@@ -357,6 +362,9 @@ address not listed are unmapped.
    * - CONFIG
      - 7:0
      - ``NUM_QUEUES``
+   * - DROP_COUNT
+     - 31:0
+     - dropped completions, saturating at 0xFFFFFFFF, cleared by any write
    * - RING_BASE
      - 31:0
      - partner line address of ring entry 0, in 256-byte units
@@ -392,6 +400,35 @@ completion for an older batch end moves the committed sequence by later_of.
 NEXT_LINE_SEQ is written only while the queue is disabled and has no retained
 line, because the line sequence in a header is rebuilt from it when the line
 is sent. After a core reset all three conditions hold.
+
+DROP_COUNT exists from release 1.1. In release 1.0 the address 0x020 is
+unmapped and answers ERROR.
+
+DROP_COUNT counts the completions that the commit tracker pops and drops by
+the acceptance rules of the specification, section Flush and commit. A popped
+completion is dropped when the synchronized link is down, when the post-reset
+guard is active, when its epoch is not the current epoch, when its tag lies
+outside the outstanding flushes, or when its tag is not newer than the
+candidate or the completion being processed (a duplicate or an older
+completion). A completion that passes is never counted, even when a newer
+completion later supersedes it in the candidate register.
+
+The two lanes are judged each on its own against the candidate as it stood
+before the cycle. Completions popped on both lanes in one cycle therefore add
+0, 1 or 2. When both pass, the older is superseded by the newer and neither is
+counted, and two completions with the same tag in one cycle are both counted
+or both not. A drop is counted in the cycle after the pop that drops it, and
+the count saturates at 0xFFFFFFFF, so 0xFFFFFFFE plus two drops reads
+0xFFFFFFFF. A write of any value clears the count, and drops counted in the
+cycle of the clearing write are counted after the clear, so the count then
+reads 1 or 2. A core reset clears the count, and the first read performed
+after the core domain leaves reset returns 0 unless a completion was dropped
+in between (completions popped during the guard are all dropped). A fabric
+reset leaves the count unchanged.
+
+A beat that finds a lane's crossing FIFO full is lost in the ``rx_fclk[n]``
+domain before the commit tracker sees it, and is not counted. Counting such
+beats would need another crossing into ``core_clk``.
 
 Recovery after a core reset loads each queue's NEXT_SEQ with its last
 reported append sequence plus 1 and its NEXT_LINE_SEQ with the line sequence
@@ -513,6 +550,13 @@ Shared resources and same-cycle events
        Software avoids the case by the rule in section Registers.
    * - Rejected append against a REJECT_COUNT write
      - The reject is counted after the clear, so the count reads 1.
+   * - Dropped completions against a DROP_COUNT write
+     - The drops counted in the cycle of the write are counted after the
+       clear, so the count reads 1 or 2.
+   * - Completions on both lanes in one cycle, for DROP_COUNT
+     - Each lane's completion is judged against the candidate held before
+       the cycle. A completion that passes and is superseded by the other is
+       not a drop.
    * - Register read against a change of the value
      - The read returns the value before or after the change.
    * - Own-queue report against pending sweep and walk reports
