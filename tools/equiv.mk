@@ -2,6 +2,10 @@ EQUIV_TOOL = eqcheck
 EQUIV_THREADS ?= 8
 EQUIV_NETLIST ?= $(BUILD)/place/mlw.v
 EQUIV_DIR ?= $(BUILD)/equiv
+# the ECO proves its netlist against the patched copy, with the stages of its own synthesis
+EQUIV_RTL ?= $(RTL)
+EQUIV_STAGES ?= $(BUILD)/synth/stages
+EQUIV_NEEDS ?= $(BUILD)/place/mlw.odb
 
 comma := ,
 space := $(subst x,,x x)
@@ -12,12 +16,12 @@ EQUIV_LIBERTY = [$(subst $(space),$(comma)$(space),$(foreach lib,$(LIB_FILES),'$
 # the reference is written straight from the RTL, and the synthesis stages guide the search
 # scan_out is driven only after stitching, so it is taken off the reference and off a copy of the netlist
 # eqcheck refuses paths through links and inputs beside its job file, so it runs in the resolved folder
-equiv: $(BUILD)/place/mlw.odb
+equiv: $(EQUIV_NEEDS)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	$(SYNTH_TOOL) ref --top mlw -G NUM_QUEUES=$(NUM_QUEUES) $(addprefix --lib ,$(LIB_FILES)) --remove-port scan_out \
-	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL) > $(EQUIV_DIR)/ref.log 2>&1
-	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
+	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(EQUIV_RTL) > $(EQUIV_DIR)/ref.log 2>&1
+	cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages
 	perl -0777 -pe 's{^(module\s+mlw\s*\()(.*?)(\);)}{$$1 . join(",", grep { !/^\s*scan_out\s*$$/ } split(/,/, $$2)) . $$3}se; \
 	  s/^(\s*)output(\s+\[\d+:\d+\])?\s+scan_out\s*;/$$1wire$$2 scan_out;/m' $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/mlw.v
 	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
