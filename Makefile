@@ -165,6 +165,7 @@ ECO_PATCHES := eco/drop_count.patch
 ECO_SRC := $(BUILD)/eco_src
 ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
 ECO_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv model/*.sv))
+ECO_FINAL := $(BUILD)/eco_function
 
 .PHONY: eco-src eco-synth
 
@@ -203,12 +204,22 @@ $(BUILD)/final/clocks_%.rpt: $(BUILD)/final/mlw.odb flow/clock_report.tcl
 # extraction, the netlists, parasitics and constraints, and the constraints of a top that holds the view
 .PHONY: handoff handoff-check handoff-tests lanes
 
-HANDOFF := $(BUILD)/handoff
-HANDOFF_WORK := $(BUILD)/handoff_work
-HANDOFF_CHECK := $(BUILD)/handoff_check
-# the final stage and the sign-off extraction; a copy elsewhere can stand in for either
+# release 1.1 is the ECO's layout; RELEASE=1.0 builds the views of release 1.0 in folders of their own
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.0)
+HANDOFF := $(BUILD)/handoff_1.0
 HANDOFF_FINAL ?= $(BUILD)/final
 HANDOFF_PARASITICS ?= build/signoff/mlw/parasitics
+else ifeq ($(RELEASE),1.1)
+HANDOFF := $(BUILD)/handoff
+HANDOFF_FINAL ?= $(BUILD)/eco_function
+HANDOFF_PARASITICS ?= build/signoff/mlw_eco/parasitics
+else
+$(error RELEASE is 1.0 or 1.1)
+endif
+HANDOFF_WORK := $(HANDOFF)_work
+HANDOFF_CHECK := $(HANDOFF)_check
+# the final stage and the sign-off extraction above; a copy elsewhere can stand in for either
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_VIEWS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),mlw_$(mode)_$(corner)))
@@ -349,25 +360,41 @@ lanes: $(HANDOFF_FINAL)/mlw.def $(HANDOFF_PARASITICS)/SS.spef $(HANDOFF_PARASITI
 	@$(call run_check_script,checks/handoff_lanes.py $(HANDOFF_WORK)/lanes_ss.log $(HANDOFF_WORK)/lanes_ff.log $(HANDOFF)/mlw_lanes.rst,$(HANDOFF_WORK)/lanes.log); \
 	  status=$$?; cat $(HANDOFF_WORK)/lanes.log; exit $$status
 
-# whole sign-off: every stage to GDS, the sign-off command, then the project's own checks on its
-# result; every step runs, and the target fails if any of them failed
+# the ECO's netlist proved against the patched RTL
+.PHONY: eco-equiv
+eco-equiv: $(ECO_FINAL)/mlw.odb $(BUILD)/eco_synth/mlw.v
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_FINAL)/mlw.v EQUIV_RTL='$(ECO_RTL)' \
+	  EQUIV_STAGES=$(BUILD)/eco_synth/stages EQUIV_NEEDS=$(ECO_FINAL)/mlw.odb EQUIV_DIR=$(BUILD)/eco_equiv
+
+# whole sign-off: release 1.0 and the ECO on it, each to GDS, the sign-off command on each, then the
+# project's own checks on each result; every step runs, and the target fails if any of them failed
 SIGNOFF_OUT ?= build/signoff/mlw
 SIGNOFF_ARGS ?=
 SIGNOFF_SPEF := $(addprefix $(SIGNOFF_OUT)/parasitics/,SS.spef TT.spef FF.spef)
+ECO_SIGNOFF_OUT ?= build/signoff/mlw_eco
+ECO_SIGNOFF_SPEF := $(addprefix $(ECO_SIGNOFF_OUT)/parasitics/,SS.spef TT.spef FF.spef)
+
+SIGNOFF_STEPS := "signoff run signoff/mlw.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)" \
+  "checks/reset_x.sh rtl" \
+  "checks/reset_x.sh $(BUILD)/final/mlw.v" \
+  "checks/scan_chains.sh $(BUILD)/final/mlw.v $(BUILD)/checks/scan" \
+  "env TARGETS_WORK=$(BUILD)/checks/targets checks/targets.sh $(BUILD)/final/mlw.def $(SIGNOFF_SPEF)" \
+  "signoff run signoff/mlw_eco.toml $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT)" \
+  "env RTL_DIR=$(ECO_SRC)/rtl checks/reset_x.sh rtl" \
+  "checks/reset_x.sh $(ECO_FINAL)/mlw.v" \
+  "checks/scan_chains.sh $(ECO_FINAL)/mlw.v $(BUILD)/checks/eco_scan" \
+  "env TARGETS_WORK=$(BUILD)/checks/eco_targets checks/targets.sh $(ECO_FINAL)/mlw.def $(ECO_SIGNOFF_SPEF)"
 
 .PHONY: signoff
-signoff: $(BUILD)/final/mlw.gds
-	@failed=0; \
-	for step in "signoff run signoff/mlw.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)" \
-	  "checks/reset_x.sh rtl" \
-	  "checks/reset_x.sh $(BUILD)/final/mlw.v" \
-	  "checks/scan_chains.sh $(BUILD)/final/mlw.v" \
-	  "checks/targets.sh $(BUILD)/final/mlw.def $(SIGNOFF_SPEF)"; do \
+signoff: $(BUILD)/final/mlw.gds $(ECO_FINAL)/mlw.gds
+	@failed=0; total=0; \
+	for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
+	  total=$$((total + 1)); \
 	  if $$step; then result=PASS; else result=FAIL; failed=$$((failed + 1)); fi; \
 	  echo "$$result $$step"; \
 	done; \
-	echo "make signoff: $$failed of 5 steps failed"; \
+	echo "make signoff: $$failed of $$total steps failed"; \
 	test $$failed -eq 0
 
 $(BUILD)/final/mlw.png: $(BUILD)/final/mlw.odb flow/picture.tcl
@@ -389,7 +416,7 @@ clean:
 # continuous integration
 CI_OUT ?= build/ci
 CI_CORES ?= 8
-CI_STEPS := ci-function ci-flow equiv ci-early check
+CI_STEPS := ci-function ci-eco-function ci-flow equiv ci-early check
 
 include tools/equiv.mk
 include checks/exceptions.mk
@@ -410,6 +437,10 @@ ci:
 
 ci-function:
 	signoff run signoff/mlw.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
+
+# release 1.1's function on the patched copy
+ci-eco-function: $(ECO_SRC)/applied
+	signoff run signoff/mlw_eco.toml -j $(CI_CORES) --only lock,design,bench --out $(CI_OUT)/eco_function
 
 ci-flow:
 	$(MAKE) --no-print-directory synth floorplan place
