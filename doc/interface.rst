@@ -411,24 +411,34 @@ guard is active, when its epoch is not the current epoch, when its tag lies
 outside the outstanding flushes, or when its tag is not newer than the
 candidate or the completion being processed (a duplicate or an older
 completion). A completion that passes is never counted, even when a newer
-completion later supersedes it in the candidate register.
+completion later replaces it in the candidate register, and neither is one
+that has passed and is still waiting in the candidate register or the accept
+engine when the synchronized link falls, which the link-down discards.
 
 The two lanes are judged each on its own against the candidate as it stood
 before the cycle. Completions popped on both lanes in one cycle therefore add
-0, 1 or 2. When both pass, the older is superseded by the newer and neither is
+0, 1 or 2. When both pass, the newer replaces the older and neither is
 counted, and two completions with the same tag in one cycle are both counted
-or both not. A drop is counted in the cycle after the pop that drops it, and
-the count saturates at 0xFFFFFFFF, so 0xFFFFFFFE plus two drops reads
-0xFFFFFFFF. A write of any value clears the count, and drops counted in the
-cycle of the clearing write are counted after the clear, so the count then
-reads 1 or 2. A core reset clears the count, and the first read performed
+or both not. A completion is judged in the cycle after it leaves the lane's
+crossing FIFO, and the count includes its drop from the second ``core_clk``
+rising edge after that. The count saturates at 0xFFFFFFFF, so 0xFFFFFFFE plus
+two drops reads 0xFFFFFFFF. A write of any value clears the count, and drops
+counted in the cycle in which the core domain performs the clearing write are
+counted after the clear, so the count then reads 1 or 2. Seen from the pins,
+that cycle is not fixed, so drops of completions that reach the tracker while
+the write is in flight may be counted before or after the clear. A core reset
+clears the count, and the first read performed
 after the core domain leaves reset returns 0 unless a completion was dropped
 in between (completions popped during the guard are all dropped). A fabric
 reset leaves the count unchanged.
 
 A beat that finds a lane's crossing FIFO full is lost in the ``rx_fclk[n]``
 domain before the commit tracker sees it, and is not counted. Counting such
-beats would need another crossing into ``core_clk``.
+beats would need another crossing into ``core_clk``. Near a fall of
+``phy_link_up`` the lane's and the core's synchronized copies change in
+different cycles, so a completion can be left uncaptured (not counted),
+captured and dropped by the link-down rule (counted), or pass and then be
+discarded by the link-down (not counted).
 
 Recovery after a core reset loads each queue's NEXT_SEQ with its last
 reported append sequence plus 1 and its NEXT_LINE_SEQ with the line sequence
@@ -523,9 +533,11 @@ Shared resources and same-cycle events
        new line) or after it. A close that finds the queue's line empty has
        no effect. Either way the queue's byte stream is unchanged.
    * - Completion against a link-down
-     - A completion taken in the cycle in which the synchronized link falls,
-       or later while it is down, is dropped. One taken in the cycle before
-       has its full effect. Completions still in a lane FIFO carry the old
+     - A completion judged in the cycle in which the synchronized link falls,
+       or later while it is down, is dropped. One that passed earlier has its
+       full effect only if the tracker accepted it in an earlier cycle. One
+       still in the candidate register or the accept engine is discarded
+       without effect. Completions still in a lane FIFO carry the old
        epoch and are dropped after the link rises.
    * - Flush allocation against the table clear at link-down
      - The clear wins. The table is empty afterwards, the owed flush is
@@ -555,7 +567,7 @@ Shared resources and same-cycle events
        clear, so the count reads 1 or 2.
    * - Completions on both lanes in one cycle, for DROP_COUNT
      - Each lane's completion is judged against the candidate held before
-       the cycle. A completion that passes and is superseded by the other is
+       the cycle. A completion that passes and is replaced by the other is
        not a drop.
    * - Register read against a change of the value
      - The read returns the value before or after the change.

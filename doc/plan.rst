@@ -485,7 +485,8 @@ passes only if all of these hold:
 * its epoch equals the current epoch,
 * (t - ``flush_head``) mod 4096 < (``flush_tail`` - ``flush_head``) mod 4096.
 
-Any other completion is dropped and has no effect. Completions that pass are
+Any other completion is dropped. It has no effect, except that from release
+1.1 it is counted in DROP_COUNT. Completions that pass are
 merged into one candidate register, which keeps the newest tag in the window.
 A completion older than the candidate, or than the completion being
 processed, is superseded and dropped at once. The tracker accepts the

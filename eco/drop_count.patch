@@ -38,7 +38,7 @@
        candidate_tag <= pop_data[lane_pick][11:0];
    end
  
-+  // dropped completions, registered here because the register core lies across the die
++  // dropped completions, registered here because the register core is placed away from the tracker
 +  always_ff @(posedge clk) begin
 +    if (!rst_n)
 +      completion_drop <= 2'b00;
