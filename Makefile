@@ -32,7 +32,7 @@ export BUILD_DIR := $(BUILD)
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place check picture model formal formal-refute clean FORCE
+.PHONY: all synth floorplan place check picture model formal formal-refute formal-drop formal-drop-refute clean FORCE
 .DELETE_ON_ERROR:
 
 all: place check picture
@@ -382,6 +382,13 @@ formal:
 
 formal-refute:
 	$(MAKE) -C formal refute BUILD=$(abspath build/formal)
+
+# DROP_COUNT against the specification on the patched register core, and wrong copies that must fail
+formal-drop: $(ECO_RTL)
+	$(MAKE) -C formal drop BUILD=$(abspath build/formal) ECO_SRC=$(abspath $(ECO_SRC))
+
+formal-drop-refute: $(ECO_RTL)
+	$(MAKE) -C formal drop-refute BUILD=$(abspath build/formal) ECO_SRC=$(abspath $(ECO_SRC))
 
 clean:
 	rm -rf $(BUILD)

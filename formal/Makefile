@@ -9,7 +9,7 @@ MODELS := $(wildcard ../sim/macros/*.sv ../sim/cells/*.sv)
 CUT := mlw_ingress mlw_packer mlw_commit mlw_rx_lane mlw_tx_lane mlw_ram_256x128 mlw_rf_128x64 \
   mlw_reset_sync mlw_sync mlw_regs_ahb
 
-.PHONY: all formal refute clean
+.PHONY: all formal refute drop drop-refute clean
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -61,6 +61,50 @@ $(BUILD)/%/refuted: $(BUILD)/%/proof/status $(BUILD)/%/trace/status
 $(BUILD)/%/differs: $(BUILD)/%/strict/status
 	grep -qx FAIL $< || { tail -20 $(<D)/sby.log; exit 1; }
 	grep -h "failed assertion" $(<D)/sby.log | head -3
+	touch $@
+
+# DROP_COUNT of release 1.1, proved on the register core of the patched copy
+ECO_SRC ?= ../build/mlw/eco_src
+DROP := $(BUILD)/drop_count
+DROP_CASES := $(basename $(notdir $(wildcard ../tests/cases/drop_count_*.sed)))
+
+drop: $(DROP)/design/proved
+
+drop-refute: $(DROP_CASES:%=$(DROP)/%/refuted)
+
+# the core's own interface checks use implications that the frontend can't read, so the proof
+# copy leaves them out
+$(DROP)/design/mlw_regs_core.sv: $(ECO_SRC)/rtl/mlw_regs_core.sv
+	@mkdir -p $(@D)
+	awk '/^ *assert property/ { skip = 1 } skip { if (/\);$$/) skip = 0; next } { print }' $< > $@
+	grep -q "^endmodule" $@
+
+# a wrong copy must differ from the design, or its case tests nothing
+$(DROP)/%/mlw_regs_core.sv: $(DROP)/design/mlw_regs_core.sv ../tests/cases/%.sed
+	@mkdir -p $(@D)
+	sed -f ../tests/cases/$*.sed $< > $@
+	! cmp -s $< $@ || { echo "tests/cases/$*.sed alters nothing"; exit 1; }
+
+# the status files hold the word that each task ends with (PASS, FAIL, UNKNOWN, TIMEOUT or ERROR)
+$(DROP)/%/prove.status: $(DROP)/%/mlw_regs_core.sv $(ECO_SRC)/rtl/mlw_sync.sv drop_count.sv drop_count.sby
+	cp $(ECO_SRC)/rtl/mlw_sync.sv drop_count.sv drop_count.sby $(@D)
+	cd $(@D) && sby -f drop_count.sby prove > prove.log 2>&1; grep -o "DONE ([A-Z]*" prove.log | tail -1 | cut -c7- > prove.status
+	echo "drop_count $*: prove $$(cat $@)"
+
+$(DROP)/%/cover.status: $(DROP)/%/prove.status
+	cd $(@D) && sby -f drop_count.sby cover > cover.log 2>&1; grep -o "DONE ([A-Z]*" cover.log | tail -1 | cut -c7- > cover.status
+	echo "drop_count $*: cover $$(cat $@)"
+
+$(DROP)/design/proved: $(DROP)/design/prove.status $(DROP)/design/cover.status
+	grep -qx PASS $(DROP)/design/prove.status || { tail -20 $(DROP)/design/prove.log; exit 1; }
+	grep -qx PASS $(DROP)/design/cover.status || { tail -20 $(DROP)/design/cover.log; exit 1; }
+	grep -h "successful proof\|prove\] summary: Elapsed clock" $(DROP)/design/prove.log
+	grep -c "reached cover statement" $(DROP)/design/cover.log
+	touch $@
+
+$(DROP)/%/refuted: $(DROP)/%/prove.status
+	grep -qx FAIL $< || { tail -20 $(DROP)/$*/prove.log; exit 1; }
+	grep -h "Assert failed in" $(DROP)/$*/prove.log | sed 's/.*Assert failed in/$* fails/' | sort -u
 	touch $@
 
 clean:

@@ -1,0 +1,1 @@
+s/assign drop_number = .*;/assign drop_number = {1'b0, completion_drop[0]};/
