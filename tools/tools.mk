@@ -7,6 +7,9 @@ LAYOUT_THREADS ?= 8
 SYNTH_TOOL = gatesyn
 run_synthesis = SYNTH_DIR=$(1) SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH_TOOL) tools/synth.tcl > $(1)/synth.log 2>&1
 
+# simulation: a hook that runs a top from its files; its further arguments pass through
+SIMULATE = tools/simulate
+
 # layout: laypnr runs the flow's OpenROAD scripts; arguments are script and log
 LAYOUT_TOOL = laypnr
 run_layout = $(LAYOUT_TOOL) -no_splash -threads $(LAYOUT_THREADS) -exit $(1) > $(2) 2>&1
