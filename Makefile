@@ -193,6 +193,21 @@ $(BUILD)/eco_synth/mlw.v: $(BUILD)/stamps/eco_synth
 	@mkdir -p $(@D)
 	RTL_FILES='$(ECO_RTL)' $(call run_synthesis,$(@D))
 
+# mutants on the lines that the ECO patch adds or changes, each run on the ECO bench; one run at a
+# time by default, since each keeps two threads busy
+ECO_MUTANTS := tests/cases/drop_count_mutants.toml
+ECO_MUTANT_JOBS ?= 1
+ECO_MUTANT_TIMEOUT ?= 30
+ECO_MUTANT_ONLY ?=
+
+.PHONY: eco-mutants
+
+eco-mutants: $(ECO_SRC)/applied checks/eco_mutants.py $(ECO_MUTANTS)
+	rm -rf $(BUILD)/eco_mutants
+	SIMULATE=$(SIMULATE) SIMULATE_THREADS=1 python3 checks/eco_mutants.py --patch eco/drop_count.patch \
+	  --list $(ECO_MUTANTS) --source $(ECO_SRC) --design eco/design.json --out $(BUILD)/eco_mutants \
+	  --jobs $(ECO_MUTANT_JOBS) --timeout $(ECO_MUTANT_TIMEOUT) --only "$(ECO_MUTANT_ONLY)"
+
 # clock latency, slew and the lane windows, one corner a session
 clocks: $(BUILD)/final/clocks_ss.rpt $(BUILD)/final/clocks_ff.rpt
 
