@@ -27,3 +27,6 @@ run_stream = $(STREAM_TOOL) -zz -rd in_def=$(1) -rd out_gds=$(2) -rd allow_empty
 # its arguments, and log
 CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
 run_check_script = $(CHECK_PYTHON) $(1) > $(2) 2>&1
+
+# unit benches: the four-state simulator through tools/simulate; arguments are top, files and log
+run_unit_bench = tools/simulate $(1) $(2) > $(3) 2>&1
