@@ -161,12 +161,12 @@ $(BUILD)/final/mlw.gds: $(BUILD)/final/mlw.odb flow/stream_gds.py
 
 # release 1.1 is an ECO on the release 1.0 database; rtl/, tb/ and model/ stay as released, and the
 # ECO's patches are applied to a copy of them in the build folder
-ECO_PATCHES := eco/drop_count.patch
+ECO_PATCHES := eco/drop_count.patch eco/drop_count_bench.patch
 ECO_SRC := $(BUILD)/eco_src
 ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
 ECO_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv model/*.sv))
 
-.PHONY: eco-src eco-synth
+.PHONY: eco-src eco-synth eco-unit
 
 eco-src: $(ECO_SRC)/applied
 
@@ -182,6 +182,16 @@ $(ECO_SRC)/applied: $(BUILD)/stamps/eco_src
 
 $(ECO_RTL): $(ECO_SRC)/applied
 	@test -s $@
+
+# unit bench of the register core's drop counter, which checks the count in the cycle of a
+# clearing write exactly
+ECO_UNIT_FILES := $(ECO_SRC)/rtl/mlw_sync.sv $(ECO_SRC)/rtl/mlw_regs_core.sv $(ECO_SRC)/tb/mlw_regs_core_tb.sv
+
+eco-unit: $(ECO_SRC)/applied
+	@mkdir -p $(BUILD)/eco_unit
+	$(call run_unit_bench,mlw_regs_core_tb,$(ECO_UNIT_FILES),$(BUILD)/eco_unit/mlw_regs_core_tb.log) || { tail $(BUILD)/eco_unit/mlw_regs_core_tb.log; exit 1; }
+	@tail -3 $(BUILD)/eco_unit/mlw_regs_core_tb.log
+	@test "$$(tail -1 $(BUILD)/eco_unit/mlw_regs_core_tb.log)" = "UNIT PASS"
 
 # the patched RTL, synthesized as release 1.0 was
 eco-synth: $(BUILD)/eco_synth/mlw.v
