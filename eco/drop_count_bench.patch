@@ -864,18 +864,21 @@
      end
    end
  
-@@ -207,6 +223,10 @@
+@@ -207,6 +223,13 @@
      $display("bench: %0d completions sent, %0d commit reports, %0d replayed lines, %0d cut frames, %0.1f us",
               completions_sent, commit_reports, u_partner.replay_lines, u_partner.cut_frames, $realtime / 1000.0);
      $display("bench: %0d commits held to the latency bound, %0d stale bursts", latency_checked, u_partner.stale_bursts);
 +    $display("bench: DROP_COUNT read %0d times against the model, %0d exact and %0d bounded (widest bound %0d); %0d beats judged, %0d drops known, %0d unsure, %0d beats never reached the tracker",
 +             drop_reads, drop_exact, drop_reads - drop_exact, drop_widest, beats_judged, drops_certain, drops_unsure,
 +             beats_lost);
++    if (drop_cases > 0)
++      $display("bench: DROP_COUNT %0d directed cases checked exactly, against the model and against the drops that each case must add",
++               drop_cases);
 +    $display("bench: DROP_COUNT saturation at 0xFFFFFFFF is shown by the property proof (make formal-drop), not by this bench");
      if (error_count == 0)
        $display("BENCH PASS");
      else
-@@ -247,6 +267,7 @@
+@@ -247,6 +270,7 @@
          guard_start = $realtime;
      end
      phy_link_up = up;
@@ -883,7 +886,7 @@
      guard_update();
    endtask
  
-@@ -265,6 +286,7 @@
+@@ -265,6 +289,7 @@
      core_rst_n = 1;
      core_in_reset = 0;
      core_release_time = $realtime;
@@ -891,7 +894,7 @@
      guard_restart();
    endtask
  
-@@ -321,6 +343,95 @@
+@@ -321,6 +346,97 @@
      report_error("FABRIC_STATUS core_ready never rose");
    endtask
  
@@ -900,6 +903,7 @@
 +  int          drop_exact = 0;
 +  longint      drop_widest = 0;
 +  logic [31:0] drop_last = '0;
++  int          drop_cases = 0;
 +
 +  task automatic settle_drops();
 +    cycles(JUDGE_DELAY + 2);
@@ -950,6 +954,7 @@
 +    longint low;
 +    longint high;
 +    cycles(30);
++    drop_cases++;
 +    check_drop_count(where, value, low, high);
 +    if (low != high)
 +      report_error($sformatf("%s: the model cannot tell the drop count exactly", where));
@@ -987,7 +992,7 @@
    // queues
    logic [15:0] enable_mask = '0;
  
-@@ -416,6 +527,7 @@
+@@ -416,6 +532,7 @@
          reg_expect(queue_reg(q, QREG_NEXT_LINE_SEQ), expected_line_seq(q));
      end
      reg_expect(REG_REJECT_COUNT, reject_count);
@@ -995,7 +1000,7 @@
    endtask
  
    // guard end, seen by time and in LINK_STATUS
-@@ -491,6 +603,8 @@
+@@ -491,6 +608,8 @@
      core_in_reset = 1;
      fabric_in_reset = 1;
      phy_link_up = 1;
@@ -1004,7 +1009,7 @@
      clocks_on = 1;
      #(core_reset_min + 20.0);
      fabric_reset_release();
-@@ -588,6 +702,7 @@
+@@ -588,6 +707,7 @@
          push_append($urandom % active, random_length(), ($urandom % 100) < 12);
      end
      wait_appends_sent();
@@ -1012,7 +1017,7 @@
      final_batches(mask);
      wait_committed(30000);
      for (int q = 0; q < active; q++)
-@@ -645,6 +760,7 @@
+@@ -645,6 +765,7 @@
        report_error($sformatf("%s: LINK_STATUS epoch %0d, partner expects %0d", where, value[15:8], partner_epoch));
      if (value[23:16] > 128 || value[31:24] != 0 || value[7:3] != 0)
        report_error($sformatf("%s: LINK_STATUS %08h out of range", where, value));
@@ -1020,7 +1025,7 @@
    endtask
  
    task automatic drop_link_in_frame(int down_cycles);
-@@ -780,9 +896,27 @@
+@@ -780,9 +901,27 @@
      wait_committed(20000);
    endtask
  
@@ -1048,7 +1053,7 @@
      bit error;
  
      completion_delay = 2019;
-@@ -794,8 +928,16 @@
+@@ -794,8 +933,16 @@
        background_traffic(4, 25);
      join_none
      cycles(3000);
@@ -1067,7 +1072,7 @@
      fork
        begin
          #(0.1 + ($urandom % 800) / 1000.0);
-@@ -803,10 +945,15 @@
+@@ -803,10 +950,15 @@
          core_reset_assert();
          #(150 * core_period);
          push_append(0, 64, 1);
@@ -1083,7 +1088,7 @@
        end
        begin
          wait (core_in_reset);
-@@ -918,6 +1065,24 @@
+@@ -918,6 +1070,24 @@
        reg_expect(REG_ID, ID_VALUE);
        cycles(200 + $urandom % 300);
      end
@@ -1108,7 +1113,7 @@
      stop_traffic_and_commit();
      check_queue_registers();
    endtask
-@@ -1081,12 +1246,25 @@
+@@ -1081,12 +1251,25 @@
      reg_expect(REG_LINK_STATUS, 32'h0000_0005, 32'hFFFF_00FF);
      reg_expect(REG_QUEUE_ENABLE, 32'h0);
      reg_expect(REG_REJECT_COUNT, 32'h0);
@@ -1134,7 +1139,7 @@
      // read and write back
      reg_write(REG_QUEUE_ENABLE, 32'hFFFF_FFFF);
      reg_expect(REG_QUEUE_ENABLE, all_queues);
-@@ -1123,8 +1301,8 @@
+@@ -1123,8 +1306,8 @@
      expect_error_transfer(1, 12'h012, 3'd2, "misaligned write");
      expect_error_transfer(1, 12'h103, 3'd2, "misaligned write");
      reg_expect(REG_QUEUE_ENABLE, 32'h0);
@@ -1145,7 +1150,7 @@
      unmapped.push_back(queue_reg(num_queues, QREG_RING_BASE));
      unmapped.push_back(queue_reg(num_queues, QREG_COMMITTED_SEQ));
      unmapped.push_back(queue_reg(15, QREG_NEXT_SEQ));
-@@ -1184,6 +1362,124 @@
+@@ -1184,6 +1367,124 @@
      cycles(200);
      check_queue_registers();
      reg_expect(REG_LINK_STATUS, 32'h0000_0001, 32'hFFFF_00FF);
@@ -1270,7 +1275,7 @@
    endtask
  
    // sequence wrap-around, a full retain ring and a full flush table
-@@ -1318,6 +1614,7 @@
+@@ -1318,6 +1619,7 @@
      core_low = core_period - core_high;
      rx_period[0] = core_period * 0.937 / 0.941;
      rx_period[1] = core_period * 0.946 / 0.941;
