@@ -448,7 +448,7 @@ clean:
 # continuous integration
 CI_OUT ?= build/ci
 CI_CORES ?= 8
-CI_STEPS := ci-function ci-eco-function ci-flow equiv ci-early check
+CI_STEPS := ci-function ci-eco-function ci-eco-checks ci-flow equiv ci-early check
 
 include tools/equiv.mk
 include checks/exceptions.mk
@@ -473,6 +473,10 @@ ci-function:
 # release 1.1's function on the patched copy
 ci-eco-function: $(ECO_SRC)/applied
 	signoff run signoff/mlw_eco.toml -j $(CI_CORES) --only lock,design,bench --out $(CI_OUT)/eco_function
+
+# the count in the cycle of a clearing write, and its saturation proof with the copies that must fail it
+ci-eco-checks: $(ECO_SRC)/applied
+	$(MAKE) --no-print-directory eco-unit formal-drop formal-drop-refute
 
 ci-flow:
 	$(MAKE) --no-print-directory synth floorplan place
