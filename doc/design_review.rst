@@ -6,7 +6,9 @@ The plan was reviewed against the specification's requirements before design
 work began, by working concrete cases through it and recomputing its budgets.
 R1 to R17 are the faults found in the plan. R18 to R23 were found later by
 working the flush and commit rules through wrap-around, resets and sustained
-short batches. Each row gives the failing case, its severity, the fix now in
+short batches. R24 to R28 were found in the same kind of review of the
+release 1.1 change, the DROP_COUNT register, given only the requirements,
+the plan, the register text and the RTL patch. Each row gives the failing case, its severity, the fix now in
 the specification and what covers it. Bench runs are named by their
 ``+test`` argument and the models by their files, which ``make model`` runs.
 
@@ -222,3 +224,52 @@ the specification and what covers it. Bench runs are named by their
      - ``NUM_QUEUES`` is limited to 8 to 14 and set to 9, slot-pressure close
        is removed, and the throughput is measured with every queue active.
      - ``+test=all_queues``, ``+test=workload``
+   * - R24
+     - The link falls while a completion that has passed sits in the
+       candidate register or the accept engine (popped one to three cycles
+       before the fall). It is discarded without effect, and DROP_COUNT does
+       not count it, while the same-cycle row for link-down said that a
+       completion taken a cycle before the fall has its full effect.
+     - moderate
+     - The row now says that a completion has its effect only if the tracker
+       accepted it before the fall, and the DROP_COUNT text lists the three
+       outcomes near a link fall. No data is lost, since the replay flush
+       commits the lines.
+     - ``+test=retrain``, whose DROP_COUNT reads are bounded around each link
+       fall; the discarded case itself is not forced by a test
+   * - R25
+     - Saturation needs 2\ :sup:`32` drops at two a cycle, about 2 s of core
+       time, so no bench run from the pins reaches it, and the saturation
+       branch stays uncovered.
+     - minor
+     - Saturation is proved instead, by k-induction on the register core
+       against the register text, and wrong copies (a counter that wraps,
+       among others) must fail the proof.
+     - ``make formal-drop``, ``make formal-drop-refute``
+   * - R26
+     - From the pins, the cycle in which a clearing write is performed is not
+       fixed, so a bench cannot tell whether drops of that cycle were counted
+       before or after the clear.
+     - minor
+     - The register text says the order is free for drops while the write is
+       in flight. A unit bench of the register core checks the same-cycle
+       case exactly, and the top-level bench bounds it.
+     - ``make eco-unit``, ``+test=registers``
+   * - R27
+     - The plan's acceptance rule said that a dropped completion has no
+       effect, though it now counts, and used "superseded" for both a late
+       older completion (counted) and a candidate replaced by a newer one
+       (not counted).
+     - minor
+     - The rule names the count, and the register text says "replaced" for
+       a candidate that a newer completion takes over.
+     - none needed, a text fix
+   * - R28
+     - The plan's regions put the register bank in the north strip, but the
+       placer put the core half of it near its read sources, about 75 um
+       from the commit tracker's pop stage, so the ECO's new path is shorter
+       than the plan suggests.
+     - minor
+     - The regions table says where the core half lies. The new path is
+       registered at the tracker anyway.
+     - the ECO stage's timing on the extracted layout

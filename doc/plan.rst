@@ -1364,7 +1364,9 @@ free apart from the power straps.
        banks, with the flight registers of ``wc_commit_*`` at its west end
    * - North strip
      - 0 to 157.5, 218 to 252
-     - AHB slave, register bank, fabric half of the handshake
+     - AHB slave, fabric half of the register handshake. The core half of
+       the register bank is not fenced and is placed near its read sources,
+       in the retain array's middle channel.
 
 Every macro has a 1 um halo, kept free of cells by cutting the rows, and row
 pieces narrower than 2 um are dropped so that no cell lands between banks
