@@ -46,10 +46,14 @@ def judge(log, status, timed_out):
         return "hang", "no end within the time-out"
     if COMPILE_ERROR.search(text):
         return "error", COMPILE_ERROR.search(text).group(0)
-    last = [line for line in text.splitlines() if line.strip()][-1:] or [""]
-    if status == 0 and last[0].strip() == "BENCH PASS" and "BENCH FAIL" not in text:
+    # the simulator may print its own notes after the bench's verdict, so the verdict is the last
+    # line of the bench that starts with BENCH
+    lines = text.splitlines()
+    verdicts = [line.strip() for line in lines if line.startswith("BENCH ")][-1:] or [""]
+    failures = [line for line in lines if line.startswith(("ERROR", "BENCH FAIL"))]
+    if status == 0 and verdicts[0] == "BENCH PASS" and not failures:
         return "pass", ""
-    failures = [line for line in text.splitlines() if line.startswith(("ERROR", "BENCH FAIL"))]
+    last = [line for line in lines if line.strip()][-1:] or [""]
     return "fail", (failures[0] if failures else f"exit {status}, last line '{last[0].strip()}'")[:100]
 
 
