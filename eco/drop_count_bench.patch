@@ -864,7 +864,20 @@
      end
    end
  
-@@ -207,6 +223,13 @@
+@@ -201,12 +217,26 @@
+     repeat (count) @(posedge fabric_clk);
+   endtask
+ 
++  // DROP_COUNT read counts, ahead of the summary that prints them
++  int          drop_reads = 0;
++  int          drop_exact = 0;
++  longint      drop_widest = 0;
++  logic [31:0] drop_last = '0;
++  int          drop_cases = 0;
++
+   task automatic finish_run();
+     $display("bench: test %s seed %0d, %0d appends, %0d payload bytes, %0d new lines, %0d frames, %0d flushes",
+              test_name, seed, accepted_appends, accepted_payload, new_lines_seen, frames_seen, flushes_seen);
      $display("bench: %0d completions sent, %0d commit reports, %0d replayed lines, %0d cut frames, %0.1f us",
               completions_sent, commit_reports, u_partner.replay_lines, u_partner.cut_frames, $realtime / 1000.0);
      $display("bench: %0d commits held to the latency bound, %0d stale bursts", latency_checked, u_partner.stale_bursts);
@@ -878,7 +891,7 @@
      if (error_count == 0)
        $display("BENCH PASS");
      else
-@@ -247,6 +270,7 @@
+@@ -247,6 +277,7 @@
          guard_start = $realtime;
      end
      phy_link_up = up;
@@ -886,7 +899,7 @@
      guard_update();
    endtask
  
-@@ -265,6 +289,7 @@
+@@ -265,6 +296,7 @@
      core_rst_n = 1;
      core_in_reset = 0;
      core_release_time = $realtime;
@@ -894,17 +907,11 @@
      guard_restart();
    endtask
  
-@@ -321,6 +346,97 @@
+@@ -321,6 +353,91 @@
      report_error("FABRIC_STATUS core_ready never rose");
    endtask
  
 +  // DROP_COUNT against the model
-+  int          drop_reads = 0;
-+  int          drop_exact = 0;
-+  longint      drop_widest = 0;
-+  logic [31:0] drop_last = '0;
-+  int          drop_cases = 0;
-+
 +  task automatic settle_drops();
 +    cycles(JUDGE_DELAY + 2);
 +  endtask
@@ -992,7 +999,7 @@
    // queues
    logic [15:0] enable_mask = '0;
  
-@@ -416,6 +532,7 @@
+@@ -416,6 +533,7 @@
          reg_expect(queue_reg(q, QREG_NEXT_LINE_SEQ), expected_line_seq(q));
      end
      reg_expect(REG_REJECT_COUNT, reject_count);
@@ -1000,7 +1007,7 @@
    endtask
  
    // guard end, seen by time and in LINK_STATUS
-@@ -491,6 +608,8 @@
+@@ -491,6 +609,8 @@
      core_in_reset = 1;
      fabric_in_reset = 1;
      phy_link_up = 1;
@@ -1009,7 +1016,7 @@
      clocks_on = 1;
      #(core_reset_min + 20.0);
      fabric_reset_release();
-@@ -588,6 +707,7 @@
+@@ -588,6 +708,7 @@
          push_append($urandom % active, random_length(), ($urandom % 100) < 12);
      end
      wait_appends_sent();
@@ -1017,7 +1024,7 @@
      final_batches(mask);
      wait_committed(30000);
      for (int q = 0; q < active; q++)
-@@ -645,6 +765,7 @@
+@@ -645,6 +766,7 @@
        report_error($sformatf("%s: LINK_STATUS epoch %0d, partner expects %0d", where, value[15:8], partner_epoch));
      if (value[23:16] > 128 || value[31:24] != 0 || value[7:3] != 0)
        report_error($sformatf("%s: LINK_STATUS %08h out of range", where, value));
@@ -1025,7 +1032,7 @@
    endtask
  
    task automatic drop_link_in_frame(int down_cycles);
-@@ -780,9 +901,27 @@
+@@ -780,9 +902,27 @@
      wait_committed(20000);
    endtask
  
@@ -1053,7 +1060,7 @@
      bit error;
  
      completion_delay = 2019;
-@@ -794,8 +933,16 @@
+@@ -794,8 +934,16 @@
        background_traffic(4, 25);
      join_none
      cycles(3000);
@@ -1072,7 +1079,7 @@
      fork
        begin
          #(0.1 + ($urandom % 800) / 1000.0);
-@@ -803,10 +950,15 @@
+@@ -803,10 +951,15 @@
          core_reset_assert();
          #(150 * core_period);
          push_append(0, 64, 1);
@@ -1088,7 +1095,7 @@
        end
        begin
          wait (core_in_reset);
-@@ -918,6 +1070,24 @@
+@@ -918,6 +1071,24 @@
        reg_expect(REG_ID, ID_VALUE);
        cycles(200 + $urandom % 300);
      end
@@ -1113,7 +1120,7 @@
      stop_traffic_and_commit();
      check_queue_registers();
    endtask
-@@ -1081,12 +1251,25 @@
+@@ -1081,12 +1252,25 @@
      reg_expect(REG_LINK_STATUS, 32'h0000_0005, 32'hFFFF_00FF);
      reg_expect(REG_QUEUE_ENABLE, 32'h0);
      reg_expect(REG_REJECT_COUNT, 32'h0);
@@ -1139,7 +1146,7 @@
      // read and write back
      reg_write(REG_QUEUE_ENABLE, 32'hFFFF_FFFF);
      reg_expect(REG_QUEUE_ENABLE, all_queues);
-@@ -1123,8 +1306,8 @@
+@@ -1123,8 +1307,8 @@
      expect_error_transfer(1, 12'h012, 3'd2, "misaligned write");
      expect_error_transfer(1, 12'h103, 3'd2, "misaligned write");
      reg_expect(REG_QUEUE_ENABLE, 32'h0);
@@ -1150,7 +1157,7 @@
      unmapped.push_back(queue_reg(num_queues, QREG_RING_BASE));
      unmapped.push_back(queue_reg(num_queues, QREG_COMMITTED_SEQ));
      unmapped.push_back(queue_reg(15, QREG_NEXT_SEQ));
-@@ -1184,6 +1367,124 @@
+@@ -1184,6 +1368,124 @@
      cycles(200);
      check_queue_registers();
      reg_expect(REG_LINK_STATUS, 32'h0000_0001, 32'hFFFF_00FF);
@@ -1275,7 +1282,7 @@
    endtask
  
    // sequence wrap-around, a full retain ring and a full flush table
-@@ -1318,6 +1619,7 @@
+@@ -1318,6 +1620,7 @@
      core_low = core_period - core_high;
      rx_period[0] = core_period * 0.937 / 0.941;
      rx_period[1] = core_period * 0.946 / 0.941;
