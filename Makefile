@@ -188,11 +188,16 @@ $(ECO_RTL): $(ECO_SRC)/applied
 # clearing write exactly
 ECO_UNIT_FILES := $(ECO_SRC)/rtl/mlw_sync.sv $(ECO_SRC)/rtl/mlw_regs_core.sv $(ECO_SRC)/tb/mlw_regs_core_tb.sv
 
+ECO_UNIT_THREADS ?= 1
+
 eco-unit: $(ECO_SRC)/applied
 	@mkdir -p $(BUILD)/eco_unit
 	$(call run_unit_bench,mlw_regs_core_tb,$(ECO_UNIT_FILES),$(BUILD)/eco_unit/mlw_regs_core_tb.log) || { tail $(BUILD)/eco_unit/mlw_regs_core_tb.log; exit 1; }
 	@tail -3 $(BUILD)/eco_unit/mlw_regs_core_tb.log
 	@test "$$(tail -1 $(BUILD)/eco_unit/mlw_regs_core_tb.log)" = "UNIT PASS"
+	SIMULATE_THREADS=$(ECO_UNIT_THREADS) $(call run_unit_bench,mlw_regs_core_tb,$(ECO_UNIT_FILES) +saturate,$(BUILD)/eco_unit/mlw_regs_core_tb_saturate.log) || { tail $(BUILD)/eco_unit/mlw_regs_core_tb_saturate.log; exit 1; }
+	@tail -3 $(BUILD)/eco_unit/mlw_regs_core_tb_saturate.log
+	@test "$$(tail -1 $(BUILD)/eco_unit/mlw_regs_core_tb_saturate.log)" = "UNIT PASS"
 
 # the patched RTL, synthesized as release 1.0 was
 eco-synth: $(BUILD)/eco_synth/mlw.v

@@ -547,7 +547,7 @@
        rx1_valid <= 1;
 --- a/tb/mlw_regs_core_tb.sv
 +++ b/tb/mlw_regs_core_tb.sv
-@@ -0,0 +1,262 @@
+@@ -0,0 +1,317 @@
 +`timescale 1ns/1ps
 +
 +module mlw_regs_core_tb;
@@ -626,6 +626,7 @@
 +
 +  always #0.5 clk = ~clk;
 +
++  bit saturate = 0;
 +  int errors = 0;
 +  int checks = 0;
 +  int clear_patterns [4] = '{0, 0, 0, 0};
@@ -722,6 +723,7 @@
 +    int seed;
 +    seed = 1;
 +    void'($value$plusargs("seed=%d", seed));
++    saturate = $test$plusargs("saturate");
 +    void'($urandom(seed));
 +
 +    // reset, then the handshake's fabric half
@@ -789,12 +791,63 @@
 +    if (read_value !== 32'h0)
 +      fail("first read after the core reset is not 0");
 +
++    // Saturation by drops alone, on request (+saturate): two drops a cycle for 2^31 cycles. The
++    // count is read past bit 31, at 0xFFFFFFFE, after two more drops, and held at 0xFFFFFFFF by
++    // further drops. The wait on the count stops the run exactly, and the cycles ahead of it keep
++    // the run near the speed of a plain clock loop.
++    if (saturate) begin
++      drop_mode = 0;
++      request(1, REGISTER_DROP_COUNT, 32'h0);
++      expect_count("cleared before the saturation run");
++      drop_mode = 3;
++      cycles(int'((64'h8000_0010 - expected) / 2) - 2);
++      wait (expected >= 64'h8000_0010);
++      drop_mode = 0;
++      cycles(2);
++      expect_count("past bit 31");
++      drop_mode = 3;
++      cycles(int'((64'hFFFF_FFFE - expected) / 2) - 2);
++      wait (expected >= 64'hFFFF_FFFE);
++      drop_mode = 0;
++      cycles(2);
++      expect_count("at 0xFFFFFFFE");
++      if (expected != 64'hFFFF_FFFE)
++        fail("the saturation run did not stop at 0xFFFFFFFE");
++      @(posedge clk);
++      #0.2;
++      drop_mode = 3;
++      @(posedge clk);
++      #0.2;
++      drop_mode = 0;
++      cycles(2);
++      expect_count("0xFFFFFFFE plus two drops");
++      if (expected != 64'hFFFF_FFFF)
++        fail("two drops at 0xFFFFFFFE did not reach 0xFFFFFFFF");
++      drop_mode = 3;
++      cycles(5);
++      drop_mode = 1;
++      cycles(5);
++      drop_mode = 0;
++      cycles(2);
++      expect_count("drops at 0xFFFFFFFF");
++      if (expected != 64'hFFFF_FFFF)
++        fail("the saturation run did not reach 0xFFFFFFFF");
++      drop_mode = 2;
++      request(1, REGISTER_DROP_COUNT, 32'h0);
++      drop_mode = 0;
++      cycles(2);
++      expect_count("clear at 0xFFFFFFFF");
++    end
++
 +    for (int mode = 0; mode < 4; mode++)
 +      if (clear_patterns[mode] == 0)
 +        fail($sformatf("no clear met drop pattern %0d", mode));
 +    $display("unit: %0d DROP_COUNT reads checked exactly; clears met drop patterns 00 %0d, 01 %0d, 10 %0d, 11 %0d times",
 +             checks, clear_patterns[0], clear_patterns[1], clear_patterns[2], clear_patterns[3]);
-+    $display("unit: saturation at 0xFFFFFFFF is shown by the property proof (make formal-drop), not by this bench");
++    if (saturate)
++      $display("unit: saturation at 0xFFFFFFFF checked exactly after 2^31 cycles of two drops");
++    else
++      $display("unit: saturation at 0xFFFFFFFF is checked by the +saturate run and shown by the property proof (make formal-drop)");
 +    if (errors == 0)
 +      $display("UNIT PASS");
 +    else
@@ -804,6 +857,8 @@
 +
 +  initial begin
 +    #100000;
++    if ($test$plusargs("saturate"))
++      #3.0e9;
 +    fail("watchdog");
 +    $display("UNIT FAIL (%0d errors)", errors);
 +    $finish;
