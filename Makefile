@@ -185,7 +185,8 @@ $(ECO_RTL): $(ECO_SRC)/applied
 	@test -s $@
 
 # unit bench of the register core's drop counter, which checks the count in the cycle of a
-# clearing write exactly
+# clearing write exactly, and in its +saturate run the saturation at 0xFFFFFFFF (about two
+# minutes)
 ECO_UNIT_FILES := $(ECO_SRC)/rtl/mlw_sync.sv $(ECO_SRC)/rtl/mlw_regs_core.sv $(ECO_SRC)/tb/mlw_regs_core_tb.sv
 
 ECO_UNIT_THREADS ?= 1
@@ -209,11 +210,13 @@ $(BUILD)/eco_synth/mlw.v: $(BUILD)/stamps/eco_synth
 	@mkdir -p $(@D)
 	RTL_FILES='$(ECO_RTL)' $(call run_synthesis,$(@D))
 
-# mutants on the lines that the ECO patch adds or changes, each run on the ECO bench; one run at a
-# time by default, since each keeps two threads busy
+# mutants on the lines that the ECO patch adds or changes, each run on the ECO bench, and a mutant
+# of the register core that survives it on the unit bench, plain and +saturate; one run at a time
+# by default, since each keeps two threads busy
 ECO_MUTANTS := tests/cases/drop_count_mutants.toml
 ECO_MUTANT_JOBS ?= 1
 ECO_MUTANT_TIMEOUT ?= 30
+ECO_UNIT_TIMEOUT ?= 400
 ECO_MUTANT_ONLY ?=
 
 .PHONY: eco-mutants
@@ -222,7 +225,9 @@ eco-mutants: $(ECO_SRC)/applied checks/eco_mutants.py $(ECO_MUTANTS)
 	rm -rf $(BUILD)/eco_mutants
 	SIMULATE=$(SIMULATE) SIMULATE_THREADS=1 python3 checks/eco_mutants.py --patch eco/drop_count.patch \
 	  --list $(ECO_MUTANTS) --source $(ECO_SRC) --design eco/design.json --out $(BUILD)/eco_mutants \
-	  --jobs $(ECO_MUTANT_JOBS) --timeout $(ECO_MUTANT_TIMEOUT) --only "$(ECO_MUTANT_ONLY)"
+	  --jobs $(ECO_MUTANT_JOBS) --timeout $(ECO_MUTANT_TIMEOUT) --only "$(ECO_MUTANT_ONLY)" \
+	  --unit-top mlw_regs_core_tb --unit-files "$(ECO_UNIT_FILES)" --unit-plusargs "" --unit-plusargs +saturate \
+	  --unit-timeout $(ECO_UNIT_TIMEOUT)
 
 # clock latency, slew and the lane windows, one corner a session
 clocks: $(BUILD)/final/clocks_ss.rpt $(BUILD)/final/clocks_ff.rpt

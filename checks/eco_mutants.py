@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 # usage: eco_mutants.py --patch PATCH --list MUTANTS.toml --source PATCHED_COPY --design DESIGN.json --out DIR
+#        [--unit-top TOP --unit-files "FILE ..." --unit-plusargs ARGS ...]
 import argparse
 import concurrent.futures
 import csv
@@ -40,24 +41,24 @@ def changed_lines(patch):
     return lines
 
 
-def judge(log, status, timed_out):
+def judge(log, status, timed_out, word):
     text = pathlib.Path(log).read_text(errors="replace")
     if timed_out:
         return "hang", "no end within the time-out"
     if COMPILE_ERROR.search(text):
         return "error", COMPILE_ERROR.search(text).group(0)
     # the simulator may print its own notes after the bench's verdict, so the verdict is the last
-    # line of the bench that starts with BENCH
+    # line of the bench that starts with BENCH (UNIT for a unit bench)
     lines = text.splitlines()
-    verdicts = [line.strip() for line in lines if line.startswith("BENCH ")][-1:] or [""]
-    failures = [line for line in lines if line.startswith(("ERROR", "BENCH FAIL"))]
-    if status == 0 and verdicts[0] == "BENCH PASS" and not failures:
+    verdicts = [line.strip() for line in lines if line.startswith(f"{word} ")][-1:] or [""]
+    failures = [line for line in lines if line.startswith(("ERROR", f"{word} FAIL"))]
+    if status == 0 and verdicts[0] == f"{word} PASS" and not failures:
         return "pass", ""
     last = [line for line in lines if line.strip()][-1:] or [""]
     return "fail", (failures[0] if failures else f"exit {status}, last line '{last[0].strip()}'")[:100]
 
 
-def simulate(top, file_list, plusargs, log, timeout):
+def simulate(top, file_list, plusargs, log, timeout, word="BENCH"):
     command = [os.environ.get("SIMULATE", "tools/simulate"), top, "-f", str(file_list)] + plusargs
     with open(log, "w") as output:
         process = subprocess.Popen(command, stdout=output, stderr=subprocess.STDOUT, start_new_session=True)
@@ -69,7 +70,7 @@ def simulate(top, file_list, plusargs, log, timeout):
             process.wait()
             status = None
             timed_out = True
-    return judge(log, status, timed_out)
+    return judge(log, status, timed_out, word)
 
 
 def run_name(plusargs):
@@ -86,6 +87,10 @@ def main():
     parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("--timeout", type=float, default=30.0)
     parser.add_argument("--only", default="", help="comma-separated mutant numbers, to repeat a few")
+    parser.add_argument("--unit-top", default="")
+    parser.add_argument("--unit-files", default="", help="space-separated files of the unit bench")
+    parser.add_argument("--unit-plusargs", action="append", default=[], help="one unit run, repeatable")
+    parser.add_argument("--unit-timeout", type=float, default=300.0)
     arguments = parser.parse_args()
 
     design = json.loads(pathlib.Path(arguments.design).read_text())
@@ -94,6 +99,11 @@ def main():
     files = design["files"] + models + bench["files"]
     period = f"+period_ns={design['clocks'][0]['period_ns']}"
     runs = [(run_name(entry), entry.split() + [period]) for entry in bench["plusargs"]]
+
+    # unit runs, after the bench's, for mutants of the files that the unit bench holds
+    unit_files = arguments.unit_files.split()
+    unit_runs = [(",".join(["unit"] + [word.lstrip("+") for word in entry.split()]), entry.split())
+                 for entry in arguments.unit_plusargs] if arguments.unit_top else []
     entries = tomllib.loads(pathlib.Path(arguments.list).read_text())
     mutants = entries.get("mutant", [])
     out = pathlib.Path(arguments.out)
@@ -129,6 +139,9 @@ def main():
         copy.write_text("".join(text))
         listing = [str(copy) if os.path.normpath(path) == source else path for path in files]
         (folder / "files.f").write_text("\n".join(listing) + "\n")
+        if source in [os.path.normpath(path) for path in unit_files]:
+            listing = [str(copy) if os.path.normpath(path) == source else path for path in unit_files]
+            (folder / "unit.f").write_text("\n".join(listing) + "\n")
     if problems:
         print("\n".join(f"FAIL {problem}" for problem in problems))
         return 1
@@ -136,22 +149,28 @@ def main():
     # every run must pass with no mutant on
     (out / "base").mkdir(exist_ok=True)
     (out / "base" / "files.f").write_text("\n".join(files) + "\n")
+    (out / "base" / "unit.f").write_text("\n".join(unit_files) + "\n")
+    everything = [(name, plusargs, bench["top"], "files.f", arguments.timeout, "BENCH") for name, plusargs in runs]
+    everything += [(name, plusargs, arguments.unit_top, "unit.f", arguments.unit_timeout, "UNIT")
+                   for name, plusargs in unit_runs]
     baseline = {}
     with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
-        results = pool.map(lambda run: simulate(bench["top"], out / "base" / "files.f", run[1],
-                                                out / "base" / f"{run[0]}.log", arguments.timeout), runs)
-        for (name, _), (verdict, reason) in zip(runs, results):
-            baseline[name] = verdict
-            print(f"baseline {name}: {verdict} {reason}".rstrip())
-    usable = [run for run in runs if baseline[run[0]] == "pass"]
+        results = pool.map(lambda run: simulate(run[2], out / "base" / run[3], run[1], out / "base" / f"{run[0]}.log",
+                                                run[4], run[5]), everything)
+        for run, (verdict, reason) in zip(everything, results):
+            baseline[run[0]] = verdict
+            print(f"baseline {run[0]}: {verdict} {reason}".rstrip())
+    usable = [run for run in everything if baseline[run[0]] == "pass"]
 
     # a mutant is caught by the first run that fails or hangs
     def attempt(number):
         folder = out / f"{number:03d}"
         if not usable:
             return "not run", "", "no run passes with no mutant on"
-        for name, plusargs in usable:
-            verdict, reason = simulate(bench["top"], folder / "files.f", plusargs, folder / f"{name}.log", arguments.timeout)
+        for name, plusargs, top, listing, timeout, word in usable:
+            if not (folder / listing).exists():
+                continue
+            verdict, reason = simulate(top, folder / listing, plusargs, folder / f"{name}.log", timeout, word)
             if verdict == "error":
                 return "error", name, reason
             if verdict != "pass":
@@ -190,12 +209,13 @@ def main():
         print(f"FAIL mutant {row['mutant']} could not be run: {row['reason']}")
     failing = [name for name, verdict in baseline.items() if verdict != "pass"]
     if failing:
-        print(f"FAIL with no mutant on, {len(failing)} of {len(runs)} runs do not pass ({', '.join(failing)}), "
+        print(f"FAIL with no mutant on, {len(failing)} of {len(everything)} runs do not pass ({', '.join(failing)}), "
               "so the result does not hold")
     if len(rows) < len(mutants):
         print(f"FAIL only {len(rows)} of {len(mutants)} mutants were run")
+    usable_units = sum(run[5] == "UNIT" for run in usable)
     print(f"{caught} caught, {len(survived)} survived, {len(errors)} not run, of {len(rows)} mutants "
-          f"on {len(usable)} runs")
+          f"on {len(usable) - usable_units} bench runs and {usable_units} unit runs")
     return 1 if failing or errors or len(rows) < len(mutants) else 0
 
 
