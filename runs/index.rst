@@ -130,3 +130,13 @@ typical-only SRAM views are estimates.
      - 0
      - 49,628
      - `release 1.0 <release_1_0.rst>`_
+   * - Mutants of the DROP_COUNT lines (release 1.1)
+     - 66cea22, patched copy
+     - RTL, ECO bench and unit bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `ECO mutants <eco_mutants.rst>`_
