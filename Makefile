@@ -418,7 +418,10 @@ SIGNOFF_STEPS := "signoff run signoff/mlw.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_O
   "env RTL_DIR=$(ECO_SRC)/rtl checks/reset_x.sh rtl" \
   "checks/reset_x.sh $(ECO_FINAL)/mlw.v" \
   "checks/scan_chains.sh $(ECO_FINAL)/mlw.v $(BUILD)/checks/eco_scan" \
-  "env TARGETS_WORK=$(BUILD)/checks/eco_targets checks/targets.sh $(ECO_FINAL)/mlw.def $(ECO_SIGNOFF_SPEF)"
+  "env TARGETS_WORK=$(BUILD)/checks/eco_targets checks/targets.sh $(ECO_FINAL)/mlw.def $(ECO_SIGNOFF_SPEF)" \
+  "$(MAKE) --no-print-directory eco-equiv" \
+  "$(MAKE) --no-print-directory eco-unit" \
+  "$(MAKE) --no-print-directory formal-drop"
 
 .PHONY: signoff
 signoff: $(BUILD)/final/mlw.gds $(ECO_FINAL)/mlw.gds
