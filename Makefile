@@ -193,6 +193,43 @@ $(BUILD)/eco_synth/mlw.v: $(BUILD)/stamps/eco_synth
 	@mkdir -p $(@D)
 	RTL_FILES='$(ECO_RTL)' $(call run_synthesis,$(@D))
 
+# release 1.1 on the released database: the patched netlist's changed cones copied in, dead gates
+# swept, new flops clocked, scanned, placed and repaired, and their nets routed
+.PHONY: eco-function eco-function-gds
+
+FLOW_PYTHON ?= python3
+NET_PROVER ?= yosys-abc
+ECO_FUNCTION := $(BUILD)/eco_function
+ECO_FUNCTION_SCRIPTS := $(FLOW_COMMON) flow/corners.tcl flow/clock_tree_helpers.tcl flow/eco_function.tcl \
+  flow/report_units.tcl flow/eco_cones.py
+
+eco-function: $(ECO_FUNCTION)/mlw.odb
+
+$(BUILD)/stamps/eco_function: FORCE $(BUILD)/final/mlw.odb $(BUILD)/eco_synth/mlw.v
+	$(call stamp,$(BUILD)/final/mlw.odb $(BUILD)/final/mlw.v $(BUILD)/synth/mlw.v $(BUILD)/eco_synth/mlw.v \
+	  $(ECO_FUNCTION_SCRIPTS) $(SDC_FUNC),$(LIB_FILES) $(LEF_FILES))
+
+$(ECO_FUNCTION)/edits.tcl: $(BUILD)/stamps/eco_function
+	@mkdir -p $(@D)
+	$(FLOW_PYTHON) flow/eco_cones.py $(BUILD)/synth/mlw.v $(BUILD)/eco_synth/mlw.v $(BUILD)/final/mlw.v $@.new \
+	  --lef $(LEF_FILES) --liberty $(LIB_FILES) --prover '$(NET_PROVER)' --work $(@D)/cones > $(@D)/cones.log 2>&1 \
+	  || { tail -n 5 $(@D)/cones.log; exit 1; }
+	mv $@.new $@
+
+$(ECO_FUNCTION)/mlw.odb: $(ECO_FUNCTION)/edits.tcl
+	$(call run_layout,flow/eco_function.tcl,$(@D)/eco_function.log) || { tail -n 5 $(@D)/eco_function.log; exit 1; }
+
+$(ECO_FUNCTION)/mlw.def $(ECO_FUNCTION)/mlw.v $(ECO_FUNCTION)/mlw.spef: $(ECO_FUNCTION)/mlw.odb
+	@test -s $@
+
+eco-function-gds: $(ECO_FUNCTION)/mlw.gds $(ECO_FUNCTION)/mlw.png
+
+$(ECO_FUNCTION)/mlw.gds: $(ECO_FUNCTION)/mlw.odb flow/stream_gds.py
+	$(call run_stream,$(ECO_FUNCTION)/mlw.def,$@,fake.*,$(ECO_FUNCTION)/stream.log) || { tail $(ECO_FUNCTION)/stream.log; exit 1; }
+
+$(ECO_FUNCTION)/mlw.png: $(ECO_FUNCTION)/mlw.odb flow/picture.tcl
+	PICTURE_STAGE=eco_function $(call run_picture,flow/picture.tcl,$(ECO_FUNCTION)/picture.log)
+
 # clock latency, slew and the lane windows, one corner a session
 clocks: $(BUILD)/final/clocks_ss.rpt $(BUILD)/final/clocks_ff.rpt
 
