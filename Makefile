@@ -206,12 +206,14 @@ ECO_FUNCTION_SCRIPTS := $(FLOW_COMMON) flow/corners.tcl flow/clock_tree_helpers.
 eco-function: $(ECO_FUNCTION)/mlw.odb
 
 $(BUILD)/stamps/eco_function: FORCE $(BUILD)/final/mlw.odb $(BUILD)/eco_synth/mlw.v
-	$(call stamp,$(BUILD)/final/mlw.odb $(BUILD)/final/mlw.v $(BUILD)/synth/mlw.v $(BUILD)/eco_synth/mlw.v \
+	$(call stamp,$(BUILD)/final/mlw.odb $(BUILD)/final/mlw.v $(BUILD)/eco_synth/mlw.v \
 	  $(ECO_FUNCTION_SCRIPTS) $(SDC_FUNC),$(LIB_FILES) $(LEF_FILES))
 
+# the scan outputs differ by design: the patched netlist ties them, the layout drives them from the chains
 $(ECO_FUNCTION)/edits.tcl: $(BUILD)/stamps/eco_function
 	@mkdir -p $(@D)
-	$(FLOW_PYTHON) flow/eco_cones.py $(BUILD)/synth/mlw.v $(BUILD)/eco_synth/mlw.v $(BUILD)/final/mlw.v $@.new \
+	rm -rf $(@D)/cones
+	$(FLOW_PYTHON) flow/eco_cones.py $(BUILD)/final/mlw.v $(BUILD)/eco_synth/mlw.v $@.new --ignore-outputs 'scan_out*' \
 	  --lef $(LEF_FILES) --liberty $(LIB_FILES) --prover '$(NET_PROVER)' --work $(@D)/cones > $(@D)/cones.log 2>&1 \
 	  || { tail -n 5 $(@D)/cones.log; exit 1; }
 	mv $@.new $@

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import gzip
 import hashlib
 import os
@@ -7,13 +8,16 @@ import random
 import re
 import subprocess
 import sys
-from collections import defaultdict
+from collections import defaultdict, namedtuple
 
 TOKEN = re.compile(r"/\*.*?\*/|//[^\n]*|\\(\S+)|([A-Za-z_][A-Za-z0-9_$]*)|(\d+'[bBhHdD][0-9a-fA-F_xXzZ]+)|(\d+)|(\S)", re.S)
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign"}
 CELL_NAME = re.compile(r"^(.*?)x(p?\d+|\d+p\d+)f?_ASAP7_75t_[A-Z]+$")
 SEQUENTIAL_PINS = {"CLK"}
 CLOCK_SOURCE = "port:core_clk"
+SELECT_TRIES = 6
+INVERTER = "INVx1_ASAP7_75t_L"
+SELECT_CELL = "AO22x1_ASAP7_75t_L"
 
 
 def read_lef(paths):
@@ -313,10 +317,15 @@ def leaf_values(leaf):
     return values
 
 
+# a two-way select in front of a release net: select (with its polarity) picks data of the patched
+# netlist, else the release net passes
+Select = namedtuple("Select", "release select select_polarity data data_polarity")
+
+
 class Prover:
     """Proves pairs of nets, one of each netlist, equal: both cones go into one BLIF file with shared
     leaves and an XOR for each pair, and the prover's functional reduction leaves an XOR constant
-    only where the two nets are equal."""
+    only where the two nets are equal. The release side can also be a Select."""
 
     def __init__(self, release, patched, functions, work, command):
         self.sides = {"r": Simulator(release, functions), "p": Simulator(patched, functions)}
@@ -342,8 +351,7 @@ class Prover:
     def equal(self, pairs):
         # nets that the patterns tell apart differ; the others are proved together, and any that
         # the reduction leaves open are proved one by one with the full equivalence checker
-        release, patched = self.sides["r"], self.sides["p"]
-        result = [release.value(left) == patched.value(right) for left, right in pairs]
+        result = [self.value(left) == self.sides["p"].value(right) for left, right in pairs]
         open_pairs = [index for index, alike in enumerate(result) if alike]
         if not open_pairs:
             return result
@@ -358,6 +366,14 @@ class Prover:
                 result[index] = "Networks are equivalent" in output
                 self.proved_singly += 1
         return result
+
+    def value(self, left):
+        if not isinstance(left, Select):
+            return self.sides["r"].value(left)
+        patched = self.sides["p"]
+        select = patched.value(left.select) ^ (0 if left.select_polarity else ONES)
+        data = patched.value(left.data) ^ (0 if left.data_polarity else ONES)
+        return (select & data) | (~select & self.sides["r"].value(left.release) & ONES)
 
     def run(self, script):
         return subprocess.run(self.command + ["-c", script], check=True, capture_output=True, text=True).stdout
@@ -397,9 +413,22 @@ class Prover:
                 pending.pop()
             return names[(side, net)]
 
+        def select_of(index, term):
+            release = name_of("r", term.release)
+            select = name_of("p", term.select)
+            data = name_of("p", term.data)
+            output = f"s{index}"
+            lines.append(f".names {select} {data} {release} {output}")
+            lines.extend([f"{int(term.select_polarity)}{int(term.data_polarity)}- 1",
+                          f"{int(not term.select_polarity)}-1 1"])
+            return output
+
         outputs = []
         for index, (release_net, patched_net) in enumerate(pairs):
-            left = name_of("r", release_net)
+            if isinstance(release_net, Select):
+                left = select_of(index, release_net)
+            else:
+                left = name_of("r", release_net)
             right = name_of("p", patched_net)
             lines += [f".names {left} {right} x{index}", "10 1", "01 1"]
             outputs.append(f"x{index}")
@@ -453,25 +482,37 @@ def eco_name(name):
 
 
 class Patch:
-    def __init__(self, release, patched, layout, prover):
-        self.release = release
-        self.patched = patched
+    """The released layout's netlist is the reference: its nets are what the edits connect to, and
+    repair has changed some of them since synthesis (inverter pairs, rebuilt gates under their old names)."""
+
+    def __init__(self, layout, patched, prover, ignored_outputs):
         self.layout = layout
+        self.patched = patched
         self.prover = prover
-        self.release_values = prover.sides["r"]
+        self.ignored_outputs = ignored_outputs
+        self.layout_values = prover.sides["r"]
         self.patched_values = prover.sides["p"]
         self.by_value = defaultdict(list)
-        for net in release.driver:
-            self.by_value[self.release_values.value(net)].append(net)
-        self.release_registers = {register_key(name): name for name in release.cells if release.is_register(name)}
+        for net in sorted(layout.driver, key=self.preference):
+            self.by_value[self.layout_values.value(net)].append(net)
+        self.layout_registers = {register_key(name): name for name in layout.cells if layout.is_register(name)}
         self.patched_registers = {register_key(name): name for name in patched.cells if patched.is_register(name)}
         self.refused = set()
+        self.novel_cost = {}
+
+    def preference(self, net):
+        # among equal nets a gate's or register's own output comes first, then buffered copies, then ports
+        cell = self.layout.driver[net][0]
+        if cell == "":
+            return (2, net)
+        return (1 if base_of(self.layout.cells[cell][0]) in ("BUF", "HB1", "HB2", "HB3", "HB4") else 0, net)
 
     def compare(self):
-        before = endpoints(self.release)
+        before = {point: net for point, net in endpoints(self.layout).items()
+                  if not any(fnmatch.fnmatchcase(point, "port:" + pattern) for pattern in self.ignored_outputs)}
         after = endpoints(self.patched)
-        added = sorted(key for key in self.patched_registers if key not in self.release_registers)
-        lost = sorted(key for key in self.release_registers if key not in self.patched_registers)
+        added = sorted(key for key in self.patched_registers if key not in self.layout_registers)
+        lost = sorted(key for key in self.layout_registers if key not in self.patched_registers)
         if lost:
             raise SystemExit("registers of the release missing from the patched netlist: " + " ".join(lost))
         common = sorted(point for point in after if point in before)
@@ -488,27 +529,60 @@ class Patch:
             changed[name].append(pin)
         return added, dict(changed)
 
-    def layout_net(self, net):
-        """The layout's net that carries a release net, found through its driver, or None."""
-        release = self.release
-        layout = self.layout
-        while True:
-            cell, pin = release.driver[net]
-            if cell == "":
-                # inputs enter through a port buffer, whose output carries the port
-                loads = layout.loads.get(net, [])
-                if len(loads) == 1 and loads[0][0] and base_of(layout.cells[loads[0][0]][0]) == "BUF":
-                    return layout.cells[loads[0][0]][1]["Y"]
-                return net
-            master = release.cells[cell][0]
-            if cell in layout.cells:
-                layout_master = layout.cells[cell][0]
-                same = base_of(layout_master) == base_of(master) or (release.is_register(cell) and layout.is_register(cell))
-                if same and pin in layout.cells[cell][1]:
-                    return layout.cells[cell][1][pin]
-            if base_of(master) != "BUF":
-                return None
-            net = release.inputs(cell)["A"]
+    def cone(self, net):
+        # the patched netlist's nets that feed a net, its leaves included
+        seen = set()
+        pending = [net]
+        while pending:
+            current = pending.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            cell = self.patched.driver.get(current, ("", ""))[0]
+            if cell and not self.patched.is_register(cell) and self.patched.cells[cell][0] not in self.patched.blocks:
+                pending.extend(self.patched.inputs(cell).values())
+        return seen
+
+    def novel(self, net):
+        # gates that a net would take to copy, counting every net that no release net matches
+        if net not in self.novel_cost:
+            seen = set()
+            pending = [net]
+            while pending:
+                current = pending.pop()
+                if current in seen or self.patched_values.value(current) in self.by_value:
+                    continue
+                seen.add(current)
+                cell = self.patched.driver.get(current, ("", ""))[0]
+                if cell and not self.patched.is_register(cell):
+                    pending.extend(self.patched.inputs(cell).values())
+            self.novel_cost[net] = len(seen)
+        return self.novel_cost[net]
+
+    def selects(self, release_net, patched_net):
+        """Ways to write the patched net as a Select in front of the release net that copy fewer gates
+        than the patched net's own cone, cheapest first. The patterns find them; the prover decides."""
+        patched_value = self.patched_values.value(patched_net)
+        difference = patched_value ^ self.layout_values.value(release_net)
+        if difference == 0:
+            return []
+        nets = sorted(self.cone(patched_net))
+        polarities = []
+        for net in nets:
+            value = self.patched_values.value(net)
+            polarities += [(net, 1, value), (net, 0, value ^ ONES)]
+        covers = [(bin(value).count("1"), net, polarity, value) for net, polarity, value in polarities
+                  if not difference & ~value & ONES and value != ONES]
+        found = []
+        for _, select, select_polarity, select_value in sorted(covers)[:SELECT_TRIES]:
+            data = [(self.novel(net), net, polarity) for net, polarity, value in polarities
+                    if not (value ^ patched_value) & select_value]
+            if data:
+                cost, net, polarity = min(data)
+                total = self.novel(select) + cost + 2
+                if total < self.novel(patched_net):
+                    found.append((total, Select(release_net, select, select_polarity, net, polarity)))
+        return [select for _, select in sorted(found, key=lambda entry: (entry[0], entry[1].select))]
 
     def build(self, roots):
         # reuse found by the patterns is proved before it is taken; a refused pair sends the copy
@@ -536,10 +610,8 @@ class Patch:
                 continue
             found = None
             for candidate in self.by_value.get(self.patched_values.value(current), []):
-                if (current, candidate) in self.refused:
-                    continue
-                found = self.layout_net(candidate)
-                if found:
+                if (current, candidate) not in self.refused:
+                    found = candidate
                     self.reuse[current] = candidate
                     break
             if found:
@@ -550,7 +622,7 @@ class Patch:
             if cell is None or cell == "" or self.patched.cells[cell][0] in self.patched.blocks:
                 raise SystemExit(f"net {current} of the patched netlist has no counterpart in the layout")
             if self.patched.is_register(cell):
-                if register_key(cell) in self.release_registers:
+                if register_key(cell) in self.layout_registers:
                     raise SystemExit(f"register {cell} has no output net in the layout")
                 self.new_net(current)
                 pending.pop()
@@ -575,23 +647,22 @@ def tcl_word(text):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("release", help="the release's synthesized netlist")
-    parser.add_argument("patched", help="the patched RTL's synthesized netlist")
     parser.add_argument("layout", help="netlist of the released layout")
+    parser.add_argument("patched", help="the patched RTL's synthesized netlist")
     parser.add_argument("edits", help="Tcl file of database edits to write")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--prover", default="yosys-abc", help="ABC command")
     parser.add_argument("--work", required=True, help="folder for the prover's files")
+    parser.add_argument("--ignore-outputs", nargs="*", default=[], help="output ports that are not compared")
     arguments = parser.parse_args()
 
     lef = read_lef(arguments.lef)
-    release = Netlist(arguments.release, lef)
-    patched = Netlist(arguments.patched, lef)
     layout = Netlist(arguments.layout, lef)
+    patched = Netlist(arguments.patched, lef)
     os.makedirs(arguments.work, exist_ok=True)
-    prover = Prover(release, patched, read_liberty(arguments.liberty), arguments.work, arguments.prover.split())
-    patch = Patch(release, patched, layout, prover)
+    prover = Prover(layout, patched, read_liberty(arguments.liberty), arguments.work, arguments.prover.split())
+    patch = Patch(layout, patched, prover, arguments.ignore_outputs)
     added, changed = patch.compare()
 
     # new registers take core_clk from a leaf of the tree, which the stage picks after placement
@@ -603,8 +674,29 @@ def main():
                 roots.append(net)
             elif patch.patched_values.value(net) != leaf_values(CLOCK_SOURCE):
                 raise SystemExit(f"new register {cell} is not clocked straight from core_clk")
-    for key, pins in sorted(changed.items()):
-        roots += [patched.inputs(patch.patched_registers[key])[pin] for pin in pins]
+
+    # a changed register keeps its release cone where a select in front of it gives the new function
+    # with fewer new gates; each try is proved, and a register with none proved gets the new cone
+    endpoints_changed = [(key, pin) for key, pins in sorted(changed.items()) for pin in pins]
+    release_nets = {(key, pin): layout.inputs(patch.layout_registers[key])[pin] for key, pin in endpoints_changed}
+    patched_nets = {(key, pin): patched.inputs(patch.patched_registers[key])[pin] for key, pin in endpoints_changed}
+    tries = {point: patch.selects(release_nets[point], patched_nets[point]) for point in endpoints_changed}
+    chosen = {}
+    while True:
+        open_points = [point for point in endpoints_changed if point not in chosen and tries[point]]
+        if not open_points:
+            break
+        proved = prover.equal([(tries[point][0], patched_nets[point]) for point in open_points])
+        for point, equal in zip(open_points, proved):
+            if equal:
+                chosen[point] = tries[point][0]
+            else:
+                tries[point] = tries[point][1:]
+    for point in endpoints_changed:
+        if point in chosen:
+            roots += [chosen[point].select, chosen[point].data]
+        else:
+            roots.append(patched_nets[point])
     patch.build(roots)
     for key in added:
         master, connections = patched.cells[patch.patched_registers[key]]
@@ -612,7 +704,7 @@ def main():
             if patched.pins[master][pin] == "OUTPUT" and net not in patch.net_map:
                 patch.new_net(net)
 
-    lines = [f"# written by flow/eco_cones.py from {arguments.release}, {arguments.patched} and {arguments.layout}"]
+    lines = [f"# written by flow/eco_cones.py from {arguments.layout} and {arguments.patched}"]
     lines += [f"eco_net {tcl_word(net)}" for net in patch.new_nets]
     for cell, name in patch.copied.items():
         master, connections = patched.cells[cell]
@@ -625,11 +717,32 @@ def main():
         pins = " ".join(f"{pin} {tcl_word(patch.net_map[net])}" for pin, net in sorted(connections.items())
                         if pin not in SEQUENTIAL_PINS)
         lines.append(f"eco_flop {tcl_word(cell)} {master} {{{pins}}}")
-    for key, pins in sorted(changed.items()):
-        cell = patch.release_registers[key]
-        for pin in pins:
-            net = patch.net_map[patched.inputs(patch.patched_registers[key])[pin]]
-            lines.append(f"eco_rewire {tcl_word(cell)} {pin} {tcl_word(net)}")
+    inverted = {}
+
+    def inverse(net):
+        if net not in inverted:
+            name = f"eco_invert_{len(inverted)}"
+            inverted[net] = name
+            lines.append(f"eco_net {name}")
+            lines.append(f"eco_cell {name} {INVERTER} {{A {tcl_word(net)} Y {name}}}")
+        return inverted[net]
+
+    for index, (key, pin) in enumerate(endpoints_changed):
+        cell = patch.layout_registers[key]
+        if (key, pin) not in chosen:
+            lines.append(f"eco_rewire {tcl_word(cell)} {pin} {tcl_word(patch.net_map[patched_nets[(key, pin)]])}")
+            continue
+        select = chosen[(key, pin)]
+        select_net = patch.net_map[select.select]
+        data_net = patch.net_map[select.data]
+        data = data_net if select.data_polarity else inverse(data_net)
+        picked, passed = (select_net, inverse(select_net)) if select.select_polarity else (inverse(select_net), select_net)
+        name = f"eco_select_{index}"
+        release_net = select.release
+        lines.append(f"eco_net {name}")
+        lines.append(f"eco_cell {name} {SELECT_CELL} {{A1 {tcl_word(picked)} A2 {tcl_word(data)} "
+                     f"B1 {tcl_word(passed)} B2 {tcl_word(release_net)} Y {name}}}")
+        lines.append(f"eco_rewire {tcl_word(cell)} {pin} {name}")
     with open(arguments.edits, "w") as edits:
         edits.write("\n".join(lines) + "\n")
 
@@ -638,8 +751,11 @@ def main():
         print(f"  {patch.patched_registers[key]}")
     print(f"registers with a changed cone: {len(changed)}")
     for key, pins in sorted(changed.items()):
-        print(f"  {patch.release_registers[key]} ({' '.join(pins)})")
-    print(f"gates copied: {len(patch.copied)}")
+        print(f"  {patch.layout_registers[key]} ({' '.join(pins)})")
+    print(f"registers that keep their release cone behind a select: {len(chosen)}")
+    for key, pin in sorted(chosen):
+        print(f"  {patch.layout_registers[key]} ({pin})")
+    print(f"gates copied: {len(patch.copied)}, select cells: {len(chosen)}, inverters: {len(inverted)}")
     print(f"nets created: {len(patch.new_nets)}")
     print(f"layout nets reused: {len(set(patch.net_map.values()) - set(patch.new_nets))}")
     print(f"reuse proved: {len(patch.reuse)}, refused: {len(patch.refused)}")
