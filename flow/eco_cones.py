@@ -16,6 +16,7 @@ CELL_NAME = re.compile(r"^(.*?)x(p?\d+|\d+p\d+)f?_ASAP7_75t_[A-Z]+$")
 SEQUENTIAL_PINS = {"CLK"}
 CLOCK_SOURCE = "port:core_clk"
 SELECT_TRIES = 6
+PROOF_CONFLICTS = 100
 INVERTER = "INVx1_ASAP7_75t_L"
 SELECT_CELL = "AO22x1_ASAP7_75t_L"
 
@@ -334,7 +335,6 @@ class Prover:
         self.command = command
         self.tables = {}
         self.calls = 0
-        self.proved_singly = 0
 
     def table(self, netlist, master, pin):
         inputs = sorted(name for name, direction in netlist.pins[master].items() if direction == "INPUT")
@@ -349,22 +349,19 @@ class Prover:
         return self.tables[key]
 
     def equal(self, pairs):
-        # nets that the patterns tell apart differ; the others are proved together, and any that
-        # the reduction leaves open are proved one by one with the full equivalence checker
+        # nets that the patterns tell apart differ; the others are proved together, with the small
+        # conflict budget that the sign-off's equivalence check gives each point, so that a pair
+        # counts as equal only where that check can see it too
         result = [self.value(left) == self.sides["p"].value(right) for left, right in pairs]
         open_pairs = [index for index, alike in enumerate(result) if alike]
         if not open_pairs:
             return result
         source = self.write([pairs[index] for index in open_pairs])
         reduced = source.replace(".blif", "_reduced.blif")
-        self.run(f"read_blif {source}; strash; fraig -C 10000; write_blif {reduced}")
+        self.run(f"read_blif {source}; strash; fraig -C {PROOF_CONFLICTS}; write_blif {reduced}")
         proved = self.constant_outputs(reduced, len(open_pairs))
         for index, done in zip(open_pairs, proved):
-            if not done:
-                single = self.write([pairs[index]])
-                output = self.run(f"read_blif {single}; strash; &get; &cec -m")
-                result[index] = "Networks are equivalent" in output
-                self.proved_singly += 1
+            result[index] = done
         return result
 
     def value(self, left):
@@ -559,14 +556,14 @@ class Patch:
             self.novel_cost[net] = len(seen)
         return self.novel_cost[net]
 
-    def selects(self, release_net, patched_net):
+    def selects(self, release_net, patched_net, shared=()):
         """Ways to write the patched net as a Select in front of the release net that copy fewer gates
         than the patched net's own cone, cheapest first. The patterns find them; the prover decides."""
         patched_value = self.patched_values.value(patched_net)
         difference = patched_value ^ self.layout_values.value(release_net)
         if difference == 0:
             return []
-        nets = sorted(self.cone(patched_net))
+        nets = sorted(self.cone(patched_net) | set(shared))
         polarities = []
         for net in nets:
             value = self.patched_values.value(net)
@@ -680,18 +677,23 @@ def main():
     endpoints_changed = [(key, pin) for key, pins in sorted(changed.items()) for pin in pins]
     release_nets = {(key, pin): layout.inputs(patch.layout_registers[key])[pin] for key, pin in endpoints_changed}
     patched_nets = {(key, pin): patched.inputs(patch.patched_registers[key])[pin] for key, pin in endpoints_changed}
-    tries = {point: patch.selects(release_nets[point], patched_nets[point]) for point in endpoints_changed}
+    # a second pass offers the selects that the first one proved to the registers still without one
     chosen = {}
-    while True:
-        open_points = [point for point in endpoints_changed if point not in chosen and tries[point]]
-        if not open_points:
-            break
-        proved = prover.equal([(tries[point][0], patched_nets[point]) for point in open_points])
-        for point, equal in zip(open_points, proved):
-            if equal:
-                chosen[point] = tries[point][0]
-            else:
-                tries[point] = tries[point][1:]
+    for shared in ((), None):
+        if shared is None:
+            shared = sorted({select.select for select in chosen.values()})
+        tries = {point: patch.selects(release_nets[point], patched_nets[point], shared)
+                 for point in endpoints_changed if point not in chosen}
+        while True:
+            open_points = [point for point in tries if point not in chosen and tries[point]]
+            if not open_points:
+                break
+            proved = prover.equal([(tries[point][0], patched_nets[point]) for point in open_points])
+            for point, equal in zip(open_points, proved):
+                if equal:
+                    chosen[point] = tries[point][0]
+                else:
+                    tries[point] = tries[point][1:]
     for point in endpoints_changed:
         if point in chosen:
             roots += [chosen[point].select, chosen[point].data]
@@ -722,9 +724,9 @@ def main():
     def inverse(net):
         if net not in inverted:
             name = f"eco_invert_{len(inverted)}"
-            inverted[net] = name
-            lines.append(f"eco_net {name}")
-            lines.append(f"eco_cell {name} {INVERTER} {{A {tcl_word(net)} Y {name}}}")
+            inverted[net] = f"{name}_y"
+            lines.append(f"eco_net {name}_y")
+            lines.append(f"eco_cell {name} {INVERTER} {{A {tcl_word(net)} Y {name}_y}}")
         return inverted[net]
 
     for index, (key, pin) in enumerate(endpoints_changed):
@@ -739,10 +741,10 @@ def main():
         picked, passed = (select_net, inverse(select_net)) if select.select_polarity else (inverse(select_net), select_net)
         name = f"eco_select_{index}"
         release_net = select.release
-        lines.append(f"eco_net {name}")
+        lines.append(f"eco_net {name}_y")
         lines.append(f"eco_cell {name} {SELECT_CELL} {{A1 {tcl_word(picked)} A2 {tcl_word(data)} "
-                     f"B1 {tcl_word(passed)} B2 {tcl_word(release_net)} Y {name}}}")
-        lines.append(f"eco_rewire {tcl_word(cell)} {pin} {name}")
+                     f"B1 {tcl_word(passed)} B2 {tcl_word(release_net)} Y {name}_y}}")
+        lines.append(f"eco_rewire {tcl_word(cell)} {pin} {name}_y")
     with open(arguments.edits, "w") as edits:
         edits.write("\n".join(lines) + "\n")
 
@@ -759,7 +761,7 @@ def main():
     print(f"nets created: {len(patch.new_nets)}")
     print(f"layout nets reused: {len(set(patch.net_map.values()) - set(patch.new_nets))}")
     print(f"reuse proved: {len(patch.reuse)}, refused: {len(patch.refused)}")
-    print(f"prover runs: {prover.calls}, pairs proved one by one: {prover.proved_singly}")
+    print(f"prover runs: {prover.calls}")
 
 
 if __name__ == "__main__":
