@@ -411,6 +411,7 @@ foreach flop $order {
 [$to findITerm SI] connect $previous_net
 touch $previous_net
 puts "eco: [llength $order] flops threaded into chain $chain between [$from getName] and [$to getName]"
+set scan_capture $to
 global_connect
 
 # timing: only the new paths are repaired, so every released cell and every net that the edits left
@@ -490,6 +491,14 @@ proc read_extraction {name} {
   }
 }
 
+# the new scan links join flops on different leaves with no logic between them, and the sign-off
+# timing reads such hold paths up to 25 ps tighter than this session does, so the clock pins at their
+# ends take that much on top of the SDC's 8 ps of hold uncertainty while repair runs
+set link_clock_pins [lmap flop [concat $added_flops [list $scan_capture]] {
+  get_pins [plain_name [$flop getName]]/CLK
+}]
+set_clock_uncertainty -hold [expr {8.0 + 25.0}] $link_clock_pins
+
 # first round on placement estimates, then the nets of every new or changed pin are routed; released
 # cells stay locked in place until the rows are filled
 proc place_new_cells {} {
@@ -535,6 +544,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+unset_clock_uncertainty -hold $link_clock_pins
 
 # released cells are free again; none may have changed or moved
 hold_released PLACED

@@ -215,3 +215,22 @@ except = [
   "rebuffer3893", "rebuffer3980", "rebuffer3981", "rebuffer4999", "rebuffer5327", "rebuffer5328",
 ]
 reason = "The drop_count and completion_drop flops are the new registers of DROP_COUNT and join core_clk leaves that had room, so they are new clock-tree sinks. The listed gates and repair buffers fed only registers whose cones the ECO replaces and no longer drive anything: the AHB decode and read data that DROP_COUNT changes, and the CRC terms, whose released XOR trees the equivalence check cannot prove equal to the patched synthesis within its budget, so they are copied from it."
+
+# size of the ECO, from the frozen check's figures, with some room over what make eco-function gives
+# (1104 cells added, 598 removed, 3906 nets routed again); no released cell changes size, since the
+# stage holds them all while it repairs
+[[goal]]
+figure = "cells_added"
+max = 1220
+
+[[goal]]
+figure = "cells_removed"
+max = 660
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 4300
