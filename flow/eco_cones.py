@@ -7,11 +7,9 @@ import os
 import random
 import re
 import subprocess
-import sys
 from collections import defaultdict, namedtuple
 
 TOKEN = re.compile(r"/\*.*?\*/|//[^\n]*|\\(\S+)|([A-Za-z_][A-Za-z0-9_$]*)|(\d+'[bBhHdD][0-9a-fA-F_xXzZ]+)|(\d+)|(\S)", re.S)
-KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign"}
 CELL_NAME = re.compile(r"^(.*?)x(p?\d+|\d+p\d+)f?_ASAP7_75t_[A-Z]+$")
 SEQUENTIAL_PINS = {"CLK"}
 CLOCK_SOURCE = "port:core_clk"
@@ -240,11 +238,10 @@ def compile_function(text):
     return eval(f"lambda value, ones: {expression}")
 
 
+# every net's values over fixed random patterns, with register outputs, ports, macro outputs and
+# constants as the free inputs; a leaf's values follow from its name alone, so nets of both netlists
+# that compute the same function of the same leaves get the same values
 class Simulator:
-    """Every net's values over a fixed set of random patterns, with register outputs, ports, macro outputs
-    and constants as free inputs. Each leaf's values depend on its name alone, so nets of the two netlists
-    that compute the same function of the same leaves get the same values."""
-
     def __init__(self, netlist, functions):
         self.netlist = netlist
         self.functions = functions
@@ -323,11 +320,10 @@ def leaf_values(leaf):
 Select = namedtuple("Select", "release select select_polarity data data_polarity")
 
 
+# pairs of nets, one of each netlist (or a Select on the release side), are proved equal in one BLIF
+# file with shared leaves and an XOR for each pair; the prover's functional reduction leaves an XOR
+# constant only where the two nets are equal
 class Prover:
-    """Proves pairs of nets, one of each netlist, equal: both cones go into one BLIF file with shared
-    leaves and an XOR for each pair, and the prover's functional reduction leaves an XOR constant
-    only where the two nets are equal. The release side can also be a Select."""
-
     def __init__(self, release, patched, functions, work, command):
         self.sides = {"r": Simulator(release, functions), "p": Simulator(patched, functions)}
         self.functions = functions
@@ -478,10 +474,9 @@ def eco_name(name):
     return "eco_" + name.strip("_")
 
 
+# the released layout's own netlist is the reference, not the release's synthesis, because its nets are
+# what the edits connect to and repair has changed some of them under their old names
 class Patch:
-    """The released layout's netlist is the reference: its nets are what the edits connect to, and
-    repair has changed some of them since synthesis (inverter pairs, rebuilt gates under their old names)."""
-
     def __init__(self, layout, patched, prover, ignored_outputs):
         self.layout = layout
         self.patched = patched
@@ -557,8 +552,8 @@ class Patch:
         return self.novel_cost[net]
 
     def selects(self, release_net, patched_net, shared=()):
-        """Ways to write the patched net as a Select in front of the release net that copy fewer gates
-        than the patched net's own cone, cheapest first. The patterns find them; the prover decides."""
+        # selects in front of the release net that give the patched net with fewer copied gates than
+        # its own cone, cheapest first; the patterns find them and the prover decides
         patched_value = self.patched_values.value(patched_net)
         difference = patched_value ^ self.layout_values.value(release_net)
         if difference == 0:

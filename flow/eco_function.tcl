@@ -14,7 +14,8 @@ set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 set released_fillers {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $filler_cells} {
-    lappend released_fillers [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+    lappend released_fillers [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] \
+      [$inst getOrient] [$inst getPlacementStatus]]
   }
 }
 remove_fillers
@@ -246,23 +247,23 @@ foreach net [$block getNets] {
     continue
   }
   set sinks 0
-  set lane 0
+  set leaf 1
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
-    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
       incr sinks
     } else {
-      set sinks -1000
+      set leaf 0
     }
     foreach pattern $tx_launch_flops {
       if {[string match $pattern [[$iterm getInst] getName]]} {
-        set lane 1
+        set leaf 0
       }
     }
   }
-  if {$sinks > 0 && !$lane && [clock_root $net] eq "core_clk"} {
+  if {$leaf && $sinks > 0 && [clock_root $net] eq "core_clk"} {
     set points [lmap iterm [$net getITerms] {center [$iterm getInst]}]
     dict set leaves [$net getName] [list $net $sinks 0 $points]
   }
@@ -560,6 +561,7 @@ foreach name $held_nets {
 }
 set resized {}
 set moved {}
+set occupied $new_cells
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $released_masters $name]} {
@@ -570,7 +572,7 @@ foreach inst [$block getInsts] {
   }
   if {[dict get $released_places $name] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
     lappend moved "$name [dict get $released_places $name] -> [$inst getLocation] [$inst getOrient]"
-    lappend new_cells $inst
+    lappend occupied $inst
   }
 }
 foreach line $moved {
@@ -579,7 +581,7 @@ foreach line $moved {
 
 # released fillers go back where no new cell stands, and the rest of the rows are filled anew
 set new_boxes [dict create]
-foreach inst $new_cells {
+foreach inst $occupied {
   set box [$inst getBBox]
   dict lappend new_boxes [$box yMin] [list [$box xMin] [$box xMax]]
 }
@@ -609,8 +611,10 @@ filler_placement -prefix ECO_FILLER_ $filler_cells
 global_connect
 check_placement -verbose
 
-puts "eco: cells added [llength $new_cells] ([expr {[llength $new_cells] - [llength $repaired]}] from the patched netlist, [llength $repaired] by repair)"
-puts "eco: cells removed [llength $removed], fillers removed [llength $lost_fillers], cells resized [llength $resized], cells moved [llength $moved]"
+puts "eco: cells added [llength $new_cells] ([expr {[llength $new_cells] - [llength $repaired]}] from the patched netlist,\
+  [llength $repaired] by repair)"
+puts "eco: cells removed [llength $removed], cells resized [llength $resized], cells moved [llength $moved],\
+  fillers taken out [llength $lost_fillers]"
 puts "eco: nets rerouted [dict size $rerouted]"
 foreach line $clocked {
   puts "eco: clock $line"
@@ -626,5 +630,10 @@ foreach corner {ss ff} {
   read_spef -corner $corner $stage_dir/mlw.spef
 }
 source flow/report_units.tcl
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+foreach corner {ss ff} {
+  foreach {delay check} {max setup min hold} {
+    set path [lindex [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack] 0]
+    puts [format "eco: worst %s at %s %.1f ps at %s" $check $corner [get_property $path slack] \
+      [get_full_name [get_property $path endpoint]]]
+  }
+}
