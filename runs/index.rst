@@ -130,3 +130,13 @@ typical-only SRAM views are estimates.
      - 0
      - 49,628
      - `release 1.0 <release_1_0.rst>`_
+   * - Release 1.1, DROP_COUNT as a functional ECO
+     - 228cd7a
+     - GDS, sign-off frozen, equiv, slack and electrical (PASS), own checks
+     - +11.0 (TX)
+     - 0
+     - +23.7 SS, +7.5 FF
+     - 22 gcell edges, all with free tracks
+     - 0 (router)
+     - 50,134
+     - `functional ECO <eco_function.rst>`_
