@@ -57,7 +57,11 @@ On the layout of commit 228cd7a, ``signoff run signoff/mlw_eco.toml`` passed
 ``frozen`` (7 of 7, with 598 removed cells and 34 flops excepted), ``equiv``
 (6 of 6), ``slack`` (42 of 42) and ``electrical`` (13 of 13), each with
 ``--only`` in its own folder. The four goals on the ECO's size passed, while
-the limits' other goals need the figures of a whole run. The own checks
+the limits' other goals need the figures of a whole run. Further ``--only``
+runs passed ``structure``, ``crossings``, ``placement``, ``routing``,
+``clocks`` (28 of 28) and ``drc`` (on 84 of the die's 416 windows), and
+``antenna`` had nothing to judge. The bench, rtl, power, IR and LVS checks
+were not run on the ECO layout. The own checks
 passed on the same layout with the sign-off run's extraction:
 ``checks/targets.sh``, ``checks/scan_chains.sh`` (chain 8 now 798 flops) and
 ``checks/reset_x.sh``. Two runs of the stage gave the same DEF and netlist.
