@@ -63,8 +63,17 @@ proc eco_net {name} {
   odb::dbNet_create $::block $name
 }
 
+# brackets in a name are stored escaped, as the netlist reader stores the released names; a name
+# with bare brackets reads as a bus bit in the parasitics and leaves its pins unannotated
+proc instance_name {name} {
+  if {[string first "\\\[" $name] >= 0} {
+    return $name
+  }
+  return [string map {"\[" "\\\[" "\]" "\\\]"} $name]
+}
+
 proc eco_cell {name master pins} {
-  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] [instance_name $name]]
   connect_pins $inst $pins
   lappend ::added_cells $inst
 }
@@ -73,7 +82,7 @@ proc eco_cell {name master pins} {
 proc eco_flop {name master pins} {
   regexp {^([A-Z]+x[0-9]+)(_ASAP7_75t_.*)$} $master -> base suffix
   set twin [dict get $::swap_map $base]$suffix
-  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $twin] $name]
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $twin] [instance_name $name]]
   connect_pins $inst $pins
   lappend ::added_cells $inst
   lappend ::added_flops $inst
