@@ -98,6 +98,17 @@ No whole sign-off was run.
      - 49,628
      - 50,134
 
+The first whole run of ``signoff/mlw_eco.toml`` on that layout failed
+``parasitics``: 128 of 52,092 loaded nets had no or partial parasitics at
+every corner, among them ``clknet_leaf_101_core_clk``, and ``power`` found no
+net of the name ``u_regs.u_core.drop_count\[22\]$_SDFF_PP0_``. The new flops
+had been created with bare brackets in their names, while the released
+registers carry them escaped, as the netlist reader stores them. The
+extraction wrote the bare names, which the timer reads as bus bits, so every
+pin of the new flops was missing from its net's parasitics. The stage now
+escapes the brackets of the names that it creates (commit b436dca). The cells,
+places and wires stayed the same.
+
 The whole ``core_clk`` tree came out about 0.8 ps later, which leaves the
 latest ``tx_fclk`` pin 2.3 ps under 350 ps in place of 3.2. The trunk nets keep
 their wires, and their capacitance rose by 0.3 to 2 fF, most likely by
