@@ -19,3 +19,23 @@ mlw,setup_slack_ns,0.010953
 mlw,synth_cells,42357
 mlw,timed_endpoints,46131
 mlw,wire_length_um,517054
+mlw_eco,bench_all_queues_payload_bits_per_cycle_64b,83.72
+mlw_eco,bench_commit_latency_core_cycles,8.98
+mlw_eco,bench_payload_bits_per_cycle_4k,122.71
+mlw_eco,bench_payload_bits_per_cycle_64b,83.12
+mlw_eco,bench_short_batch_payload_bits_per_cycle_4k,117.86
+mlw_eco,bench_short_batch_payload_bits_per_cycle_64b,16.13
+mlw_eco,cell_area_um2,7757.27
+mlw_eco,core_area_um2,38829.1
+mlw_eco,die_area_um2,39709.3
+mlw_eco,excepted_endpoints,4682
+mlw_eco,exceptions,16
+mlw_eco,hold_slack_ns,0.007485
+mlw_eco,max_delays_ns,5.8
+mlw_eco,multicycles,-1
+mlw_eco,period_ns,0.941
+mlw_eco,power_mw,130.032
+mlw_eco,setup_slack_ns,0.01095
+mlw_eco,synth_cells,42720
+mlw_eco,timed_endpoints,46267
+mlw_eco,wire_length_um,537673
