@@ -274,6 +274,13 @@ clocks: $(BUILD)/final/clocks_ss.rpt $(BUILD)/final/clocks_ff.rpt
 $(BUILD)/final/clocks_%.rpt: $(BUILD)/final/mlw.odb flow/clock_report.tcl
 	REPORT_STAGE=final REPORT_CORNER=$* $(call run_layout,flow/clock_report.tcl,$(BUILD)/final/clock_report_$*.log)
 
+# the same report on the ECO's layout
+.PHONY: eco-clocks
+eco-clocks: $(ECO_FINAL)/clocks_ss.rpt $(ECO_FINAL)/clocks_ff.rpt
+
+$(ECO_FINAL)/clocks_%.rpt: $(ECO_FINAL)/mlw.odb flow/clock_report.tcl
+	REPORT_STAGE=eco_function REPORT_CORNER=$* $(call run_layout,flow/clock_report.tcl,$(ECO_FINAL)/clock_report_$*.log)
+
 # hand-off views: abstract, a Liberty view for each mode and corner from that corner's sign-off
 # extraction, the netlists, parasitics and constraints, and the constraints of a top that holds the view
 .PHONY: handoff handoff-check handoff-tests lanes
