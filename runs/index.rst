@@ -150,3 +150,23 @@ typical-only SRAM views are estimates.
      - 0 (router)
      - 50,134
      - `functional ECO <eco_function.rst>`_
+   * - ECO configuration, first whole run
+     - e018fd3
+     - sign-off FAIL (parasitics: new flops' names with bare brackets), stopped
+     - not read
+     - not read
+     - not read
+     - -
+     - not read
+     - 50,134
+     - `functional ECO <eco_function.rst>`_
+   * - Release 1.1, clean checkout, release 1.0 and the ECO
+     - ed5ec96
+     - GDS of both, SIGNOFF PASS for mlw and mlw_eco, release run PASS, 0 of 13 steps failed
+     - +11.0 (TX)
+     - 0
+     - +23.2 SS, +7.5 FF
+     - none
+     - 0
+     - 50,134
+     - `release 1.1 <release_1_1.rst>`_
