@@ -11,18 +11,20 @@ M9. Its ports and registers are specified in the
 *Mamore-MLW ports and registers*, and its function, budgets and floorplan in
 the *Mamore-MLW specification*.
 
-Figures below come from the final layout of commit bef2e07, which
-``make signoff`` built from a clean checkout with the RTL still at commit
-7f0edf9. In that flow an ECO step retunes each TX lane's forwarded clock on
-the extracted routed layout. That layout passed the sign-off run of commit
-bef2e07. Each figure names the run or report that made it:
+Figures below come from the layout of release 1.1, the ECO's layout that
+``make signoff`` built from a clean checkout of commit ed5ec96 on top of
+release 1.0 (``runs/release_1_1.rst``). In the flow of release 1.0 an ECO
+step retunes each TX lane's forwarded clock on the extracted routed layout,
+and the ECO of release 1.1 leaves those lanes as they are. Each figure names
+the run or report that made it:
 
-* the sign-off run, the run of the sign-off command in that ``make signoff``,
+* the sign-off run, the run of ``signoff/mlw_eco.toml`` in that
+  ``make signoff``,
 * the own check, ``checks/targets.tcl`` on the same layout with the sign-off
   run's SS, TT and FF parasitics and the scan shift simulation
   ``checks/scan_chains.sh`` on its netlist, which the same ``make signoff``
   ran after the sign-off command,
-* the clock report, ``make clocks`` on the same layout with the flow's own
+* the clock report, ``make eco-clocks`` on the same layout with the flow's own
   extraction,
 * the lane table, ``make lanes`` from the sign-off run's SS and FF
   parasitics (section Lane timing),
@@ -31,6 +33,60 @@ bef2e07. Each figure names the run or report that made it:
 
 Another rebuild of the clock trees, or a change to the lane delays, will
 change every clock and lane figure.
+
+Release 1.1
+===========
+
+Release 1.1 adds one core register, DROP_COUNT at 0x020, which counts the
+completions that the commit tracker drops (*Mamore-MLW ports and registers*,
+section Registers). In release 1.0 the address answers ERROR. Nothing else
+changes for the chip. The ports, the pin shapes and their order, the outline,
+the placement of every released cell and the clock tree are those of release
+1.0, which the ECO's sign-off configuration checks against the released
+layout (``[frozen]`` in ``signoff/mlw_eco.toml``). The 34 new flops hang on
+``core_clk`` leaves and sit in scan chain 8, which grows from 764 to 798
+flops.
+
+The layout of release 1.1 is an ECO on the released database (``make
+eco-function``). It copies the cones of the registers that the change touches
+from the synthesized patched RTL, removes 598 released gates that no longer
+drive anything and adds 1,104 cells, 200 of them by repair of the new paths
+(``runs/eco_function.rst``). The chip takes the hand-off views of release 1.1
+(``make handoff``), which replace those of release 1.0 (``make handoff
+RELEASE=1.0``). The figures in this document are those of release 1.1 unless
+they name release 1.0, and the table below lists the figures that moved.
+
+.. list-table:: Figures that moved from release 1.0 to 1.1 (sign-off run and own check)
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - ``core_clk`` insertion at SS, earliest sink to latest ``tx_fclk`` pin
+     - 280.9 to 346.8 ps
+     - 281.7 to 347.7 ps
+   * - ``core_clk`` registers
+     - 9,937
+     - 9,971
+   * - Hold slack at SS, at FF
+     - +26.0, +7.4 ps
+     - +23.2, +7.5 ps
+   * - Recovery slack of ``core_rst_n`` at SS
+     - 551 ps
+     - 544 ps
+   * - Power at TT on the bench workload
+     - 129.9 mW
+     - 130.0 mW
+   * - Flops in scan chain 8
+     - 764
+     - 798
+   * - Placed standard cells
+     - 49,628
+     - 50,134
+
+Setup slack (+11.0 ps at SS, on ``tx1_data[24]``), the lane table, the pins,
+the outline and the supply pins are the same in both releases.
 
 Outline and pins
 ================
@@ -171,16 +227,16 @@ to it.
    * - ``core_clk``
      - west, y 126.108
      - 0.941 ns
-     - 280.9 to 346.8 (own check), mean 309.1 (sign-off run)
-     - 229.8
-     - 184.2
-     - 9,937 registers, 18 macros, 4 ``tx_fclk`` pins
+     - 281.7 to 347.7 (own check), mean 309.8 (sign-off run)
+     - 230.3
+     - 184.6
+     - 9,971 registers, 18 macros, 4 ``tx_fclk`` pins
    * - ``fabric_clk``
      - north, x 78.732
      - 2.5 ns
-     - mean 80.2 (sign-off run), 79.0 to 81.6 (clock report)
-     - 58.9
-     - 46.5
+     - mean 80.4 (sign-off run), 79.5 to 82.4 (clock report)
+     - 59.1
+     - 46.6
      - 84 registers
    * - ``rx_fclk[0]``
      - east, y 84.012
@@ -198,7 +254,7 @@ to it.
      - 201 registers
 
 The TT and FF means are from the sign-off run, and the sink counts from the
-clock report. The skew over the ``core_clk`` registers and macros is 41.1 ps
+clock report. The skew over the ``core_clk`` registers and macros is 40.3 ps
 at SS (own check). The west and north port budgets count from the mean
 arrival at the block's registers, so the chip adds the mean insertion above
 to the clock edge at the pin when it times the write cache and the fabric.
@@ -218,10 +274,10 @@ that lane's ``tx_fclk``. The PHY samples them at the next rising edge of
 that the same ``core_clk`` edge makes (multicycle 0 for setup and -1 for
 hold).
 
-At SS the forwarded clocks fall at their pins 342.6 to 346.8 ps after the
-``core_clk`` rising edge at its pin, with 4.2 ps between lanes (own check),
-and the launch flops see 281.2 to 288.2 ps (clock report). At FF the
-forwarded clocks fall 204.7 to 207.6 ps after it (clock report). The margin
+At SS the forwarded clocks fall at their pins 343.4 to 347.7 ps after the
+``core_clk`` rising edge at its pin, with 4.3 ps between lanes (own check),
+and the launch flops see 282.2 to 289.1 ps (clock report). At FF the
+forwarded clocks fall 205.3 to 208.2 ps after it (clock report). The margin
 of each lane against its window is in section Lane timing.
 
 RX local trees
@@ -285,7 +341,7 @@ software restores each queue's sequences only after that.
 
 The reset pins and ``phy_link_up`` have no port budget. They are bounded
 inside the block by a maximum delay of 800 ps to their synchronizers, and
-the recovery slack of ``core_rst_n`` is 551 ps at SS (sign-off run).
+the recovery slack of ``core_rst_n`` is 544 ps at SS (sign-off run).
 
 Power
 =====
@@ -319,7 +375,7 @@ with the VDD and VSS columns about 25 um apart. ``flow/power_sources.tcl``
      - 29.430, 78.030, 126.630
      - 24.030, 78.030, 126.630, 175.230, 223.830
 
-The block draws 129.9 mW at TT on the bench's workload, 101.3 mW of it in the
+The block draws 130.0 mW at TT on the bench's workload, 101.3 mW of it in the
 macros, which is about 186 mA at 0.7 V (sign-off run). The specification
 limits the static drop to 3% per rail (21 mV at 0.7 V), and the block's own
 share of it is the drop from these feed points. Because the drops of the
@@ -341,9 +397,9 @@ stay within the rest.
      - 0.92%, 6.5 mV
      - flush bank 0, 119.2, 9.6
    * - VSS
-     - 14.8 mV, 2.11%
-     - 70%
-     - 0.89%, 6.2 mV
+     - 14.8 mV, 2.12%
+     - 71%
+     - 0.88%, 6.2 mV
      - ingress FIFO bank 0, 10.2, 141.4
 
 These figures are estimates, because the macro power is only what the
@@ -380,7 +436,7 @@ half, so that both ends lie at the south edge.
      - ``core_clk``
      - 18.924 + 8.544 n
      - 23.196 + 8.544 n
-     - 764 each
+     - 764 each, 798 in chain 8
      - upright
    * - 12
      - ``core_clk``
@@ -407,7 +463,9 @@ half, so that both ends lie at the south edge.
      - 199
      - inverted
 
-The 16 chains hold 10,411 flops. The scan shift simulation
+The 16 chains hold 10,445 flops. The ECO of release 1.1 threaded its 34
+new flops into chain 8, between ``u_framer.header_seq[7]`` and
+``u_packer.line_queue[1]``. The scan shift simulation
 (``checks/scan_chains.sh``) on the final netlist passed through every chain.
 
 Outside test the chip must hold ``scan_en`` and ``scan_mode`` at 0, and must
@@ -521,7 +579,7 @@ The hand-off table gives, for each lane at SS and FF from extracted timing,
 the TX window margins and the RX setup and hold margins. It is made again
 whenever the clock trees or the lane delays change. The figures below are the
 lane table that ``make lanes`` wrote from the parasitics of the sign-off run
-of commit bef2e07. The late margin is the setup slack and the early margin
+of release 1.1. They equal those of release 1.0. The late margin is the setup slack and the early margin
 the hold slack of the lane's ports, both against the 60 ps window with the
 uncertainty and OCV of the constraints.
 
