@@ -244,8 +244,10 @@ the specification and what covers it. Bench runs are named by their
      - minor
      - Saturation is proved instead, by k-induction on the register core
        against the register text, and wrong copies (a counter that wraps,
-       among others) must fail the proof.
-     - ``make formal-drop``, ``make formal-drop-refute``
+       among others) must fail the proof. A unit bench of the register core
+       also drives two drops a cycle for 2\ :sup:`31` cycles into
+       saturation.
+     - ``make formal-drop``, ``make formal-drop-refute``, ``make eco-unit``
    * - R26
      - From the pins, the cycle in which a clearing write is performed is not
        fixed, so a bench cannot tell whether drops of that cycle were counted
