@@ -778,6 +778,168 @@ platform's default clock wire values (51 ohm/um) reads the upper tree at
 several times its extracted slew, so the own check uses the flow's values
 whenever it runs without a SPEF.
 
+Clock gating
+============
+
+Release 2.0 gates the clock of every register array and small SRAM that is
+written far less often than once a cycle. Releases 1.0 and 1.1 gate only the
+retain and pack banks (16 gates). The sign-off power run of release 1.0
+(commit bef2e07) gives 129.9 mW at TT on the workload. Of the 41.3 mW that
+the macros draw beyond the specification's fixed estimate, all is clock pin
+energy, which the platform views charge on every edge of a macro's clock
+whether or not the macro is enabled. Of the 15.5 mW in flops, almost all is
+clock pin power of the 10,423 flops that run on the free ``core_clk``. The
+aim of release 2.0 is at most 117.0 mW on the same workload, with the
+function of release 1.1 unchanged in every cycle.
+
+Every gate is an ``mlw_clock_gate`` (``ICGx1`` latch and AND), placed in the
+RTL beside the registers or macro that it clocks. Its enable is captured
+while the clock is low, so the gated clock cannot glitch, and its test
+enable is ``scan_en``, so every gate is open while the chains shift.
+
+Enable rule. A gate's enable is the OR of the write conditions of every
+register behind it, and the registers keep their own write condition as
+well. A register behind a gate is therefore loaded exactly when it was
+loaded without the gate, and the enable needs only to be true in every cycle
+in which one of them is loaded. Where a register has a synchronous reset,
+the reset term is part of its write condition, so the gate is open for the
+whole reset. A macro behind a gate keeps its own enable pins, and the gate's
+enable is the macro's chip enable (``ce``) or port enable (``wen``, ``ren``).
+A macro that is not enabled neither writes nor changes its read data in the
+project's models, so a clock edge that the gate removes changes nothing.
+
+.. list-table:: Clock gates of release 2.0
+   :header-rows: 1
+   :widths: 22 26 8 26 18
+
+   * - Gate
+     - Registers or macro behind it
+     - Sinks
+     - Enable
+     - Expected saving (mW)
+   * - ``u_ingress`` FIFO bank k write and read, k = 0, 1 (4 gates)
+     - ``fakeregfile_64x64`` ``wclk`` and ``rclk``
+     - 1 each
+     - ``fifo_wen``, and the bank's read enable
+     - 0.9 (both enables are high in 92% of the workload's cycles)
+   * - ``u_commit`` flush bank k (2 gates)
+     - ``fakeram7_64x28``
+     - 1 each
+     - the bank's ``ce``
+     - 5.5
+   * - ``u_queue_table`` descriptor bank k (2 gates)
+     - ``fakeram_32x46``
+     - 1 each
+     - the bank's ``ce``
+     - 2.7 for bank 0. Bank 1 is read by the idle scanner in every free
+       cycle, so its gate is almost always open and saves nothing.
+   * - ``u_framer`` tag group g, g = 0 to 7 (8 gates)
+     - ``tag_entry`` 16g to 16g + 15, 21 bits each
+     - 336
+     - ``line_accept`` and ``drain_position[6:4]`` = g
+     - 3.4
+   * - ``u_framer`` batch half h, h = 0, 1 (2 gates)
+     - ``batch_entry`` 8h to 8h + 7, 44 bits each
+     - 352
+     - ``batch_push`` and ``batch_write[3]`` = h
+     - 0.9
+   * - ``u_framer`` header tag (1 gate)
+     - ``tag_group``, ``tag_group_select``
+     - 171
+     - ``fetch_start``
+     - 0.2
+   * - ``u_ingress`` sideband group g, g = 0 to 7 (8 gates)
+     - ``side_entries`` 8g to 8g + 7, 10 bits each
+     - 80
+     - ``fifo_wen`` and ``write_pointer[5:3]`` = g
+     - 0.7
+   * - ``u_ingress`` append sequence (1 gate)
+     - ``next_seq`` of every queue
+     - 288
+     - reset, ``seq_write`` or ``seq_take``
+     - 0.3
+   * - ``u_packer`` slot records s, s = 0 to 3 (4 gates)
+     - ``entry_queue``, ``entry_seq``, ``entry_fill``, ``entry_batch_end``,
+       ``entry_batch_seq`` of slots 4s to 4s + 3
+     - about 212
+     - ``align_close_first`` with ``align_slot_first[3:2]`` = s, or
+       ``align_close_second`` with ``align_slot_second[3:2]`` = s
+     - 1.0
+   * - ``u_packer`` line sequence (1 gate)
+     - ``next_line_seq`` of every queue
+     - 288
+     - reset, ``align_close_first`` or ``line_seq_write``
+     - 0.35
+   * - ``u_commit`` committed sequence (1 gate)
+     - ``committed_seq`` of every queue
+     - 288
+     - reset, or any queue's register write, record take or entry take
+     - 0.4
+   * - ``u_commit`` pending record (1 gate)
+     - ``record_seq``, ``record_pos`` of every queue
+     - 360
+     - any queue's ``drain_hit``
+     - 0.45
+
+The 35 new gates hold about 5,900 flops and 8 macros. The expected savings
+add up to about 16.8 mW, from the 1.0 run's power of each group less the
+share of cycles in which its gate is open, which comes from the same run's
+activity. The gates themselves and the tree below them take a little of it
+back. Registers written in most cycles stay on the free clock: the gearbox
+store, the TX flight and launch registers, the idle counters, which count
+every cycle, the RX capture and crossing FIFOs on ``rx_fclk``, and the
+pipeline registers between the units.
+
+Reset. The arrays behind the tag, batch, sideband, slot-record and header
+tag gates have no reset, and their contents are not read before they are
+written, as in release 1.1. The gates of the sequence registers are open
+while ``rst_n`` is low, so those registers take their reset value on the
+same edges as before. A gate's latch is unknown until the clock's first low
+phase with a known enable. The enables must be functions of registers with
+a reset and of ports only, so that every latch is known from the first low
+phase during reset and no gated clock is unknown after it.
+
+Scan. In shift, ``scan_en`` opens every gate, so each chain shifts through
+the gated flops exactly as through the others. In capture a gated flop
+captures only when its functional enable is true, which the chains' test
+patterns must set up, as for the retain and pack banks. Scan capture is not
+timed, as before.
+
+Mode changes. ``scan_en`` and the functional enables reach the gate's latch
+only while the clock is low, so a change of mode or enable during the high
+phase takes effect at the next rising edge and cannot shorten a pulse.
+
+Enable timing. The gate's clock pin sits one gate and one subtree level
+above its flops, so it arrives about 40 to 70 ps before them at SS, and an
+enable path launched from a flop has a period less that difference to reach
+the latch. The enables are short functions of registered controls
+(``line_accept``, ``fetch_start``, ``fifo_wen``, pointer bits), so they fit.
+Setup and hold on every gate's enable and test enable are timed as gating
+checks in both modes and at both corners; hold at FF is easy, since the
+enable is launched after the gate's clock edge. The flow reports the worst
+enable slack of every gate after the tree and after routing.
+
+Clock tree. The tree builder treats each gate's clock pin as a sink of the
+upper tree and builds a subtree below the gate from the gate's own sinks, so
+that no leaf cluster mixes gated and free flops and every leaf buffer behind a
+gate stops with it. The builder balances each gated branch against the free
+ones from the subtree's own insertion delay. The tree's power follows from
+where its buffers toggle. The 467 buffers of the 1.0 tree draw about 6 mW,
+nearly all of it in the leaf level, and after the change about 55% of the
+leaf buffers sit behind a gate. Leaf clusters keep the size that the builder
+gives at the 40 ps slew aim, and the cell list stays BUFx4 to BUFx12, so that
+a small gated cluster gets a small driver. The root padding, the early-sink
+buffers and the TX lane branches of releases 1.0 and 1.1 are kept, and the
+insertion window of 280 to 350 ps at SS and the 80 ps skew limit hold for
+every sink behind a gate as for the free ones. The clock-path slew limit
+holds at every gate's pins. The clock power of each run is read by class
+(gates, tree buffers, flops, macros and logic) from the sign-off power
+table by an own script (``make power-classes``).
+
+Share of flops behind a gate. An own script counts the ``core_clk`` flops
+whose clock pin is reached through a gate, before and after the change
+(``make gated-share``), and prints the count by gate.
+
 Timing budgets
 ==============
 
@@ -1495,6 +1657,73 @@ files and the sign-off settings (5 mW for each ``fakeram_256x128``, 2 mW for
 each other macro) state, because the macros are not characterized, and the
 switching activity comes from a simulation without cell delays, so glitch
 power is left out.
+
+Spare cells
+===========
+
+From release 2.0 the layout carries spare cells, so that a later functional
+change can be made by rewiring metal alone. They are placed in clusters of 21
+cells, each from one of these masters:
+
+.. list-table:: Contents of one spare cluster
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - Cell
+     - Count
+     - Use
+   * - ``INVx2``
+     - 3
+     - inversion, small buffering
+   * - ``BUFx4``
+     - 2
+     - buffering, hold delay
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - two-input logic
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``
+     - 2 each
+     - complex logic
+   * - ``OAI22x1``
+     - 1
+     - complex logic
+   * - ``AO22x1``
+     - 1
+     - 2:1 selection with an inverter on the select, since the library has
+       no mux cell
+   * - ``DFFHQNx1``
+     - 2
+     - a new register
+   * - ``TIELOx1``
+     - 1
+     - ties the cluster's inputs
+   * - ``TIEHIx1``
+     - 1
+     - a constant 1 for the change
+
+Count. 24 clusters of 21 cells make 504 cells, about 1% of the placed
+cells, and 48 spare flops. They are counted in the placed cells.
+
+Placement rule. The clusters follow the logic. After global placement the
+core is cut into a grid of 4 columns and 6 rows of tiles, the standard cells
+in each tile are counted, and the 24 clusters are shared out over the tiles
+in proportion to those counts (largest remainder first). Each cluster is
+placed at the mean position of the cells of its tile, where several clusters
+fall in one tile, spread along its row through that point, and the detailed
+placer then finds legal sites near that spot.
+
+Ties. Every input of a spare gate and the data input of every spare flop is
+tied to the cluster's ``TIELOx1``, and every output is left open. The
+combinational spares and the tie cells are marked dont_touch, so that repair
+neither removes nor resizes them.
+
+Spare flops. A spare flop's clock pin is joined to ``core_clk`` before the
+tree is built, so the builder clocks it like any other sink and a change
+that uses it needs no new clock wiring. The flops are plain ``DFFHQNx1``,
+not scan flops, and are kept out of the chains; the own scan check lists
+them by name as spare flops instead of skipping them. They are left free
+for the tree builder, which stops on a dont_touch sink. At the workload the
+48 flops draw about 0.07 mW of clock power.
 
 RTL freeze
 ==========
