@@ -330,8 +330,13 @@ foreach inst [$block getInsts] {
         set excluded 1
       }
     }
+    foreach pattern $spare_flops {
+      if {[string match $pattern [$inst getName]]} {
+        set excluded 1
+      }
+    }
     if {!$excluded} {
-      fail "[$inst getName] is a plain $master outside the reset synchronizers"
+      fail "[$inst getName] is a plain $master outside the reset synchronizers and spare cells"
     }
   }
 }

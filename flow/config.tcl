@@ -93,3 +93,12 @@ set synchronizer_first_stage {*_sync.stage1*}
 # placement
 set place_density 0.55
 set thread_count 8
+
+# spare clusters; release 1.0 has none
+set spare_clusters 0
+set spare_flops {}
+
+# a later release's settings, given by the build
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}

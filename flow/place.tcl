@@ -29,6 +29,10 @@ foreach inst [$block getInsts] {
   }
 }
 
+if {$spare_clusters > 0} {
+  source flow/spares.tcl
+}
+
 # slew, load and fanout; scan_en is held by case analysis and gets its tree here
 estimate_parasitics -placement
 repair_design -case_ports
