@@ -26,7 +26,11 @@ LEF_FILES := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DHLx* DLLx* SDF*
 
 export NUM_QUEUES PLATFORM_DIR LIB_FILES LEF_FILES TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE_CELLS
+# a later release's flow settings, sourced after flow/config.tcl
+FLOW_SETTINGS ?=
+
 export RTL_FILES := $(RTL)
+export FLOW_SETTINGS
 export SDC_FILE := $(SDC_FUNC)
 export BUILD_DIR := $(BUILD)
 
@@ -44,7 +48,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-FLOW_COMMON := flow/config.tcl flow/setup.tcl flow/rc.tcl
+FLOW_COMMON := flow/config.tcl flow/setup.tcl flow/rc.tcl $(FLOW_SETTINGS)
 
 # synthesis
 synth: $(BUILD)/synth/mlw.v
@@ -77,7 +81,7 @@ power-sources: $(BUILD)/floorplan/mlw.odb
 # global placement, chain stitching, repair and legal placement
 place: $(BUILD)/place/mlw.odb
 
-PLACE_SCRIPTS := $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/report_units.tcl flow/check_place.tcl
+PLACE_SCRIPTS := $(FLOW_COMMON) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/report_units.tcl flow/check_place.tcl
 
 $(BUILD)/stamps/place: FORCE $(BUILD)/floorplan/mlw.odb
 	$(call stamp,$(BUILD)/floorplan/mlw.odb $(PLACE_SCRIPTS) $(SDC_FUNC) $(SDC_SHIFT),)
@@ -267,6 +271,60 @@ $(ECO_FUNCTION)/mlw.gds: $(ECO_FUNCTION)/mlw.odb flow/stream_gds.py
 
 $(ECO_FUNCTION)/mlw.png: $(ECO_FUNCTION)/mlw.odb flow/picture.tcl
 	PICTURE_STAGE=eco_function $(call run_picture,flow/picture.tcl,$(ECO_FUNCTION)/picture.log)
+
+# release 2.0: release 1.1's function with clock gates, on a layout of its own with spare cells; its RTL
+# is release 1.1's patched copy with the clock gating patch on top, and every stage of the flow runs
+# again in a build folder of its own
+V2_BUILD ?= build/mlw_v2
+V2_SRC := $(V2_BUILD)/src
+V2_PATCHES := $(ECO_PATCHES) v2/clock_gating.patch
+V2_MAKE = $(MAKE) --no-print-directory BUILD=$(V2_BUILD) RTL_DIR=$(V2_SRC)/rtl FLOW_SETTINGS=flow/config_v2.tcl
+
+.PHONY: v2 v2-src v2-synth v2-floorplan v2-place v2-check v2-cts v2-route v2-eco v2-final v2-gds v2-clocks v2-equiv
+
+v2-src: $(V2_SRC)/applied
+
+$(V2_BUILD)/stamps/src: FORCE
+	$(call stamp,$(V2_PATCHES) $(ECO_SOURCES),)
+
+$(V2_SRC)/applied: $(V2_BUILD)/stamps/src
+	rm -rf $(V2_SRC)
+	mkdir -p $(V2_SRC)
+	cp -r rtl tb model $(V2_SRC)/
+	for patch in $(V2_PATCHES); do patch -d $(V2_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+v2-synth v2-floorplan v2-place v2-check v2-cts v2-route v2-eco v2-final v2-gds v2-clocks v2-equiv: v2-%: $(V2_SRC)/applied
+	$(V2_MAKE) $*
+
+v2: v2-gds $(V2_SRC)/applied
+	$(V2_MAKE) $(V2_BUILD)/final/mlw.png
+
+# release 2.0 beside release 1.1 in lockstep under the release 1.1 bench and its runs: the bench
+# judges release 2.0's outputs, and every output bit of the two copies is compared after every
+# clock edge; a run passes only with the bench's pass and no difference
+V2_LOCKSTEP := $(V2_BUILD)/lockstep
+V2_BENCH := $(addprefix $(V2_SRC)/,model/mlw_ref_pkg.sv tb/mlw_bench_pkg.sv tb/mlw_append_driver.sv \
+  tb/mlw_ahb_master.sv tb/mlw_link_partner.sv tb/mlw_commit_monitor.sv tb/mlw_tb.sv)
+V2_RUNS := workload "random seed=1" "random seed=2" all_queues short_batches "retrain seed=3" \
+  "core_reset seed=4" "fabric_reset seed=5" "reset_min seed=6" registers "wrap seed=7" "idle seed=8"
+LOCKSTEP_JOBS ?= 4
+# a copy of release 2.0 whose design differs can stand in, to see the comparison fail
+LOCKSTEP_DESIGN ?= $(V2_SRC)/rtl
+
+.PHONY: v2-lockstep
+v2-lockstep: $(V2_SRC)/applied $(ECO_SRC)/applied checks/lockstep.py
+	rm -rf $(V2_LOCKSTEP)
+	python3 checks/lockstep.py --reference $(ECO_SRC)/rtl --design $(LOCKSTEP_DESIGN) --out $(V2_LOCKSTEP)/rtl
+	@printf '%s\n' $(V2_RUNS) | xargs -P $(LOCKSTEP_JOBS) -I RUN sh -c '\
+	  log=$(V2_LOCKSTEP)/$$(echo RUN | tr " =" "__").log; \
+	  $(SIMULATE) mlw_tb $$(cat $(V2_LOCKSTEP)/rtl/files.txt) sim/macros/*.sv sim/cells/*.sv $(V2_BENCH) \
+	    +test=$$(echo RUN | sed "s/ / +/") > $$log 2>&1; \
+	  if [ $$? -eq 0 ] && grep -q "^BENCH PASS" $$log && grep -q "^lockstep: 0 output differences" $$log; then \
+	    echo "PASS lockstep RUN"; else echo "FAIL lockstep RUN: $$(grep -m1 -E "lockstep:|Error|FAIL" $$log)"; fi' \
+	  | tee $(V2_LOCKSTEP)/summary.txt
+	@! grep -q '^FAIL' $(V2_LOCKSTEP)/summary.txt
+	@test $$(grep -c '^PASS' $(V2_LOCKSTEP)/summary.txt) -eq 12
 
 # clock latency, slew and the lane windows, one corner a session
 clocks: $(BUILD)/final/clocks_ss.rpt $(BUILD)/final/clocks_ff.rpt
@@ -507,7 +565,9 @@ clean:
 # continuous integration
 CI_OUT ?= build/ci
 CI_CORES ?= 8
-CI_STEPS := ci-function ci-eco-function ci-eco-checks ci-flow equiv ci-early check
+# release 2.0 gets the whole set; releases 1.0 and 1.1 keep lock, design and bench, and 1.1 its unit
+# bench and proof, to stay near the 20-minute aim
+CI_STEPS := ci-function ci-eco-function ci-eco-checks ci-v2-function v2-lockstep ci-v2-flow v2-equiv ci-v2-early v2-check
 
 include tools/equiv.mk
 include checks/exceptions.mk
@@ -527,7 +587,7 @@ ci:
 	test $$failed -eq 0
 
 ci-function:
-	signoff run signoff/mlw.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
+	signoff run signoff/mlw.toml -j $(CI_CORES) --only lock,design,bench --out $(CI_OUT)/function
 
 # release 1.1's function on the patched copy
 ci-eco-function: $(ECO_SRC)/applied
@@ -542,3 +602,15 @@ ci-flow:
 
 ci-early: $(BUILD)/place/mlw.odb
 	signoff run signoff/mlw.toml -j $(CI_CORES) --early $(BUILD)/place/mlw.def --out $(CI_OUT)/early
+
+# release 2.0: function on its patched copy, its flow through placement, the placed netlist's proof
+# against its RTL, the early sign-off of the placed design and the floorplan and scan check
+ci-v2-function: $(V2_SRC)/applied
+	signoff run signoff/mlw_v2.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/v2_function
+
+ci-v2-flow: $(V2_SRC)/applied
+	$(V2_MAKE) synth floorplan place
+
+ci-v2-early: $(V2_SRC)/applied
+	$(V2_MAKE) $(V2_BUILD)/place/mlw.odb
+	signoff run signoff/mlw_v2.toml -j $(CI_CORES) --early $(V2_BUILD)/place/mlw.def --out $(CI_OUT)/v2_early

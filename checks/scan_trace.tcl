@@ -79,8 +79,10 @@ for {set chain 0} {$chain < 16} {incr chain} {
   lappend inverts $inverted
 }
 
-# flops outside every chain, where only the reset synchronizers' own flops belong
+# flops outside every chain, where only the reset synchronizers' own flops belong, and the spare
+# flops, which are named one by one
 set outside 0
+set spares 0
 foreach cell [all_registers -cells -edge_triggered] {
   set name [get_full_name $cell]
   if {[dict exists $chained $name] || [get_property [get_lib_cells -of_objects $cell] is_memory]} {
@@ -89,10 +91,16 @@ foreach cell [all_registers -cells -edge_triggered] {
   if {[llength [get_pins -quiet -of_objects $cell -filter "lib_pin_name == RESETN"]]} {
     continue
   }
+  if {[string match "spare_*" $name]} {
+    puts "spare flop outside the chains: $name"
+    incr spares
+    continue
+  }
   if {[incr outside] <= 10} {
     puts "not in a chain: $name"
   }
 }
+puts "spare flops outside the chains: $spares"
 puts "flops outside the chains, asynchronous resets aside: $outside"
 
 set file [open $env(CHAINS) w]
