@@ -3,10 +3,14 @@ name = "mlw_v2"
 design = "v2/design.json"
 patience = 3
 
+# a trial layout of release 2.0 can be judged from a folder of its own (-D build=...)
+[vars]
+build = "build/mlw_v2"
+
 [files]
-synth = "build/mlw_v2/synth/mlw.v"
-def = "build/mlw_v2/final/mlw.def"
-gds = "build/mlw_v2/final/mlw.gds"
+synth = "$build/synth/mlw.v"
+def = "$build/final/mlw.def"
+gds = "$build/final/mlw.gds"
 
 [[mode]]
 name = "func"
