@@ -277,7 +277,7 @@ $(ECO_FUNCTION)/mlw.png: $(ECO_FUNCTION)/mlw.odb flow/picture.tcl
 # again in a build folder of its own
 V2_BUILD ?= build/mlw_v2
 V2_SRC := $(V2_BUILD)/src
-V2_PATCHES := $(ECO_PATCHES) v2/clock_gating.patch
+V2_PATCHES := $(ECO_PATCHES) v2/crc_terms.patch v2/clock_gating.patch
 V2_MAKE = $(MAKE) --no-print-directory BUILD=$(V2_BUILD) RTL_DIR=$(V2_SRC)/rtl FLOW_SETTINGS=flow/config_v2.tcl
 
 .PHONY: v2 v2-src v2-synth v2-floorplan v2-place v2-check v2-cts v2-route v2-eco v2-final v2-gds v2-clocks v2-equiv
