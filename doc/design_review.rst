@@ -8,7 +8,10 @@ R1 to R17 are the faults found in the plan. R18 to R23 were found later by
 working the flush and commit rules through wrap-around, resets and sustained
 short batches. R24 to R28 were found in the same kind of review of the
 release 1.1 change, the DROP_COUNT register, given only the requirements,
-the plan, the register text and the RTL patch. Each row gives the failing case, its severity, the fix now in
+the plan, the register text and the RTL patch. R29 to R36 were found in the
+review of the release 2.0 plan for clock gating and spare cells, before any
+RTL was changed, given the requirements, the plan, the RTL and the power and
+timing of the release 1.1 layout. Each row gives the failing case, its severity, the fix now in
 the specification and what covers it. Bench runs are named by their
 ``+test`` argument and the models by their files, which ``make model`` runs.
 
@@ -275,3 +278,71 @@ the specification and what covers it. Bench runs are named by their
      - The regions table says where the core half lies. The new path is
        registered at the tracker anyway.
      - the ECO stage's timing on the extracted layout
+   * - R29
+     - The committed-sequence gate's exact enable (the OR of every queue's
+       take and register write) comes from the tracker's longest path and
+       arrives at about 1146 ps at SS on the 1.1 layout, while the gate's
+       clock leads its flops and its own setup is 58 ps, so the enable
+       misses setup.
+     - serious
+     - The gate opens on reset, ``seq_write`` or ``data_valid``, all
+       registered. Every take needs ``data_valid``, so every load is
+       covered. The tag and batch gates take ``line_valid`` in place of
+       ``line_accept`` for the same reason.
+     - sign-off gating checks at SS, ``make v2-lockstep``
+   * - R30
+     - A gate over 288 to 360 flops needs a subtree of two levels below it,
+       which puts its flops at about 363 ps, over the 350 ps limit, and the
+       plan's 40 to 70 ps lead of the gate over its flops is too small.
+     - serious
+     - Each gate clocks one entry, slot, queue or pair of small entries (32
+       to 55 flops), 159 gates in all. A trial with 64 such gates put their
+       flops at 303 to 335 ps.
+     - ``make v2-clocks``, ``checks/targets.sh`` on the release 2.0 layout
+   * - R31
+     - Nothing checked that release 2.0's outputs equal release 1.1's in
+       every cycle. A committed-sequence gate without ``seq_write`` leaves a
+       NEXT_SEQ write unseen until the next take, which the bench sees only
+       if it reads that queue in the window.
+     - moderate
+     - A lockstep bench runs release 2.0 beside release 1.1 under every run
+       of the release 1.1 bench and compares every output bit after every
+       clock edge. With ``seq_write`` left out of that enable it fails four
+       runs.
+     - ``make v2-lockstep``
+   * - R32
+     - The plan said that the gates' test enables are timed, but
+       ``scan_en`` is held by case analysis in both modes, so no gating
+       check on it exists.
+     - minor
+     - The plan says that ``scan_en`` is static within each mode and is
+       changed only while the clocks are low or stopped.
+     - none, untimed by design
+   * - R33
+     - The table's sinks add up to 6,275 flops, not about 5,900, and 2.3 mW
+       of the macros' 41.3 mW is leakage, not clock energy.
+     - minor
+     - Figures corrected.
+     - ``make gated-share``, ``make power-classes``
+   * - R34
+     - Descriptor bank 1 is read by the idle scanner in 99.998% of cycles,
+       so its gate would save nothing and add a gate to the tree.
+     - minor
+     - Bank 1 stays on the free clock.
+     - ``make gated-share``
+   * - R35
+     - Two tiles' mean positions lie on ingress FIFO bank 1's halo and on
+       descriptor bank 1, so 42 spare cells would start on a macro and be
+       legalized far away.
+     - minor
+     - A spot on a macro or its keep-out moves to its nearest edge before
+       legalization.
+     - the placement stage's spare report
+   * - R36
+     - The spares serve no function and are absent from the synthesized
+       netlist, and the plan gave neither their reason nor how sign-off
+       treats them.
+     - minor
+     - The plan gives the reason (changes in metal alone) and lists the
+       entries that the first sign-off run with spares needs.
+     - the sign-off run of the release 2.0 layout

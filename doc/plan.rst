@@ -785,12 +785,12 @@ Release 2.0 gates the clock of every register array and small SRAM that is
 written far less often than once a cycle. Releases 1.0 and 1.1 gate only the
 retain and pack banks (16 gates). The sign-off power run of release 1.0
 (commit bef2e07) gives 129.9 mW at TT on the workload. Of the 41.3 mW that
-the macros draw beyond the specification's fixed estimate, all is clock pin
-energy, which the platform views charge on every edge of a macro's clock
-whether or not the macro is enabled. Of the 15.5 mW in flops, almost all is
-clock pin power of the 10,423 flops that run on the free ``core_clk``. The
-aim of release 2.0 is at most 117.0 mW on the same workload, with the
-function of release 1.1 unchanged in every cycle.
+the macros draw beyond the specification's fixed estimate, 39.0 mW is clock
+pin energy, which the platform views charge on every edge of a macro's clock
+whether or not the macro is enabled, and 2.3 mW is leakage. Of the 15.5 mW
+in flops, almost all is clock pin power of the 10,423 flops that run on the
+free ``core_clk``. The aim of release 2.0 is at most 117.0 mW on the same
+workload, with the function of release 1.1 unchanged in every cycle.
 
 Every gate is an ``mlw_clock_gate`` (``ICGx1`` latch and AND), placed in the
 RTL beside the registers or macro that it clocks. Its enable is captured
@@ -798,143 +798,180 @@ while the clock is low, so the gated clock cannot glitch, and its test
 enable is ``scan_en``, so every gate is open while the chains shift.
 
 Enable rule. A gate's enable is the OR of the write conditions of every
-register behind it, and the registers keep their own write condition as
-well. A register behind a gate is therefore loaded exactly when it was
-loaded without the gate, and the enable needs only to be true in every cycle
-in which one of them is loaded. Where a register has a synchronous reset,
-the reset term is part of its write condition, so the gate is open for the
-whole reset. A macro behind a gate keeps its own enable pins, and the gate's
-enable is the macro's chip enable (``ce``) or port enable (``wen``, ``ren``).
-A macro that is not enabled neither writes nor changes its read data in the
-project's models, so a clock edge that the gate removes changes nothing.
+register behind it, or a stated superset, and the registers keep their own
+write condition as well. A register behind a gate is therefore loaded
+exactly when it was loaded without the gate, and the enable needs only to be
+true in every cycle in which one of them is loaded. Where a register has a
+synchronous reset, the reset term is part of its write condition, so the gate
+is open for the whole reset. A macro behind a gate keeps its own enable pins,
+and the gate's enable is the macro's chip enable (``ce``) or port enable
+(``wen``, ``ren``). A macro that is not enabled neither writes nor changes
+its read data in the project's models, so a clock edge that the gate removes
+changes nothing.
+
+Gate size. Each gate clocks one array entry, slot or queue, or a pair of
+small entries, so 32 to 55 flops, or one macro clock pin. A gate over
+hundreds of flops would stop fewer flops per cycle and need a subtree of
+two or more levels below it, which on the 1.1 layout would put its flops at
+about 363 ps, over the limit. Groups follow the arrays' own structure, whose
+flops the placer keeps together because they share their read multiplexers.
 
 .. list-table:: Clock gates of release 2.0
    :header-rows: 1
    :widths: 22 26 8 26 18
 
-   * - Gate
-     - Registers or macro behind it
-     - Sinks
+   * - Gates
+     - Registers or macro behind each
+     - Sinks each
      - Enable
      - Expected saving (mW)
-   * - ``u_ingress`` FIFO bank k write and read, k = 0, 1 (4 gates)
-     - ``fakeregfile_64x64`` ``wclk`` and ``rclk``
-     - 1 each
-     - ``fifo_wen``, and the bank's read enable
+   * - ``u_ingress`` FIFO bank k write and read, k = 0, 1 (4)
+     - ``fakeregfile_64x64`` ``wclk`` or ``rclk``
+     - 1
+     - the bank's ``wen`` or ``ren``
      - 0.9 (both enables are high in 92% of the workload's cycles)
-   * - ``u_commit`` flush bank k (2 gates)
+   * - ``u_commit`` flush bank k (2)
      - ``fakeram7_64x28``
-     - 1 each
+     - 1
      - the bank's ``ce``
      - 5.5
-   * - ``u_queue_table`` descriptor bank k (2 gates)
+   * - ``u_queue_table`` descriptor bank 0 (1)
      - ``fakeram_32x46``
-     - 1 each
+     - 1
      - the bank's ``ce``
-     - 2.7 for bank 0. Bank 1 is read by the idle scanner in every free
-       cycle, so its gate is almost always open and saves nothing.
-   * - ``u_framer`` tag group g, g = 0 to 7 (8 gates)
-     - ``tag_entry`` 16g to 16g + 15, 21 bits each
-     - 336
-     - ``line_accept`` and ``drain_position[6:4]`` = g
-     - 3.4
-   * - ``u_framer`` batch half h, h = 0, 1 (2 gates)
-     - ``batch_entry`` 8h to 8h + 7, 44 bits each
-     - 352
-     - ``batch_push`` and ``batch_write[3]`` = h
+     - 2.7
+   * - ``u_framer`` tag pair k, k = 0 to 63 (64)
+     - ``tag_entry`` 2k and 2k + 1, 21 bits each
+     - 42
+     - ``line_valid`` and ``drain_position[6:1]`` = k (a superset, see
+       below)
+     - 3.5
+   * - ``u_framer`` batch entry e, e = 0 to 15 (16)
+     - ``batch_entry`` e, 44 bits
+     - 44
+     - ``line_valid``, ``line_batch_end`` and ``batch_write`` = e (a
+       superset)
      - 0.9
-   * - ``u_framer`` header tag (1 gate)
-     - ``tag_group``, ``tag_group_select``
-     - 171
+   * - ``u_framer`` header tag j, j = 0 to 3 (4)
+     - ``tag_group`` 2j and 2j + 1, and ``tag_group_select`` at j = 0
+     - 42 to 45
      - ``fetch_start``
      - 0.2
-   * - ``u_ingress`` sideband group g, g = 0 to 7 (8 gates)
-     - ``side_entries`` 8g to 8g + 7, 10 bits each
-     - 80
-     - ``fifo_wen`` and ``write_pointer[5:3]`` = g
-     - 0.7
-   * - ``u_ingress`` append sequence (1 gate)
-     - ``next_seq`` of every queue
-     - 288
-     - reset, ``seq_write`` or ``seq_take``
-     - 0.3
-   * - ``u_packer`` slot records s, s = 0 to 3 (4 gates)
-     - ``entry_queue``, ``entry_seq``, ``entry_fill``, ``entry_batch_end``,
-       ``entry_batch_seq`` of slots 4s to 4s + 3
-     - about 212
-     - ``align_close_first`` with ``align_slot_first[3:2]`` = s, or
-       ``align_close_second`` with ``align_slot_second[3:2]`` = s
-     - 1.0
-   * - ``u_packer`` line sequence (1 gate)
-     - ``next_line_seq`` of every queue
-     - 288
-     - reset, ``align_close_first`` or ``line_seq_write``
-     - 0.35
-   * - ``u_commit`` committed sequence (1 gate)
-     - ``committed_seq`` of every queue
-     - 288
-     - reset, or any queue's register write, record take or entry take
+   * - ``u_ingress`` sideband k, k = 0 to 15 (16)
+     - ``side_entries`` 4k to 4k + 3, 10 bits each
+     - 40
+     - ``fifo_wen`` and ``write_pointer[5:2]`` = k
+     - 0.8
+   * - ``u_ingress`` append sequence q (9)
+     - ``next_seq`` of queue q
+     - 32
+     - reset, ``seq_write`` to queue q, or ``seq_take`` of queue q
      - 0.4
-   * - ``u_commit`` pending record (1 gate)
-     - ``record_seq``, ``record_pos`` of every queue
-     - 360
-     - any queue's ``drain_hit``
-     - 0.45
+   * - ``u_packer`` slot record s, s = 0 to 15 (16)
+     - ``entry_queue``, ``entry_seq``, ``entry_fill``, ``entry_batch_end``,
+       ``entry_batch_seq`` of slot s
+     - about 53
+     - ``align_close_first`` with ``align_slot_first`` = s, or
+       ``align_close_second`` with ``align_slot_second`` = s
+     - 1.1
+   * - ``u_packer`` line sequence q (9)
+     - ``next_line_seq`` of queue q
+     - 32
+     - reset, ``align_close_first`` of queue q, or ``line_seq_write`` to
+       queue q
+     - 0.4
+   * - ``u_commit`` committed sequence q (9)
+     - ``committed_seq`` of queue q
+     - 32
+     - reset, ``seq_write`` or ``data_valid`` (a superset, see below)
+     - 0.4
+   * - ``u_commit`` pending record q (9)
+     - ``record_seq`` and ``record_pos`` of queue q
+     - 40
+     - ``drain_hit`` of queue q
+     - 0.5
 
-The 35 new gates hold about 5,900 flops and 8 macros. The expected savings
-add up to about 16.8 mW, from the 1.0 run's power of each group less the
-share of cycles in which its gate is open, which comes from the same run's
-activity. The gates themselves and the tree below them take a little of it
-back. Registers written in most cycles stay on the free clock: the gearbox
-store, the TX flight and launch registers, the idle counters, which count
-every cycle, the RX capture and crossing FIFOs on ``rx_fclk``, and the
-pipeline registers between the units.
+The 159 new gates hold 6,275 flops and 7 macro clock pins. The expected
+savings add up to about 17 mW, from the 1.0 run's power of each group less
+the share of cycles in which its gate is open, which comes from the same
+run's activity. The gates themselves take a little of it back, and the leaf
+buffers that the gates replace give some more. Descriptor bank 1 stays on the
+free clock, because the idle scanner reads it in every cycle that nothing
+else uses it (its ``ce`` is high in 99.998% of the workload's cycles), so a
+gate there would save nothing. Registers written in most cycles stay on the
+free clock as well: the gearbox store, the TX flight and launch registers,
+the idle counters, which count every cycle, the RX capture and crossing
+FIFOs on ``rx_fclk``, and the pipeline registers between the units.
+
+Tag and batch entries. A line is accepted when it is valid and
+``line_ready`` allows it, and ``line_ready`` ends in the compares of the ring
+and batch room against ``retain_head``, which left the batch gates 31 ps of
+enable slack at synthesis before the gate's lead is counted. Their gates
+open on a valid line (for the batch entries, a valid batch-end line) at the
+entry's position, whether or not it is accepted, which covers every load and
+opens them in few more cycles.
+
+Committed sequence. The exact write condition of ``committed_seq`` ends in
+the ``later_of`` comparisons and the take logic, which is the commit
+tracker's longest path (56 ps of setup slack into the flops on the 1.1
+layout) and arrives too late for a gate whose clock leads its flops. Its
+enable is the superset of reset, a NEXT_SEQ write (``seq_write``) and
+``data_valid``, all three registered. Every entry take and record take needs
+an accepted completion or a walk step, and both need ``data_valid``, so every
+load is covered. ``data_valid`` is high only in the few cycles after a
+flush-table read, so the saving is almost that of the exact enable.
 
 Reset. The arrays behind the tag, batch, sideband, slot-record and header
 tag gates have no reset, and their contents are not read before they are
 written, as in release 1.1. The gates of the sequence registers are open
 while ``rst_n`` is low, so those registers take their reset value on the
 same edges as before. A gate's latch is unknown until the clock's first low
-phase with a known enable. The enables must be functions of registers with
-a reset and of ports only, so that every latch is known from the first low
-phase during reset and no gated clock is unknown after it.
+phase with a known enable. The enables are functions of registers with a
+reset and of ports only. In a four-state simulation ``rst_n`` itself is
+unknown until the first ``core_clk`` edge, so each gate passes one unknown
+pulse, which loads nothing, and every latch is known from the second low
+phase on.
 
 Scan. In shift, ``scan_en`` opens every gate, so each chain shifts through
 the gated flops exactly as through the others. In capture a gated flop
 captures only when its functional enable is true, which the chains' test
 patterns must set up, as for the retain and pack banks. Scan capture is not
-timed, as before.
+timed, as before. ``scan_en`` is held by case analysis in both timed modes,
+so the test-enable pins of the gates are not timed. The tester changes
+``scan_en`` only while the clocks are low or stopped.
 
 Mode changes. ``scan_en`` and the functional enables reach the gate's latch
 only while the clock is low, so a change of mode or enable during the high
 phase takes effect at the next rising edge and cannot shorten a pulse.
 
-Enable timing. The gate's clock pin sits one gate and one subtree level
-above its flops, so it arrives about 40 to 70 ps before them at SS, and an
-enable path launched from a flop has a period less that difference to reach
-the latch. The enables are short functions of registered controls
-(``line_accept``, ``fetch_start``, ``fifo_wen``, pointer bits), so they fit.
-Setup and hold on every gate's enable and test enable are timed as gating
-checks in both modes and at both corners; hold at FF is easy, since the
-enable is launched after the gate's clock edge. The flow reports the worst
-enable slack of every gate after the tree and after routing.
+Enable timing. A gate's clock pin arrives earlier than its flops by the
+gate's own delay and that of the leaf buffer behind it, about 30 to 70 ps at
+SS in the trial below. An enable path launched from a flop therefore has a period
+less that lead and the gate's setup (58 ps for ``ICGx1`` at SS). On the 1.1
+layout the latest of the exact enables' sources arrive at 967 ps
+(``line_accept``) and 1146 ps (the committed-sequence takes), so the tag,
+batch and committed-sequence gates take the supersets above. Setup and
+hold on every enable are timed as gating checks in the functional mode at
+both corners. Hold at FF is easy, since the enable is launched after the
+gate's clock edge. The flow reports the worst enable slack of the gates after
+the tree.
 
-Clock tree. The tree builder treats each gate's clock pin as a sink of the
-upper tree and builds a subtree below the gate from the gate's own sinks, so
-that no leaf cluster mixes gated and free flops and every leaf buffer behind a
-gate stops with it. The builder balances each gated branch against the free
-ones from the subtree's own insertion delay. The tree's power follows from
-where its buffers toggle. The 467 buffers of the 1.0 tree draw about 6 mW,
-nearly all of it in the leaf level, and after the change about 55% of the
-leaf buffers sit behind a gate. Leaf clusters keep the size that the builder
-gives at the 40 ps slew aim, and the cell list stays BUFx4 to BUFx12, so that
-a small gated cluster gets a small driver. The root padding, the early-sink
+Clock tree. The tree builder takes each gate's clock pin as a sink of the
+upper tree, sizes the gate for its load and builds the leaves behind it,
+and balances each gated branch against the free ones from the subtree's own
+delay. A trial on the placed base layout of release 2.0, with 64 gates of 42
+flops standing in for the tag array's, put the gates' clock pins at 266 to
+272 ps and their flops at 303 to 335 ps at SS, against 285 to 335 ps for
+every ``core_clk`` sink, so no step of the flow moves gates. The leaf buffers
+behind a gate stop with it, and so do the flops. The 467 buffers of the 1.0
+tree draw about 6 mW, nearly all of it in the leaf level. The cell list stays
+BUFx4 to BUFx12 at the 40 ps slew aim. The root padding, the early-sink
 buffers and the TX lane branches of releases 1.0 and 1.1 are kept, and the
 insertion window of 280 to 350 ps at SS and the 80 ps skew limit hold for
 every sink behind a gate as for the free ones. The clock-path slew limit
 holds at every gate's pins. The clock power of each run is read by class
-(gates, tree buffers, flops, macros and logic) from the sign-off power
-table by an own script (``make power-classes``).
+(gates, tree buffers, flops, macros and logic) from the sign-off power table
+by an own script (``make power-classes``).
 
 Share of flops behind a gate. An own script counts the ``core_clk`` flops
 whose clock pin is reached through a gate, before and after the change
@@ -1662,7 +1699,8 @@ Spare cells
 ===========
 
 From release 2.0 the layout carries spare cells, so that a later functional
-change can be made by rewiring metal alone. They are placed in clusters of 21
+change can be made by rewiring metal alone, with the base layers unchanged.
+They serve no function until such a change uses them. They are placed in clusters of 21
 cells, each from one of these masters:
 
 .. list-table:: Contents of one spare cluster
@@ -1708,9 +1746,12 @@ Placement rule. The clusters follow the logic. After global placement the
 core is cut into a grid of 4 columns and 6 rows of tiles, the standard cells
 in each tile are counted, and the 24 clusters are shared out over the tiles
 in proportion to those counts (largest remainder first). Each cluster is
-placed at the mean position of the cells of its tile, where several clusters
-fall in one tile, spread along its row through that point, and the detailed
-placer then finds legal sites near that spot.
+placed at the mean position of the cells of its tile, and where several
+clusters fall in one tile they are spread 6 um apart along the row through
+that point. A spot that falls on a macro or its keep-out moves to the
+nearest edge of it, since on the 1.1 layout two tiles' mean positions lie on
+ingress FIFO bank 1 and descriptor bank 1. The detailed placer then finds
+legal sites near each spot.
 
 Ties. Every input of a spare gate and the data input of every spare flop is
 tied to the cluster's ``TIELOx1``, and every output is left open. The
@@ -1724,6 +1765,11 @@ not scan flops, and are kept out of the chains; the own scan check lists
 them by name as spare flops instead of skipping them. They are left free
 for the tree builder, which stops on a dont_touch sink. At the workload the
 48 flops draw about 0.07 mW of clock power.
+
+Sign-off. The spares are absent from the synthesized netlist and their
+outputs are constant and open. The first sign-off run of a layout with
+spares shows which checks report them, and each such entry is listed in the
+release 2.0 configuration with this reason.
 
 RTL freeze
 ==========

@@ -42,6 +42,30 @@ foreach entry [lrange [lsort -real -decreasing -index 1 $remainders] 0 [expr {$s
   incr clusters([lindex $entry 0])
 }
 
+# a spot on a macro or its halo moves to the nearest edge of that keep-out, so that the cluster
+# is legalized beside it rather than wherever the placer finds room
+set keep_outs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set halo [expr {round(($macro_halo + 2.0) * $dbu)}]
+    lappend keep_outs [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+
+proc clear_of_macros {x y} {
+  foreach box $::keep_outs {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+      lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+    }
+  }
+  list $x $y
+}
+
 set tie_low_master [[ord::get_db] findMaster $spare_tie_low]
 set clock_net [[$block findBTerm core_clk] getNet]
 set cluster 0
@@ -53,6 +77,7 @@ for {set tile 0} {$tile < $tile_count} {incr tile} {
     set y [expr {$sum_y($tile) / $cells($tile)}]
     set x [expr {round(max($core_x0, min([$core xMax] - 10 * $dbu, $x)))}]
     set y [expr {round($y)}]
+    lassign [clear_of_macros $x $y] x y
 
     set tie [odb::dbInst_create $block $tie_low_master "spare_${cluster}_tie_low"]
     $tie setLocation $x $y
