@@ -89,6 +89,7 @@ set scan_exclude {u_core_reset_sync.* *u_fabric_reset_sync.* *u_core_ready_sync.
 set tx_launch_flops {gen_tx*u_tx_lane.launch_data_n* gen_tx*u_tx_lane.launch_valid_n*}
 set tx_launch_master SDFHx2_ASAP7_75t_SL
 set synchronizer_first_stage {*_sync.stage1*}
+set scan_order_by_gate 0
 
 # placement
 set place_density 0.55

@@ -18,3 +18,6 @@ set spare_cluster_cells {
   TIEHIx1_ASAP7_75t_L 1
 }
 set spare_flops {spare_*}
+
+# chains take the flops behind each clock gate in one run
+set scan_order_by_gate 1

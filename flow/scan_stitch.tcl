@@ -47,6 +47,40 @@ foreach inst [$block getInsts] {
   dict lappend domains $port [list $inst $x $y]
 }
 
+# the flops behind one clock gate follow each other, groups in the order of their mean height, so
+# that a shift hop between clocks of different leaves, which needs hold buffers, comes once a group
+proc gate_order {members downward} {
+  set groups [dict create]
+  foreach member $members {
+    lassign $member inst x y
+    set key [$inst getName]
+    set driver "NULL"
+    foreach pin [[[$inst findITerm CLK] getNet] getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver ne "NULL" && [string match ICG* [[$driver getMaster] getName]]} {
+      set key [$driver getName]
+    }
+    dict lappend groups $key $member
+  }
+  set keyed {}
+  dict for {key group} $groups {
+    set sum 0
+    foreach member $group {
+      incr sum [lindex $member 2]
+    }
+    set inside [lsort -integer -index 2 {*}[expr {$downward ? "-decreasing" : ""}] $group]
+    lappend keyed [list [expr {double($sum) / [llength $group]}] [lmap member $inside {lindex $member 0}]]
+  }
+  set order {}
+  foreach entry [lsort -real -index 0 {*}[expr {$downward ? "-decreasing" : ""}] $keyed] {
+    lappend order {*}[lindex $entry 1]
+  }
+  return $order
+}
+
 set chain 0
 set stitched 0
 dict for {port count} $scan_chains {
@@ -57,9 +91,14 @@ dict for {port count} $scan_chains {
 
     # up the west half of the slab and down the east half, so that both ends lie at the south edge
     set half [expr {[llength $members] / 2}]
-    set order [concat [lsort -integer -index 2 [lrange $members 0 [expr {$half - 1}]]] \
-                      [lsort -integer -decreasing -index 2 [lrange $members $half end]]]
-    set order [lmap member $order {lindex $member 0}]
+    if {$scan_order_by_gate} {
+      set order [concat [gate_order [lrange $members 0 [expr {$half - 1}]] 0] \
+                        [gate_order [lrange $members $half end] 1]]
+    } else {
+      set order [concat [lsort -integer -index 2 [lrange $members 0 [expr {$half - 1}]]] \
+                        [lsort -integer -decreasing -index 2 [lrange $members $half end]]]
+      set order [lmap member $order {lindex $member 0}]
+    }
 
     # a synchronizer's first stage never ends a chain
     set last [expr {[llength $order] - 1}]
