@@ -326,6 +326,36 @@ v2-lockstep: $(V2_SRC)/applied $(ECO_SRC)/applied checks/lockstep.py
 	@! grep -q '^FAIL' $(V2_LOCKSTEP)/summary.txt
 	@test $$(grep -c '^PASS' $(V2_LOCKSTEP)/summary.txt) -eq 12
 
+# share of core_clk flops behind a clock gate on each release's final netlist, with every gate's
+# sinks; release 2.0 must keep its planned gates and share, the others have the 16 bank gates
+V2_GATES := 175
+V2_GATED_SHARE := 0.60
+GATED_SHARE_OUT := $(BUILD)/checks/gated_share
+
+.PHONY: gated-share power-classes
+gated-share: $(BUILD)/final/mlw.v $(ECO_FINAL)/mlw.v
+	@mkdir -p $(GATED_SHARE_OUT)
+	@failed=0; \
+	for run in "1.0 $(BUILD)/final/mlw.v 16 0" "1.1 $(ECO_FINAL)/mlw.v 16 0" "2.0 $(V2_BUILD)/final/mlw.v $(V2_GATES) $(V2_GATED_SHARE)"; do \
+	  set -- $$run; \
+	  python3 checks/gated_share.py $$2 --min-gates $$3 --min-share $$4 > $(GATED_SHARE_OUT)/release_$$1.txt 2>&1 || failed=1; \
+	  echo "release $$1: $$(tail -n 3 $(GATED_SHARE_OUT)/release_$$1.txt | tr '\n' ' ')"; \
+	done; \
+	test $$failed -eq 0
+
+# power of each release's sign-off run by class, from its power table and final netlist
+POWER_RUNS := "1.0 build/signoff/mlw $(BUILD)/final/mlw.v" "1.1 build/signoff/mlw_eco $(ECO_FINAL)/mlw.v" \
+  "2.0 build/signoff/mlw_v2 $(V2_BUILD)/final/mlw.v"
+
+power-classes:
+	@failed=0; \
+	for run in $(POWER_RUNS); do \
+	  set -- $$run; \
+	  echo "release $$1 ($$2)"; \
+	  python3 checks/power_classes.py $$3 $$2/power/instances.tsv || failed=1; \
+	done; \
+	test $$failed -eq 0
+
 # clock latency, slew and the lane windows, one corner a session
 clocks: $(BUILD)/final/clocks_ss.rpt $(BUILD)/final/clocks_ff.rpt
 
@@ -343,9 +373,14 @@ $(ECO_FINAL)/clocks_%.rpt: $(ECO_FINAL)/mlw.odb flow/clock_report.tcl
 # extraction, the netlists, parasitics and constraints, and the constraints of a top that holds the view
 .PHONY: handoff handoff-check handoff-tests lanes
 
-# release 1.1 is the ECO's layout; RELEASE=1.0 builds the views of release 1.0 in folders of their own
-RELEASE ?= 1.1
-ifeq ($(RELEASE),1.0)
+# release 2.0 by default; RELEASE=1.1 builds the views of the ECO's layout and RELEASE=1.0 those of
+# release 1.0, each in folders of their own
+RELEASE ?= 2.0
+ifeq ($(RELEASE),2.0)
+HANDOFF := $(V2_BUILD)/handoff
+HANDOFF_FINAL ?= $(V2_BUILD)/final
+HANDOFF_PARASITICS ?= build/signoff/mlw_v2/parasitics
+else ifeq ($(RELEASE),1.0)
 HANDOFF := $(BUILD)/handoff_1.0
 HANDOFF_FINAL ?= $(BUILD)/final
 HANDOFF_PARASITICS ?= build/signoff/mlw/parasitics
@@ -354,7 +389,7 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_FINAL ?= $(BUILD)/eco_function
 HANDOFF_PARASITICS ?= build/signoff/mlw_eco/parasitics
 else
-$(error RELEASE is 1.0 or 1.1)
+$(error RELEASE is 1.0, 1.1 or 2.0)
 endif
 HANDOFF_WORK := $(HANDOFF)_work
 HANDOFF_CHECK := $(HANDOFF)_check
@@ -505,13 +540,16 @@ eco-equiv: $(ECO_FINAL)/mlw.odb $(BUILD)/eco_synth/mlw.v
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_FINAL)/mlw.v EQUIV_RTL='$(ECO_RTL)' \
 	  EQUIV_STAGES=$(BUILD)/eco_synth/stages EQUIV_NEEDS=$(ECO_FINAL)/mlw.odb EQUIV_DIR=$(BUILD)/eco_equiv
 
-# whole sign-off: release 1.0 and the ECO on it, each to GDS, the sign-off command on each, then the
-# project's own checks on each result; every step runs, and the target fails if any of them failed
+# whole sign-off: release 1.0, the ECO on it and release 2.0, each to GDS, the sign-off command on
+# each, then the project's own checks on each result; every step runs, and the target fails if any
+# of them failed
 SIGNOFF_OUT ?= build/signoff/mlw
 SIGNOFF_ARGS ?=
 SIGNOFF_SPEF := $(addprefix $(SIGNOFF_OUT)/parasitics/,SS.spef TT.spef FF.spef)
 ECO_SIGNOFF_OUT ?= build/signoff/mlw_eco
 ECO_SIGNOFF_SPEF := $(addprefix $(ECO_SIGNOFF_OUT)/parasitics/,SS.spef TT.spef FF.spef)
+V2_SIGNOFF_OUT ?= build/signoff/mlw_v2
+V2_SIGNOFF_SPEF := $(addprefix $(V2_SIGNOFF_OUT)/parasitics/,SS.spef TT.spef FF.spef)
 
 SIGNOFF_STEPS := "signoff run signoff/mlw.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)" \
   "checks/reset_x.sh rtl" \
@@ -525,10 +563,19 @@ SIGNOFF_STEPS := "signoff run signoff/mlw.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_O
   "env TARGETS_WORK=$(BUILD)/checks/eco_targets checks/targets.sh $(ECO_FINAL)/mlw.def $(ECO_SIGNOFF_SPEF)" \
   "$(MAKE) --no-print-directory eco-equiv" \
   "$(MAKE) --no-print-directory eco-unit" \
-  "$(MAKE) --no-print-directory formal-drop"
+  "$(MAKE) --no-print-directory formal-drop" \
+  "signoff run signoff/mlw_v2.toml $(SIGNOFF_ARGS) --out $(V2_SIGNOFF_OUT)" \
+  "env RTL_DIR=$(V2_SRC)/rtl checks/reset_x.sh rtl" \
+  "checks/reset_x.sh $(V2_BUILD)/final/mlw.v" \
+  "checks/scan_chains.sh $(V2_BUILD)/final/mlw.v $(BUILD)/checks/v2_scan" \
+  "env TARGETS_WORK=$(BUILD)/checks/v2_targets checks/targets.sh $(V2_BUILD)/final/mlw.def $(V2_SIGNOFF_SPEF)" \
+  "$(MAKE) --no-print-directory v2-equiv EQUIV_NETLIST=$(V2_BUILD)/final/mlw.v EQUIV_NEEDS=$(V2_BUILD)/final/mlw.odb" \
+  "$(MAKE) --no-print-directory v2-lockstep" \
+  "$(MAKE) --no-print-directory gated-share" \
+  "$(MAKE) --no-print-directory power-classes"
 
 .PHONY: signoff
-signoff: $(BUILD)/final/mlw.gds $(ECO_FINAL)/mlw.gds
+signoff: $(BUILD)/final/mlw.gds $(ECO_FINAL)/mlw.gds v2
 	@failed=0; total=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
