@@ -326,6 +326,29 @@ v2-lockstep: $(V2_SRC)/applied $(ECO_SRC)/applied checks/lockstep.py
 	@! grep -q '^FAIL' $(V2_LOCKSTEP)/summary.txt
 	@test $$(grep -c '^PASS' $(V2_LOCKSTEP)/summary.txt) -eq 12
 
+# wrong copies of release 2.0 (tests/cases/gating_*.sed, applied to every RTL file of a copy), each of
+# which the lockstep bench or the gate checker must fail
+V2_REFUTE := $(V2_BUILD)/refute
+V2_CHECKED_BENCH := $(V2_BENCH) v2/mlw_gate_check.sv
+
+.PHONY: v2-refute
+v2-refute: $(V2_SRC)/applied $(ECO_SRC)/applied
+	@failed=0; \
+	for case in tests/cases/gating_*.sed; do \
+	  name=$$(basename $$case .sed); work=$(V2_REFUTE)/$$name; \
+	  rm -rf $$work; mkdir -p $$work; cp -r $(V2_SRC)/rtl $$work/rtl; \
+	  sed -i -f $$case $$work/rtl/*.sv; \
+	  if diff -rq $(V2_SRC)/rtl $$work/rtl > /dev/null; then echo "FAIL $$case alters nothing"; failed=1; continue; fi; \
+	  $(SIMULATE) mlw_tb $$work/rtl/*.sv sim/macros/*.sv sim/cells/*.sv $(V2_CHECKED_BENCH) +test=workload > $$work/checker.log 2>&1; \
+	  checker=$$?; \
+	  $(MAKE) --no-print-directory v2-lockstep LOCKSTEP_DESIGN=$$work/rtl V2_LOCKSTEP=$$work/lockstep > $$work/lockstep.log 2>&1; \
+	  lockstep=$$?; \
+	  if [ $$checker -ne 0 ] || [ $$lockstep -ne 0 ]; then \
+	    echo "PASS $$case caught: gate checker exit $$checker, lockstep $$(grep -c '^FAIL' $$work/lockstep/summary.txt) runs failed"; \
+	  else echo "FAIL $$case passed both"; failed=1; fi; \
+	done; \
+	test $$failed -eq 0
+
 # share of core_clk flops behind a clock gate on each release's final netlist, with every gate's
 # sinks; release 2.0 must keep its planned gates and share, the others have the 16 bank gates
 V2_GATES := 175
@@ -571,6 +594,7 @@ SIGNOFF_STEPS := "signoff run signoff/mlw.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_O
   "env TARGETS_WORK=$(BUILD)/checks/v2_targets checks/targets.sh $(V2_BUILD)/final/mlw.def $(V2_SIGNOFF_SPEF)" \
   "$(MAKE) --no-print-directory v2-equiv EQUIV_NETLIST=$(V2_BUILD)/final/mlw.v EQUIV_NEEDS=$(V2_BUILD)/final/mlw.odb" \
   "$(MAKE) --no-print-directory v2-lockstep" \
+  "$(MAKE) --no-print-directory v2-refute" \
   "$(MAKE) --no-print-directory gated-share" \
   "$(MAKE) --no-print-directory power-classes"
 
@@ -614,7 +638,7 @@ CI_OUT ?= build/ci
 CI_CORES ?= 8
 # release 2.0 gets the whole set; releases 1.0 and 1.1 keep lock, design and bench, and 1.1 its unit
 # bench and proof, to stay near the 20-minute aim
-CI_STEPS := ci-function ci-eco-function ci-eco-checks ci-v2-function v2-lockstep ci-v2-flow v2-equiv ci-v2-early v2-check
+CI_STEPS := ci-function ci-eco-function ci-eco-checks ci-v2-function v2-lockstep v2-refute ci-v2-flow v2-equiv ci-v2-early v2-check
 
 include tools/equiv.mk
 include checks/exceptions.mk

@@ -31,7 +31,7 @@ liberty=$(ls "$platform"/lib/NLDM/asap7sc7p5t_*_{R,L,SL}VT_TT_nldm_2*.lib* "$pla
 NETLIST=$netlist LIBERTY="$liberty" CHAINS=$work/chains.svh \
   sta -no_splash -exit checks/scan_trace.tcl > "$work/trace.log" 2>&1
 trace_status=$?
-grep -E '^(chain |not in a chain|flops outside|spare flops)' "$work/trace.log"
+grep -E '^(chain |not in a chain|flops outside|spare flop)' "$work/trace.log"
 [ $trace_status -eq 0 ] || fail "chains not traced, see $work/trace.log"
 
 # shift simulation with cell models from Liberty
