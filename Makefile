@@ -301,8 +301,10 @@ v2: v2-gds $(V2_SRC)/applied
 	$(V2_MAKE) $(V2_BUILD)/final/mlw.png
 
 # release 2.0 beside release 1.1 in lockstep under the release 1.1 bench and its runs: the bench
-# judges release 2.0's outputs, and every output bit of the two copies is compared after every
-# clock edge; a run passes only with the bench's pass and no difference
+# judges release 2.0's outputs, every output bit of the two copies is compared after every clock
+# edge, and the gate checker holds every clock gate's enable to the specification's table; a run
+# passes only with the bench's pass, no difference and no failed assertion. The sign-off bench may
+# not reach inside the design, so the checker runs here.
 V2_LOCKSTEP := $(V2_BUILD)/lockstep
 V2_BENCH := $(addprefix $(V2_SRC)/,model/mlw_ref_pkg.sv tb/mlw_bench_pkg.sv tb/mlw_append_driver.sv \
   tb/mlw_ahb_master.sv tb/mlw_link_partner.sv tb/mlw_commit_monitor.sv tb/mlw_tb.sv)
@@ -318,18 +320,17 @@ v2-lockstep: $(V2_SRC)/applied $(ECO_SRC)/applied checks/lockstep.py
 	python3 checks/lockstep.py --reference $(ECO_SRC)/rtl --design $(LOCKSTEP_DESIGN) --out $(V2_LOCKSTEP)/rtl
 	@printf '%s\n' $(V2_RUNS) | xargs -P $(LOCKSTEP_JOBS) -I RUN sh -c '\
 	  log=$(V2_LOCKSTEP)/$$(echo RUN | tr " =" "__").log; \
-	  $(SIMULATE) mlw_tb $$(cat $(V2_LOCKSTEP)/rtl/files.txt) sim/macros/*.sv sim/cells/*.sv $(V2_BENCH) \
+	  $(SIMULATE) mlw_tb $$(cat $(V2_LOCKSTEP)/rtl/files.txt) sim/macros/*.sv sim/cells/*.sv $(V2_BENCH) v2/mlw_gate_check.sv \
 	    +test=$$(echo RUN | sed "s/ / +/") > $$log 2>&1; \
 	  if [ $$? -eq 0 ] && grep -q "^BENCH PASS" $$log && grep -q "^lockstep: 0 output differences" $$log; then \
-	    echo "PASS lockstep RUN"; else echo "FAIL lockstep RUN: $$(grep -m1 -E "lockstep:|Error|FAIL" $$log)"; fi' \
+	    echo "PASS lockstep RUN"; else echo "FAIL lockstep RUN: $$(grep -m1 -E "lockstep:|ERROR|Error|FAIL" $$log)"; fi' \
 	  | tee $(V2_LOCKSTEP)/summary.txt
 	@! grep -q '^FAIL' $(V2_LOCKSTEP)/summary.txt
 	@test $$(grep -c '^PASS' $(V2_LOCKSTEP)/summary.txt) -eq 12
 
 # wrong copies of release 2.0 (tests/cases/gating_*.sed, applied to every RTL file of a copy), each of
-# which the lockstep bench or the gate checker must fail
+# which the lockstep bench must fail
 V2_REFUTE := $(V2_BUILD)/refute
-V2_CHECKED_BENCH := $(V2_BENCH) v2/mlw_gate_check.sv
 
 .PHONY: v2-refute
 v2-refute: $(V2_SRC)/applied $(ECO_SRC)/applied
@@ -339,13 +340,9 @@ v2-refute: $(V2_SRC)/applied $(ECO_SRC)/applied
 	  rm -rf $$work; mkdir -p $$work; cp -r $(V2_SRC)/rtl $$work/rtl; \
 	  sed -i -f $$case $$work/rtl/*.sv; \
 	  if diff -rq $(V2_SRC)/rtl $$work/rtl > /dev/null; then echo "FAIL $$case alters nothing"; failed=1; continue; fi; \
-	  $(SIMULATE) mlw_tb $$work/rtl/*.sv sim/macros/*.sv sim/cells/*.sv $(V2_CHECKED_BENCH) +test=workload > $$work/checker.log 2>&1; \
-	  checker=$$?; \
-	  $(MAKE) --no-print-directory v2-lockstep LOCKSTEP_DESIGN=$$work/rtl V2_LOCKSTEP=$$work/lockstep > $$work/lockstep.log 2>&1; \
-	  lockstep=$$?; \
-	  if [ $$checker -ne 0 ] || [ $$lockstep -ne 0 ]; then \
-	    echo "PASS $$case caught: gate checker exit $$checker, lockstep $$(grep -c '^FAIL' $$work/lockstep/summary.txt) runs failed"; \
-	  else echo "FAIL $$case passed both"; failed=1; fi; \
+	  if $(MAKE) --no-print-directory v2-lockstep LOCKSTEP_DESIGN=$$work/rtl V2_LOCKSTEP=$$work/lockstep > $$work/lockstep.log 2>&1; then \
+	    echo "FAIL $$case passed the lockstep bench"; failed=1; \
+	  else echo "PASS $$case caught: $$(grep -c '^FAIL' $$work/lockstep/summary.txt) runs failed, first $$(grep -m1 '^FAIL' $$work/lockstep/summary.txt | cut -c1-120)"; fi; \
 	done; \
 	test $$failed -eq 0
 

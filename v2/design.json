@@ -68,8 +68,7 @@
       "build/mlw_v2/src/tb/mlw_ahb_master.sv",
       "build/mlw_v2/src/tb/mlw_link_partner.sv",
       "build/mlw_v2/src/tb/mlw_commit_monitor.sv",
-      "build/mlw_v2/src/tb/mlw_tb.sv",
-      "v2/mlw_gate_check.sv"
+      "build/mlw_v2/src/tb/mlw_tb.sv"
     ],
     "inc": [],
     "data": [],

@@ -1,6 +1,6 @@
-// every clock gate's enable against the specification's table, bound into the units beside the
-// release 1.1 bench; a gate that opened more often than specified would change no output, so the
-// bench alone cannot see it. A check starts once its expected enable is known after reset.
+// every clock gate's enable against the specification's table, bound into the units of release 2.0
+// under the lockstep bench; a gate that opened more often than specified would change no output, so
+// the bench alone cannot see it. A check starts once its expected enable is known after reset.
 
 module mlw_framer_gate_check (
   input logic        clk,
