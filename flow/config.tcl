@@ -91,6 +91,9 @@ set tx_launch_master SDFHx2_ASAP7_75t_SL
 set synchronizer_first_stage {*_sync.stage1*}
 set scan_order_by_gate 0
 
+# routed-layout ECO: core_clk sinks under this floor (ps at SS) get weaker buffers; 0 leaves them
+set eco_sink_floor 0
+
 # placement
 set place_density 0.55
 set thread_count 8

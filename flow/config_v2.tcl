@@ -21,3 +21,7 @@ set spare_flops {spare_*}
 
 # chains take the flops behind each clock gate in one run
 set scan_order_by_gate 1
+
+# the gated macro clock pins stand one buffer behind their gate, and routing took up to 10 ps off
+# their estimated arrival, so the ECO on the routed layout lifts any sink under 282 ps
+set eco_sink_floor 282.0

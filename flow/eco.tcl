@@ -60,6 +60,50 @@ foreach lane {0 1 2 3} {
     [lindex $best 1] $before [lindex $best 2] $target]
 }
 
+# a core_clk sink that the extracted wires put under the floor gets a weaker cell in the buffer that
+# clocks it alone, one size at a time; the floor stands 2 ps over the specification's 280 ps for the
+# difference between this extraction and the sign-off run's
+if {$eco_sink_floor > 0} {
+  set sink_cells {BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L \
+    BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+  set sink_pins [all_registers -clock [get_clocks core_clk] -clock_pins]
+  foreach cell [get_cells -filter "ref_name =~ fake*"] {
+    lappend sink_pins {*}[get_pins -of_objects $cell -filter "lib_pin_name =~ *clk"]
+  }
+  foreach pin $sink_pins {
+    # the late arrival over both corners is the slow corner's, which lies up to about 40 ps above the
+    # midway figure with the OCV and macro derates, so only pins near the floor are timed one by one
+    set name [get_full_name $pin]
+    set late [get_property $pin arrival_max_rise]
+    if {$late eq "" || $late >= $eco_sink_floor + 60.0 || [slow_latency $name] >= $eco_sink_floor} {
+      continue
+    }
+    set net [[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm [get_property $pin lib_pin_name]]
+    set net [$net getNet]
+    set driver [net_driver $net]
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    if {$driver eq "NULL" || $loads != 1} {
+      puts [format "sink %s at %.1f ps has no buffer of its own" $name [slow_latency $name]]
+      continue
+    }
+    set inst [$driver getInst]
+    set original [[$inst getMaster] getName]
+    set index [lsearch -exact $sink_cells $original]
+    if {$index < 0} {
+      puts [format "sink %s at %.1f ps is driven by %s, which is not resized" $name [slow_latency $name] $original]
+      continue
+    }
+    set before [slow_latency $name]
+    while {[slow_latency $name] < $eco_sink_floor && $index < [llength $sink_cells] - 1} {
+      incr index
+      $inst swapMaster [[ord::get_db] findMaster [lindex $sink_cells $index]]
+    }
+    lappend changed $inst
+    puts [format "sink %s: %s %s -> %s, %.1f -> %.1f ps (floor %.1f)" $name [$inst getName] $original \
+      [lindex $sink_cells $index] $before [slow_latency $name] $eco_sink_floor]
+  }
+}
+
 # the new cells are legalized with every other cell held, and their nets routed again
 if {[llength $changed]} {
   set held {}
