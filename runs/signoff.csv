@@ -39,3 +39,23 @@ mlw_eco,setup_slack_ns,0.01095
 mlw_eco,synth_cells,42720
 mlw_eco,timed_endpoints,46267
 mlw_eco,wire_length_um,537673
+mlw_v2,bench_all_queues_payload_bits_per_cycle_64b,83.72
+mlw_v2,bench_commit_latency_core_cycles,8.98
+mlw_v2,bench_payload_bits_per_cycle_4k,122.71
+mlw_v2,bench_payload_bits_per_cycle_64b,83.12
+mlw_v2,bench_short_batch_payload_bits_per_cycle_4k,117.86
+mlw_v2,bench_short_batch_payload_bits_per_cycle_64b,16.13
+mlw_v2,cell_area_um2,8024.7
+mlw_v2,core_area_um2,38829.1
+mlw_v2,die_area_um2,39709.3
+mlw_v2,excepted_endpoints,4736
+mlw_v2,exceptions,16
+mlw_v2,hold_slack_ns,0.008481
+mlw_v2,max_delays_ns,5.8
+mlw_v2,multicycles,-1
+mlw_v2,period_ns,0.941
+mlw_v2,power_mw,111.048
+mlw_v2,setup_slack_ns,0.014473
+mlw_v2,synth_cells,43441
+mlw_v2,timed_endpoints,46585
+mlw_v2,wire_length_um,540497
