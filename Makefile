@@ -346,6 +346,18 @@ v2-refute: $(V2_SRC)/applied $(ECO_SRC)/applied
 	done; \
 	test $$failed -eq 0
 
+# worst setup slack at SS and hold slack at FF on every clock gate's enable of release 2.0's final
+# layout, by gate group, with the sign-off run's parasitics; one corner a session
+.PHONY: v2-gate-timing
+v2-gate-timing: $(V2_SIGNOFF_SPEF)
+	@mkdir -p $(BUILD)/checks/v2_gates
+	@for corner in ss ff; do \
+	  DEF=$(V2_BUILD)/final/mlw.def CORNER=$$corner SPEF=$(V2_SIGNOFF_OUT)/parasitics/$$(echo $$corner | tr a-z A-Z).spef \
+	    openroad -no_splash -threads 4 -exit checks/gate_enables.tcl > $(BUILD)/checks/v2_gates/$$corner.log 2>&1 \
+	    || { grep -E 'FAIL' $(BUILD)/checks/v2_gates/$$corner.log; exit 1; }; \
+	  sed -n '/^gate group/,$$p' $(BUILD)/checks/v2_gates/$$corner.log; \
+	done
+
 # share of core_clk flops behind a clock gate on each release's final netlist, with every gate's
 # sinks; release 2.0 must keep its planned gates and share, the others have the 16 bank gates
 V2_GATES := 175

@@ -63,6 +63,7 @@ foreach lane {0 1 2 3} {
 # a core_clk sink that the extracted wires put under the floor gets a weaker cell in the buffer that
 # clocks it alone, one size at a time; the floor stands 2 ps over the specification's 280 ps for the
 # difference between this extraction and the sign-off run's
+set eco_sink_slew_aim 45.0
 if {$eco_sink_floor > 0} {
   set sink_cells {BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L \
     BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
@@ -93,10 +94,16 @@ if {$eco_sink_floor > 0} {
       puts [format "sink %s at %.1f ps is driven by %s, which is not resized" $name [slow_latency $name] $original]
       continue
     }
+    # a weaker cell stops short of the clock-path slew aim at the sink
     set before [slow_latency $name]
     while {[slow_latency $name] < $eco_sink_floor && $index < [llength $sink_cells] - 1} {
       incr index
       $inst swapMaster [[ord::get_db] findMaster [lindex $sink_cells $index]]
+      if {[get_property $pin slew_max] > $eco_sink_slew_aim} {
+        incr index -1
+        $inst swapMaster [[ord::get_db] findMaster [lindex $sink_cells $index]]
+        break
+      }
     }
     lappend changed $inst
     puts [format "sink %s: %s %s -> %s, %.1f -> %.1f ps (floor %.1f)" $name [$inst getName] $original \
