@@ -11,7 +11,8 @@ M9. Its ports and registers are specified in the
 *Mamore-MLW ports and registers*, and its function, budgets and floorplan in
 the *Mamore-MLW specification*.
 
-Figures below come from the layout of release 1.1, the ECO's layout that
+Figures below come from the layout of release 1.1, unless section Release
+2.0 lists them as moved, the ECO's layout that
 ``make signoff`` built from a clean checkout of commit ed5ec96 on top of
 release 1.0 (``runs/release_1_1.rst``). In the flow of release 1.0 an ECO
 step retunes each TX lane's forwarded clock on the extracted routed layout,
@@ -33,6 +34,82 @@ the run or report that made it:
 
 Another rebuild of the clock trees, or a change to the lane delays, will
 change every clock and lane figure.
+
+Release 2.0
+===========
+
+Release 2.0 has the function of release 1.1 and draws less power. It adds
+159 clock gates to the 16 of releases 1.0 and 1.1, on the register arrays
+and small SRAMs that are written far less often than once a cycle
+(*Mamore-MLW specification*, section Clock gating), and 504 spare cells for
+later changes in metal alone (section Spare cells). It is a new layout, so
+every base layer differs from release 1.1, and the chip takes its GDS and
+its hand-off views (``make handoff``, now of release 2.0 by default) in place
+of those of release 1.1.
+
+Nothing changes at the chip's floorplan. The ports, the pin shapes and their
+order and the outline are those of release 1.0, which the release 2.0
+sign-off configuration checks against the released layout (``[frozen]`` in
+``signoff/mlw_v2.toml``). The abstract's pins, outline, supply pins and its
+obstructions on M8 and M9 equal release 1.0's, and only its obstructions on
+M2 to M7, which follow the block's own routing, differ. The supply pins and
+the power grid are unchanged.
+
+Every output has the value of release 1.1 in every cycle. A lockstep bench
+compares every output bit of both releases after every clock edge under every
+run of the release 1.1 bench (``make v2-lockstep``). The registers and their
+reset values are those of release 1.1.
+
+The gates are transparent in shift, since their test enable is ``scan_en``,
+so the chains shift as before. In capture a gated flop captures only when its
+functional enable is true, which the test patterns must set up. The flops of
+each gate follow each other in their chain, so the chains differ from release
+1.1 in order and length. The 48 spare flops are on ``core_clk`` and on no
+chain.
+
+.. list-table:: Figures that moved from release 1.1 to 2.0 (sign-off run and own check)
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.1
+     - Release 2.0
+   * - Power at TT on the bench workload
+     - 130.0 mW
+     - 111.05 mW
+   * - Clock gates, ``core_clk`` flops behind a gate
+     - 16, none
+     - 175, 6,275 of 10,019
+   * - Placed standard cells (spares, hold buffers)
+     - 50,134 (0, 2,407)
+     - 51,631 (504, 2,549)
+   * - ``core_clk`` insertion at SS, earliest sink to latest ``tx_fclk`` pin
+     - 281.7 to 347.7 ps
+     - 282.2 to 346.5 ps
+   * - ``core_clk`` skew at SS
+     - 40.3 ps
+     - 49.7 ps
+   * - Clock-path slew at SS, worst pin
+     - 48.9 ps
+     - 57.8 ps, at ``tx_lane0_feed0/A``
+   * - Setup slack at SS (TX port), hold slack at FF
+     - +11.0, +7.5 ps
+     - +14.5, +8.5 ps
+   * - TX window at SS, late and early margin
+     - 11.0 to 17.6, 38.6 to 41.1 ps
+     - 14.5 to 16.5, 38.4 to 42.2 ps
+   * - RX setup and hold margin at SS
+     - 197.0 to 214.7 ps
+     - 193.8 to 222.4 ps
+   * - Recovery slack of ``core_rst_n`` at SS
+     - 544 ps
+     - 606 ps
+   * - ``core_clk`` scan chains 0 to 12
+     - 764 flops each, 798 in chain 8, 765 in chain 12
+     - 766 or 767 flops each
+
+The other figures of this document are those of release 1.1 unless they name
+another release.
 
 Release 1.1
 ===========

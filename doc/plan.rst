@@ -1767,9 +1767,10 @@ for the tree builder, which stops on a dont_touch sink. At the workload the
 48 flops draw about 0.07 mW of clock power.
 
 Sign-off. The spares are absent from the synthesized netlist and their
-outputs are constant and open. The first sign-off run of a layout with
-spares shows which checks report them, and each such entry is listed in the
-release 2.0 configuration with this reason.
+outputs are constant and open. The sign-off runs of the release 2.0 layouts
+reported none of them (no unlisted constant output, unread input or
+unmatched register), so the release 2.0 configuration lists no entry for
+them.
 
 RTL freeze
 ==========

@@ -170,3 +170,43 @@ typical-only SRAM views are estimates.
      - 0
      - 50,134
      - `release 1.1 <release_1_1.rst>`_
+   * - Release 2.0 flow with spares, release 1.1 RTL (no new gate)
+     - 9446db0
+     - GDS, sign-off power only (130.06 mW)
+     - not read
+     - not read
+     - not read
+     - none reported
+     - 0 (router)
+     - 50,522
+     - `power recovery <power_recovery.rst>`_
+   * - Release 2.0, 159 gates, chains by place
+     - 478e3a9
+     - GDS, sign-off FAIL (rtl: unread memories; record: no row), 111.27 mW
+     - +10.9 (TX)
+     - 0
+     - +8.3 FF
+     - none reported
+     - 0 (router)
+     - 5,267 hold buffers
+     - `power recovery <power_recovery.rst>`_
+   * - Release 2.0, chains by gate, packed arrays
+     - 2f60d84
+     - GDS, sign-off FAIL (design: checker bound into the bench; record), 111.05 mW; own targets FAIL (a sink at 279.7 ps)
+     - +14.5 (TX)
+     - 0
+     - +8.5 FF
+     - none reported
+     - 0 (router)
+     - 51,631
+     - `power recovery <power_recovery.rst>`_
+   * - Release 2.0, sink ECO on the routed layout
+     - 7cc135b
+     - GDS, SIGNOFF PASS for mlw_v2 (figures recorded), 111.05 mW
+     - +14.5 (TX)
+     - 0
+     - +26.8 SS, +8.5 FF
+     - none reported
+     - 0 (router)
+     - 51,631
+     - `power recovery <power_recovery.rst>`_
