@@ -141,3 +141,61 @@ What failed on the way
   buffers until their pins read 68.8 ps. The trial was dropped, and the sink
   ECO now stops short of a 45 ps slew at the sink.
 
+
+Targets before and after
+========================
+
+Release 1.1 from the clean run of commit ed5ec96, release 2.0 from the clean
+run of commit a7b64d2 (sign-off of ``mlw_v2`` and ``checks/targets.sh`` on
+its layout with the run's parasitics).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Target
+     - Release 1.1
+     - Release 2.0
+   * - Power at TT (goal at most 117.0 mW)
+     - 130.0 mW
+     - 111.05 mW
+   * - Setup at SS, TT, FF (TX port)
+     - +11.0, +15.6, +18.1 ps
+     - +14.5, +18.3, +20.4 ps
+   * - Hold at SS, FF
+     - +23.2, +7.5 ps
+     - +26.8, +8.5 ps
+   * - ``core_clk`` insertion, skew at SS
+     - 281.7 to 347.7, 40.3 ps
+     - 282.2 to 346.5, 49.7 ps
+   * - ``tx_fclk`` lane-to-lane skew
+     - 4.3 ps
+     - 0.8 ps
+   * - ``rx_fclk`` insertion, spread
+     - 76.8, 71.9; 2.4, 1.5 ps
+     - 69.4, 71.1; 1.2, 1.9 ps
+   * - Clock-path slew, SS, TT, FF
+     - 48.9, 40.7, 40.0 ps
+     - 57.8, 45.9, 40.6 ps
+   * - TX late and early margin at SS
+     - 11.0 to 17.6, 38.6 to 41.1 ps
+     - 14.5 to 16.5, 38.4 to 42.2 ps
+   * - RX setup and hold margin at SS
+     - 197.0 to 214.7 ps
+     - 193.8 to 222.4 ps
+   * - SLVT share, utilization
+     - 7.5%, 52.1%
+     - 5.9%, 52.7%
+   * - Static IR drop, VSS and VDD
+     - 2.12%, 2.08%
+     - 2.02%, 1.69%
+   * - Throughput 4 KiB and 64 B, commit latency
+     - 122.71, 83.12, 8.98
+     - 122.71, 83.12, 8.98
+   * - Placed cells
+     - 50,134
+     - 51,631 (504 spares)
+
+The clock slew, the ``core_clk`` skew, the RX setup margin and the TX early
+margin are thinner than in release 1.1, for the reasons in the README. The
+power goal was set in the configuration before the first gate was designed.
