@@ -210,3 +210,13 @@ typical-only SRAM views are estimates.
      - 0 (router)
      - 51,631
      - `power recovery <power_recovery.rst>`_
+   * - Release 2.0, clean checkout, releases 1.0, 1.1 and 2.0
+     - a7b64d2
+     - GDS of all three, SIGNOFF PASS for mlw, mlw_eco and mlw_v2, release run PASS, 0 of 23 steps failed
+     - +14.5 (TX)
+     - 0
+     - +26.8 SS, +8.5 FF
+     - none reported
+     - 0 (router)
+     - 51,631
+     - `release 2.0 <release_2_0.rst>`_
