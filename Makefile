@@ -300,6 +300,31 @@ v2-synth v2-floorplan v2-place v2-check v2-cts v2-route v2-eco v2-final v2-gds v
 v2: v2-gds $(V2_SRC)/applied
 	$(V2_MAKE) $(V2_BUILD)/final/mlw.png
 
+# release 2.1 is a metal-only ECO on the release 2.0 database: RETAIN_PEAK is made of release 2.0's
+# spare cells; its patches are applied to a copy of release 2.0's patched source
+V21_BUILD ?= build/mlw_v21
+V21_SRC := $(V21_BUILD)/src
+V21_PATCHES := $(V2_PATCHES) eco/retain_peak.patch
+V21_MAKE = $(MAKE) --no-print-directory BUILD=$(V21_BUILD) RTL_DIR=$(V21_SRC)/rtl FLOW_SETTINGS=flow/config_v2.tcl
+
+.PHONY: v21-src v21-synth
+
+v21-src: $(V21_SRC)/applied
+
+$(V21_BUILD)/stamps/src: FORCE
+	$(call stamp,$(V21_PATCHES) $(ECO_SOURCES),)
+
+$(V21_SRC)/applied: $(V21_BUILD)/stamps/src
+	rm -rf $(V21_SRC)
+	mkdir -p $(V21_SRC)
+	cp -r rtl tb model $(V21_SRC)/
+	for patch in $(V21_PATCHES); do patch -d $(V21_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+# the patched RTL, synthesized as release 2.0 was: the netlist that the ECO's layout is proved against
+v21-synth: $(V21_SRC)/applied
+	$(V21_MAKE) synth
+
 # release 2.0 beside release 1.1 in lockstep under the release 1.1 bench and its runs: the bench
 # judges release 2.0's outputs, every output bit of the two copies is compared after every clock
 # edge, and the gate checker holds every clock gate's enable to the specification's table; a run
