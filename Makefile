@@ -325,6 +325,43 @@ $(V21_SRC)/applied: $(V21_BUILD)/stamps/src
 v21-synth: $(V21_SRC)/applied
 	$(V21_MAKE) synth
 
+# the ECO stage: flow/spare_eco.py maps the plan onto the spare cells and existing nets of release
+# 2.0's final netlist, and flow/eco_spares.tcl wires them in on release 2.0's final database and routes
+# the touched nets again
+V21_FINAL := $(V21_BUILD)/final
+V21_PLAN := eco/retain_peak_spares.py
+
+.PHONY: v21-eco v21-gds v21
+
+v21-eco: $(V21_FINAL)/mlw.odb
+
+$(V21_BUILD)/stamps/eco_spares: FORCE
+	$(call stamp,$(V2_BUILD)/final/mlw.v $(V2_BUILD)/final/mlw.def $(V21_PLAN) flow/spare_eco.py flow/eco_cones.py,$(LIB_FILES) $(LEF_FILES))
+
+$(V21_BUILD)/eco_spares/edits.tcl: $(V21_BUILD)/stamps/eco_spares
+	@mkdir -p $(@D)
+	$(FLOW_PYTHON) flow/spare_eco.py $(V2_BUILD)/final/mlw.v $(V2_BUILD)/final/mlw.def $(V21_PLAN) $@.new \
+	  --lef $(LEF_FILES) --liberty $(LIB_FILES) --report $(@D)/plan.txt > $(@D)/spare_eco.log 2>&1 \
+	  || { tail -n 5 $(@D)/spare_eco.log; exit 1; }
+	mv $@.new $@
+
+$(V21_BUILD)/stamps/eco_layout: FORCE $(V21_BUILD)/eco_spares/edits.tcl
+	$(call stamp,$(V2_BUILD)/final/mlw.odb $(V21_BUILD)/eco_spares/edits.tcl flow/eco_spares.tcl $(FLOW_COMMON) \
+	  flow/corners.tcl flow/clock_tree_helpers.tcl flow/report_units.tcl $(SDC_FUNC),$(LIB_FILES) $(LEF_FILES))
+
+$(V21_FINAL)/mlw.odb: $(V21_BUILD)/stamps/eco_layout
+	@mkdir -p $(@D)
+	BUILD_DIR=$(V21_BUILD) ECO_SOURCE=$(V2_BUILD)/final $(call run_layout,flow/eco_spares.tcl,$(@D)/eco_spares.log) \
+	  || { tail -n 5 $(@D)/eco_spares.log; exit 1; }
+
+$(V21_FINAL)/mlw.def $(V21_FINAL)/mlw.v $(V21_FINAL)/mlw.spef: $(V21_FINAL)/mlw.odb
+	@test -s $@
+
+v21-gds: $(V21_FINAL)/mlw.gds
+
+$(V21_FINAL)/mlw.gds: $(V21_FINAL)/mlw.odb flow/stream_gds.py
+	$(call run_stream,$(V21_FINAL)/mlw.def,$@,fake.*,$(V21_FINAL)/stream.log) || { tail $(V21_FINAL)/stream.log; exit 1; }
+
 # release 2.0 beside release 1.1 in lockstep under the release 1.1 bench and its runs: the bench
 # judges release 2.0's outputs, every output bit of the two copies is compared after every clock
 # edge, and the gate checker holds every clock gate's enable to the specification's table; a run
