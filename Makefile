@@ -362,6 +362,14 @@ v21-gds: $(V21_FINAL)/mlw.gds
 $(V21_FINAL)/mlw.gds: $(V21_FINAL)/mlw.odb flow/stream_gds.py
 	$(call run_stream,$(V21_FINAL)/mlw.def,$@,fake.*,$(V21_FINAL)/stream.log) || { tail $(V21_FINAL)/stream.log; exit 1; }
 
+# the ECO's netlist against the patched RTL, with the stages of the patched RTL's own synthesis
+V21_RTL := $(patsubst rtl/%,$(V21_SRC)/rtl/%,$(RTL))
+
+.PHONY: v21-equiv
+v21-equiv: v21-synth $(V21_FINAL)/mlw.odb
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(V21_FINAL)/mlw.v EQUIV_RTL='$(V21_RTL)' \
+	  EQUIV_STAGES=$(V21_BUILD)/synth/stages EQUIV_NEEDS=$(V21_FINAL)/mlw.odb EQUIV_DIR=$(V21_BUILD)/equiv_final
+
 # release 2.0 beside release 1.1 in lockstep under the release 1.1 bench and its runs: the bench
 # judges release 2.0's outputs, every output bit of the two copies is compared after every clock
 # edge, and the gate checker holds every clock gate's enable to the specification's table; a run

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # usage: checks/scan_chains.sh NETLIST.v|LAYOUT.def [WORK]
+# ECO_REGISTERS gives the number of spare flops that a metal-only ECO has made registers (default 0)
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -31,7 +32,7 @@ liberty=$(ls "$platform"/lib/NLDM/asap7sc7p5t_*_{R,L,SL}VT_TT_nldm_2*.lib* "$pla
 NETLIST=$netlist LIBERTY="$liberty" CHAINS=$work/chains.svh \
   sta -no_splash -exit checks/scan_trace.tcl > "$work/trace.log" 2>&1
 trace_status=$?
-grep -E '^(chain |not in a chain|flops outside|spare flop)' "$work/trace.log"
+grep -E '^(chain |not in a chain|flops outside|spare flop|ECO register)' "$work/trace.log"
 [ $trace_status -eq 0 ] || fail "chains not traced, see $work/trace.log"
 
 # shift simulation with cell models from Liberty
@@ -46,4 +47,6 @@ sim_status=$?
 grep -E '^(chain|PASS|FAIL)' "$work/sim.log"
 [ $sim_status -eq 0 ] && grep -q '^PASS scan_chains' "$work/sim.log" || fail "see $work/sim.log"
 grep -q 'outside the chains, asynchronous resets aside: 0$' "$work/trace.log" || fail "flops outside the chains"
+grep -q "^ECO registers outside the chains: ${ECO_REGISTERS:-0}\$" "$work/trace.log" \
+  || fail "ECO registers outside the chains: $(grep -o '^ECO registers outside the chains: [0-9]*' "$work/trace.log" | grep -o '[0-9]*$'), ${ECO_REGISTERS:-0} expected"
 echo "PASS scan_chains $design"

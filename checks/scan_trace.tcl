@@ -83,6 +83,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
 # flops, which are named one by one
 set outside 0
 set spares 0
+set eco_registers 0
 foreach cell [all_registers -cells -edge_triggered] {
   set name [get_full_name $cell]
   if {[dict exists $chained $name] || [get_property [get_lib_cells -of_objects $cell] is_memory]} {
@@ -92,8 +93,17 @@ foreach cell [all_registers -cells -edge_triggered] {
     continue
   }
   if {[string match "spare_*" $name]} {
-    puts "spare flop outside the chains: $name"
-    incr spares
+    # a spare flop whose data comes from anything but a tie cell is a register of a metal-only ECO
+    set data [get_nets -of_objects [get_pins -of_objects $cell -filter "lib_pin_name == D"]]
+    set drivers [get_pins -quiet -of_objects $data -filter "direction == output"]
+    set tied [expr {[llength $drivers] == 1 && [string match "TIE*" [get_property [get_cells -of_objects $drivers] ref_name]]}]
+    if {$tied} {
+      puts "spare flop outside the chains: $name"
+      incr spares
+    } else {
+      puts "ECO register outside the chains: $name (data [get_full_name $data])"
+      incr eco_registers
+    }
     continue
   }
   if {[incr outside] <= 10} {
@@ -101,6 +111,7 @@ foreach cell [all_registers -cells -edge_triggered] {
   }
 }
 puts "spare flops outside the chains: $spares"
+puts "ECO registers outside the chains: $eco_registers"
 puts "flops outside the chains, asynchronous resets aside: $outside"
 
 set file [open $env(CHAINS) w]

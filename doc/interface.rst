@@ -454,46 +454,52 @@ is unmapped and answers ERROR.
 
 RETAIN_PEAK shows how close the retain buffer has come to full. The 128 lines
 of the buffer are sized for a flush round trip of 1.9 us, and a longer round
-trip stalls appends once all of them are retained. In each ``core_clk`` cycle
-outside a core reset the register takes the retained line count of that cycle
-(the value that LINK_STATUS bits 23:16 would return) if the count is larger
-than the register, and keeps its value otherwise. It never falls but by a
-write or a core reset, and it reads 0 to 128. Bits 31:8 read 0.
+trip stalls appends once all of them are retained. The register follows the
+retained line count (the value that LINK_STATUS bits 23:16 return) one
+``core_clk`` cycle late: in each cycle outside a core reset it takes the
+count of the cycle before if that count is larger than the register, and
+keeps its value otherwise. It never falls but by a write or a core reset,
+and it reads 0 to 128. Bits 31:8 read 0.
 
-A write of any value clears the register, and the retained count of the cycle
-in which the core domain performs the write is taken after the clear, as
-DROP_COUNT takes that cycle's drops. In that cycle the register is loaded with
-the count of the cycle, larger or smaller than before; from the next cycle it
-rises again with every larger count. A read returns the register as it stood
-in the cycle in which the core domain performs the read, which holds the
-largest count up to the cycle before. Cycle by cycle, with the write
-performed in cycle w and the retained count c(t) in cycle t:
+A write of any value clears the register to 0 in the cycle in which the core
+domain performs the write, and the count of that cycle is the first that the
+register takes after the clear. A read returns the register as it stands in
+the cycle after the one in which the core domain performs the read, so a read
+performed in cycle r returns the largest count up to cycle r - 1. Cycle by
+cycle, with the write performed in cycle w and the retained count c(t) in
+cycle t:
 
 .. list-table:: RETAIN_PEAK around a clearing write
    :header-rows: 1
    :widths: 30 70
 
    * - Cycle
-     - Value held in the cycle, which a read performed in it returns
+     - Value held in the cycle, which a read performed in the cycle before
+       returns
    * - w (write performed)
      - the value before the write
    * - w + 1
-     - c(w), whatever the value before the write
-   * - t > w + 1
-     - the largest of c(w) to c(t - 1)
+     - 0, which a read cannot return, since a read and a write are never
+       performed in consecutive cycles
+   * - w + 2
+     - c(w)
+   * - t > w + 2
+     - the largest of c(w) to c(t - 2)
 
-So a count that rises in the write's cycle is in the register after the
-clear, a count that falls in that cycle leaves the register at the lower
-value, and a count that rises in the cycle after the write is taken one cycle
-later. Seen from the pins, the cycle w is not fixed. The count wraps at no
-value: it is the difference of two 8-bit pointers that are never more than
-128 apart, so a buffer that fills to 128 lines reads 0x80, and 128 is the
+So a count that changes in the write's cycle is taken with its new value,
+the count of the cycle before the write is left out, and a count in any
+later cycle is taken two cycles later if it is the largest. Seen from the
+pins, the cycles w and r are not fixed, and two accesses are never performed
+in consecutive cycles, since each has a handshake of its own. The count wraps at no value:
+it is the difference of two 8-bit pointers that are never more than 128
+apart, so a buffer that fills to 128 lines reads 0x80, and 128 is the
 largest value the register can hold.
 
 A core reset clears the register, and the first read performed after the
-core domain leaves reset returns the largest count since the reset ended,
-which is 0 until a line is retained. A fabric reset leaves the register
-unchanged. A write that gets ERROR (the core domain in reset) has no effect.
+core domain leaves reset returns the largest count from the last cycle of
+the reset on, which is 0 until a line is retained. A fabric reset leaves the
+register unchanged. A write that gets ERROR (the core domain in reset) has
+no effect.
 
 Recovery after a core reset loads each queue's NEXT_SEQ with its last
 reported append sequence plus 1 and its NEXT_LINE_SEQ with the line sequence
@@ -621,9 +627,9 @@ Shared resources and same-cycle events
      - The drops counted in the cycle of the write are counted after the
        clear, so the count reads 1 or 2.
    * - A change of the retained count against a RETAIN_PEAK write
-     - The count of the write's cycle is taken after the clear, larger or
-       smaller than the value before; a count of the next cycle is taken one
-       cycle later if it is larger (section Registers).
+     - The count of the write's cycle is the first taken after the clear,
+       with its new value; the count of the cycle before is not taken
+       (section Registers).
    * - Completions on both lanes in one cycle, for DROP_COUNT
      - Each lane's completion is judged against the candidate held before
        the cycle. A completion that passes and is replaced by the other is

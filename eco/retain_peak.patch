@@ -20,39 +20,58 @@
    localparam logic [3:0] REGISTER_RING_BASE = 4'h8;
    localparam logic [3:0] REGISTER_RING_CONFIG = 4'h9;
    localparam logic [3:0] REGISTER_NEXT_SEQ = 4'hA;
-@@ -103,6 +104,7 @@
+@@ -103,6 +104,8 @@
    logic [31:0] read_value;
    logic [31:0] reject_count;
    logic [31:0] drop_count;
 +  logic [7:0]  retain_peak;
++  logic        peak_read;
  
    always_comb begin
      read_value = '0;
-@@ -112,6 +114,7 @@
-       REGISTER_REJECT_COUNT: read_value = reject_count;
-       REGISTER_CONFIG: read_value[7:0] = 8'(NUM_QUEUES);
-       REGISTER_DROP_COUNT: read_value = drop_count;
-+      REGISTER_RETAIN_PEAK: read_value[7:0] = retain_peak;
-       REGISTER_NEXT_SEQ: read_value = next_seq[access_queue];
-       REGISTER_NEXT_LINE_SEQ: read_value = next_line_seq[access_queue];
-       REGISTER_COMMITTED_SEQ: read_value = committed_seq[access_queue];
-@@ -215,6 +218,22 @@
+@@ -158,6 +161,13 @@
      end
    end
  
-+  // retain peak: the largest retained count since the last clearing write or core reset; the count of
-+  // the cycle in which the core domain performs a clearing write is taken after the clear
-+  logic peak_clear;
-+  logic peak_take;
++  // RETAIN_PEAK joins the response in the cycle after the decode, which reads 0 for it, because the
++  // decode cycle's read path has no room left; the fabric half takes the response at least two
++  // fabric_clk edges after the acknowledge toggle, long after that cycle
++  always_ff @(posedge clk) begin
++    peak_read <= state == STATE_DECODE && access_register == REGISTER_RETAIN_PEAK;
++  end
++
+   always_ff @(posedge clk) begin
+     if (state == STATE_DECODE) begin
+       response_error <= write_refused;
+@@ -165,6 +175,8 @@
+     end else if (state == STATE_DESCRIPTOR && desc_access_done) begin
+       response_error <= 1'b0;
+       response_data <= desc_access_rdata;
++    end else if (peak_read) begin
++      response_data[7:0] <= response_data[7:0] | retain_peak;
+     end
+   end
+ 
+@@ -215,6 +227,25 @@
+     end
+   end
+ 
++  // retain peak, a cycle behind the retained count, whose subtractor ends late in the cycle; the copy
++  // needs no reset, since the count is 0 in the core reset
++  logic [7:0] retained_lines_q;
++  logic       peak_clear;
 +
 +  assign peak_clear = perform && access_write && access_register == REGISTER_RETAIN_PEAK;
-+  assign peak_take = peak_clear || retained_lines > retain_peak;
 +
 +  always_ff @(posedge clk) begin
-+    if (!rst_n) begin
++    retained_lines_q <= retained_lines;
++  end
++
++  always_ff @(posedge clk) begin
++    if (!rst_n || peak_clear) begin
 +      retain_peak <= '0;
-+    end else if (peak_take) begin
-+      retain_peak <= retained_lines;
++    end else if (retained_lines_q > retain_peak) begin
++      retain_peak <= retained_lines_q;
 +    end
 +  end
 +

@@ -39,71 +39,107 @@ CELLS = [
     (20, "NOR2", "rp_addr_4_3_zero", {"A": "h4", "B": "h3"}),
     (20, "NAND2", "rp_addr_high_set", {"A": "rp_addr_11_10_zero", "B": "h8_9_zero"}),
     (20, "NAND2", "rp_addr_low_set", {"A": "rp_addr_4_3_zero", "B": "h6_7_zero"}),
-    (20, "AOI21", "rp_addr_others_zero", {"A1": "rp_addr_high_set", "A2": "high", "B": "rp_addr_low_set"}),
+    (20, "OAI21", "rp_addr_others_zero", {"A1": "rp_addr_high_set", "A2": "rp_addr_low_set", "B": "high"}),
     (20, "INV", "rp_addr2_n", {"A": "h2"}),
     (20, "AOI21", "rp_addr2", {"A1": "rp_addr_others_zero", "A2": "h5", "B": "rp_addr2_n"}),
 
-    # register core decode: register 5 in the decode state, and the clearing write
+    # register core decode: register 5 in the decode state, and the enable, low in a clearing write
+    # and in reset
     (13, "NAND2", "rp_decode_01_n", {"A": "decode", "B": "register_01"}),
     (13, "NAND2", "rp_decode_23_n", {"A": "register_2", "B": "register_not_3"}),
     (13, "NOR2", "rp_select", {"A": "rp_decode_01_n", "B": "rp_decode_23_n"}),
     (13, "NOR2", "rp_write_ready", {"A": "not_write", "B": "not_ready"}),
-    (13, "OAI21", "rp_clear_n", {"A1": "rp_select", "A2": "low", "B": "rp_write_ready"}),
-    (13, "BUF", "rp_select_buffered", {"A": "rp_select"}),
+    (13, "AOI21", "rp_enable", {"A1": "rp_select", "A2": "rp_write_ready", "B": "reset"}),
+    (13, "INV", "rp_enable_n", {"A": "rp_enable"}),
+    (13, "INV", "rp_select_n", {"A": "rp_select"}),
+    (21, "DFF", "rp_peak_read", {"D": "rp_select_n"}),
 ]
 
-# count bits with a net of one polarity only get an inverter for the other
-COUNT_TRUE = {0: "rp_count0", 6: "rp_count6"}
-COUNT_FALSE = {4: "rp_count4_n", 5: "rp_count5_n", 7: "rp_count7_n"}
-BIT_CLUSTER = {0: 10, 1: 10, 2: 14, 3: 14, 4: 15, 5: 15, 6: 16, 7: 16}
+# count copy: the subtractor's full adders drive little, so the bits that travel far are taken
+# through a cell of cluster 14 first; "true" marks a flop that takes the count itself, whose QN is
+# then the inverted copy
+COPY = {
+    0: (10, "~count0", None, False),
+    1: (10, "~count1", None, False),
+    2: (11, "count2", "INV", False),
+    3: (11, "count3", "INV", False),
+    4: (13, "count4", "BUF", True),
+    5: (13, "count5", "BUF", True),
+    6: (14, "~count6", None, False),
+    7: (14, "count7", None, True),
+}
+PEAK_CLUSTER = {0: 15, 1: 15, 2: 16, 3: 16, 4: 18, 5: 18, 6: 19, 7: 19}
 
 for bit in range(8):
-    cluster = BIT_CLUSTER[bit]
-    count = COUNT_TRUE.get(bit, f"count{bit}")
-    count_n = COUNT_FALSE.get(bit, f"~count{bit}")
-    if bit in COUNT_TRUE:
-        CELLS.append((cluster, "INV", count, {"A": f"~count{bit}"}))
-    if bit in COUNT_FALSE:
-        CELLS.append((cluster, "INV", count_n, {"A": f"count{bit}"}))
+    cluster, source, isolation, takes_true = COPY[bit]
+    if isolation:
+        CELLS.append((14, isolation, f"rp_count{bit}_driven", {"A": source}))
+        source = f"rp_count{bit}_driven"
+    CELLS.append((cluster, "DFF", f"rp_copy{bit}_qn", {"D": source}))
+
+    # the copy in both polarities at the peak's cluster
+    peak_cluster = PEAK_CLUSTER[bit]
+    if takes_true:
+        copy_n, copy = f"rp_copy{bit}_qn", f"rp_copy{bit}"
+        CELLS.append((peak_cluster, "INV", copy, {"A": copy_n}))
+    else:
+        copy, copy_n = f"rp_copy{bit}_qn", f"rp_copy{bit}_n"
+        CELLS.append((peak_cluster, "INV", copy_n, {"A": copy}))
+
+    # borrow of peak - copy, a majority of (~copy, peak, borrow in); the last borrow is low where
+    # the copy exceeds the peak
     peak = f"rp_peak{bit}"
     carry = "high" if bit == 0 else f"rp_borrow{bit - 1}"
-
-    # borrow of peak - count, a majority of (~count, peak, borrow in); the borrow out is low where
-    # the count exceeds the peak
     if bit % 2 == 0:
-        CELLS.append((cluster, "NAND2", f"rp_stage{bit}_and_n", {"A": count_n, "B": peak}))
-        CELLS.append((cluster, "OAI21", f"rp_stage{bit}_carry_n", {"A1": count_n, "A2": peak, "B": carry}))
-        CELLS.append((cluster, "NAND2", f"rp_borrow{bit}", {"A": f"rp_stage{bit}_and_n", "B": f"rp_stage{bit}_carry_n"}))
+        CELLS.append((peak_cluster, "NAND2", f"rp_stage{bit}_and_n", {"A": copy_n, "B": peak}))
+        CELLS.append((peak_cluster, "OAI21", f"rp_stage{bit}_carry_n", {"A1": copy_n, "A2": peak, "B": carry}))
+        CELLS.append((peak_cluster, "NAND2", f"rp_borrow{bit}",
+                      {"A": f"rp_stage{bit}_and_n", "B": f"rp_stage{bit}_carry_n"}))
     else:
-        CELLS.append((cluster, "NOR2", f"rp_stage{bit}_or_n", {"A": count_n, "B": peak}))
-        CELLS.append((cluster, "AOI21", f"rp_stage{bit}_carry_n", {"A1": count_n, "A2": peak, "B": carry}))
-        CELLS.append((cluster, "NOR2", f"rp_borrow{bit}", {"A": f"rp_stage{bit}_or_n", "B": f"rp_stage{bit}_carry_n"}))
+        CELLS.append((peak_cluster, "NOR2", f"rp_stage{bit}_or_n", {"A": copy_n, "B": peak}))
+        CELLS.append((peak_cluster, "AOI21", f"rp_stage{bit}_carry_n", {"A1": copy_n, "A2": peak, "B": carry}))
+        CELLS.append((peak_cluster, "NOR2", f"rp_borrow{bit}",
+                      {"A": f"rp_stage{bit}_or_n", "B": f"rp_stage{bit}_carry_n"}))
 
     # next value, inverted into the flop, whose QN is the peak bit
-    CELLS.append((cluster, "AOI22", f"rp_peak{bit}_d", {"A1": "rp_take", "A2": count, "B1": "rp_keep", "B2": peak}))
-    CELLS.append((cluster, "DFF", peak, {"D": f"rp_peak{bit}_d"}))
+    CELLS.append((peak_cluster, "AOI22", f"rp_peak{bit}_d", {"A1": "rp_take", "A2": copy, "B1": "rp_keep", "B2": peak}))
+    CELLS.append((peak_cluster, "DFF", peak, {"D": f"rp_peak{bit}_d"}))
 
-# take the count where it exceeds the peak or in a clearing write; keep otherwise; neither in reset
+# take the copy where it exceeds the peak, keep the peak otherwise, and neither (0) in a clearing
+# write or reset; AOI21 with a tied input stands in for the NOR2 that the stages use up
 CELLS += [
-    (16, "AOI21", "rp_take_unbuffered", {"A1": "rp_borrow7", "A2": "rp_clear_n", "B": "reset"}),
-    (16, "OAI21", "rp_keep_n", {"A1": "rp_borrow7", "A2": "low", "B": "rp_clear_n"}),
-    (15, "AOI21", "rp_keep_unbuffered", {"A1": "reset", "A2": "high", "B": "rp_keep_n"}),
-    (16, "BUF", "rp_take", {"A": "rp_take_unbuffered"}),
-    (15, "BUF", "rp_keep", {"A": "rp_keep_unbuffered"}),
+    (19, "INV", "rp_borrow7_n", {"A": "rp_borrow7"}),
+    (19, "AOI21", "rp_take_unbuffered", {"A1": "rp_enable_n", "A2": "high", "B": "rp_borrow7"}),
+    (18, "AOI21", "rp_keep_unbuffered", {"A1": "rp_enable_n", "A2": "high", "B": "rp_borrow7_n"}),
+    (18, "BUF", "rp_take", {"A": "rp_take_unbuffered"}),
+    (18, "BUF", "rp_keep", {"A": "rp_keep_unbuffered"}),
 ]
 
-# read data: the peak joins each response_data bit in the decode state of register 5, where the
-# released read value is 0
-READ_CLUSTER = {0: 20, 1: 19, 2: 19, 3: 14, 4: 14, 5: 18, 6: 18, 7: 18}
-READ_SINGLE = {0, 3, 7}
+# read data: in the cycle after the decode of register 5, which loads 0 into response_data, each
+# of bits 7 to 0 takes its own value ORed with the peak bit, through the hold input of its data gate;
+# where that input carries the inverted value (bits 0 and 2), it takes the NOR of value and term
+READ = {
+    0: (20, "-hold"),
+    1: (19, "AO22"),
+    2: (21, "-hold"),
+    3: (14, "AO22"),
+    4: (14, "AOI21"),
+    5: (18, "AO22"),
+    6: (21, "AOI21"),
+    7: (21, "AO22"),
+}
 REWIRES = [{"loads_of": "h2", "except_feeding": "u_regs.u_ahb.request_register[0]/D", "signal": "rp_addr2"}]
-for bit in range(8):
-    cluster = READ_CLUSTER[bit]
-    released = f"pin:u_regs.u_core.response_data[{bit}]/D"
-    if bit in READ_SINGLE:
+for bit, (cluster, form) in READ.items():
+    register = f"u_regs.u_core.response_data[{bit}]"
+    polarity = "+"
+    if form == "AO22":
         CELLS.append((cluster, "AO22", f"rp_read{bit}",
-                      {"A1": "rp_select_buffered", "A2": f"rp_peak{bit}", "B1": released, "B2": "high"}))
-    else:
-        CELLS.append((cluster, "AOI21", f"rp_read{bit}_n", {"A1": "rp_select_buffered", "A2": f"rp_peak{bit}", "B": released}))
+                      {"A1": "rp_peak_read", "A2": f"rp_peak{bit}", "B1": f"hold:{register}", "B2": "high"}))
+    elif form == "AOI21":
+        CELLS.append((cluster, "AOI21", f"rp_read{bit}_n", {"A1": "rp_peak_read", "A2": f"rp_peak{bit}", "B": f"hold:{register}"}))
         CELLS.append((cluster, "INV", f"rp_read{bit}", {"A": f"rp_read{bit}_n"}))
-    REWIRES.append({"pin": f"u_regs.u_core.response_data[{bit}]/D", "signal": f"rp_read{bit}"})
+    else:
+        CELLS.append((cluster, "INV", f"rp_value{bit}", {"A": f"~value:{register}"}))
+        CELLS.append((cluster, "AOI21", f"rp_read{bit}", {"A1": "rp_peak_read", "A2": f"rp_peak{bit}", "B": f"rp_value{bit}"}))
+        polarity = "-"
+    REWIRES.append({"hold_of": register, "polarity": polarity, "signal": f"rp_read{bit}"})

@@ -40,11 +40,15 @@ proc find_net {name} {
   return $net
 }
 
+# spare gates are dont_touch, which the database's connect refuses, so the mark is lifted for the edit
 proc move_pin {cell pin net_name} {
-  set iterm [[find_cell $cell] findITerm $pin]
+  set inst [find_cell $cell]
+  set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} {
     error "eco: $cell has no pin $pin"
   }
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     if {[$old getSigType] eq "CLOCK"} {
@@ -56,6 +60,7 @@ proc move_pin {cell pin net_name} {
   set net [find_net $net_name]
   $iterm connect $net
   dict set ::touched [$net getName] 1
+  $inst setDoNotTouch $held
 }
 
 set edits 0
@@ -136,16 +141,32 @@ foreach corner {ss ff} {
       [get_full_name [get_property $path endpoint]]]
   }
 }
-foreach name {rp_peak0_d rp_peak3_d rp_peak7_d rp_read0 rp_read4 rp_read7 rp_addr2} {
-  set pins [get_pins -of_objects [get_nets $name] -filter "direction == input"]
-  foreach pin $pins {
-    foreach corner {ss ff} {
-      foreach {delay check} {max setup min hold} {
-        set path [lindex [find_timing_paths -to $pin -path_delay $delay -corner $corner -sort_by_slack] 0]
-        if {$path ne ""} {
-          puts [format "eco: %s %s at %s %.1f ps" [get_full_name $pin] $check $corner [get_property $path slack]]
-        }
-      }
+# every path through a touched net, at its worst corner for setup and hold
+set worst_setup ""
+set worst_hold ""
+foreach name [lsort [dict keys $touched]] {
+  set net [find_net $name]
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || [$driver getInst] eq "NULL"} {
+    continue
+  }
+  set pin [get_pins [plain_name [[$driver getInst] getName]]/[[$driver getMTerm] getName]]
+  foreach {delay corner} {max ss min ff} {
+    set path [lindex [find_timing_paths -through $pin -path_delay $delay -corner $corner -sort_by_slack] 0]
+    if {$path eq ""} {
+      continue
+    }
+    set slack [get_property $path slack]
+    set line [format "%s at %s %.1f ps through %s to %s" [expr {$delay eq "max" ? "setup" : "hold"}] $corner $slack \
+      $name [get_full_name [get_property $path endpoint]]]
+    puts "eco: $line"
+    if {$delay eq "max" && ($worst_setup eq "" || $slack < [lindex $worst_setup 0])} {
+      set worst_setup [list $slack $line]
+    }
+    if {$delay eq "min" && ($worst_hold eq "" || $slack < [lindex $worst_hold 0])} {
+      set worst_hold [list $slack $line]
     }
   }
 }
+puts "eco: worst of the touched nets, [lindex $worst_setup 1]"
+puts "eco: worst of the touched nets, [lindex $worst_hold 1]"

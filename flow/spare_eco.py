@@ -233,6 +233,11 @@ def main():
             return net
         if signal.startswith("net:"):
             return signal[4:]
+        if signal.startswith("hold:"):
+            gate, pin, net, polarity = hold_input(signal[5:])
+            return net
+        if signal.startswith(("value:", "~value:")) and signal not in candidates:
+            candidates[signal] = register_value(signal)
         if signal.startswith("pin:"):
             instance, pin = signal[4:].rsplit("/", 1)
             return netlist.cells[cell_name(instance)][1][pin]
@@ -259,6 +264,40 @@ def main():
                 return cell
         raise SystemExit(f"spare eco: no cell {instance}")
 
+    # the input of a register's data gate that carries the register's own value, its hold path
+    holds = {}
+
+    def register_truth(instance):
+        if instance not in holds:
+            holds[instance] = Truth(netlist, functions, [("self", "reg", instance, 1)])
+        return holds[instance]
+
+    # the input of a register's data gate that carries the register's own value or its complement,
+    # its hold path
+    def hold_input(instance):
+        truth = register_truth(instance)
+        gate = netlist.driver[netlist.cells[cell_name(instance)][1]["D"]][0]
+        pins = []
+        for pin, net in netlist.inputs(gate).items():
+            if truth.values.get(net) == truth.columns[0]:
+                pins.append((pin, net, "+"))
+            elif truth.values.get(net) == truth.ones ^ truth.columns[0]:
+                pins.append((pin, net, "-"))
+        if len(pins) != 1:
+            raise SystemExit(f"spare eco: {len(pins)} inputs of {gate} carry {instance}, one wanted")
+        return (gate, *pins[0])
+
+    # nets that carry a register's value ("value:") or its complement ("~value:")
+    def register_value(signal):
+        inverted = signal.startswith("~")
+        instance = signal.split(":", 1)[1]
+        truth = register_truth(instance)
+        wanted = truth.ones ^ truth.columns[0] if inverted else truth.columns[0]
+        nets = sorted(net for net, value in truth.values.items() if value == wanted and netlist.driver.get(net, ("", ""))[0])
+        if not nets:
+            raise SystemExit(f"spare eco: no net carries {signal}")
+        return nets
+
     plan_outputs = {output for _, _, output, _ in plan.CELLS}
     for cluster, kind, output, inputs in plan.CELLS:
         if not free[cluster, kind]:
@@ -284,6 +323,13 @@ def main():
         if "pin" in rewire:
             instance, pin = rewire["pin"].rsplit("/", 1)
             targets = [(cell_name(instance), pin)]
+        elif "hold_of" in rewire:
+            gate, pin, held, polarity = hold_input(rewire["hold_of"])
+            if polarity != rewire["polarity"]:
+                raise SystemExit(f"spare eco: the hold input {gate}/{pin} of {rewire['hold_of']} carries "
+                                 f"{'the complement' if polarity == '-' else 'the value'}, the plan wants the other")
+            report.append(f"hold input of {rewire['hold_of']}: {gate}/{pin} on {held} ({polarity})")
+            targets = [(gate, pin)]
         else:
             sources = candidates[rewire["loads_of"]]
             if len(sources) != 1:
