@@ -325,6 +325,15 @@ $(V21_SRC)/applied: $(V21_BUILD)/stamps/src
 v21-synth: $(V21_SRC)/applied
 	$(V21_MAKE) synth
 
+# RETAIN_PEAK against the specification on the patched register core, and wrong copies that must fail
+.PHONY: formal-peak formal-peak-refute
+
+formal-peak: $(V21_SRC)/applied
+	$(MAKE) -C formal peak BUILD=$(abspath build/formal) V21_SRC=$(abspath $(V21_SRC))
+
+formal-peak-refute: $(V21_SRC)/applied
+	$(MAKE) -C formal peak-refute BUILD=$(abspath build/formal) V21_SRC=$(abspath $(V21_SRC))
+
 # release 2.0 beside release 1.1 in lockstep under the release 1.1 bench and its runs: the bench
 # judges release 2.0's outputs, every output bit of the two copies is compared after every clock
 # edge, and the gate checker holds every clock gate's enable to the specification's table; a run

@@ -9,7 +9,7 @@ MODELS := $(wildcard ../sim/macros/*.sv ../sim/cells/*.sv)
 CUT := mlw_ingress mlw_packer mlw_commit mlw_rx_lane mlw_tx_lane mlw_ram_256x128 mlw_rf_128x64 \
   mlw_reset_sync mlw_sync mlw_regs_ahb
 
-.PHONY: all formal refute drop drop-refute clean
+.PHONY: all formal refute drop drop-refute peak peak-refute clean
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -105,6 +105,65 @@ $(DROP)/design/proved: $(DROP)/design/prove.status $(DROP)/design/cover.status
 $(DROP)/%/refuted: $(DROP)/%/prove.status
 	grep -qx FAIL $< || { tail -20 $(DROP)/$*/prove.log; exit 1; }
 	grep -h "Assert failed in" $(DROP)/$*/prove.log | sed 's/.*Assert failed in/$* fails/' | sort -u
+	touch $@
+
+# RETAIN_PEAK of release 2.1, proved on the register core of the patched copy
+V21_SRC ?= ../build/mlw_v21/src
+PEAK := $(BUILD)/retain_peak
+PEAK_CASES := $(basename $(notdir $(wildcard ../tests/cases/retain_peak_*.sed)))
+
+peak: $(PEAK)/design/proved
+
+peak-refute: $(PEAK_CASES:%=$(PEAK)/%/refuted)
+
+$(PEAK)/design/mlw_regs_core.sv: $(V21_SRC)/rtl/mlw_regs_core.sv
+	@mkdir -p $(@D)
+	awk '/^ *assert property/ { skip = 1 } skip { if (/\);$$/) skip = 0; next } { print }' $< > $@
+	grep -q "^endmodule" $@
+
+$(PEAK)/%/mlw_regs_core.sv: $(PEAK)/design/mlw_regs_core.sv ../tests/cases/%.sed
+	@mkdir -p $(@D)
+	sed -f ../tests/cases/$*.sed $< > $@
+	! cmp -s $< $@ || { echo "tests/cases/$*.sed alters nothing"; exit 1; }
+
+$(PEAK)/%/inputs: $(PEAK)/%/mlw_regs_core.sv $(V21_SRC)/rtl/mlw_sync.sv retain_peak.sv retain_peak.sby
+	cp $(V21_SRC)/rtl/mlw_sync.sv retain_peak.sv retain_peak.sby $(@D)
+	touch $@
+
+# each status file holds the first word of the status that sby writes into the task's folder (PASS,
+# FAIL, UNKNOWN, TIMEOUT or ERROR); a task that leaves none counts as ERROR
+define peak_task
+cd $(@D) && sby -f retain_peak.sby $(1) > $(1).log 2>&1; \
+  { cut -d' ' -f1 retain_peak_$(1)/status 2>/dev/null || echo ERROR; } > $(1).status
+echo "retain_peak $*: $(1) $$(cat $@)"
+endef
+
+# the tasks of one folder share sby's status database, so they run one after another
+$(PEAK)/%/prove.status: $(PEAK)/%/inputs
+	$(call peak_task,prove)
+
+$(PEAK)/%/reset.status: $(PEAK)/%/prove.status
+	$(call peak_task,reset)
+
+$(PEAK)/%/cover.status: $(PEAK)/%/reset.status
+	$(call peak_task,cover)
+
+# the proof, its covers, and the bounded run from a core reset with counts within 0 to 128
+$(PEAK)/design/proved: $(addprefix $(PEAK)/design/,prove.status cover.status reset.status)
+	for task in prove cover reset; do \
+	  grep -qx PASS $(PEAK)/design/$$task.status || { tail -20 $(PEAK)/design/$$task.log; exit 1; }; \
+	done
+	grep -h "successful proof\|prove\] summary: Elapsed clock" $(PEAK)/design/prove.log
+	grep -c "reached cover statement" $(PEAK)/design/cover.log
+	touch $@
+
+# a wrong copy must fail the proof, and fail again from a core reset with counts within 0 to 128;
+# only a counterexample counts, and UNKNOWN, TIMEOUT or ERROR leave the copy unjudged
+$(PEAK)/%/refuted: $(PEAK)/%/prove.status $(PEAK)/%/reset.status
+	for task in prove reset; do \
+	  grep -qx FAIL $(PEAK)/$*/$$task.status || { tail -20 $(PEAK)/$*/$$task.log; exit 1; }; \
+	done
+	grep -h "Assert failed in" $(PEAK)/$*/reset.log | sed 's/.*Assert failed in [^:]*: u_retain_peak_check./$* fails from reset: /' | sort -u
 	touch $@
 
 clean:

@@ -1,0 +1,1 @@
+s/^      retain_peak <= retained_lines;$/      retain_peak <= peak_clear ? 8'd0 : retained_lines;/

@@ -1,0 +1,1 @@
+/^      retain_peak <= '0;$/d
