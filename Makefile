@@ -380,6 +380,38 @@ v2-refute: $(V2_SRC)/applied $(ECO_SRC)/applied
 	done; \
 	test $$failed -eq 0
 
+# release 2.1 beside release 2.0 in lockstep under the release 2.1 bench and its runs, with the gate
+# checker bound into the release 2.1 copy. Only the AHB responses to RETAIN_PEAK differ, so they
+# alone are excused, over the cycles that checks/lockstep.py states; every other output bit is
+# compared after every clock edge. A directed run of transfers around 0x024 (ahb_excusal) shows the
+# excusal at work. A run passes only with the bench's pass, no difference and no failed assertion.
+V21_LOCKSTEP := $(V21_BUILD)/lockstep
+V21_BENCH := $(addprefix $(V21_SRC)/,model/mlw_ref_pkg.sv tb/mlw_bench_pkg.sv tb/mlw_append_driver.sv \
+  tb/mlw_ahb_master.sv tb/mlw_link_partner.sv tb/mlw_commit_monitor.sv tb/mlw_tb.sv)
+V21_RUNS := $(V2_RUNS) ahb_excusal
+V21_LOCKSTEP_DESIGN ?= $(V21_SRC)/rtl
+
+.PHONY: v21-lockstep
+v21-lockstep: $(V21_SRC)/applied $(V2_SRC)/applied checks/lockstep.py checks/lockstep_ahb_tb.sv
+	rm -rf $(V21_LOCKSTEP)
+	python3 checks/lockstep.py --reference $(V2_SRC)/rtl --design $(V21_LOCKSTEP_DESIGN) --out $(V21_LOCKSTEP)/rtl \
+	  --design-top mlw_release21 --reference-name "release 2.0" --excuse-address 0x024
+	@printf '%s\n' $(V21_RUNS) | xargs -P $(LOCKSTEP_JOBS) -I RUN sh -c '\
+	  log=$(V21_LOCKSTEP)/$$(echo RUN | tr " =" "__").log; \
+	  if [ "RUN" = ahb_excusal ]; then \
+	    $(SIMULATE) mlw_lockstep_ahb_tb $$(cat $(V21_LOCKSTEP)/rtl/files.txt) sim/macros/*.sv sim/cells/*.sv \
+	      checks/lockstep_ahb_tb.sv v2/mlw_gate_check.sv > $$log 2>&1; \
+	  else \
+	    $(SIMULATE) mlw_tb $$(cat $(V21_LOCKSTEP)/rtl/files.txt) sim/macros/*.sv sim/cells/*.sv $(V21_BENCH) \
+	      v2/mlw_gate_check.sv +test=$$(echo RUN | sed "s/ / +/") > $$log 2>&1; \
+	  fi; \
+	  if [ $$? -eq 0 ] && grep -q "^BENCH PASS" $$log && grep -q "^lockstep: 0 output differences" $$log; then \
+	    echo "PASS lockstep RUN: $$(grep -m1 -o "[0-9]* transfers to 0x024 excused" $$log)"; \
+	  else echo "FAIL lockstep RUN: $$(grep -m1 -E "lockstep:|ERROR|Error|FAIL" $$log)"; fi' \
+	  | tee $(V21_LOCKSTEP)/summary.txt
+	@! grep -q '^FAIL' $(V21_LOCKSTEP)/summary.txt
+	@test $$(grep -c '^PASS' $(V21_LOCKSTEP)/summary.txt) -eq $$(printf '%s\n' $(V21_RUNS) | wc -l)
+
 # worst setup slack at SS and hold slack at FF on every clock gate's enable of release 2.0's final
 # layout, by gate group, with the sign-off run's parasitics; one corner a session
 .PHONY: v2-gate-timing
