@@ -412,6 +412,35 @@ v21-lockstep: $(V21_SRC)/applied $(V2_SRC)/applied checks/lockstep.py checks/loc
 	@! grep -q '^FAIL' $(V21_LOCKSTEP)/summary.txt
 	@test $$(grep -c '^PASS' $(V21_LOCKSTEP)/summary.txt) -eq $$(printf '%s\n' $(V21_RUNS) | wc -l)
 
+# wrong copies of release 2.1 (tests/cases/release21_*.sed, and release 2.0's open tag gate to see the
+# gate checker bound into the 2.1 copy), each applied to every RTL file of a copy. A copy is caught
+# when a run shows an output difference or fails where the correct copy passes; a run that fails on
+# the correct copy too judges nothing
+V21_REFUTE := $(V21_BUILD)/refute
+V21_REFUTE_CASES := $(wildcard tests/cases/release21_*.sed) tests/cases/gating_tag_gate_33_open.sed
+
+.PHONY: v21-refute
+v21-refute: $(V21_SRC)/applied $(V2_SRC)/applied
+	@rm -rf $(V21_REFUTE); mkdir -p $(V21_REFUTE); \
+	$(MAKE) --no-print-directory v21-lockstep V21_LOCKSTEP=$(V21_REFUTE)/design > $(V21_REFUTE)/design.log 2>&1; \
+	sed -n 's/^PASS lockstep \([^:]*\):.*/\1/p' $(V21_REFUTE)/design/summary.txt > $(V21_REFUTE)/design_passes.txt; \
+	echo "correct copy passes $$(wc -l < $(V21_REFUTE)/design_passes.txt) of $$(printf '%s\n' $(V21_RUNS) | wc -l) runs"; \
+	failed=0; \
+	for case in $(V21_REFUTE_CASES); do \
+	  name=$$(basename $$case .sed); work=$(V21_REFUTE)/$$name; \
+	  mkdir -p $$work; cp -r $(V21_SRC)/rtl $$work/rtl; \
+	  sed -i -f $$case $$work/rtl/*.sv; \
+	  if diff -rq $(V21_SRC)/rtl $$work/rtl > /dev/null; then echo "FAIL $$case alters nothing"; failed=1; continue; fi; \
+	  if $(MAKE) --no-print-directory v21-lockstep V21_LOCKSTEP_DESIGN=$$work/rtl V21_LOCKSTEP=$$work/lockstep > $$work/lockstep.log 2>&1; then \
+	    echo "FAIL $$case passed the lockstep bench"; failed=1; continue; fi; \
+	  differing=$$(grep -l "^lockstep: [1-9][0-9]* output differences" $$work/lockstep/*.log | xargs -r -n1 basename -s .log | paste -sd " " -); \
+	  newly=$$(sed -n 's/^FAIL lockstep \([^:]*\):.*/\1/p' $$work/lockstep/summary.txt | grep -Fx -f $(V21_REFUTE)/design_passes.txt | paste -sd "," -); \
+	  if [ -n "$$differing$$newly" ]; then \
+	    echo "PASS $$case caught: output differences in ($$differing), failed runs that pass on the correct copy ($$newly)"; \
+	  else echo "FAIL $$case: no output difference, and only runs failed that fail on the correct copy too"; failed=1; fi; \
+	done; \
+	test $$failed -eq 0
+
 # worst setup slack at SS and hold slack at FF on every clock gate's enable of release 2.0's final
 # layout, by gate group, with the sign-off run's parasitics; one corner a session
 .PHONY: v2-gate-timing
