@@ -370,6 +370,15 @@ v21-equiv: v21-synth $(V21_FINAL)/mlw.odb
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(V21_FINAL)/mlw.v EQUIV_RTL='$(V21_RTL)' \
 	  EQUIV_STAGES=$(V21_BUILD)/synth/stages EQUIV_NEEDS=$(V21_FINAL)/mlw.odb EQUIV_DIR=$(V21_BUILD)/equiv_final
 
+# RETAIN_PEAK against the specification on the patched register core, and wrong copies that must fail
+.PHONY: formal-peak formal-peak-refute
+
+formal-peak: $(V21_SRC)/applied
+	$(MAKE) -C formal peak BUILD=$(abspath build/formal) V21_SRC=$(abspath $(V21_SRC))
+
+formal-peak-refute: $(V21_SRC)/applied
+	$(MAKE) -C formal peak-refute BUILD=$(abspath build/formal) V21_SRC=$(abspath $(V21_SRC))
+
 # release 2.0 beside release 1.1 in lockstep under the release 1.1 bench and its runs: the bench
 # judges release 2.0's outputs, every output bit of the two copies is compared after every clock
 # edge, and the gate checker holds every clock gate's enable to the specification's table; a run
@@ -413,6 +422,67 @@ v2-refute: $(V2_SRC)/applied $(ECO_SRC)/applied
 	  if $(MAKE) --no-print-directory v2-lockstep LOCKSTEP_DESIGN=$$work/rtl V2_LOCKSTEP=$$work/lockstep > $$work/lockstep.log 2>&1; then \
 	    echo "FAIL $$case passed the lockstep bench"; failed=1; \
 	  else echo "PASS $$case caught: $$(grep -c '^FAIL' $$work/lockstep/summary.txt) runs failed, first $$(grep -m1 '^FAIL' $$work/lockstep/summary.txt | cut -c1-120)"; fi; \
+	done; \
+	test $$failed -eq 0
+
+# release 2.1 beside release 2.0 in lockstep under the release 2.1 bench and its runs, with the gate
+# checker bound into the release 2.1 copy. Only the AHB responses to RETAIN_PEAK differ, so they
+# alone are excused, over the cycles that checks/lockstep.py states; every other output bit is
+# compared after every clock edge. A directed run of transfers around 0x024 (ahb_excusal) shows the
+# excusal at work. A run passes only with the bench's pass, no difference and no failed assertion.
+V21_LOCKSTEP := $(V21_BUILD)/lockstep
+V21_BENCH := $(addprefix $(V21_SRC)/,model/mlw_ref_pkg.sv tb/mlw_bench_pkg.sv tb/mlw_append_driver.sv \
+  tb/mlw_ahb_master.sv tb/mlw_link_partner.sv tb/mlw_commit_monitor.sv tb/mlw_tb.sv)
+V21_RUNS := $(V2_RUNS) ahb_excusal
+V21_LOCKSTEP_DESIGN ?= $(V21_SRC)/rtl
+
+.PHONY: v21-lockstep
+v21-lockstep: $(V21_SRC)/applied $(V2_SRC)/applied checks/lockstep.py checks/lockstep_ahb_tb.sv
+	rm -rf $(V21_LOCKSTEP)
+	python3 checks/lockstep.py --reference $(V2_SRC)/rtl --design $(V21_LOCKSTEP_DESIGN) --out $(V21_LOCKSTEP)/rtl \
+	  --design-top mlw_release21 --reference-name "release 2.0" --excuse-address 0x024
+	@printf '%s\n' $(V21_RUNS) | xargs -P $(LOCKSTEP_JOBS) -I RUN sh -c '\
+	  log=$(V21_LOCKSTEP)/$$(echo RUN | tr " =" "__").log; \
+	  if [ "RUN" = ahb_excusal ]; then \
+	    $(SIMULATE) mlw_lockstep_ahb_tb $$(cat $(V21_LOCKSTEP)/rtl/files.txt) sim/macros/*.sv sim/cells/*.sv \
+	      checks/lockstep_ahb_tb.sv v2/mlw_gate_check.sv > $$log 2>&1; \
+	  else \
+	    $(SIMULATE) mlw_tb $$(cat $(V21_LOCKSTEP)/rtl/files.txt) sim/macros/*.sv sim/cells/*.sv $(V21_BENCH) \
+	      v2/mlw_gate_check.sv +test=$$(echo RUN | sed "s/ / +/") > $$log 2>&1; \
+	  fi; \
+	  if [ $$? -eq 0 ] && grep -q "^BENCH PASS" $$log && grep -q "^lockstep: 0 output differences" $$log; then \
+	    echo "PASS lockstep RUN: $$(grep -m1 -o "[0-9]* transfers to 0x024 excused" $$log)"; \
+	  else echo "FAIL lockstep RUN: $$(grep -m1 -E "lockstep:|ERROR|Error|FAIL" $$log)"; fi' \
+	  | tee $(V21_LOCKSTEP)/summary.txt
+	@! grep -q '^FAIL' $(V21_LOCKSTEP)/summary.txt
+	@test $$(grep -c '^PASS' $(V21_LOCKSTEP)/summary.txt) -eq $$(printf '%s\n' $(V21_RUNS) | wc -l)
+
+# wrong copies of release 2.1 (tests/cases/release21_*.sed, and release 2.0's open tag gate to see the
+# gate checker bound into the 2.1 copy), each applied to every RTL file of a copy. A copy is caught
+# when a run shows an output difference or fails where the correct copy passes; a run that fails on
+# the correct copy too judges nothing
+V21_REFUTE := $(V21_BUILD)/refute
+V21_REFUTE_CASES := $(wildcard tests/cases/release21_*.sed) tests/cases/gating_tag_gate_33_open.sed
+
+.PHONY: v21-refute
+v21-refute: $(V21_SRC)/applied $(V2_SRC)/applied
+	@rm -rf $(V21_REFUTE); mkdir -p $(V21_REFUTE); \
+	$(MAKE) --no-print-directory v21-lockstep V21_LOCKSTEP=$(V21_REFUTE)/design > $(V21_REFUTE)/design.log 2>&1; \
+	sed -n 's/^PASS lockstep \([^:]*\):.*/\1/p' $(V21_REFUTE)/design/summary.txt > $(V21_REFUTE)/design_passes.txt; \
+	echo "correct copy passes $$(wc -l < $(V21_REFUTE)/design_passes.txt) of $$(printf '%s\n' $(V21_RUNS) | wc -l) runs"; \
+	failed=0; \
+	for case in $(V21_REFUTE_CASES); do \
+	  name=$$(basename $$case .sed); work=$(V21_REFUTE)/$$name; \
+	  mkdir -p $$work; cp -r $(V21_SRC)/rtl $$work/rtl; \
+	  sed -i -f $$case $$work/rtl/*.sv; \
+	  if diff -rq $(V21_SRC)/rtl $$work/rtl > /dev/null; then echo "FAIL $$case alters nothing"; failed=1; continue; fi; \
+	  if $(MAKE) --no-print-directory v21-lockstep V21_LOCKSTEP_DESIGN=$$work/rtl V21_LOCKSTEP=$$work/lockstep > $$work/lockstep.log 2>&1; then \
+	    echo "FAIL $$case passed the lockstep bench"; failed=1; continue; fi; \
+	  differing=$$(grep -l "^lockstep: [1-9][0-9]* output differences" $$work/lockstep/*.log | xargs -r -n1 basename -s .log | paste -sd " " -); \
+	  newly=$$(sed -n 's/^FAIL lockstep \([^:]*\):.*/\1/p' $$work/lockstep/summary.txt | grep -Fx -f $(V21_REFUTE)/design_passes.txt | paste -sd "," -); \
+	  if [ -n "$$differing$$newly" ]; then \
+	    echo "PASS $$case caught: output differences in ($$differing), failed runs that pass on the correct copy ($$newly)"; \
+	  else echo "FAIL $$case: no output difference, and only runs failed that fail on the correct copy too"; failed=1; fi; \
 	done; \
 	test $$failed -eq 0
 
