@@ -336,23 +336,36 @@ V21_PLAN := eco/retain_peak_spares.py
 v21-eco: $(V21_FINAL)/mlw.odb
 
 $(V21_BUILD)/stamps/eco_spares: FORCE
-	$(call stamp,$(V2_BUILD)/final/mlw.v $(V2_BUILD)/final/mlw.def $(V21_PLAN) flow/spare_eco.py flow/eco_cones.py,$(LIB_FILES) $(LEF_FILES))
+	$(call stamp,$(V2_BUILD)/final/mlw.v $(V2_BUILD)/final/mlw.def $(V2_BUILD)/final/mlw.odb $(V2_BUILD)/final/mlw.spef \
+	  $(V21_PLAN) flow/spare_eco.py flow/eco_cones.py flow/net_slack.tcl $(FLOW_COMMON) $(SDC_FUNC),$(LIB_FILES) $(LEF_FILES))
+
+# the planner lists the nets that could serve each tap, the released layout's timing gives their
+# slack, and the planner then takes the nearest net with room for the new load
+SPARE_ECO = $(FLOW_PYTHON) flow/spare_eco.py $(V2_BUILD)/final/mlw.v $(V2_BUILD)/final/mlw.def $(V21_PLAN) $@.new \
+  --lef $(LEF_FILES) --liberty $(LIB_FILES) --report $(@D)/plan.txt
 
 $(V21_BUILD)/eco_spares/edits.tcl: $(V21_BUILD)/stamps/eco_spares
 	@mkdir -p $(@D)
-	$(FLOW_PYTHON) flow/spare_eco.py $(V2_BUILD)/final/mlw.v $(V2_BUILD)/final/mlw.def $(V21_PLAN) $@.new \
-	  --lef $(LEF_FILES) --liberty $(LIB_FILES) --report $(@D)/plan.txt > $(@D)/spare_eco.log 2>&1 \
-	  || { tail -n 5 $(@D)/spare_eco.log; exit 1; }
+	$(SPARE_ECO) --candidates $(@D)/candidates.txt > $(@D)/candidates.log 2>&1 || { tail -n 5 $(@D)/candidates.log; exit 1; }
+	BUILD_DIR=$(V21_BUILD) ECO_SOURCE=$(V2_BUILD)/final NET_LIST=$(@D)/candidates.txt NET_SLACK=$(@D)/slack.txt \
+	  $(call run_layout,flow/net_slack.tcl,$(@D)/net_slack.log) || { tail -n 5 $(@D)/net_slack.log; exit 1; }
+	$(SPARE_ECO) --slack $(@D)/slack.txt > $(@D)/spare_eco.log 2>&1 || { tail -n 5 $(@D)/spare_eco.log; exit 1; }
 	mv $@.new $@
 
 $(V21_BUILD)/stamps/eco_layout: FORCE $(V21_BUILD)/eco_spares/edits.tcl
-	$(call stamp,$(V2_BUILD)/final/mlw.odb $(V21_BUILD)/eco_spares/edits.tcl flow/eco_spares.tcl $(FLOW_COMMON) \
-	  flow/corners.tcl flow/clock_tree_helpers.tcl flow/report_units.tcl $(SDC_FUNC),$(LIB_FILES) $(LEF_FILES))
+	$(call stamp,$(V2_BUILD)/final/mlw.odb $(V21_BUILD)/eco_spares/edits.tcl flow/eco_spares.tcl flow/splice_nets.py \
+	  flow/eco_spares_finish.tcl $(FLOW_COMMON) flow/corners.tcl flow/clock_tree_helpers.tcl flow/report_units.tcl \
+	  $(SDC_FUNC),$(LIB_FILES) $(LEF_FILES))
 
+# the edits and the routing of the touched nets, their wires spliced into the patched layout, and the
+# layout's netlist, parasitics and timing
 $(V21_FINAL)/mlw.odb: $(V21_BUILD)/stamps/eco_layout
 	@mkdir -p $(@D)
 	BUILD_DIR=$(V21_BUILD) ECO_SOURCE=$(V2_BUILD)/final $(call run_layout,flow/eco_spares.tcl,$(@D)/eco_spares.log) \
 	  || { tail -n 5 $(@D)/eco_spares.log; exit 1; }
+	$(FLOW_PYTHON) flow/splice_nets.py $(@D)/patched.def $(@D)/routed.def $(@D)/touched.txt $(@D)/mlw.def
+	BUILD_DIR=$(V21_BUILD) $(call run_layout,flow/eco_spares_finish.tcl,$(@D)/eco_finish.log) \
+	  || { tail -n 5 $(@D)/eco_finish.log; exit 1; }
 
 $(V21_FINAL)/mlw.def $(V21_FINAL)/mlw.v $(V21_FINAL)/mlw.spef: $(V21_FINAL)/mlw.odb
 	@test -s $@
@@ -368,7 +381,7 @@ V21_RTL := $(patsubst rtl/%,$(V21_SRC)/rtl/%,$(RTL))
 .PHONY: v21-equiv
 v21-equiv: v21-synth $(V21_FINAL)/mlw.odb
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(V21_FINAL)/mlw.v EQUIV_RTL='$(V21_RTL)' \
-	  EQUIV_STAGES=$(V21_BUILD)/synth/stages EQUIV_NEEDS=$(V21_FINAL)/mlw.odb EQUIV_DIR=$(V21_BUILD)/equiv_final
+	  EQUIV_STAGES=$(V2_BUILD)/synth/stages EQUIV_NEEDS=$(V21_FINAL)/mlw.odb EQUIV_DIR=$(V21_BUILD)/equiv_final
 
 # RETAIN_PEAK against the specification on the patched register core, and wrong copies that must fail
 .PHONY: formal-peak formal-peak-refute

@@ -1772,6 +1772,161 @@ reported none of them (no unlisted constant output, unread input or
 unmatched register), so the release 2.0 configuration lists no entry for
 them.
 
+Spare cell ECO of release 2.1
+=============================
+
+Release 2.1 adds RETAIN_PEAK (interface description, section Registers) to
+release 2.0 by rewiring metal alone. Every cell, filler and place of release
+2.0 stays as it is, and the new function is made of spare cells whose tie
+inputs are cut and wired to existing nets. The RTL of the change is a patch
+on release 2.0's patched source, and the layout is proved against that RTL
+synthesized as release 2.0 was.
+
+Function. The change has four parts.
+
+* Address decode (``fabric_clk``). Release 2.0 maps the core registers at
+  0x010 to 0x020 and answers ERROR at 0x024. In release 2.1 bit 2 of the
+  address is forced to 0 for every load of its buffered net except the one
+  that feeds ``request_register[0]``, wherever bits 11 to 3 read 0x004. The
+  released decode then sees 0x024 as it sees 0x020, and only the register
+  number keeps bit 2, so the request reaches register 5.
+* Count copy (``core_clk``). Eight spare flops copy the retained count in
+  every cycle. The count is the difference of the retain pointers, formed by
+  a ripple of full adders that ends about 290 ps before the capturing edge at
+  SS, too late for a compare, a select and a load in the same cycle, so the
+  register follows the count one cycle late. The copy needs no reset, since
+  the pointers, and so the count, are 0 in the core reset.
+* Peak register and compare (``core_clk``). Eight spare flops hold the peak.
+  Their next value is the copy where it exceeds the peak and the peak
+  otherwise, and 0 in a core reset or a clearing write. The comparison is the
+  borrow of peak minus copy, a ripple of majority stages on the inverted copy
+  bit, the peak bit and the borrow in, each a NAND2, an OAI21 and a NAND2 or
+  a NOR2, an AOI21 and a NOR2. Each bit's next value is an AOI22 of take and
+  copy, keep and peak, whose inverted output suits the flop's QN. Take and
+  keep are ANDs (AO22 with one pair tied low) of an enable, low in reset and
+  in a clearing write, with the last borrow and its inverse.
+* Read data (``core_clk``). The register core loads ``response_data`` in
+  the decode state, and the decode cycle's read path has only about 100 ps
+  to spare in release 2.0, which a detour to a spare cluster uses up. A spare
+  flop therefore marks the cycle after a decode of register 5, where the
+  response has just been loaded with 0 for it, and in that cycle each of bits
+  7 to 0 takes its own value ORed with the peak bit. The OR sits on the hold
+  input of each bit's data gate, which carries the flop's own value (bits 0
+  and 2 carry it inverted, and take a NOR instead). The fabric half samples
+  the response at the second ``fabric_clk`` edge after the acknowledge toggle
+  is synchronized, at least 5 ns after it, long after that cycle.
+
+Reset. The spare flops have neither reset nor scan. The core reset reaches
+the peak through the enable: while the synchronous core reset (after the
+reset synchronizer and its scan bypass) is asserted, take and keep are low,
+the flop's data input is 1 and its inverted output, the peak bit, is 0
+after the first clock edge in reset. The copy is 0 from the second edge in
+reset, and the read marker from the first, since the register core's state
+is idle then. A fabric reset does not reach any of them.
+
+Taps. Every input that the new cells take from release 2.0 is found by its
+function of named registers and ports (the retain pointers, the register
+core's state and register number, the address bits), by simulating every
+combination of them through the released netlist. Of the nets that compute
+it, in either polarity, the nearest is taken among those with at least
+150 ps of setup slack in release 2.0, since the new branch slows every
+released path through the net. The count bits exist only on the full
+adders' outputs, which drive little, so the far ones are taken through a
+spare buffer or inverter near the adders.
+
+Clusters. The count's subtractor lies in a column at x = 100 um between
+y = 104 and 155 um, the register core's decode flops at (85, 131), the
+``response_data`` flops at x = 98 um between y = 155 and 185 um with bit 0 at
+(77, 219), and the AHB decode and its address buffers at (73, 222 to 251).
+The spare cells used are:
+
+.. list-table:: Spare cells used by release 2.1
+   :header-rows: 1
+   :widths: 10 14 36 40
+
+   * - Cluster
+     - Place (um)
+     - Function
+     - Cells
+   * - 10
+     - (103, 105)
+     - copy of count bits 0 and 1, driver of bit 3
+     - 2 DFF, INV
+   * - 11
+     - (140, 110)
+     - copy of count bits 2 and 3
+     - 2 DFF
+   * - 13
+     - (57, 140)
+     - copy of count bits 4 and 5, decode of register 5, enable
+     - 2 DFF, 2 NAND2, 2 NOR2, AOI21, INV
+   * - 14
+     - (101, 139)
+     - copy of count bits 6 and 7, drivers of bits 2, 4 and 5, read bits 3
+       and 4
+     - 2 DFF, 2 BUF, 3 INV, 2 AOI21
+   * - 15
+     - (137, 142)
+     - peak bits 0 and 1
+     - 2 DFF, 2 AOI22, 2 NAND2, NOR2, OAI21, 3 INV
+   * - 16
+     - (143, 142)
+     - peak bits 2 and 3
+     - 2 DFF, 2 AOI22, 2 NAND2, 2 NOR2, OAI21, AOI21, 2 INV
+   * - 18
+     - (135, 190)
+     - peak bits 4 and 5, keep, buffers of take and keep
+     - 2 DFF, 2 AOI22, 2 NAND2, 2 NOR2, OAI21, AOI21, AO22, 2 BUF, 2 INV
+   * - 19
+     - (142, 189)
+     - peak bits 6 and 7, take
+     - 2 DFF, 2 AOI22, 2 NAND2, 2 NOR2, OAI21, AOI21, AO22, 3 INV
+   * - 20
+     - (98, 232)
+     - address decode, read bit 0
+     - 2 NOR2, 2 NAND2, 2 AOI21, 2 INV
+   * - 21
+     - (104, 232)
+     - address decode, read marker, read bits 2 and 6
+     - DFF, NOR2, 2 AOI21, 2 INV
+   * - 22
+     - (133, 228)
+     - read bits 5 and 7
+     - 2 AOI21, 2 INV
+   * - 23
+     - (139, 228)
+     - read bit 1
+     - AOI21, INV
+
+That is 94 of the 504 spare cells in 12 of the 24 clusters, with 17 of the
+48 spare flops, and no TIEHI: a tie cell that release 2.0 left unconnected
+reads as a new cell once it is wired. Only clusters 10 and 14 lie on the
+count's column, so they take the copies of the latest count bits (6 and 7
+next to their adders) and the drivers of the far ones. The peak bits sit in
+the two pairs of neighbouring clusters east of the column (15 and 16, 18 and
+19), so that the ripple crosses one 48 um gap. The read ORs go to the
+clusters nearest the read flops that have gates left.
+
+Register stages. One, the count copy, for the reason above. The longest new
+path then starts at a copy flop, passes at most 70 um to its peak cluster,
+eight majority stages with one 48 um gap, the inverter, the AND and buffer of
+take, and an AOI22: about 500 ps at SS, within the 941 ps cycle. The read
+marker and the ORs on the hold inputs have a whole cycle for two gates and
+up to 100 um of wire, and the address decode lies on the AHB address path
+of ``fabric_clk``, whose 2.5 ns period leaves it room.
+
+Nets. The edits touch 138 nets: 94 new ones, the existing nets that gain or
+lose a pin (count bits, decode and reset terms, address bits, the hold nets
+of the eight read bits), and the tie nets of the 12 clusters. Only these are
+routed again. The router would move wires of neighbouring nets to make way,
+so while it runs every other net is held as fixed wiring of its own shapes,
+and only the touched nets' new wires are spliced into the layout. No clock
+net is touched, since the spare flops were clock sinks from the start.
+
+Scan. The 17 new registers are plain flops outside the chains, so RETAIN_PEAK
+is neither scanned nor observed by scan. The own scan check names them as the
+ECO's registers.
+
 RTL freeze
 ==========
 

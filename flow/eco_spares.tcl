@@ -13,7 +13,6 @@ set released [dict create]
 foreach inst [$block getInsts] {
   dict set released [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
-global_route -start_incremental
 
 # edits
 set touched [dict create]
@@ -98,10 +97,47 @@ foreach name [dict keys $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental
+write_def $stage_dir/patched.def
+set file [open $stage_dir/touched.txt w]
+puts $file [join [lsort [dict keys $touched]] "\n"]
+close $file
+
+# the router moves wires of other nets to make way, so every other net is held as special wiring of
+# the same shapes while the touched nets are routed, and only their wires are taken from this session
+set itr [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+set held 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  $net setSpecial
+  incr held
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  $itr begin $wire
+  while {[$itr next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        error "eco: [$net getName] has a via that the technology lacks"
+      }
+      set box [$shape getBox]
+      odb::dbSBox_create $swire $via [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] NONE
+    } else {
+      odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+    }
+  }
+  odb::dbWire_destroy $wire
+}
+puts "eco: $held nets held"
+global_route
 detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
   -output_drc $stage_dir/drc.rpt
-global_connect
+write_def $stage_dir/routed.def
 
 # nothing of the base layers may have changed
 set changed 0
@@ -115,58 +151,6 @@ foreach inst [$block getInsts] {
     incr changed
   }
 }
-if {$changed || [$block getInsts] eq "" || [llength [$block getInsts]] != [dict size $released]} {
+if {$changed || [llength [$block getInsts]] != [dict size $released]} {
   error "eco: $changed cells added, changed or moved"
 }
-
-write_db $stage_dir/mlw.odb
-write_def $stage_dir/mlw.def
-write_verilog $stage_dir/mlw.v
-
-# timing on the extracted wires, both corners from the one set of rules
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-flow_constraints
-source flow/rc.tcl
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $stage_dir/mlw.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $stage_dir/mlw.spef
-}
-source flow/report_units.tcl
-foreach corner {ss ff} {
-  foreach {delay check} {max setup min hold} {
-    set path [lindex [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack] 0]
-    puts [format "eco: worst %s at %s %.1f ps at %s" $check $corner [get_property $path slack] \
-      [get_full_name [get_property $path endpoint]]]
-  }
-}
-# every path through a touched net, at its worst corner for setup and hold
-set worst_setup ""
-set worst_hold ""
-foreach name [lsort [dict keys $touched]] {
-  set net [find_net $name]
-  set driver [net_driver $net]
-  if {$driver eq "NULL" || [$driver getInst] eq "NULL"} {
-    continue
-  }
-  set pin [get_pins [plain_name [[$driver getInst] getName]]/[[$driver getMTerm] getName]]
-  foreach {delay corner} {max ss min ff} {
-    set path [lindex [find_timing_paths -through $pin -path_delay $delay -corner $corner -sort_by_slack] 0]
-    if {$path eq ""} {
-      continue
-    }
-    set slack [get_property $path slack]
-    set line [format "%s at %s %.1f ps through %s to %s" [expr {$delay eq "max" ? "setup" : "hold"}] $corner $slack \
-      $name [get_full_name [get_property $path endpoint]]]
-    puts "eco: $line"
-    if {$delay eq "max" && ($worst_setup eq "" || $slack < [lindex $worst_setup 0])} {
-      set worst_setup [list $slack $line]
-    }
-    if {$delay eq "min" && ($worst_hold eq "" || $slack < [lindex $worst_hold 0])} {
-      set worst_hold [list $slack $line]
-    }
-  }
-}
-puts "eco: worst of the touched nets, [lindex $worst_setup 1]"
-puts "eco: worst of the touched nets, [lindex $worst_hold 1]"

@@ -147,6 +147,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--candidates", help="write every net that could serve a tap, and stop")
+    parser.add_argument("--slack", help="setup slack of the candidate nets in the released layout, in ps")
     arguments = parser.parse_args()
 
     specification = importlib.util.spec_from_file_location("plan", arguments.plan)
@@ -214,6 +216,66 @@ def main():
             candidates[polarity + tap] = nets
         report.append(f"tap {tap}: {len(candidates[tap])} nets, complement {len(candidates['~' + tap])}")
 
+    def cell_name(instance):
+        for cell in netlist.cells:
+            if eco_cones.register_key(cell) == instance or cell == instance:
+                return cell
+        raise SystemExit(f"spare eco: no cell {instance}")
+
+    holds = {}
+
+    def register_truth(instance):
+        if instance not in holds:
+            holds[instance] = Truth(netlist, functions, [("self", "reg", instance, 1)])
+        return holds[instance]
+
+    # the input of a register's data gate that carries the register's own value or its complement,
+    # its hold path
+    def hold_input(instance):
+        truth = register_truth(instance)
+        gate = netlist.driver[netlist.cells[cell_name(instance)][1]["D"]][0]
+        pins = []
+        for pin, net in netlist.inputs(gate).items():
+            if truth.values.get(net) == truth.columns[0]:
+                pins.append((pin, net, "+"))
+            elif truth.values.get(net) == truth.ones ^ truth.columns[0]:
+                pins.append((pin, net, "-"))
+        if len(pins) != 1:
+            raise SystemExit(f"spare eco: {len(pins)} inputs of {gate} carry {instance}, one wanted")
+        return (gate, *pins[0])
+
+    # nets that carry a register's value ("value:") or its complement ("~value:")
+    def register_value(signal):
+        inverted = signal.startswith("~")
+        instance = signal.split(":", 1)[1]
+        truth = register_truth(instance)
+        wanted = truth.ones ^ truth.columns[0] if inverted else truth.columns[0]
+        nets = sorted(net for net, value in truth.values.items() if value == wanted and netlist.driver.get(net, ("", ""))[0])
+        if not nets:
+            raise SystemExit(f"spare eco: no net carries {signal}")
+        return nets
+
+    # every net that a tap or a register value could take, for the released layout's timing
+    if arguments.candidates:
+        names = set()
+        for nets in candidates.values():
+            names.update(nets)
+        for cluster, kind, output, inputs in plan.CELLS:
+            for signal in inputs.values():
+                if signal.startswith(("value:", "~value:")):
+                    names.update(register_value(signal))
+        with open(arguments.candidates, "w") as out:
+            out.write("\n".join(sorted(names)) + "\n")
+        print(f"spare eco: {len(names)} candidate nets")
+        return
+    slacks = {}
+    with open(arguments.slack) as text:
+        for line in text:
+            words = line.split()
+            if len(words) != 2:
+                raise SystemExit(f"{arguments.slack}: unreadable line {line.strip()}")
+            slacks[words[0]] = float(words[1])
+
     new_nets = set()
     edits = []
     used = []
@@ -247,56 +309,21 @@ def main():
             raise SystemExit(f"spare eco: unknown signal {signal}")
         if not candidates[signal]:
             raise SystemExit(f"spare eco: no net computes {signal}")
+        # the nearest net among those with room for the new load, else the one with the most slack
         best = None
         for net in candidates[signal]:
+            if net not in slacks:
+                raise SystemExit(f"spare eco: no slack for candidate net {net}")
+            roomy = slacks[net] >= plan.TAP_SLACK
             for point in net_points(net):
                 distance = abs(point[0] - where[0]) + abs(point[1] - where[1])
-                if best is None or distance < best[0]:
-                    best = (distance, net)
+                key = (0, distance) if roomy else (1, -slacks[net])
+                if best is None or key < best[0]:
+                    best = (key, net, distance)
         if best is None:
             raise SystemExit(f"spare eco: no placed pin on any net of {signal}")
-        distances.append((signal, best[1], best[0]))
+        distances.append((signal, best[1], best[2]))
         return best[1]
-
-    def cell_name(instance):
-        for cell in netlist.cells:
-            if eco_cones.register_key(cell) == instance or cell == instance:
-                return cell
-        raise SystemExit(f"spare eco: no cell {instance}")
-
-    # the input of a register's data gate that carries the register's own value, its hold path
-    holds = {}
-
-    def register_truth(instance):
-        if instance not in holds:
-            holds[instance] = Truth(netlist, functions, [("self", "reg", instance, 1)])
-        return holds[instance]
-
-    # the input of a register's data gate that carries the register's own value or its complement,
-    # its hold path
-    def hold_input(instance):
-        truth = register_truth(instance)
-        gate = netlist.driver[netlist.cells[cell_name(instance)][1]["D"]][0]
-        pins = []
-        for pin, net in netlist.inputs(gate).items():
-            if truth.values.get(net) == truth.columns[0]:
-                pins.append((pin, net, "+"))
-            elif truth.values.get(net) == truth.ones ^ truth.columns[0]:
-                pins.append((pin, net, "-"))
-        if len(pins) != 1:
-            raise SystemExit(f"spare eco: {len(pins)} inputs of {gate} carry {instance}, one wanted")
-        return (gate, *pins[0])
-
-    # nets that carry a register's value ("value:") or its complement ("~value:")
-    def register_value(signal):
-        inverted = signal.startswith("~")
-        instance = signal.split(":", 1)[1]
-        truth = register_truth(instance)
-        wanted = truth.ones ^ truth.columns[0] if inverted else truth.columns[0]
-        nets = sorted(net for net, value in truth.values.items() if value == wanted and netlist.driver.get(net, ("", ""))[0])
-        if not nets:
-            raise SystemExit(f"spare eco: no net carries {signal}")
-        return nets
 
     plan_outputs = {output for _, _, output, _ in plan.CELLS}
     for cluster, kind, output, inputs in plan.CELLS:
@@ -357,7 +384,7 @@ def main():
         report.append(f"{cluster} {instance} {kind} {output} {pins}")
     report.append("")
     for signal, net, distance in distances:
-        report.append(f"tap {signal} -> {net} ({distance:.1f} um)")
+        report.append(f"tap {signal} -> {net} ({distance:.1f} um, {slacks[net]:.1f} ps of setup slack in the release)")
     counts = defaultdict(int)
     for cluster, _, kind, _, _ in used:
         counts[kind] += 1
