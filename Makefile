@@ -304,7 +304,7 @@ v2: v2-gds $(V2_SRC)/applied
 # spare cells; its patches are applied to a copy of release 2.0's patched source
 V21_BUILD ?= build/mlw_v21
 V21_SRC := $(V21_BUILD)/src
-V21_PATCHES := $(V2_PATCHES) eco/retain_peak.patch
+V21_PATCHES := $(V2_PATCHES) eco/retain_peak.patch eco/retain_peak_bench.patch
 V21_MAKE = $(MAKE) --no-print-directory BUILD=$(V21_BUILD) RTL_DIR=$(V21_SRC)/rtl FLOW_SETTINGS=flow/config_v2.tcl
 
 .PHONY: v21-src v21-synth
@@ -324,6 +324,22 @@ $(V21_SRC)/applied: $(V21_BUILD)/stamps/src
 # the patched RTL, synthesized as release 2.0 was: the netlist that the ECO's layout is proved against
 v21-synth: $(V21_SRC)/applied
 	$(V21_MAKE) synth
+
+# unit bench of the register core on release 2.1's copy: RETAIN_PEAK in each cycle around a
+# clearing write as well as the drop counter, plain and +saturate (about two minutes)
+V21_UNIT_FILES := $(V21_SRC)/rtl/mlw_sync.sv $(V21_SRC)/rtl/mlw_regs_core.sv $(V21_SRC)/tb/mlw_regs_core_tb.sv
+V21_UNIT := $(V21_BUILD)/unit
+
+.PHONY: v21-unit
+
+v21-unit: $(V21_SRC)/applied
+	@mkdir -p $(V21_UNIT)
+	$(call run_unit_bench,mlw_regs_core_tb,$(V21_UNIT_FILES),$(V21_UNIT)/mlw_regs_core_tb.log) || { tail $(V21_UNIT)/mlw_regs_core_tb.log; exit 1; }
+	@grep '^unit:' $(V21_UNIT)/mlw_regs_core_tb.log
+	@test "$$(tail -1 $(V21_UNIT)/mlw_regs_core_tb.log)" = "UNIT PASS"
+	SIMULATE_THREADS=$(ECO_UNIT_THREADS) $(call run_unit_bench,mlw_regs_core_tb,$(V21_UNIT_FILES) +saturate,$(V21_UNIT)/mlw_regs_core_tb_saturate.log) || { tail $(V21_UNIT)/mlw_regs_core_tb_saturate.log; exit 1; }
+	@tail -3 $(V21_UNIT)/mlw_regs_core_tb_saturate.log
+	@test "$$(tail -1 $(V21_UNIT)/mlw_regs_core_tb_saturate.log)" = "UNIT PASS"
 
 # release 2.0 beside release 1.1 in lockstep under the release 1.1 bench and its runs: the bench
 # judges release 2.0's outputs, every output bit of the two copies is compared after every clock
