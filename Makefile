@@ -330,7 +330,7 @@ v21-synth: $(V21_SRC)/applied
 V21_UNIT_FILES := $(V21_SRC)/rtl/mlw_sync.sv $(V21_SRC)/rtl/mlw_regs_core.sv $(V21_SRC)/tb/mlw_regs_core_tb.sv
 V21_UNIT := $(V21_BUILD)/unit
 
-.PHONY: v21-unit
+.PHONY: v21-unit ci-v21-function
 
 v21-unit: $(V21_SRC)/applied
 	@mkdir -p $(V21_UNIT)
@@ -340,6 +340,10 @@ v21-unit: $(V21_SRC)/applied
 	SIMULATE_THREADS=$(ECO_UNIT_THREADS) $(call run_unit_bench,mlw_regs_core_tb,$(V21_UNIT_FILES) +saturate,$(V21_UNIT)/mlw_regs_core_tb_saturate.log) || { tail $(V21_UNIT)/mlw_regs_core_tb_saturate.log; exit 1; }
 	@tail -3 $(V21_UNIT)/mlw_regs_core_tb_saturate.log
 	@test "$$(tail -1 $(V21_UNIT)/mlw_regs_core_tb_saturate.log)" = "UNIT PASS"
+
+# release 2.1's function on the patched copy
+ci-v21-function: $(V21_SRC)/applied
+	signoff run signoff/mlw_v21.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/v21_function
 
 # release 2.0 beside release 1.1 in lockstep under the release 1.1 bench and its runs: the bench
 # judges release 2.0's outputs, every output bit of the two copies is compared after every clock
