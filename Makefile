@@ -330,7 +330,7 @@ v21-synth: $(V21_SRC)/applied
 V21_UNIT_FILES := $(V21_SRC)/rtl/mlw_sync.sv $(V21_SRC)/rtl/mlw_regs_core.sv $(V21_SRC)/tb/mlw_regs_core_tb.sv
 V21_UNIT := $(V21_BUILD)/unit
 
-.PHONY: v21-unit ci-v21-function
+.PHONY: v21-unit v21-mutants ci-v21-function
 
 v21-unit: $(V21_SRC)/applied
 	@mkdir -p $(V21_UNIT)
@@ -340,6 +340,18 @@ v21-unit: $(V21_SRC)/applied
 	SIMULATE_THREADS=$(ECO_UNIT_THREADS) $(call run_unit_bench,mlw_regs_core_tb,$(V21_UNIT_FILES) +saturate,$(V21_UNIT)/mlw_regs_core_tb_saturate.log) || { tail $(V21_UNIT)/mlw_regs_core_tb_saturate.log; exit 1; }
 	@tail -3 $(V21_UNIT)/mlw_regs_core_tb_saturate.log
 	@test "$$(tail -1 $(V21_UNIT)/mlw_regs_core_tb_saturate.log)" = "UNIT PASS"
+
+# mutants on the lines that the RETAIN_PEAK patch adds or changes, each run on the release 2.1
+# bench and, for the register core, on its unit bench; the +saturate run is left out, since it
+# only adds the drop counter's saturation
+V21_MUTANTS := tests/cases/retain_peak_mutants.toml
+
+v21-mutants: $(V21_SRC)/applied checks/eco_mutants.py $(V21_MUTANTS)
+	rm -rf $(V21_BUILD)/mutants
+	SIMULATE=$(SIMULATE) SIMULATE_THREADS=1 python3 checks/eco_mutants.py --patch eco/retain_peak.patch \
+	  --list $(V21_MUTANTS) --source $(V21_SRC) --design eco/design_v21.json --out $(V21_BUILD)/mutants \
+	  --jobs $(ECO_MUTANT_JOBS) --timeout $(ECO_MUTANT_TIMEOUT) --only "$(ECO_MUTANT_ONLY)" \
+	  --unit-top mlw_regs_core_tb --unit-files "$(V21_UNIT_FILES)" --unit-plusargs "" --unit-timeout $(ECO_UNIT_TIMEOUT)
 
 # release 2.1's function on the patched copy
 ci-v21-function: $(V21_SRC)/applied
