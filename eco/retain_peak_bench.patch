@@ -640,10 +640,11 @@
    initial begin
      int seed;
      seed = 1;
-@@ -211,9 +339,52 @@
+@@ -211,9 +339,60 @@
          expect_count("random drops");
      end
  
+-    // a write to another counter does not clear
 +    // RETAIN_PEAK from reset, rising with the count and kept when it falls
 +    drop_mode = 0;
 +    expect_peak("after reset");
@@ -686,14 +687,22 @@
 +    end
 +    expect_count("after clears of RETAIN_PEAK");
 +
-     // a write to another counter does not clear
++    // a write to another counter does not clear, with the count held below the peak
++    random_counts = 0;
++    retained = 8'd100;
++    cycles(2);
++    retained = 8'd10;
++    cycles(2);
      request(1, REGISTER_REJECT_COUNT, 32'h0);
      expect_count("after a REJECT_COUNT write");
 +    expect_peak("after a REJECT_COUNT write");
++    request(1, REGISTER_DROP_COUNT, 32'h0);
++    expect_peak("after a DROP_COUNT write");
++    random_counts = 1;
  
      // the fabric half in reset leaves the count and goes on counting
      drop_mode = 3;
-@@ -226,6 +397,8 @@
+@@ -226,6 +405,8 @@
      drop_mode = 0;
      cycles(2);
      expect_count("after the fabric half was in reset");
@@ -702,7 +711,7 @@
  
      // core reset clears, and the first read after it returns 0
      drop_mode = 3;
-@@ -241,6 +414,25 @@
+@@ -241,6 +422,25 @@
      if (read_value !== 32'h0)
        fail("first read after the core reset is not 0");
  
@@ -728,7 +737,7 @@
      // Saturation by drops alone, on request (+saturate): two drops a cycle for 2^31 cycles. The
      // count is read past bit 31, at 0xFFFFFFFE, after two more drops, and held at 0xFFFFFFFF by
      // further drops. The wait on the count stops the run exactly, and the cycles ahead of it keep
-@@ -292,6 +484,12 @@
+@@ -292,6 +492,12 @@
      for (int mode = 0; mode < 4; mode++)
        if (clear_patterns[mode] == 0)
          fail($sformatf("no clear met drop pattern %0d", mode));
