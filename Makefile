@@ -304,7 +304,7 @@ v2: v2-gds $(V2_SRC)/applied
 # spare cells; its patches are applied to a copy of release 2.0's patched source
 V21_BUILD ?= build/mlw_v21
 V21_SRC := $(V21_BUILD)/src
-V21_PATCHES := $(V2_PATCHES) eco/retain_peak.patch
+V21_PATCHES := $(V2_PATCHES) eco/retain_peak.patch eco/retain_peak_bench.patch
 V21_MAKE = $(MAKE) --no-print-directory BUILD=$(V21_BUILD) RTL_DIR=$(V21_SRC)/rtl FLOW_SETTINGS=flow/config_v2.tcl
 
 .PHONY: v21-src v21-synth
@@ -391,6 +391,38 @@ formal-peak: $(V21_SRC)/applied
 
 formal-peak-refute: $(V21_SRC)/applied
 	$(MAKE) -C formal peak-refute BUILD=$(abspath build/formal) V21_SRC=$(abspath $(V21_SRC))
+
+# unit bench of the register core on release 2.1's copy: RETAIN_PEAK in each cycle around a
+# clearing write as well as the drop counter, plain and +saturate (about two minutes)
+V21_UNIT_FILES := $(V21_SRC)/rtl/mlw_sync.sv $(V21_SRC)/rtl/mlw_regs_core.sv $(V21_SRC)/tb/mlw_regs_core_tb.sv
+V21_UNIT := $(V21_BUILD)/unit
+
+.PHONY: v21-unit v21-mutants ci-v21-function
+
+v21-unit: $(V21_SRC)/applied
+	@mkdir -p $(V21_UNIT)
+	$(call run_unit_bench,mlw_regs_core_tb,$(V21_UNIT_FILES),$(V21_UNIT)/mlw_regs_core_tb.log) || { tail $(V21_UNIT)/mlw_regs_core_tb.log; exit 1; }
+	@grep '^unit:' $(V21_UNIT)/mlw_regs_core_tb.log
+	@test "$$(tail -1 $(V21_UNIT)/mlw_regs_core_tb.log)" = "UNIT PASS"
+	SIMULATE_THREADS=$(ECO_UNIT_THREADS) $(call run_unit_bench,mlw_regs_core_tb,$(V21_UNIT_FILES) +saturate,$(V21_UNIT)/mlw_regs_core_tb_saturate.log) || { tail $(V21_UNIT)/mlw_regs_core_tb_saturate.log; exit 1; }
+	@tail -3 $(V21_UNIT)/mlw_regs_core_tb_saturate.log
+	@test "$$(tail -1 $(V21_UNIT)/mlw_regs_core_tb_saturate.log)" = "UNIT PASS"
+
+# mutants on the lines that the RETAIN_PEAK patch adds or changes, each run on the release 2.1
+# bench and, for the register core, on its unit bench; the +saturate run is left out, since it
+# only adds the drop counter's saturation
+V21_MUTANTS := tests/cases/retain_peak_mutants.toml
+
+v21-mutants: $(V21_SRC)/applied checks/eco_mutants.py $(V21_MUTANTS)
+	rm -rf $(V21_BUILD)/mutants
+	SIMULATE=$(SIMULATE) SIMULATE_THREADS=1 python3 checks/eco_mutants.py --patch eco/retain_peak.patch \
+	  --list $(V21_MUTANTS) --source $(V21_SRC) --design eco/design_v21.json --out $(V21_BUILD)/mutants \
+	  --jobs $(ECO_MUTANT_JOBS) --timeout $(ECO_MUTANT_TIMEOUT) --only "$(ECO_MUTANT_ONLY)" \
+	  --unit-top mlw_regs_core_tb --unit-files "$(V21_UNIT_FILES)" --unit-plusargs "" --unit-timeout $(ECO_UNIT_TIMEOUT)
+
+# release 2.1's function on the patched copy
+ci-v21-function: $(V21_SRC)/applied
+	signoff run signoff/mlw_v21.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/v21_function
 
 # release 2.0 beside release 1.1 in lockstep under the release 1.1 bench and its runs: the bench
 # judges release 2.0's outputs, every output bit of the two copies is compared after every clock
