@@ -550,10 +550,11 @@ V2_GATED_SHARE := 0.60
 GATED_SHARE_OUT := $(BUILD)/checks/gated_share
 
 .PHONY: gated-share power-classes
-gated-share: $(BUILD)/final/mlw.v $(ECO_FINAL)/mlw.v
+gated-share: $(BUILD)/final/mlw.v $(ECO_FINAL)/mlw.v $(V21_FINAL)/mlw.v
 	@mkdir -p $(GATED_SHARE_OUT)
 	@failed=0; \
-	for run in "1.0 $(BUILD)/final/mlw.v 16 0" "1.1 $(ECO_FINAL)/mlw.v 16 0" "2.0 $(V2_BUILD)/final/mlw.v $(V2_GATES) $(V2_GATED_SHARE)"; do \
+	for run in "1.0 $(BUILD)/final/mlw.v 16 0" "1.1 $(ECO_FINAL)/mlw.v 16 0" "2.0 $(V2_BUILD)/final/mlw.v $(V2_GATES) $(V2_GATED_SHARE)" \
+	  "2.1 $(V21_FINAL)/mlw.v $(V2_GATES) $(V2_GATED_SHARE)"; do \
 	  set -- $$run; \
 	  python3 checks/gated_share.py $$2 --min-gates $$3 --min-share $$4 > $(GATED_SHARE_OUT)/release_$$1.txt 2>&1 || failed=1; \
 	  echo "release $$1: $$(tail -n 3 $(GATED_SHARE_OUT)/release_$$1.txt | tr '\n' ' ')"; \
@@ -562,7 +563,7 @@ gated-share: $(BUILD)/final/mlw.v $(ECO_FINAL)/mlw.v
 
 # power of each release's sign-off run by class, from its power table and final netlist
 POWER_RUNS := "1.0 build/signoff/mlw $(BUILD)/final/mlw.v" "1.1 build/signoff/mlw_eco $(ECO_FINAL)/mlw.v" \
-  "2.0 build/signoff/mlw_v2 $(V2_BUILD)/final/mlw.v"
+  "2.0 build/signoff/mlw_v2 $(V2_BUILD)/final/mlw.v" "2.1 build/signoff/mlw_v21 $(V21_FINAL)/mlw.v"
 
 power-classes:
 	@failed=0; \
@@ -592,8 +593,12 @@ $(ECO_FINAL)/clocks_%.rpt: $(ECO_FINAL)/mlw.odb flow/clock_report.tcl
 
 # release 2.0 by default; RELEASE=1.1 builds the views of the ECO's layout and RELEASE=1.0 those of
 # release 1.0, each in folders of their own
-RELEASE ?= 2.0
-ifeq ($(RELEASE),2.0)
+RELEASE ?= 2.1
+ifeq ($(RELEASE),2.1)
+HANDOFF := $(V21_BUILD)/handoff
+HANDOFF_FINAL ?= $(V21_FINAL)
+HANDOFF_PARASITICS ?= build/signoff/mlw_v21/parasitics
+else ifeq ($(RELEASE),2.0)
 HANDOFF := $(V2_BUILD)/handoff
 HANDOFF_FINAL ?= $(V2_BUILD)/final
 HANDOFF_PARASITICS ?= build/signoff/mlw_v2/parasitics
@@ -606,7 +611,7 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_FINAL ?= $(BUILD)/eco_function
 HANDOFF_PARASITICS ?= build/signoff/mlw_eco/parasitics
 else
-$(error RELEASE is 1.0, 1.1 or 2.0)
+$(error RELEASE is 1.0, 1.1, 2.0 or 2.1)
 endif
 HANDOFF_WORK := $(HANDOFF)_work
 HANDOFF_CHECK := $(HANDOFF)_check

@@ -111,7 +111,7 @@ reason = "the request word is held stable from before the request toggle until t
 scheme = "qualified"
 from = ["u_regs.u_core.response_error", "u_regs.u_core.response_data"]
 to = ["u_regs.u_ahb.ahb_hrdata", "u_regs.u_ahb.ahb_hreadyout", "u_regs.u_ahb.ahb_hresp", "u_regs.u_ahb.state"]
-reason = "the response is held stable from before the acknowledge toggle and is taken after the synchronized toggle"
+reason = "the response is held stable from one core_clk cycle after the acknowledge toggle (RETAIN_PEAK's bits 7:0 join it in that cycle) and is taken at the second fabric_clk edge after the synchronized toggle, at least 5 ns later"
 
 [[allow]]
 what = "unread_input"
