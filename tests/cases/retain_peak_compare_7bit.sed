@@ -1,1 +1,1 @@
-s/retained_lines > retain_peak;/retained_lines[6:0] > retain_peak[6:0];/
+s/retained_lines_q > retain_peak)/retained_lines_q[6:0] > retain_peak[6:0])/

@@ -1,1 +1,1 @@
-/assign peak_take/,/^  end$/ s/if (!rst_n) begin/if (handshake_reset) begin/
+s/if (!rst_n || peak_clear) begin/if (handshake_reset || peak_clear) begin/

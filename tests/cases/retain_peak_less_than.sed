@@ -1,1 +1,1 @@
-s/retained_lines > retain_peak;/retained_lines < retain_peak;/
+s/retained_lines_q > retain_peak)/retained_lines_q < retain_peak)/

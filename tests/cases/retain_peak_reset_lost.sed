@@ -1,1 +1,1 @@
-/^      retain_peak <= '0;$/d
+s/if (!rst_n || peak_clear) begin/if (peak_clear) begin/

@@ -1,0 +1,1 @@
+s/retained_lines_q > retain_peak)/retained_lines > retain_peak)/
