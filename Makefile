@@ -475,6 +475,9 @@ v2-refute: $(V2_SRC)/applied $(ECO_SRC)/applied
 # alone are excused, over the cycles that checks/lockstep.py states; every other output bit is
 # compared after every clock edge. A directed run of transfers around 0x024 (ahb_excusal) shows the
 # excusal at work. A run passes only with the bench's pass, no difference and no failed assertion.
+# The register joins the core's response one core_clk cycle after the acknowledge toggle, and the
+# fabric half takes the response only after that toggle has passed its synchronizer, so the AHB
+# outputs change at the same edges as in release 2.0 and the excused cycles need no widening.
 V21_LOCKSTEP := $(V21_BUILD)/lockstep
 V21_BENCH := $(addprefix $(V21_SRC)/,model/mlw_ref_pkg.sv tb/mlw_bench_pkg.sv tb/mlw_append_driver.sv \
   tb/mlw_ahb_master.sv tb/mlw_link_partner.sv tb/mlw_commit_monitor.sv tb/mlw_tb.sv)
