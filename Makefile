@@ -333,6 +333,8 @@ V21_PLAN := eco/retain_peak_spares.py
 
 .PHONY: v21-eco v21-gds v21
 
+v21: v21-gds $(V21_FINAL)/mlw.png v21-synth
+
 v21-eco: $(V21_FINAL)/mlw.odb
 
 $(V21_BUILD)/stamps/eco_spares: FORCE
@@ -371,6 +373,12 @@ $(V21_FINAL)/mlw.def $(V21_FINAL)/mlw.v $(V21_FINAL)/mlw.spef: $(V21_FINAL)/mlw.
 	@test -s $@
 
 v21-gds: $(V21_FINAL)/mlw.gds
+
+# the cells with only the touched nets' wires
+$(V21_FINAL)/mlw.png: $(V21_FINAL)/mlw.odb flow/picture.tcl
+	$(FLOW_PYTHON) flow/splice_nets.py --only-wires-of $(V21_FINAL)/touched.txt $(V21_FINAL)/mlw.def $(V21_FINAL)/eco_wires.def
+	BUILD_DIR=$(V21_BUILD) PICTURE_STAGE=final PICTURE_DEF=$(V21_FINAL)/eco_wires.def \
+	  $(call run_picture,flow/picture.tcl,$(V21_FINAL)/picture.log) || { tail -n 5 $(V21_FINAL)/picture.log; exit 1; }
 
 $(V21_FINAL)/mlw.gds: $(V21_FINAL)/mlw.odb flow/stream_gds.py
 	$(call run_stream,$(V21_FINAL)/mlw.def,$@,fake.*,$(V21_FINAL)/stream.log) || { tail $(V21_FINAL)/stream.log; exit 1; }
@@ -419,6 +427,12 @@ v21-mutants: $(V21_SRC)/applied checks/eco_mutants.py $(V21_MUTANTS)
 	  --list $(V21_MUTANTS) --source $(V21_SRC) --design eco/design_v21.json --out $(V21_BUILD)/mutants \
 	  --jobs $(ECO_MUTANT_JOBS) --timeout $(ECO_MUTANT_TIMEOUT) --only "$(ECO_MUTANT_ONLY)" \
 	  --unit-top mlw_regs_core_tb --unit-files "$(V21_UNIT_FILES)" --unit-plusargs "" --unit-timeout $(ECO_UNIT_TIMEOUT)
+
+# RETAIN_PEAK's exact cycles on the unit bench, its proof with the copies that must fail it, and
+# release 2.1 beside release 2.0 in lockstep
+.PHONY: ci-v21-checks
+ci-v21-checks: $(V21_SRC)/applied
+	$(MAKE) --no-print-directory v21-unit formal-peak formal-peak-refute v21-lockstep
 
 # release 2.1's function on the patched copy
 ci-v21-function: $(V21_SRC)/applied
@@ -775,6 +789,10 @@ ECO_SIGNOFF_OUT ?= build/signoff/mlw_eco
 ECO_SIGNOFF_SPEF := $(addprefix $(ECO_SIGNOFF_OUT)/parasitics/,SS.spef TT.spef FF.spef)
 V2_SIGNOFF_OUT ?= build/signoff/mlw_v2
 V2_SIGNOFF_SPEF := $(addprefix $(V2_SIGNOFF_OUT)/parasitics/,SS.spef TT.spef FF.spef)
+V21_SIGNOFF_OUT ?= build/signoff/mlw_v21
+V21_SIGNOFF_SPEF := $(addprefix $(V21_SIGNOFF_OUT)/parasitics/,SS.spef TT.spef FF.spef)
+# the ECO's registers: the count copy, the peak and the read marker
+V21_ECO_REGISTERS := 17
 
 SIGNOFF_STEPS := "signoff run signoff/mlw.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)" \
   "checks/reset_x.sh rtl" \
@@ -797,11 +815,20 @@ SIGNOFF_STEPS := "signoff run signoff/mlw.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_O
   "$(MAKE) --no-print-directory v2-equiv EQUIV_NETLIST=$(V2_BUILD)/final/mlw.v EQUIV_NEEDS=$(V2_BUILD)/final/mlw.odb" \
   "$(MAKE) --no-print-directory v2-lockstep" \
   "$(MAKE) --no-print-directory v2-refute" \
+  "signoff run signoff/mlw_v21.toml $(SIGNOFF_ARGS) --out $(V21_SIGNOFF_OUT)" \
+  "env RTL_DIR=$(V21_SRC)/rtl checks/reset_x.sh rtl" \
+  "checks/reset_x.sh $(V21_FINAL)/mlw.v" \
+  "env ECO_REGISTERS=$(V21_ECO_REGISTERS) checks/scan_chains.sh $(V21_FINAL)/mlw.v $(BUILD)/checks/v21_scan" \
+  "env TARGETS_WORK=$(BUILD)/checks/v21_targets checks/targets.sh $(V21_FINAL)/mlw.def $(V21_SIGNOFF_SPEF)" \
+  "$(MAKE) --no-print-directory v21-equiv" \
+  "$(MAKE) --no-print-directory v21-unit" \
+  "$(MAKE) --no-print-directory formal-peak" \
+  "$(MAKE) --no-print-directory v21-lockstep" \
   "$(MAKE) --no-print-directory gated-share" \
   "$(MAKE) --no-print-directory power-classes"
 
 .PHONY: signoff
-signoff: $(BUILD)/final/mlw.gds $(ECO_FINAL)/mlw.gds v2
+signoff: $(BUILD)/final/mlw.gds $(ECO_FINAL)/mlw.gds v2 v21
 	@failed=0; total=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
@@ -840,7 +867,8 @@ CI_OUT ?= build/ci
 CI_CORES ?= 8
 # release 2.0 gets the whole set; releases 1.0 and 1.1 keep lock, design and bench, and 1.1 its unit
 # bench and proof, to stay near the 20-minute aim
-CI_STEPS := ci-function ci-eco-function ci-eco-checks ci-v2-function v2-lockstep v2-refute ci-v2-flow v2-equiv ci-v2-early v2-check
+CI_STEPS := ci-function ci-eco-function ci-eco-checks ci-v2-function v2-lockstep v2-refute ci-v2-flow v2-equiv ci-v2-early v2-check \
+  ci-v21-function ci-v21-checks
 
 include tools/equiv.mk
 include checks/exceptions.mk

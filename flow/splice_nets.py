@@ -38,7 +38,25 @@ def connections(block):
     return text.split("+ ROUTED")[0].split("+ USE")[0].split()
 
 
+# a copy of a layout with the wires of all but the given nets taken out, for a picture
+def strip_wires(touched_path, layout, output):
+    touched = {line.strip().replace("\\", "") for line in open(touched_path) if line.strip()}
+    before, blocks, after = net_blocks(layout)
+    with open(output, "w") as out:
+        out.writelines(before)
+        for block in blocks:
+            if name_of(block) in touched:
+                out.writelines(block)
+            else:
+                head = "".join(block).split("+ ROUTED")[0].rstrip()
+                out.write(head + (" ;\n" if not head.endswith(";") else "\n"))
+        out.writelines(after)
+    print(f"picture layout: wires of {len(touched)} nets kept")
+
+
 def main():
+    if len(sys.argv) == 5 and sys.argv[1] == "--only-wires-of":
+        return strip_wires(*sys.argv[2:])
     parser = argparse.ArgumentParser()
     parser.add_argument("patched")
     parser.add_argument("routed")
