@@ -57,6 +57,7 @@ CELLS = [
     (13, "AOI21", "rp_enable", {"A1": "rp_select", "A2": "rp_write_ready", "B": "reset"}),
     (13, "INV", "rp_select_n", {"A": "rp_select"}),
     (21, "DFF", "rp_peak_read", {"D": "rp_select_n"}),
+    (21, "BUF", "rp_peak_read_buffered", {"A": "rp_peak_read"}),
 ]
 
 # count copy: the subtractor's full adders drive little, so the bits that travel far are taken
@@ -131,9 +132,9 @@ REWIRES = [{"loads_of": "h2", "except_feeding": "u_regs.u_ahb.request_register[0
 for bit, (cluster, polarity) in READ.items():
     register = f"u_regs.u_core.response_data[{bit}]"
     if polarity == "+":
-        CELLS.append((cluster, "AOI21", f"rp_read{bit}_n", {"A1": "rp_peak_read", "A2": f"rp_peak{bit}", "B": f"hold:{register}"}))
+        CELLS.append((cluster, "AOI21", f"rp_read{bit}_n", {"A1": "rp_peak_read_buffered", "A2": f"rp_peak{bit}", "B": f"hold:{register}"}))
         CELLS.append((cluster, "INV", f"rp_read{bit}", {"A": f"rp_read{bit}_n"}))
     else:
         CELLS.append((cluster, "INV", f"rp_value{bit}", {"A": f"~value:{register}"}))
-        CELLS.append((cluster, "AOI21", f"rp_read{bit}", {"A1": "rp_peak_read", "A2": f"rp_peak{bit}", "B": f"rp_value{bit}"}))
+        CELLS.append((cluster, "AOI21", f"rp_read{bit}", {"A1": "rp_peak_read_buffered", "A2": f"rp_peak{bit}", "B": f"rp_value{bit}"}))
     REWIRES.append({"hold_of": register, "polarity": polarity, "signal": f"rp_read{bit}"})
