@@ -420,6 +420,20 @@ v21-mutants: $(V21_SRC)/applied checks/eco_mutants.py $(V21_MUTANTS)
 	  --jobs $(ECO_MUTANT_JOBS) --timeout $(ECO_MUTANT_TIMEOUT) --only "$(ECO_MUTANT_ONLY)" \
 	  --unit-top mlw_regs_core_tb --unit-files "$(V21_UNIT_FILES)" --unit-plusargs "" --unit-timeout $(ECO_UNIT_TIMEOUT)
 
+# wrong copies of the patched register core (tests/cases/peak_bench_*.sed), each run on the unit
+# bench and the twelve bench runs, all of which are run so that the output tells what sees each
+# copy; every copy must fail one of them at least
+V21_WRONG_CASES := $(sort $(wildcard tests/cases/peak_bench_*.sed))
+V21_WRONG_JOBS ?= 2
+
+.PHONY: v21-bench-refute
+
+v21-bench-refute: $(V21_SRC)/applied checks/wrong_copies.py $(V21_WRONG_CASES)
+	rm -rf $(V21_BUILD)/bench_refute
+	SIMULATE=$(SIMULATE) SIMULATE_THREADS=1 python3 checks/wrong_copies.py --target rtl/mlw_regs_core.sv \
+	  --source $(V21_SRC) --design eco/design_v21.json --out $(V21_BUILD)/bench_refute --jobs $(V21_WRONG_JOBS) \
+	  --unit-top mlw_regs_core_tb --unit-files "$(V21_UNIT_FILES)" $(V21_WRONG_CASES)
+
 # release 2.1's function on the patched copy
 ci-v21-function: $(V21_SRC)/applied
 	signoff run signoff/mlw_v21.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/v21_function

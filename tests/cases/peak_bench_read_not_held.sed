@@ -1,0 +1,1 @@
+s/peak_read <= state == STATE_DECODE && access_register == REGISTER_RETAIN_PEAK;/peak_read <= access_register == REGISTER_RETAIN_PEAK;/
