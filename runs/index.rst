@@ -220,3 +220,13 @@ typical-only SRAM views are estimates.
      - 0 (router)
      - 51,631
      - `release 2.0 <release_2_0.rst>`_
+   * - Bench, mutants and wrong copies of the redesigned RETAIN_PEAK (release 2.1)
+     - fce8f99, patched copy
+     - RTL, bench, unit bench, sign-off function checks (PASS)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `RETAIN_PEAK bench <retain_peak_bench.rst>`_
