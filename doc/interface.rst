@@ -453,8 +453,11 @@ RETAIN_PEAK exists from release 2.1. In releases 1.0 to 2.0 the address 0x024
 is unmapped and answers ERROR.
 
 RETAIN_PEAK shows how close the retain buffer has come to full. The 128 lines
-of the buffer are sized for a flush round trip of 1.9 us, and a longer round
-trip stalls appends once all of them are retained. The register follows the
+of the buffer are sized for the throughput goals at a flush round trip of
+1.9 us, where the buffer is already the limit: under the throughput workload
+it fills at that round trip, appends stall whenever all 128 lines are
+retained, and a longer round trip lowers the throughput further
+(*Mamore-MLW specification*, section Throughput). The register follows the
 retained line count (the value that LINK_STATUS bits 23:16 return) one
 ``core_clk`` cycle late: in each cycle outside a core reset it takes the
 count of the cycle before if that count is larger than the register, and
