@@ -11,7 +11,11 @@ release 1.1 change, the DROP_COUNT register, given only the requirements,
 the plan, the register text and the RTL patch. R29 to R36 were found in the
 review of the release 2.0 plan for clock gating and spare cells, before any
 RTL was changed, given the requirements, the plan, the RTL and the power and
-timing of the release 1.1 layout. Each row gives the failing case, its severity, the fix now in
+timing of the release 1.1 layout. R37 to R44 were found in the review of the
+release 2.1 change, RETAIN_PEAK made of release 2.0's spare cells, given the
+requirements, the plan, the register text, the RTL patch and the spare plan
+with the layout that the ECO stage had built from them; its timing and slew
+figures came from the ECO stage's own extraction. Each row gives the failing case, its severity, the fix now in
 the specification and what covers it. Bench runs are named by their
 ``+test`` argument and the models by their files, which ``make model`` runs.
 
@@ -346,3 +350,77 @@ the specification and what covers it. Bench runs are named by their
      - The plan gives the reason (changes in metal alone) and lists the
        entries that the first sign-off run with spares needs.
      - the sign-off run of the release 2.0 layout
+   * - R37
+     - The read marker, a ``DFFHQNx1``, drove eight OR inputs over 145 um:
+       436 ps of slew at SS against the library's 320 ps. The far branches of
+       peak bits 0 and 2 and of the copies of count bits 4 and 5 stood at 278
+       to 329 ps, and the ECO stage judged only setup and hold.
+     - serious
+     - The marker, the enable and the far peak bits drive through spare
+       ``BUFx4`` cells, and the far copies leave their cluster through a
+       spare inverter. The ECO stage fails on any pin over its slew limit.
+     - the ECO stage's slew check, the sign-off electrical check
+   * - R38
+     - A tap on a full adder's output costs up to 140 ps of the released
+       paths through it. Count bit 6 into LINK_STATUS fell from 135.9 ps to
+       5.7 ps (and to -19 ps after another routing), and two taps were taken
+       under the plan's 150 ps rule without a word.
+     - moderate
+     - The planner fails when no net of a tap has 150 ps, unless the plan
+       names the tap with its reason (count bit 6 and register bit 2 each
+       exist on one net only). The branch of count bit 6 is held to M2 to M4
+       and 18 um of wire, which leaves 33.5 ps on that path, over release
+       2.0's worst setup slack.
+     - the planner's tap report, the sign-off slack check
+   * - R39
+     - The layout was not proved against the patched RTL: the equivalence
+       tool ended without an answer (no relation between the registers
+       found), also with release 2.1's synthesis stages as hints and with the
+       resets named.
+     - serious
+     - The sign-off ``rtl`` check proves every register of the layout against
+       the patched RTL. The sign-off ``equiv`` check finds ``response_data``
+       bits 1 to 3 different from the resynthesized netlist only where the
+       RTL reads past the end of the nine-entry sequence arrays, which it
+       leaves undefined and no access reaches; the layout keeps release
+       2.0's values there. Both misses stand in ``signoff/pending``.
+     - ``make v21-equiv``, the sign-off ``equiv`` and ``rtl`` checks
+   * - R40
+     - The proof and the unit bench written for the first form of the
+       register failed on the redesign, so their wrong copies and mutants
+       judged nothing.
+     - moderate
+     - Both follow the redesign: the copy a cycle behind the count, the clear
+       to 0, and the read in the cycle after the decode.
+     - ``make formal-peak``, ``formal-peak-refute``, ``v21-unit``,
+       ``v21-mutants``, ``v21-bench-refute``
+   * - R41
+     - Release 2.1 had no step in ``make signoff`` or CI.
+     - moderate
+     - ``make signoff`` builds release 2.1 and runs its sign-off and own
+       checks; CI runs its function, unit bench, proof and lockstep.
+     - the ``make signoff`` and ``make ci`` logs
+   * - R42
+     - The clearing write's ready term was tapped before the ``scan_mode``
+       bypass of the ready synchronizer, unlike the reset term, so with
+       ``scan_mode`` at 1 the layout's clear differed from the RTL's.
+     - minor
+     - The tap is defined with ``scan_mode`` and ``fabric_rst_n`` as the
+       reset's is.
+     - the spare plan's tap list
+   * - R43
+     - The 17 new flops have no scan, and the marker and peak feed the hold
+       inputs of ``response_data[7:0]``, so faults on those hold paths and in
+       the compare are not testable by scan.
+     - minor
+     - None in metal, since no spare flop has scan. The README lists it as a
+       test escape.
+     - the scan check, which names the 17 flops
+   * - R44
+     - The plan put the read marker at 0 from the first edge in reset (it is
+       the second), and the longest new path at 500 ps and 70 um; the goal's
+       reason still gave the first plan's 123 touched nets.
+     - minor
+     - Text corrected.
+     - none, documents
+

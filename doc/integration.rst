@@ -35,6 +35,81 @@ the run or report that made it:
 Another rebuild of the clock trees, or a change to the lane delays, will
 change every clock and lane figure.
 
+Release 2.1
+===========
+
+Release 2.1 adds one core register, RETAIN_PEAK at 0x024, which holds the
+largest retained line count since the last write to it or the last core
+reset (*Mamore-MLW ports and registers*, section Registers). Until release
+2.0 the address answers ERROR, and from release 2.1 it answers OKAY.
+Everything else is release 2.0's function: a lockstep bench compares every
+output of both releases after every clock edge under every run of the
+release 2.1 bench, with only the AHB response of transfers to 0x024 excused
+(``make v21-lockstep``).
+
+The change is made in metal alone on release 2.0's layout, from its spare
+cells (*Mamore-MLW specification*, section Spare cell ECO of release 2.1).
+Every cell, filler and place of release 2.0 is kept, which the release 2.1
+sign-off configuration checks against release 2.0's final layout
+(``[frozen]`` with ``base_layers`` and ``clock_tree`` in
+``signoff/mlw_v21.toml``): no cell is added, removed, resized or moved, and
+144 nets are routed again. The chip can therefore take release 2.1 on the
+metal masks only, and the base-layer masks of release 2.0 stand.
+
+Nothing changes at the pins. The ports, pin shapes and order, outline and
+supply pins of the abstract equal release 2.0's, and so does the power grid.
+The rerouted nets use M2 to M7, so those masks, and the via masks between
+them, change; M1, M8 and M9 and the vias V7 and V8 do not. The abstract's
+obstructions on M2 to M7 follow the new routing.
+
+The 17 registers of the change (the copy of the retained count, the peak and
+the read marker) are spare flops of release 2.0, which are plain flops with
+neither scan nor reset. They are outside the scan chains, so the chains
+shift and capture as in release 2.0, and RETAIN_PEAK is neither loaded nor
+observed by scan; its reset comes through the logic from the synchronous
+core reset. The spares left for a later change are these:
+
+.. list-table:: Spare cells left after release 2.1
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Cell
+     - Left
+     - Clusters with none left
+   * - ``INVx2``
+     - 48 of 72
+     - 13, 14, 15, 19
+   * - ``BUFx4``
+     - 40 of 48
+     - 14, 18
+   * - ``NAND2x1``
+     - 36 of 48
+     - 13, 15, 16, 18, 19, 20
+   * - ``NOR2x1``
+     - 36 of 48
+     - 13, 16, 18, 19, 20
+   * - ``AOI21x1``
+     - 35 of 48
+     - 14, 20, 21, 22
+   * - ``OAI21x1``
+     - 44 of 48
+     - none
+   * - ``AOI22x1``
+     - 40 of 48
+     - 15, 16, 18, 19
+   * - ``OAI22x1``
+     - 24 of 24
+     - none
+   * - ``AO22x1``
+     - 22 of 24
+     - 18, 19
+   * - ``DFFHQNx1``
+     - 31 of 48
+     - 10, 11, 13, 14, 15, 16, 18, 19
+   * - ``TIEHIx1``
+     - 24 of 24
+     - none
+
 Release 2.0
 ===========
 

@@ -1821,8 +1821,8 @@ the peak through the enable: while the synchronous core reset (after the
 reset synchronizer and its scan bypass) is asserted, take and keep are low,
 the flop's data input is 1 and its inverted output, the peak bit, is 0
 after the first clock edge in reset. The copy is 0 from the second edge in
-reset, and the read marker from the first, since the register core's state
-is idle then. A fabric reset does not reach any of them.
+reset, and so is the read marker, since the first edge puts the register
+core's state to idle. A fabric reset does not reach any of them.
 
 Taps. Every input that the new cells take from release 2.0 is found by its
 function of named registers and ports (the retain pointers, the register
@@ -1858,8 +1858,9 @@ The spare cells used are:
      - 2 DFF
    * - 13
      - (57, 140)
-     - copy of count bits 4 and 5, decode of register 5, enable
-     - 2 DFF, 2 NAND2, 2 NOR2, AOI21, INV
+     - copy of count bits 4 and 5 with their drivers, decode of register 5,
+       enable and its buffer
+     - 2 DFF, 2 NAND2, 2 NOR2, AOI21, BUF, 3 INV
    * - 14
      - (101, 139)
      - copy of count bits 6 and 7, drivers of bits 2, 4 and 5, read bits 3
@@ -1867,12 +1868,12 @@ The spare cells used are:
      - 2 DFF, 2 BUF, 3 INV, 2 AOI21
    * - 15
      - (137, 142)
-     - peak bits 0 and 1
-     - 2 DFF, 2 AOI22, 2 NAND2, NOR2, OAI21, 3 INV
+     - peak bits 0 and 1, buffer of bit 0 for its read
+     - 2 DFF, 2 AOI22, 2 NAND2, NOR2, OAI21, 3 INV, BUF
    * - 16
      - (143, 142)
-     - peak bits 2 and 3
-     - 2 DFF, 2 AOI22, 2 NAND2, 2 NOR2, OAI21, AOI21, 2 INV
+     - peak bits 2 and 3, buffer of bit 2 for its read
+     - 2 DFF, 2 AOI22, 2 NAND2, 2 NOR2, OAI21, AOI21, 2 INV, BUF
    * - 18
      - (135, 190)
      - peak bits 4 and 5, keep, buffers of take and keep
@@ -1887,8 +1888,8 @@ The spare cells used are:
      - 2 NOR2, 2 NAND2, 2 AOI21, 2 INV
    * - 21
      - (104, 232)
-     - address decode, read marker, read bits 2 and 6
-     - DFF, NOR2, 2 AOI21, 2 INV
+     - address decode, read marker and its buffer, read bits 2 and 6
+     - DFF, BUF, NOR2, 2 AOI21, 2 INV
    * - 22
      - (133, 228)
      - read bits 5 and 7
@@ -1898,26 +1899,35 @@ The spare cells used are:
      - read bit 1
      - AOI21, INV
 
-That is 94 of the 504 spare cells in 12 of the 24 clusters, with 17 of the
+That is 100 of the 504 spare cells in 12 of the 24 clusters, with 17 of the
 48 spare flops, and no TIEHI: a tie cell that release 2.0 left unconnected
 reads as a new cell once it is wired. Only clusters 10 and 14 lie on the
 count's column, so they take the copies of the latest count bits (6 and 7
 next to their adders) and the drivers of the far ones. The peak bits sit in
 the two pairs of neighbouring clusters east of the column (15 and 16, 18 and
 19), so that the ripple crosses one 48 um gap. The read ORs go to the
-clusters nearest the read flops that have gates left.
+clusters nearest the read flops that have gates left. A new net that runs
+far from a small spare cell (the read marker, the enable, peak bits 0 and 2
+to their reads, the copies of bits 4 and 5) leaves it through a spare buffer
+or inverter, to keep its slew under the library's 320 ps at SS.
 
-Register stages. One, the count copy, for the reason above. The longest new
-path then starts at a copy flop, passes at most 70 um to its peak cluster,
-eight majority stages with one 48 um gap, the inverter, the AND and buffer of
-take, and an AOI22: about 500 ps at SS, within the 941 ps cycle. The read
-marker and the ORs on the hold inputs have a whole cycle for two gates and
-up to 100 um of wire, and the address decode lies on the AHB address path
-of ``fabric_clk``, whose 2.5 ns period leaves it room.
+Register stages. One, the count copy, for the reason above. The compare
+then starts at a copy or peak flop and runs through eight majority stages
+with one 48 um gap, the inverter, the AND and buffer of take, and an AOI22,
+with up to 130 um of wire between clusters. The ECO stage's timing gives it
+172 ps of setup slack at SS, and the count copies themselves 110 ps, against
+the 941 ps cycle. The read marker and the ORs on the hold inputs have a whole
+cycle for two gates and up to 130 um of wire, and the address decode lies on
+the AHB address path of ``fabric_clk``, whose 2.5 ns period leaves it room.
+A tap slows the released paths through its net: on a full adder's output by
+up to 140 ps. Count bit 6 exists only on one such output, 13 um from the only
+cluster that can take it, so the branch is held to M2 to M4 and 18 um of
+wire, which leaves 33.6 ps on the LINK_STATUS path through it, over release
+2.0's worst setup slack of 14.6 ps.
 
-Nets. The edits touch 138 nets: 94 new ones, the existing nets that gain or
-lose a pin (count bits, decode and reset terms, address bits, the hold nets
-of the eight read bits), and the tie nets of the 12 clusters. Only these are
+Nets. The edits touch 144 nets: the new ones, the existing nets that gain or
+lose a pin (count bits, decode, ready and reset terms, address bits, the hold
+nets of the eight read bits), and the tie nets of the 12 clusters. Only these are
 routed again. The router would move wires of neighbouring nets to make way,
 so while it runs every other net is held as fixed wiring of its own shapes,
 and only the touched nets' new wires are spliced into the layout. No clock

@@ -11,6 +11,7 @@ LEAVES = {
     "stage2": ("stage2", "reg", "u_core_reset_sync.stage2", 1),
     "scan_mode": ("scan_mode", "port", "scan_mode", 1),
     "core_rst_n": ("core_rst_n", "port", "core_rst_n", 1),
+    "fabric_rst_n": ("fabric_rst_n", "port", "fabric_rst_n", 1),
 }
 for bit in range(2, 12):
     LEAVES[f"h{bit}"] = (f"h{bit}", "port", f"ahb_haddr[{bit}]", 1)
@@ -18,6 +19,12 @@ for bit in range(2, 12):
 # a tap takes the nearest net with at least this much setup slack (ps) in release 2.0, since the
 # new branch slows every released path through the net
 TAP_SLACK = 150.0
+
+# taps whose only nets have less slack than that; the count copy and the decode take them anyway
+TAP_SLACK_WAIVED = {
+    "~count6": "bit 6 of the count exists only on its full adder's sum output",
+    "register_2": "bit 2 of the register number exists in true form on one net only",
+}
 
 # taps: existing nets by function of the leaves; "~name" takes the complement
 TAPS = {f"count{bit}": (["head", "tail"], f"(tail - head) >> {bit}") for bit in range(8)}
@@ -27,7 +34,7 @@ TAPS.update({
     "register_2": (["register"], "register >> 2"),
     "register_not_3": (["register"], "(register >> 3) ^ 1"),
     "not_write": (["write"], "write ^ 1"),
-    "not_ready": (["ready"], "ready ^ 1"),
+    "not_ready": (["ready", "scan_mode", "fabric_rst_n"], "(fabric_rst_n if scan_mode else ready) ^ 1"),
     "reset": (["stage2", "scan_mode", "core_rst_n"], "(core_rst_n if scan_mode else stage2) ^ 1"),
     "h8_9_zero": (["h8", "h9"], "(h8 | h9) == 0"),
     "h6_7_zero": (["h6", "h7"], "(h6 | h7) == 0"),
@@ -54,7 +61,8 @@ CELLS = [
     (13, "NAND2", "rp_decode_23_n", {"A": "register_2", "B": "register_not_3"}),
     (13, "NOR2", "rp_select", {"A": "rp_decode_01_n", "B": "rp_decode_23_n"}),
     (13, "NOR2", "rp_write_ready", {"A": "not_write", "B": "not_ready"}),
-    (13, "AOI21", "rp_enable", {"A1": "rp_select", "A2": "rp_write_ready", "B": "reset"}),
+    (13, "AOI21", "rp_enable_unbuffered", {"A1": "rp_select", "A2": "rp_write_ready", "B": "reset"}),
+    (13, "BUF", "rp_enable", {"A": "rp_enable_unbuffered"}),
     (13, "INV", "rp_select_n", {"A": "rp_select"}),
     (21, "DFF", "rp_peak_read", {"D": "rp_select_n"}),
     (21, "BUF", "rp_peak_read_buffered", {"A": "rp_peak_read"}),
@@ -74,6 +82,7 @@ COPY = {
     7: (14, "count7", None, True),
 }
 PEAK_CLUSTER = {0: 15, 1: 15, 2: 16, 3: 16, 4: 18, 5: 18, 6: 19, 7: 19}
+FAR_COPIES = {4, 5}
 
 for bit in range(8):
     cluster, source, isolation, takes_true = COPY[bit]
@@ -82,9 +91,14 @@ for bit in range(8):
         source = f"rp_count{bit}_driven"
     CELLS.append((cluster, "DFF", f"rp_copy{bit}_qn", {"D": source}))
 
-    # the copy in both polarities at the peak's cluster
+    # the copy in both polarities at the peak's cluster; a copy that travels far leaves its cluster
+    # through an inverter, which drives the wire better than the flop
     peak_cluster = PEAK_CLUSTER[bit]
-    if takes_true:
+    if bit in FAR_COPIES:
+        copy, copy_n = f"rp_copy{bit}", f"rp_copy{bit}_n"
+        CELLS.append((cluster, "INV", copy, {"A": f"rp_copy{bit}_qn"}))
+        CELLS.append((peak_cluster, "INV", copy_n, {"A": copy}))
+    elif takes_true:
         copy_n, copy = f"rp_copy{bit}_qn", f"rp_copy{bit}"
         CELLS.append((peak_cluster, "INV", copy, {"A": copy_n}))
     else:
@@ -124,17 +138,29 @@ CELLS += [
     (18, "BUF", "rp_keep", {"A": "rp_keep_unbuffered"}),
 ]
 
+# peak bits whose read OR lies far from their cluster go through a buffer
+FAR_READS = {0: 15, 2: 16}
+for bit, cluster in FAR_READS.items():
+    CELLS.append((cluster, "BUF", f"rp_peak{bit}_buffered", {"A": f"rp_peak{bit}"}))
+
+# the sum output of a full adder drives little, so the copy's branch on it is kept short and low
+ROUTE_LIMITS = {"~count6": ("M2-M4", 18.0)}
+
 # read data: in the cycle after the decode of register 5, which loads 0 into response_data, each
 # of bits 7 to 0 takes its own value ORed with the peak bit, through the hold input of its data gate;
 # where that input carries the inverted value (bits 0 and 2), it takes the NOR of value and term
 READ = {0: (20, "-"), 1: (23, "+"), 2: (21, "-"), 3: (14, "+"), 4: (14, "+"), 5: (22, "+"), 6: (21, "+"), 7: (22, "+")}
+def peak_read_source(bit):
+    return f"rp_peak{bit}_buffered" if bit in FAR_READS else f"rp_peak{bit}"
+
+
 REWIRES = [{"loads_of": "h2", "except_feeding": "u_regs.u_ahb.request_register[0]/D", "signal": "rp_addr2"}]
 for bit, (cluster, polarity) in READ.items():
     register = f"u_regs.u_core.response_data[{bit}]"
     if polarity == "+":
-        CELLS.append((cluster, "AOI21", f"rp_read{bit}_n", {"A1": "rp_peak_read_buffered", "A2": f"rp_peak{bit}", "B": f"hold:{register}"}))
+        CELLS.append((cluster, "AOI21", f"rp_read{bit}_n", {"A1": "rp_peak_read_buffered", "A2": peak_read_source(bit), "B": f"hold:{register}"}))
         CELLS.append((cluster, "INV", f"rp_read{bit}", {"A": f"rp_read{bit}_n"}))
     else:
         CELLS.append((cluster, "INV", f"rp_value{bit}", {"A": f"~value:{register}"}))
-        CELLS.append((cluster, "AOI21", f"rp_read{bit}", {"A1": "rp_peak_read_buffered", "A2": f"rp_peak{bit}", "B": f"rp_value{bit}"}))
+        CELLS.append((cluster, "AOI21", f"rp_read{bit}", {"A1": "rp_peak_read_buffered", "A2": peak_read_source(bit), "B": f"rp_value{bit}"}))
     REWIRES.append({"hold_of": register, "polarity": polarity, "signal": f"rp_read{bit}"})

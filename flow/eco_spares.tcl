@@ -63,6 +63,7 @@ proc move_pin {cell pin net_name} {
 }
 
 set edits 0
+set route_limits {}
 set file [open $build_dir/eco_spares/edits.tcl]
 foreach line [split [read $file] "\n"] {
   if {$line eq ""} {
@@ -77,6 +78,9 @@ foreach line [split [read $file] "\n"] {
     spare_pin -
     spare_rewire {
       move_pin [lindex $words 1] [lindex $words 2] [lindex $words 3]
+    }
+    route_limit {
+      lappend route_limits [lrange $words 1 3]
     }
     default {
       error "eco: unknown edit $line"
@@ -134,6 +138,10 @@ foreach net [$block getNets] {
   odb::dbWire_destroy $wire
 }
 puts "eco: $held nets held"
+foreach limit $route_limits {
+  lassign $limit name layers length
+  set_net_routing -layers $layers -max_length $length [get_nets [plain_name [[find_net $name] getName]]]
+}
 global_route
 detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
   -output_drc $stage_dir/drc.rpt

@@ -75,3 +75,11 @@ foreach name [lsort [dict keys $touched]] {
 }
 puts "eco: worst of the touched nets, [lindex $worst_setup 1]"
 puts "eco: worst of the touched nets, [lindex $worst_hold 1]"
+
+# the new nets drive long wires from small spare cells, so the slew limits are checked here as well
+set slew_violations [sta::max_slew_violation_count]
+puts "eco: slew violations $slew_violations"
+if {$slew_violations > 0} {
+  report_check_types -max_slew -violators
+  error "eco: $slew_violations pins over their slew limit"
+}

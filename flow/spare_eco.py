@@ -322,6 +322,9 @@ def main():
                     best = (key, net, distance)
         if best is None:
             raise SystemExit(f"spare eco: no placed pin on any net of {signal}")
+        if slacks[best[1]] < plan.TAP_SLACK and signal not in plan.TAP_SLACK_WAIVED:
+            raise SystemExit(f"spare eco: every net of {signal} has less than {plan.TAP_SLACK} ps of slack, "
+                             f"at best {best[1]} with {slacks[best[1]]} ps")
         distances.append((signal, best[1], best[2]))
         return best[1]
 
@@ -374,6 +377,15 @@ def main():
         for cell, pin in targets:
             edits.append(f"spare_rewire {cell} {pin} {net}")
 
+    # routing limits of tapped nets, by the plan's signal names
+    for signal, (layers, length) in getattr(plan, "ROUTE_LIMITS", {}).items():
+        nets = [net for tapped, net, _ in distances if tapped == signal]
+        if not nets:
+            raise SystemExit(f"spare eco: the routing limit names {signal}, which no cell taps")
+        for net in sorted(set(nets)):
+            edits.append(f"route_limit {net} {layers} {length}")
+            report.append(f"routing of {net} ({signal}) held to {layers}, at most {length} um")
+
     with open(arguments.edits, "w") as out:
         nets = [line for line in edits if line.startswith("spare_net ")]
         out.write("\n".join(nets + [line for line in edits if not line.startswith("spare_net ")]) + "\n")
@@ -384,7 +396,8 @@ def main():
         report.append(f"{cluster} {instance} {kind} {output} {pins}")
     report.append("")
     for signal, net, distance in distances:
-        report.append(f"tap {signal} -> {net} ({distance:.1f} um, {slacks[net]:.1f} ps of setup slack in the release)")
+        waived = f", under {plan.TAP_SLACK:.0f} ps: {plan.TAP_SLACK_WAIVED[signal]}" if slacks[net] < plan.TAP_SLACK else ""
+        report.append(f"tap {signal} -> {net} ({distance:.1f} um, {slacks[net]:.1f} ps of setup slack in the release{waived})")
     counts = defaultdict(int)
     for cluster, _, kind, _, _ in used:
         counts[kind] += 1

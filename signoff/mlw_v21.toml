@@ -143,7 +143,7 @@ keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 # size of the ECO, set before its first run: no cell may change, and the nets routed again are the
 # 123 that the first plan's edits touched (81 new, 34 existing nets that gain or lose a pin, 8 tie nets
 # of the clusters used), with a quarter more for neighbours that the router moves to make way; the
-# plan as built touches 138 (94 new, 32 existing, 12 tie nets), and no neighbour moves
+# plan as built touches 144, and no neighbour moves
 [[goal]]
 figure = "cells_added"
 max = 0
