@@ -337,7 +337,7 @@ v21: v21-gds $(V21_FINAL)/mlw.png v21-synth
 
 v21-eco: $(V21_FINAL)/mlw.odb
 
-$(V21_BUILD)/stamps/eco_spares: FORCE
+$(V21_BUILD)/stamps/eco_spares: FORCE | v2-gds
 	$(call stamp,$(V2_BUILD)/final/mlw.v $(V2_BUILD)/final/mlw.def $(V2_BUILD)/final/mlw.odb $(V2_BUILD)/final/mlw.spef \
 	  $(V21_PLAN) flow/spare_eco.py flow/eco_cones.py flow/net_slack.tcl $(FLOW_COMMON) $(SDC_FUNC),$(LIB_FILES) $(LEF_FILES))
 
