@@ -359,6 +359,9 @@ $(V21_BUILD)/stamps/eco_layout: FORCE $(V21_BUILD)/eco_spares/edits.tcl
 	  flow/eco_spares_finish.tcl $(FLOW_COMMON) flow/corners.tcl flow/clock_tree_helpers.tcl flow/report_units.tcl \
 	  $(SDC_FUNC),$(LIB_FILES) $(LEF_FILES))
 
+# the synthesis of the patched copy runs in a make of its own with BUILD at release 2.1's folder,
+# where the general final-stage rules would name the same files
+ifneq ($(BUILD),$(V21_BUILD))
 # the edits and the routing of the touched nets, their wires spliced into the patched layout, and the
 # layout's netlist, parasitics and timing
 $(V21_FINAL)/mlw.odb: $(V21_BUILD)/stamps/eco_layout
@@ -382,6 +385,7 @@ $(V21_FINAL)/mlw.png: $(V21_FINAL)/mlw.odb flow/picture.tcl
 
 $(V21_FINAL)/mlw.gds: $(V21_FINAL)/mlw.odb flow/stream_gds.py
 	$(call run_stream,$(V21_FINAL)/mlw.def,$@,fake.*,$(V21_FINAL)/stream.log) || { tail $(V21_FINAL)/stream.log; exit 1; }
+endif
 
 # the ECO's netlist against the patched RTL, with the stages of the patched RTL's own synthesis
 V21_RTL := $(patsubst rtl/%,$(V21_SRC)/rtl/%,$(RTL))

@@ -59,3 +59,23 @@ mlw_v2,setup_slack_ns,0.014473
 mlw_v2,synth_cells,43441
 mlw_v2,timed_endpoints,46585
 mlw_v2,wire_length_um,540497
+mlw_v21,bench_all_queues_payload_bits_per_cycle_64b,83.72
+mlw_v21,bench_commit_latency_core_cycles,8
+mlw_v21,bench_payload_bits_per_cycle_4k,122.71
+mlw_v21,bench_payload_bits_per_cycle_64b,83.11
+mlw_v21,bench_short_batch_payload_bits_per_cycle_4k,117.86
+mlw_v21,bench_short_batch_payload_bits_per_cycle_64b,16.13
+mlw_v21,cell_area_um2,8024.7
+mlw_v21,core_area_um2,38829.1
+mlw_v21,die_area_um2,39709.3
+mlw_v21,excepted_endpoints,4752
+mlw_v21,exceptions,16
+mlw_v21,hold_slack_ns,0.008518
+mlw_v21,max_delays_ns,5.8
+mlw_v21,multicycles,-1
+mlw_v21,period_ns,0.941
+mlw_v21,power_mw,111.049
+mlw_v21,setup_slack_ns,0.014473
+mlw_v21,synth_cells,43483
+mlw_v21,timed_endpoints,46619
+mlw_v21,wire_length_um,544293
