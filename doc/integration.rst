@@ -110,6 +110,13 @@ core reset. The spares left for a later change are these:
      - 24 of 24
      - none
 
+The figures of release 2.0 below hold for release 2.1: in the clean
+sign-off run of both (``runs/release_2_1.rst``) power, setup and hold, clock
+insertion and skew, the TX windows and the RX margins are the same, the
+clock-path slew at SS reads 57.7 ps against 57.8 ps, and the ``tx_fclk``
+lane-to-lane skew 0.9 ps against 0.8 ps. The hand-off views of release 2.1
+(``make handoff``, now of release 2.1 by default) replace release 2.0's.
+
 Release 2.0
 ===========
 

@@ -230,3 +230,53 @@ typical-only SRAM views are estimates.
      - -
      - -
      - `RETAIN_PEAK bench <retain_peak_bench.rst>`_
+   * - Release 2.1 ECO, first plan (live count, read at the decode)
+     - fd526a2
+     - ECO stage on release 2.0's final database, not signed off
+     - -422.0 (peak compare)
+     - -
+     - +8.9 FF
+     - none reported
+     - 0 (router)
+     - 51,631, none changed
+     - `RETAIN_PEAK ECO <retain_peak_eco.rst>`_
+   * - Release 2.1 ECO, count copy, read after the decode, router free
+     - c18f53e
+     - ECO stage; frozen check: 6 cells added, 341 nets routed again
+     - -1.8 (LINK_STATUS bit 18)
+     - -
+     - +8.9 FF
+     - none reported
+     - 0 (router)
+     - 51,631, none changed
+     - `RETAIN_PEAK ECO <retain_peak_eco.rst>`_
+   * - Release 2.1 ECO, taps by slack, held wiring, no TIEHI
+     - 774ac01
+     - ECO stage and a sign-off run: electrical FAIL (read marker slew 429 ps), equiv 3 registers, 111.06 mW
+     - +14.5 (TX); +5.7 at LINK_STATUS bit 22 by the ECO stage's timing
+     - 0
+     - +8.5 FF
+     - none reported
+     - 0 (router)
+     - 51,631, none changed, 138 nets
+     - `RETAIN_PEAK ECO <retain_peak_eco.rst>`_
+   * - Release 2.1 ECO, buffered far nets, bit 6 branch held short
+     - 2ef4cb5
+     - ECO stage, quick sign-off of frozen, electrical (PASS) and equiv (open)
+     - +14.6 (TX), +33.6 through the taps
+     - 0
+     - +9.0 FF
+     - none reported
+     - 0 (router)
+     - 51,631, none changed, 144 nets
+     - `RETAIN_PEAK ECO <retain_peak_eco.rst>`_
+   * - Release 2.1, clean checkout, releases 1.0, 1.1, 2.0 and 2.1
+     - 97dbe63
+     - GDS of all four; SIGNOFF PASS for mlw, mlw_eco and mlw_v2; mlw_v21 SIGNOFF OPEN after recording (equiv open), v21-equiv no answer; 2 of 32 steps failed
+     - +14.5 (TX)
+     - 0
+     - +26.8 SS, +8.5 FF
+     - none reported
+     - 0 (router)
+     - 51,631, none changed, 144 nets
+     - `release 2.1 <release_2_1.rst>`_
