@@ -33,9 +33,8 @@ rebuilt final DEFs of releases 2.0 and 2.1 equal those of the working build
 byte for byte. Of release 2.1's nine steps, two failed: its sign-off run
 (``record`` had no row yet, ``equiv`` is open and listed in
 ``signoff/pending``), and the equivalence tool's proof, which ended without
-an answer (``runs/retain_peak_eco.rst``, section Equivalence)::
-
-    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+an answer, finding no relation between the registers of the two designs
+(``runs/retain_peak_eco.rst``, section Equivalence).
 
 Its mutation check passed with one survivor of the draw, the fabric ready
 synchronizer's output stuck at 1, which is release 2.0's logic and not the

@@ -122,9 +122,9 @@ its nine-entry NEXT_SEQ, NEXT_LINE_SEQ and COMMITTED_SEQ arrays
 (``access_queue`` 9 to 15 with register 10, 11 or 12), which the RTL leaves
 undefined and no access reaches, since the fabric half sends a queue number
 under 9 with those registers. The layout keeps release 2.0's values there.
-Resyntheses with release 2.0's operator choices (``-like``), with three
-seeds, with ``-provable`` and with the undefined values fixed at read time
-gave the same three registers, or 31 with the values fixed. The miss stands
+Resyntheses with release 2.0's operator choices, with three seeds, without
+the rewrites that are hardest to prove and with the undefined values fixed
+at read time gave the same three registers, or 31 with the values fixed. The miss stands
 in ``signoff/pending``.
 
 The equivalence tool (``make v21-equiv``) ended without an answer in every
