@@ -133,9 +133,9 @@ stages as hints (no relation between the registers found), with the resets
 named and the spare flops renamed after the registers they hold (its 1,500 s
 budget used up), and register by register against the synthesized netlist,
 which showed differences in unreachable states. A run with release 2.1's
-stages, the resets named and the renamed flops was stopped at 660 s of its
-budget to free the machine for the clean sign-off run. The proof in full was
-not obtained.
+stages as hints, the resets named and the renamed flops, repeated after the
+clean sign-off run on 12 threads, also used up its budget without finding a
+relation. The proof in full was not obtained.
 
 Sign-off
 --------
