@@ -64,8 +64,9 @@ obstructions on M2 to M7 follow the rerouted nets.
 
 ``.ci/run`` from a clean clone of commit 97dbe63 with an empty ``HOME`` gave
 ``12 passed, 0 failed`` in 1,250 s, while ``make signoff`` ran beside it on
-the same machine; release 2.1's function checks took 489 s of that and its
-unit bench, proof and lockstep 209 s.
+the same machine. From a clean clone of commit 015c415, on an otherwise idle
+machine, it gave ``12 passed, 0 failed`` in 862 s, of which release 2.1's
+function checks took 212 s and its unit bench, proof and lockstep 156 s.
 
 Commits after 97dbe63 change documents, ``runs/signoff.csv`` and a guard in
 the Makefile against two recipes for release 2.1's final files in the make
