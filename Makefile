@@ -387,13 +387,39 @@ $(V21_FINAL)/mlw.gds: $(V21_FINAL)/mlw.odb flow/stream_gds.py
 	$(call run_stream,$(V21_FINAL)/mlw.def,$@,fake.*,$(V21_FINAL)/stream.log) || { tail $(V21_FINAL)/stream.log; exit 1; }
 endif
 
-# the ECO's netlist against the patched RTL, with the stages of the patched RTL's own synthesis
+# the ECO's netlist against the patched RTL in two proofs: the patched RTL against its own synthesis
+# (with that synthesis's stages), and that netlist against the layout's, whose spare flops are named
+# after the registers they hold (eco/retain_peak_registers.txt); the second fails on a layout netlist
+# with one ECO gate's inputs swapped (make v21-equiv-refute)
 V21_RTL := $(patsubst rtl/%,$(V21_SRC)/rtl/%,$(RTL))
+V21_REGISTER_NAMES := eco/retain_peak_registers.txt
+V21_EQUIV_CASE := tests/cases/release21_equiv_swapped.sed
 
-.PHONY: v21-equiv
+V21_NAMED := $(V21_BUILD)/equiv_named/mlw.v
+define v21_name_flops
+	@mkdir -p $(dir $(V21_NAMED))
+	$(FLOW_PYTHON) flow/eco_register_names.py $(V21_BUILD)/eco_spares/plan.txt $(V21_REGISTER_NAMES) \
+	  $(V21_BUILD)/synth/mlw.v $(V21_FINAL)/mlw.v $(V21_NAMED) > $(dir $(V21_NAMED))names.log \
+	  || { cat $(dir $(V21_NAMED))names.log; exit 1; }
+endef
+
+.PHONY: v21-equiv v21-equiv-refute
 v21-equiv: v21-synth $(V21_FINAL)/mlw.odb
-	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(V21_FINAL)/mlw.v EQUIV_RTL='$(V21_RTL)' \
-	  EQUIV_STAGES=$(V2_BUILD)/synth/stages EQUIV_NEEDS=$(V21_FINAL)/mlw.odb EQUIV_DIR=$(V21_BUILD)/equiv_final
+	$(v21_name_flops)
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(V21_BUILD)/synth/mlw.v EQUIV_RTL='$(V21_RTL)' \
+	  EQUIV_STAGES=$(V21_BUILD)/synth/stages EQUIV_NEEDS=$(V21_BUILD)/synth/mlw.v EQUIV_DIR=$(V21_BUILD)/equiv_synth
+	$(MAKE) --no-print-directory equiv-netlists EQUIV_GOLDEN=$(V21_BUILD)/synth/mlw.v \
+	  EQUIV_NETLIST=$(V21_NAMED) EQUIV_DIR=$(V21_BUILD)/equiv_final
+
+v21-equiv-refute: v21-synth $(V21_FINAL)/mlw.odb $(V21_EQUIV_CASE)
+	$(v21_name_flops)
+	sed -f $(V21_EQUIV_CASE) $(V21_NAMED) > $(dir $(V21_NAMED))swapped.v
+	@if cmp -s $(V21_NAMED) $(dir $(V21_NAMED))swapped.v; then \
+	  echo "FAIL $(V21_EQUIV_CASE) changed nothing"; exit 1; fi
+	@if $(MAKE) --no-print-directory equiv-netlists EQUIV_GOLDEN=$(V21_BUILD)/synth/mlw.v \
+	  EQUIV_NETLIST=$(dir $(V21_NAMED))swapped.v EQUIV_DIR=$(V21_BUILD)/equiv_swapped; then \
+	  echo "FAIL the layout netlist with $(V21_EQUIV_CASE) passed the proof"; exit 1; \
+	else echo "PASS $(V21_EQUIV_CASE) caught"; fi
 
 # RETAIN_PEAK against the specification on the patched register core, and wrong copies that must fail
 .PHONY: formal-peak formal-peak-refute

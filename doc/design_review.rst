@@ -378,13 +378,18 @@ the specification and what covers it. Bench runs are named by their
        found), also with release 2.1's synthesis stages as hints and with the
        resets named.
      - serious
-     - The sign-off ``rtl`` check proves every register of the layout against
-       the patched RTL. The sign-off ``equiv`` check finds ``response_data``
-       bits 1 to 3 different from the resynthesized netlist only where the
-       RTL reads past the end of the nine-entry sequence arrays, which it
-       leaves undefined and no access reaches; the layout keeps release
-       2.0's values there. Both misses stand in ``signoff/pending``.
-     - ``make v21-equiv``, the sign-off ``equiv`` and ``rtl`` checks
+     - The cause was the RTL's reads past the end of the nine-entry sequence
+       arrays (queue 9 to 15 with registers 10 to 12), which it left
+       undefined and no access reaches: synthesis chose other values there
+       than release 2.0's layout holds, and metal can't change those. The
+       patched RTL now states release 2.0's values (entry 8, with entry
+       queue - 8 joined by OR above bit 0, read off release 2.0's layout
+       netlist for all 21 cases and 32 bits). The sign-off ``equiv`` check
+       then passes, and the equivalence tool proves the patched RTL against
+       its synthesis and that netlist against the layout's, whose spare
+       flops are named after the registers they hold.
+     - ``make v21-equiv``, ``v21-equiv-refute``, the sign-off ``equiv`` and
+       ``rtl`` checks
    * - R40
      - The proof and the unit bench written for the first form of the
        register failed on the redesign, so their wrong copies and mutants

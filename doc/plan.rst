@@ -1937,6 +1937,18 @@ Scan. The 17 new registers are plain flops outside the chains, so RETAIN_PEAK
 is neither scanned nor observed by scan. The own scan check names them as the
 ECO's registers.
 
+Equivalence. Release 2.0's RTL leaves NEXT_SEQ, NEXT_LINE_SEQ and
+COMMITTED_SEQ undefined for queues 9 to 15, which no access reaches, since
+the fabric half sends registers 8 to 12 only with queues 0 to 8. Its layout
+reads there entry 8, with entry queue - 8 joined by OR above bit 0 (found by
+simulating release 2.0's layout netlist for each of the 21 cases). A new
+synthesis picks other values, and metal can't move the layout to them, so
+the patched RTL states release 2.0's values for those queues. The layout is
+then proved against the patched RTL in two steps: the RTL against its own
+synthesis, and that netlist against the layout's, where each spare flop
+bears the name of the register it holds (the peak flops and the read marker
+hold its complement).
+
 RTL freeze
 ==========
 

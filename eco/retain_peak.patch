@@ -20,16 +20,40 @@
    localparam logic [3:0] REGISTER_RING_BASE = 4'h8;
    localparam logic [3:0] REGISTER_RING_CONFIG = 4'h9;
    localparam logic [3:0] REGISTER_NEXT_SEQ = 4'hA;
-@@ -103,6 +104,8 @@
+@@ -103,6 +104,19 @@
    logic [31:0] read_value;
    logic [31:0] reject_count;
    logic [31:0] drop_count;
 +  logic [7:0]  retain_peak;
 +  logic        peak_read;
++
++  // A queue register is read for queues 0 to 8 only, as the fabric half sends no higher queue number
++  // with registers 8 to 12. Release 2.0 left the other queue numbers undefined, and its layout reads
++  // there entry 8, with entry (queue - 8) joined by OR above bit 0; release 2.1 changes that layout in
++  // metal alone, so it states those values rather than leave them free.
++  function automatic logic [31:0] queue_word(input logic [NUM_QUEUES-1:0][31:0] words, input logic [3:0] queue);
++    if (queue < 4'(NUM_QUEUES)) begin
++      return words[queue];
++    end
++    return words[8] | {words[queue[2:0]][31:1], 1'b0};
++  endfunction
  
    always_comb begin
      read_value = '0;
-@@ -158,6 +161,13 @@
+@@ -112,9 +126,9 @@
+       REGISTER_REJECT_COUNT: read_value = reject_count;
+       REGISTER_CONFIG: read_value[7:0] = 8'(NUM_QUEUES);
+       REGISTER_DROP_COUNT: read_value = drop_count;
+-      REGISTER_NEXT_SEQ: read_value = next_seq[access_queue];
+-      REGISTER_NEXT_LINE_SEQ: read_value = next_line_seq[access_queue];
+-      REGISTER_COMMITTED_SEQ: read_value = committed_seq[access_queue];
++      REGISTER_NEXT_SEQ: read_value = queue_word(next_seq, access_queue);
++      REGISTER_NEXT_LINE_SEQ: read_value = queue_word(next_line_seq, access_queue);
++      REGISTER_COMMITTED_SEQ: read_value = queue_word(committed_seq, access_queue);
+       default: read_value = '0;
+     endcase
+   end
+@@ -158,6 +172,13 @@
      end
    end
  
@@ -43,7 +67,7 @@
    always_ff @(posedge clk) begin
      if (state == STATE_DECODE) begin
        response_error <= write_refused;
-@@ -165,6 +175,8 @@
+@@ -165,6 +186,8 @@
      end else if (state == STATE_DESCRIPTOR && desc_access_done) begin
        response_error <= 1'b0;
        response_data <= desc_access_rdata;
@@ -52,7 +76,7 @@
      end
    end
  
-@@ -215,6 +227,25 @@
+@@ -215,6 +238,25 @@
      end
    end
  

@@ -115,8 +115,8 @@ Equivalence
 
 The sign-off ``rtl`` check proves every one of the 10,497 registers of the
 layout against the patched RTL. The sign-off ``equiv`` check, against the
-patched RTL synthesized as release 2.0 was, finds ``response_data`` bits 1
-to 3 different. A simulation of both netlists' next states over 16,384
+patched RTL synthesized as release 2.0 was, first found ``response_data``
+bits 1 to 3 different. A simulation of both netlists' next states over 16,384
 patterns put every difference where the register core reads past the end of
 its nine-entry NEXT_SEQ, NEXT_LINE_SEQ and COMMITTED_SEQ arrays
 (``access_queue`` 9 to 15 with register 10, 11 or 12), which the RTL leaves
@@ -124,18 +124,43 @@ undefined and no access reaches, since the fabric half sends a queue number
 under 9 with those registers. The layout keeps release 2.0's values there.
 Resyntheses with release 2.0's operator choices, with three seeds, without
 the rewrites that are hardest to prove and with the undefined values fixed
-at read time gave the same three registers, or 31 with the values fixed. The miss stands
-in ``signoff/pending``.
+to 0 gave the same three registers, or 31 with the values fixed.
 
-The equivalence tool (``make v21-equiv``) ended without an answer in every
+The equivalence tool (``make v21-equiv`` as it then stood: the layout
+against the patched RTL in one proof) ended without an answer in every
 setup that finished: with release 2.0's and with release 2.1's synthesis
 stages as hints (no relation between the registers found), with the resets
 named and the spare flops renamed after the registers they hold (its 1,500 s
 budget used up), and register by register against the synthesized netlist,
-which showed differences in unreachable states. A run with release 2.1's
-stages as hints, the resets named and the renamed flops, repeated after the
-clean sign-off run on 12 threads, also used up its budget without finding a
-relation. The proof in full was not obtained.
+which showed differences in unreachable states.
+
+The cure was to state, in the patched RTL, the values that release 2.0's
+layout reads past the end. A simulation of release 2.0's layout netlist,
+with the register core in its decode state and each of registers 10 to 12
+with each queue 9 to 15, matched each of the 32 next-state bits of
+``response_data`` to the registers of the three arrays: bit 0 is entry 8's
+bit 0, and every higher bit is entry 8's bit ORed with entry (queue - 8)'s,
+in all 21 cases. The patch reads the arrays through a function that returns
+that past the end, and ten mutants cover its lines (four survive, each
+equivalent, since no access reaches those queues). On the working build,
+with the layout unchanged:
+
+* ``signoff run signoff/mlw_v21.toml --only equiv,rtl``: both pass, the
+  pending row removed.
+* ``make v21-equiv``, now two proofs: the patched RTL against its synthesis
+  with that synthesis's stages, EQUIVALENT (exit 0) in about 30 s, and that
+  netlist against the layout's, from the core and fabric resets with the
+  17 spare flops named after their registers
+  (``eco/retain_peak_registers.txt``), EQUIVALENT (exit 0) in about 45 s;
+  57 s for both on 6 threads. Each layout power-up, once reset, thus acts as
+  one of the synthesized netlist, and each of that as one of the RTL.
+* ``make v21-equiv-refute``: the layout netlist with the data inputs of
+  peak bit 0's next-value gate swapped ended without an answer after the
+  tool's 935 s search (exit 2), which counts as caught; no proof passed it.
+
+A one-step proof of the layout against the RTL, with the resynthesis's
+stages as hints, the resets named and the flops renamed, was also started
+after the fix; its outcome is in the release record.
 
 Sign-off
 --------
