@@ -97,6 +97,41 @@ still reach every case bin and catch all ten copies. With both sweeps and the
 random phase turned off, the bench fails on 20 empty bins, which shows that
 check failing.
 
+Past-the-end reads and the fabric ready survivor
+------------------------------------------------
+
+The patch now states the values that release 2.0's layout reads past the end
+of the nine-entry sequence arrays (``runs/retain_peak_eco.rst``, section
+Equivalence). Ten mutants cover the new function and its three calls
+(commit fb94647). ``make v21-mutants`` with ``ECO_MUTANT_JOBS=6`` on the
+working build then caught 88 of 94 in 56 s; the six survivors carry their
+reasons: the two above, and four of the past-the-end value (the condition
+stuck at 1, ``<`` taken as ``<=``, entry queue - 8 dropped, its OR taken as an
+AND), which no access can reach, since the fabric half sends registers 8 to 12
+only with queues 0 to 8. Of the six caught, the condition stuck at 0, the
+bound one lower (queue 8 reads entry 8 ORed with entry 0), the index stuck at
+0 and each pair of swapped arrays failed the workload run.
+
+The sign-off mutation draw of ``mlw_v21`` in the clean run of commit 97dbe63
+left one survivor: ``u_regs.u_fabric_ready_sync.rst_n_out`` stuck at 1, so
+that the register core never sees the fabric half in reset. The fabric reset
+run checked only writes cut by a fabric reset, where the register may read
+either value. Held at 1, the core's acknowledge toggle is not returned to 0 by
+a fabric reset while the fabric half's request toggle is, so after an odd
+number of requests the core takes the held request word once more. The
+``fabric_reset`` run now follows a fabric reset with exactly one request, a
+clearing write of DROP_COUNT, sends two drops, resets the fabric half again
+and expects DROP_COUNT to read 2 (commit a76adfe). On the working build, with
+the simulator in four states: the patched copy passes that run (``BENCH
+PASS``), and a copy with the synchronizer's output tied to 1 fails it::
+
+    ERROR 11379.513 ns: first read after a fabric reset that follows one clearing write: DROP_COUNT reads 0, the model expects 2
+    BENCH FAIL (3 errors)
+
+``make v21-bench-refute`` on the new bench patch still catches the ten wrong
+copies on 13 runs each; ``make v21-unit`` and ``v21-lockstep`` passed on the
+RTL patch of commit fb94647, which the bench patch does not touch.
+
 What stays unchecked
 --------------------
 

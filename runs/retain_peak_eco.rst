@@ -158,9 +158,13 @@ with the layout unchanged:
   peak bit 0's next-value gate swapped ended without an answer after the
   tool's 935 s search (exit 2), which counts as caught; no proof passed it.
 
-A one-step proof of the layout against the RTL, with the resynthesis's
-stages as hints, the resets named and the flops renamed, was also started
-after the fix; its outcome is in the release record.
+A one-step proof of the layout against the patched RTL, with the
+resynthesis's stages as hints, the resets named and the flops renamed, was
+also run after the fix on 6 threads: it ended without an answer (exit 2)
+when its search used up 1,584 s of a 2,400 s budget, with no relation found
+between the registers. The tool named a setting that lets registers without
+a reset take any value after it, which would prove less; it was not tried.
+The two-step proof stands instead.
 
 Sign-off
 --------
