@@ -2,6 +2,69 @@
 Release 2.1
 ===========
 
+Signed-off run, commit a76adfe
+==============================
+
+Release 2.1 is signed off on the layout built from a clean checkout of commit
+a76adfe, whose build folder was empty at the start. Against the first run
+below, the patched RTL states the values that release 2.0's layout reads past
+the end of the sequence arrays, ``make v21-equiv`` proves the layout in two
+steps, and the release 2.1 bench holds a fabric reset after one clearing
+write (``runs/retain_peak_eco.rst``, section Equivalence;
+``runs/retain_peak_bench.rst``). ``make signoff`` rebuilt the four releases
+and ran every step in 113 minutes::
+
+    SIGNOFF PASS mlw: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mlw_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS mlw_v2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  equiv        6 of 6 items passed, 160 s
+    PASS  frozen       6 of 6 items passed, 191 s
+    PASS  mutants      2 of 2 items passed, 776 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS mlw_v21: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS reset_x build/mlw_v21/final/mlw.v
+    PASS env ECO_REGISTERS=17 checks/scan_chains.sh build/mlw_v21/final/mlw.v build/mlw/checks/v21_scan
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
+    PASS make --no-print-directory v21-equiv
+    PASS make --no-print-directory v21-unit
+    PASS make --no-print-directory formal-peak
+    PASS make --no-print-directory v21-lockstep
+    release 2.1: core_clk flops: 10019, behind a gate: 6275 (62.6%), free: 3744 clock gates: 175, clocking 23 macros
+    make signoff: 0 of 32 steps failed
+
+The goals of ``mlw_v21``: cells added, removed, resized and moved 0 (at most
+0), nets routed again 144 (at most 155), power 111.05 mW (at most 117). The
+mutation draw caught 30 of 30 and 20 of 20. The record check found every
+figure within 2% of ``runs/signoff.csv``; the synthesized cell count is
+43,745 against 43,483 recorded, since the patched RTL now defines the reads
+past the end. The rebuilt final DEFs of releases 2.0 and 2.1 equal those of
+the working build byte for byte, so release 2.1's layout, and every layout
+figure, is that of the first run below. The lockstep runs excused 268
+transfers to 0x024 and found no output difference.
+
+The release run, ``signoff run signoff/mlw_v21.toml --release``, with its own
+out folder on the same build::
+
+    PASS  equiv        6 of 6 items passed
+    PASS  frozen       6 of 6 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  gatesim      24 of 24 items passed
+    SIGNOFF PASS mlw_v21: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its report gives ``"release": true`` and the verdict PASS; it took 16
+minutes.
+
+``.ci/run`` from a clean clone of commit f157f06 (commit a76adfe with two
+record documents) with an empty ``HOME`` gave ``12 passed, 0 failed`` in
+15.7 minutes, while ``make signoff`` ran beside it on the same machine.
+
+The hand-off views were not built again: release 2.1's layout is unchanged
+since the first run, whose views and checks follow.
+
+First run, commit 97dbe63
+=========================
+
 Release 2.1 is the layout of commit 97dbe63, built from a clean checkout
 whose build folder was empty at the start. ``make signoff`` rebuilt release
 1.0 from synthesis to GDS, the ECO of release 1.1 on it, release 2.0 from the

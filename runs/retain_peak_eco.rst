@@ -224,6 +224,10 @@ with ``ports``, ``pins``, ``pin_order``, ``outline``, ``base_layers`` and
      - 62.6% (6,275 of 10,019)
      - the same
 
-The sign-off run of ``mlw_v21`` passed every check but ``equiv``, which is
+The sign-off run of ``mlw_v21`` in that run passed every check but ``equiv``,
 open as above, and ``record``, which had no row for the new configuration
-until the recording run that followed.
+until the recording run that followed. After the past-the-end values were
+stated in the RTL, ``make signoff`` from a clean checkout of commit a76adfe
+built the same DEF again and gave SIGNOFF PASS for ``mlw_v21`` with 30
+checks passed, ``equiv`` and ``record`` among them, and the same figures
+(``runs/release_2_1.rst``).
