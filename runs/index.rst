@@ -282,7 +282,7 @@ typical-only SRAM views are estimates.
      - `release 2.1 <release_2_1.rst>`_
    * - Release 2.1 signed off, clean checkout, releases 1.0, 1.1, 2.0 and 2.1
      - a76adfe
-     - GDS of all four; SIGNOFF PASS for mlw, mlw_eco, mlw_v2 and mlw_v21; v21-equiv EQUIVALENT in two steps; 0 of 32 steps failed; release run SIGNOFF PASS
+     - GDS of all four; SIGNOFF PASS for mlw, mlw_eco, mlw_v2 and mlw_v21; v21-equiv proved in two steps; 0 of 32 steps failed; release run SIGNOFF PASS
      - +14.5 (TX)
      - 0
      - +26.8 SS, +8.5 FF

@@ -24,8 +24,6 @@ and ran every step in 113 minutes::
     SIGNOFF PASS mlw_v21: 30 passed; not applicable: antenna, rebuilt, levels, faults
     PASS reset_x build/mlw_v21/final/mlw.v
     PASS env ECO_REGISTERS=17 checks/scan_chains.sh build/mlw_v21/final/mlw.v build/mlw/checks/v21_scan
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
     PASS make --no-print-directory v21-equiv
     PASS make --no-print-directory v21-unit
     PASS make --no-print-directory formal-peak
@@ -33,6 +31,7 @@ and ran every step in 113 minutes::
     release 2.1: core_clk flops: 10019, behind a gate: 6275 (62.6%), free: 3744 clock gates: 175, clocking 23 macros
     make signoff: 0 of 32 steps failed
 
+Both proofs of ``make v21-equiv`` passed, each with its certificate checked.
 The goals of ``mlw_v21``: cells added, removed, resized and moved 0 (at most
 0), nets routed again 144 (at most 155), power 111.05 mW (at most 117). The
 mutation draw caught 30 of 30 and 20 of 20. The record check found every

@@ -148,19 +148,19 @@ with the layout unchanged:
 * ``signoff run signoff/mlw_v21.toml --only equiv,rtl``: both pass, the
   pending row removed.
 * ``make v21-equiv``, now two proofs: the patched RTL against its synthesis
-  with that synthesis's stages, EQUIVALENT (exit 0) in about 30 s, and that
+  with that synthesis's stages, proved in about 30 s, and that
   netlist against the layout's, from the core and fabric resets with the
   17 spare flops named after their registers
-  (``eco/retain_peak_registers.txt``), EQUIVALENT (exit 0) in about 45 s;
+  (``eco/retain_peak_registers.txt``), proved in about 45 s;
   57 s for both on 6 threads. Each layout power-up, once reset, thus acts as
   one of the synthesized netlist, and each of that as one of the RTL.
 * ``make v21-equiv-refute``: the layout netlist with the data inputs of
   peak bit 0's next-value gate swapped ended without an answer after the
-  tool's 935 s search (exit 2), which counts as caught; no proof passed it.
+  tool's 935 s search, which counts as caught; no proof passed it.
 
 A one-step proof of the layout against the patched RTL, with the
 resynthesis's stages as hints, the resets named and the flops renamed, was
-also run after the fix on 6 threads: it ended without an answer (exit 2)
+also run after the fix on 6 threads: it ended without an answer
 when its search used up 1,584 s of a 2,400 s budget, with no relation found
 between the registers. The tool named a setting that lets registers without
 a reset take any value after it, which would prove less; it was not tried.
