@@ -635,6 +635,45 @@ power-classes:
 	done; \
 	test $$failed -eq 0
 
+# release 3.0, the 1.2 GHz grade: its constraints, and the trial that starts it, release 2.1's patched
+# RTL synthesized and placed as release 2.0 was, timed at the grade's period (runs/v3_trial.rst)
+V3_SDC_FUNC := constraints/mlw_v3_func.sdc
+V3_TRIAL_BUILD ?= build/mlw_v3_trial
+V3_TRIAL_MAKE = $(MAKE) --no-print-directory BUILD=$(V3_TRIAL_BUILD) RTL_DIR=$(V21_SRC)/rtl \
+  FLOW_SETTINGS=flow/config_v2.tcl SDC_FUNC=$(V3_SDC_FUNC)
+
+.PHONY: v3-trial
+v3-trial: $(V21_SRC)/applied
+	$(V3_TRIAL_MAKE) place
+
+# release 3.0 is a new layout from its own synthesis; its RTL is release 2.1's patched copy with the
+# patches of v3/ on top, and every stage of the flow runs again in a build folder of its own
+V3_BUILD ?= build/mlw_v3
+V3_SRC := $(V3_BUILD)/src
+V3_PATCHES := $(V21_PATCHES) $(sort $(wildcard v3/*.patch))
+V3_MAKE = $(MAKE) --no-print-directory BUILD=$(V3_BUILD) RTL_DIR=$(V3_SRC)/rtl FLOW_SETTINGS=flow/config_v3.tcl \
+  SDC_FUNC=$(V3_SDC_FUNC)
+
+.PHONY: v3 v3-src v3-synth v3-floorplan v3-place v3-check v3-cts v3-route v3-eco v3-final v3-gds v3-clocks v3-equiv
+
+v3-src: $(V3_SRC)/applied
+
+$(V3_BUILD)/stamps/src: FORCE
+	$(call stamp,$(V3_PATCHES) $(ECO_SOURCES),)
+
+$(V3_SRC)/applied: $(V3_BUILD)/stamps/src
+	rm -rf $(V3_SRC)
+	mkdir -p $(V3_SRC)
+	cp -r rtl tb model $(V3_SRC)/
+	for patch in $(V3_PATCHES); do patch -d $(V3_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+v3-synth v3-floorplan v3-place v3-check v3-cts v3-route v3-eco v3-final v3-gds v3-clocks v3-equiv: v3-%: $(V3_SRC)/applied
+	$(V3_MAKE) $*
+
+v3: v3-gds $(V3_SRC)/applied
+	$(V3_MAKE) $(V3_BUILD)/final/mlw.png
+
 # clock latency, slew and the lane windows, one corner a session
 clocks: $(BUILD)/final/clocks_ss.rpt $(BUILD)/final/clocks_ff.rpt
 

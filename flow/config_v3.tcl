@@ -1,0 +1,27 @@
+# spare clusters over a grid of tiles, shared out by the placed logic
+set spare_clusters 24
+set spare_tile_columns 4
+set spare_tile_rows 6
+set spare_cluster_pitch 6.0
+set spare_tie_low TIELOx1_ASAP7_75t_L
+set spare_cluster_cells {
+  INVx2_ASAP7_75t_L 3
+  BUFx4_ASAP7_75t_L 2
+  NAND2x1_ASAP7_75t_L 2
+  NOR2x1_ASAP7_75t_L 2
+  AOI21x1_ASAP7_75t_L 2
+  OAI21x1_ASAP7_75t_L 2
+  AOI22x1_ASAP7_75t_L 2
+  OAI22x1_ASAP7_75t_L 1
+  AO22x1_ASAP7_75t_L 1
+  DFFHQNx1_ASAP7_75t_L 2
+  TIEHIx1_ASAP7_75t_L 1
+}
+set spare_flops {spare_*}
+
+# chains take the flops behind each clock gate in one run
+set scan_order_by_gate 1
+
+# the gated macro clock pins stand one buffer behind their gate, and routing took up to 10 ps off
+# their estimated arrival, so the ECO on the routed layout lifts any sink under 282 ps
+set eco_sink_floor 282.0
