@@ -51,7 +51,13 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
-read_sdc constraints/mlw_$mode.sdc
+# the 1.2 GHz grade has functional constraints and a core_clk skew bar of its own
+set sdc_file constraints/mlw_$mode.sdc
+if {$mode eq "func" && [info exists ::env(FUNC_SDC)]} {
+  set sdc_file $::env(FUNC_SDC)
+}
+set skew_limit [expr {[info exists ::env(SKEW_LIMIT)] ? $::env(SKEW_LIMIT) : 80}]
+read_sdc $sdc_file
 
 # utilization and Vt mix
 set block [ord::get_db_block]
@@ -189,7 +195,7 @@ if {$corner eq "ss" && $mode eq "func"} {
   set ok [expr {$::clock_tree_built && $earliest ne ""}]
   figure core_clk_insertion_min [with_tree $earliest] "at least 280 ps" [expr {$ok && $earliest >= 280}]
   figure core_clk_insertion_max [with_tree $latest] "at most 350 ps" [expr {$ok && $latest <= 350}]
-  figure core_clk_skew [with_tree [difference $latest $earliest]] "at most 80 ps" [expr {$ok && $latest - $earliest <= 80}]
+  figure core_clk_skew [with_tree [difference $latest $earliest]] "at most $skew_limit ps" [expr {$ok && $latest - $earliest <= $skew_limit}]
   set ok [expr {$::clock_tree_built && [llength $tx_arrivals] == 4 && "" ni $tx_arrivals}]
   figure tx_fclk_insertion_min [with_tree $tx_earliest] "at least 280 ps" [expr {$ok && $tx_earliest >= 280}]
   figure tx_fclk_insertion_max [with_tree $tx_latest] "at most 350 ps" [expr {$ok && $tx_latest <= 350}]

@@ -91,8 +91,22 @@ set tx_launch_master SDFHx2_ASAP7_75t_SL
 set synchronizer_first_stage {*_sync.stage1*}
 set scan_order_by_gate 0
 
+# clock tree aims at SS (ps): the core_clk mean after root padding, the floor under which a sink gets a
+# buffer of its own, the TX launch flops' arrival and its tolerance, the latest forwarded clock and its
+# gap after the launch
+set core_clk_mean_target 308.0
+set core_clk_floor 290.0
+set tx_launch_target 283.0
+set tx_launch_tolerance 8.0
+set tx_fclk_limit 342.0
+set tx_window_gap 59.0
+# 1 gives every TX lane branch a repeater at its tap, so that the tree net carries one short stub a lane
+set tx_branch_split 0
+
 # routed-layout ECO: core_clk sinks under this floor (ps at SS) get weaker buffers; 0 leaves them
 set eco_sink_floor 0
+# routed-layout ECO: the forwarded clocks' aim on the extracted wires (ps at SS)
+set eco_tx_fclk_target 346.0
 
 # placement
 set place_density 0.55

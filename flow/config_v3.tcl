@@ -22,6 +22,17 @@ set spare_flops {spare_*}
 # chains take the flops behind each clock gate in one run
 set scan_order_by_gate 1
 
+# the 1.2 GHz grade keeps 5 ps from each insertion limit: the launch flops aim 8 ps over 280, since
+# routing takes up to 2 ps off them, and the forwarded clocks 7 ps under 350
+set tx_launch_target 288.0
+set tx_fclk_limit 342.0
+set eco_tx_fclk_target 343.0
+set core_clk_floor 293.0
+
+# the lane branches of release 2.0 hung on one tree net that also fed level-4 buffers, whose long wire
+# to the east edge gave the worst clock slew; each lane now starts with a repeater at its tap
+set tx_branch_split 1
+
 # the gated macro clock pins stand one buffer behind their gate, and routing took up to 10 ps off
-# their estimated arrival, so the ECO on the routed layout lifts any sink under 282 ps
-set eco_sink_floor 282.0
+# their estimated arrival, so the ECO on the routed layout lifts any sink under 287 ps
+set eco_sink_floor 287.0

@@ -87,10 +87,6 @@ proc centroid {insts} {
 
 set tx_lane_buffer BUFx12_ASAP7_75t_L
 set tx_delay_cell BUFx2_ASAP7_75t_L
-set tx_launch_target 283.0
-set tx_launch_tolerance 8.0
-set tx_fclk_limit 342.0
-set tx_window_gap 59.0
 set lane_trims {}
 set tx_tuning_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # a branch longer than one segment is repeated; the segment is the longest run of clock wire after which
@@ -124,8 +120,8 @@ proc build_branch {lane tap_net target_pin} {
   set length [expr {abs($run_x) + abs($run_y)}]
   set cells {}
   set net $tap_net
-  if {$length > $::branch_segment} {
-    set count [expr {int(ceil($length / $::branch_segment))}]
+  if {$length > $::branch_segment || $::tx_branch_split} {
+    set count [expr {max(1, int(ceil($length / $::branch_segment)))}]
     for {set index 0} {$index < $count} {incr index} {
       set along [expr {$index * $length / $count}]
       if {$along <= abs($run_x)} {
@@ -161,7 +157,6 @@ proc remove_branch {cells target_pin} {
 }
 
 # the launch flops should land the target after padding, which raises every sink alike
-set core_clk_mean_target 308.0
 set unpadded_mean [mean_of [register_latencies]]
 set branch_target [expr {$tx_launch_target - ($core_clk_mean_target - $unpadded_mean)}]
 puts [format "TX launch target before padding %.1f ps (tree mean %.1f ps)" $branch_target $unpadded_mean]
@@ -251,7 +246,6 @@ if {$pads > 0} {
 
 # sinks under the floor, mostly SRAM clock pins that the tree reaches early, get a buffer of their own
 # on each leaf net; the floor leaves room for what routing takes off the estimate
-set core_clk_floor 290.0
 set early_sink_buffer BUFx12_ASAP7_75t_L
 set early_sinks {}
 foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {

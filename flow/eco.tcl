@@ -22,7 +22,7 @@ foreach corner {ss ff} {
 # way, so the tree aims 8 ps under the 350 ps limit; on the extracted wires the last delay cell is
 # tuned again, toward a target 4 ps under the limit, which is more than this extraction and the
 # sign-off run's were seen to differ by; the window's early side has over 35 ps to give
-set tx_fclk_target 346.0
+set tx_fclk_target $eco_tx_fclk_target
 set tx_tuning_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set changed {}
 foreach lane {0 1 2 3} {
