@@ -674,6 +674,61 @@ v3-synth v3-floorplan v3-place v3-check v3-cts v3-route v3-eco v3-final v3-gds v
 v3: v3-gds $(V3_SRC)/applied
 	$(V3_MAKE) $(V3_BUILD)/final/mlw.png
 
+# unit bench of the register core on release 3.0's copy: RETAIN_PEAK and its count copy in each
+# cycle around a clearing write and a core reset, every read checked at the edge that performs it,
+# queue registers past the end, and the drop counter, plain and +saturate (about two minutes)
+V3_UNIT_FILES := $(V3_SRC)/rtl/mlw_sync.sv $(V3_SRC)/rtl/mlw_regs_core.sv $(V3_SRC)/tb/mlw_regs_core_tb.sv
+V3_UNIT := $(V3_BUILD)/unit
+
+.PHONY: v3-unit v3-mutants v3-bench-refute formal-peak-v3 formal-peak-v3-refute formal-drop-v3 formal-drop-v3-refute
+
+v3-unit: $(V3_SRC)/applied
+	@mkdir -p $(V3_UNIT)
+	$(call run_unit_bench,mlw_regs_core_tb,$(V3_UNIT_FILES),$(V3_UNIT)/mlw_regs_core_tb.log) || { tail $(V3_UNIT)/mlw_regs_core_tb.log; exit 1; }
+	@grep '^unit:' $(V3_UNIT)/mlw_regs_core_tb.log
+	@test "$$(tail -1 $(V3_UNIT)/mlw_regs_core_tb.log)" = "UNIT PASS"
+	SIMULATE_THREADS=$(ECO_UNIT_THREADS) $(call run_unit_bench,mlw_regs_core_tb,$(V3_UNIT_FILES) +saturate,$(V3_UNIT)/mlw_regs_core_tb_saturate.log) || { tail $(V3_UNIT)/mlw_regs_core_tb_saturate.log; exit 1; }
+	@tail -3 $(V3_UNIT)/mlw_regs_core_tb_saturate.log
+	@test "$$(tail -1 $(V3_UNIT)/mlw_regs_core_tb_saturate.log)" = "UNIT PASS"
+
+# mutants on the lines that release 3.0's register core patch adds or changes, each run on the
+# release 3.0 bench and on the register core's unit bench; the +saturate run is left out, since
+# the patch leaves the drop counter alone
+V3_MUTANTS := tests/cases/v3_regs_mutants.toml
+
+v3-mutants: $(V3_SRC)/applied checks/eco_mutants.py $(V3_MUTANTS)
+	rm -rf $(V3_BUILD)/mutants
+	SIMULATE=$(SIMULATE) SIMULATE_THREADS=1 python3 checks/eco_mutants.py --patch v3/regs_core.patch \
+	  --list $(V3_MUTANTS) --source $(V3_SRC) --design v3/design.json --out $(V3_BUILD)/mutants \
+	  --jobs $(ECO_MUTANT_JOBS) --timeout $(ECO_MUTANT_TIMEOUT) --only "$(ECO_MUTANT_ONLY)" \
+	  --unit-top mlw_regs_core_tb --unit-files "$(V3_UNIT_FILES)" --unit-plusargs "" --unit-timeout $(ECO_UNIT_TIMEOUT)
+
+# the proof's wrong copies of the register core (tests/cases/v3_regs_*.sed) on the unit bench and
+# the twelve bench runs, all of which are run so that the output tells what sees each copy
+V3_WRONG_CASES := $(sort $(wildcard tests/cases/v3_regs_*.sed))
+
+v3-bench-refute: $(V3_SRC)/applied checks/wrong_copies.py $(V3_WRONG_CASES)
+	rm -rf $(V3_BUILD)/bench_refute
+	SIMULATE=$(SIMULATE) SIMULATE_THREADS=1 python3 checks/wrong_copies.py --target rtl/mlw_regs_core.sv \
+	  --source $(V3_SRC) --design v3/design.json --out $(V3_BUILD)/bench_refute --jobs $(V21_WRONG_JOBS) \
+	  --unit-top mlw_regs_core_tb --unit-files "$(V3_UNIT_FILES)" $(V3_WRONG_CASES)
+
+# RETAIN_PEAK and the queue reads on release 3.0's register core, DROP_COUNT on the same core, and
+# the wrong copies that must fail each proof
+V3_FORMAL := $(V3_BUILD)/formal
+
+formal-peak-v3: $(V3_SRC)/applied
+	$(MAKE) -C formal peak-v3 BUILD=$(abspath $(V3_FORMAL)) V3_SRC=$(abspath $(V3_SRC))
+
+formal-peak-v3-refute: $(V3_SRC)/applied
+	$(MAKE) -C formal peak-v3-refute BUILD=$(abspath $(V3_FORMAL)) V3_SRC=$(abspath $(V3_SRC))
+
+formal-drop-v3: $(V3_SRC)/applied
+	$(MAKE) -C formal drop-v3 BUILD=$(abspath $(V3_FORMAL)) V3_SRC=$(abspath $(V3_SRC))
+
+formal-drop-v3-refute: $(V3_SRC)/applied
+	$(MAKE) -C formal drop-v3-refute BUILD=$(abspath $(V3_FORMAL)) V3_SRC=$(abspath $(V3_SRC))
+
 # clock latency, slew and the lane windows, one corner a session
 clocks: $(BUILD)/final/clocks_ss.rpt $(BUILD)/final/clocks_ff.rpt
 

@@ -9,7 +9,7 @@ MODELS := $(wildcard ../sim/macros/*.sv ../sim/cells/*.sv)
 CUT := mlw_ingress mlw_packer mlw_commit mlw_rx_lane mlw_tx_lane mlw_ram_256x128 mlw_rf_128x64 \
   mlw_reset_sync mlw_sync mlw_regs_ahb
 
-.PHONY: all formal refute drop drop-refute peak peak-refute clean
+.PHONY: all formal refute drop drop-refute peak peak-refute peak-v3 peak-v3-refute drop-v3 drop-v3-refute clean
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -165,6 +165,66 @@ $(PEAK)/%/refuted: $(PEAK)/%/prove.status $(PEAK)/%/reset.status
 	done
 	grep -h "Assert failed in" $(PEAK)/$*/reset.log | sed 's/.*Assert failed in [^:]*: u_retain_peak_check./$* fails from reset: /' | sort -u
 	touch $@
+
+# RETAIN_PEAK and the queue reads of release 3.0, proved on the register core of its patched copy
+V3_SRC ?= ../build/mlw_v3/src
+PEAK_V3 := $(BUILD)/retain_peak_v3
+PEAK_V3_CASES := $(basename $(notdir $(wildcard ../tests/cases/v3_regs_*.sed)))
+
+peak-v3: $(PEAK_V3)/design/proved
+
+peak-v3-refute: $(PEAK_V3_CASES:%=$(PEAK_V3)/%/refuted)
+
+$(PEAK_V3)/design/mlw_regs_core.sv: $(V3_SRC)/rtl/mlw_regs_core.sv
+	@mkdir -p $(@D)
+	awk '/^ *assert property/ { skip = 1 } skip { if (/\);$$/) skip = 0; next } { print }' $< > $@
+	grep -q "^endmodule" $@
+
+$(PEAK_V3)/%/mlw_regs_core.sv: $(PEAK_V3)/design/mlw_regs_core.sv ../tests/cases/%.sed
+	@mkdir -p $(@D)
+	sed -f ../tests/cases/$*.sed $< > $@
+	! cmp -s $< $@ || { echo "tests/cases/$*.sed alters nothing"; exit 1; }
+
+$(PEAK_V3)/%/inputs: $(PEAK_V3)/%/mlw_regs_core.sv $(V3_SRC)/rtl/mlw_sync.sv retain_peak_v3.sv retain_peak_v3.sby
+	cp $(V3_SRC)/rtl/mlw_sync.sv retain_peak_v3.sv retain_peak_v3.sby $(@D)
+	touch $@
+
+define peak_v3_task
+cd $(@D) && sby -f retain_peak_v3.sby $(1) > $(1).log 2>&1; \
+  { cut -d' ' -f1 retain_peak_v3_$(1)/status 2>/dev/null || echo ERROR; } > $(1).status
+echo "retain_peak_v3 $*: $(1) $$(cat $@)"
+endef
+
+$(PEAK_V3)/%/prove.status: $(PEAK_V3)/%/inputs
+	$(call peak_v3_task,prove)
+
+$(PEAK_V3)/%/reset.status: $(PEAK_V3)/%/prove.status
+	$(call peak_v3_task,reset)
+
+$(PEAK_V3)/%/cover.status: $(PEAK_V3)/%/reset.status
+	$(call peak_v3_task,cover)
+
+$(PEAK_V3)/design/proved: $(addprefix $(PEAK_V3)/design/,prove.status cover.status reset.status)
+	for task in prove cover reset; do \
+	  grep -qx PASS $(PEAK_V3)/design/$$task.status || { tail -20 $(PEAK_V3)/design/$$task.log; exit 1; }; \
+	done
+	grep -h "successful proof\|prove\] summary: Elapsed clock" $(PEAK_V3)/design/prove.log
+	grep -c "reached cover statement" $(PEAK_V3)/design/cover.log
+	touch $@
+
+$(PEAK_V3)/%/refuted: $(PEAK_V3)/%/prove.status $(PEAK_V3)/%/reset.status
+	for task in prove reset; do \
+	  grep -qx FAIL $(PEAK_V3)/$*/$$task.status || { tail -20 $(PEAK_V3)/$*/$$task.log; exit 1; }; \
+	done
+	grep -h "Assert failed in" $(PEAK_V3)/$*/reset.log | sed 's/.*Assert failed in [^:]*: u_retain_peak_check./$* fails from reset: /' | sort -u
+	touch $@
+
+# DROP_COUNT on release 3.0's register core, by the rules of release 1.1 in a folder of its own
+drop-v3:
+	$(MAKE) --no-print-directory drop ECO_SRC=$(V3_SRC) BUILD=$(BUILD)/v3
+
+drop-v3-refute:
+	$(MAKE) --no-print-directory drop-refute ECO_SRC=$(V3_SRC) BUILD=$(BUILD)/v3
 
 clean:
 	rm -rf $(BUILD)

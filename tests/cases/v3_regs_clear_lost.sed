@@ -1,0 +1,1 @@
+s/if (!rst_n || peak_clear) begin/if (!rst_n) begin/

@@ -1,0 +1,1 @@
+s/^      retained_lines_q <= '0;$/      retained_lines_q <= retained_lines;/

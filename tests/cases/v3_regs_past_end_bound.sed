@@ -1,0 +1,1 @@
+s/if (int'(queue) < NUM_QUEUES) begin/if (int'(queue) <= NUM_QUEUES) begin/
