@@ -466,11 +466,15 @@ and it reads 0 to 128. Bits 31:8 read 0.
 
 A write of any value clears the register to 0 in the cycle in which the core
 domain performs the write, and the count of that cycle is the first that the
-register takes after the clear. A read returns the register as it stands in
-the cycle after the one in which the core domain performs the read, so a read
-performed in cycle r returns the largest count up to cycle r - 1. Cycle by
-cycle, with the write performed in cycle w and the retained count c(t) in
-cycle t:
+register takes after the clear. In release 2.1 a read returns the register as
+it stands in the cycle after the one in which the core domain performs the
+read, so a read performed in cycle r returns the largest count up to cycle
+r - 1. In release 3.0 a read returns the register as it stands in the cycle
+in which the core domain performs the read, like every other register, so a
+read performed in cycle r returns the largest count up to cycle r - 2. The
+AHB response is the same in both, since the fabric half takes it at least
+two ``fabric_clk`` edges after the core domain has answered. Cycle by cycle,
+with the write performed in cycle w and the retained count c(t) in cycle t:
 
 .. list-table:: RETAIN_PEAK around a clearing write
    :header-rows: 1
@@ -478,7 +482,8 @@ cycle t:
 
    * - Cycle
      - Value held in the cycle, which a read performed in the cycle before
-       returns
+       returns in release 2.1 and a read performed in the same cycle in
+       release 3.0
    * - w (write performed)
      - the value before the write
    * - w + 1
@@ -500,7 +505,8 @@ largest value the register can hold.
 
 A core reset clears the register, and the first read performed after the
 core domain leaves reset returns the largest count from the last cycle of
-the reset on, which is 0 until a line is retained. A fabric reset leaves the
+the reset on (release 2.1) or from the first cycle after it (release 3.0,
+whose count copy is reset too), which is 0 until a line is retained. A fabric reset leaves the
 register unchanged. A write that gets ERROR (the core domain in reset) has
 no effect.
 

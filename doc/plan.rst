@@ -1949,6 +1949,226 @@ synthesis, and that netlist against the layout's, where each spare flop
 bears the name of the register it holds (the peak flops and the read marker
 hold its complement).
 
+1.2 GHz speed grade
+===================
+
+Release 3.0 is the block for the chip's faster grade, in which the core and
+the link run at 1.2 GHz. Its function is release 2.1's, with DROP_COUNT,
+RETAIN_PEAK and the clock gates of release 2.0, and it keeps the 18 macros,
+the outline, the ports, the pins and the pin order of release 2.1, so that it
+takes release 2.1's place in the chip and against the PHY unchanged. It is a
+new layout from its own synthesis at 0.833 ns. The sign-off configuration
+is ``mlw_v3``.
+
+Requirements of the grade
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Item
+     - 1.0625 GHz grade
+     - 1.2 GHz grade
+     - Reason
+   * - ``core_clk``, ``tx_fclk[3:0]``, ``rx_fclk[1:0]``
+     - 0.941 ns
+     - 0.833 ns
+     - the grade's clock
+   * - ``fabric_clk``, scan shift
+     - 2.5 ns, 10 ns
+     - the same
+     - not part of the grade
+   * - Uncertainty, setup and hold
+     - 28, 8 ps
+     - the same
+     -
+   * - Write cache input, output delay
+     - 423, 376 ps
+     - 374, 333 ps
+     - scaled with the period
+   * - AHB input, output delay
+     - 1.25 ns
+     - the same
+     - on ``fabric_clk``
+   * - TX window at the pins
+     - within 60 ps of the ``tx_fclk`` falling edge
+     - the same
+     - the PHY's capture
+   * - RX data valid at the pins
+     - 250 ps either side of the ``rx_fclk`` rising edge
+     - 221 ps either side
+     - the same share of the unit interval
+   * - ``core_clk`` insertion to every sink and ``tx_fclk`` pin
+     - 280 to 350 ps
+     - the same
+     - the write-cache and PHY trees do not change
+   * - ``core_clk`` skew
+     - 80 ps
+     - 70 ps
+     - scaled with the period
+   * - ``tx_fclk`` lane-to-lane skew, ``rx_fclk`` insertion and spread
+     - 100 ps, 150 ps, 25 ps
+     - the same
+     -
+   * - Macro power for IR analysis
+     - 5 mW per 256x128, 2 mW others
+     - 5.65, 2.26 mW
+     - scaled with the clock
+   * - Power at TT on the workload
+     - 117.0 mW (release 2.0's goal)
+     - at most 132.0 mW
+     - 117.0 mW scaled with the clock
+   * - Throughput, commit latency
+     - 120 and 76 bits a core cycle, 10 core cycles plus one ``rx_fclk``
+     - the same, in the grade's cycles
+     -
+   * - SLVT share, IR drop, layers, outline
+     - 35%, 3%, M7, release 1.0's outline
+     - the same
+     -
+
+The memories do not change, so the retain buffer's 128 lines cover a flush
+round trip of 2019 core cycles at full rate, 1.68 us at 1.2 GHz against 1.9
+us at 1.0625 GHz. This is the grade's limit: a partner whose flush round trip
+is longer slows the link to what the retain buffer can hold. The workload run
+of the bench keeps the 2019-cycle round trip, and a further run at 2281
+cycles (1.9 us) reports its throughput as a figure without a bound.
+
+Trial and stage budgets
+-----------------------
+
+Release 2.1's RTL was first synthesized and laid out by release 2.0's flow at
+the grade's period. At 0.833 ns less 28 ps of uncertainty and the 5% late
+derate, about 0.76 ns is usable per stage at SS. Synthesis at the new period
+left every internal unit within 5 ps of it after placement, with ideal
+clocks and before any timing repair. After the trees were built the worst
+setup slack was -66.6 ps on 144 endpoints, and repair closed them with sizing
+and threshold swaps alone. The finished trial passed the sign-off command's
+slack check with +16.9 ps at SS (TX window) and +24.0 ps on internal paths,
+at 5.4% SLVT.
+
+.. list-table:: Stage budgets at 0.833 ns (SS)
+   :header-rows: 1
+   :widths: 22 48 15 15
+
+   * - Stage
+     - Path
+     - Estimate (ps)
+     - Trial, worst slack (ps)
+   * - Retain read
+     - SRAM clock-to-output 218 + 10% derate, two 2:1 mux levels, up to
+       90 um of wire
+     - 450 (estimate)
+     - +16.5 (framer)
+   * - Gearbox and framer output
+     - 256-bit register, select among eight 32-bit offsets, header beat mux
+     - 250
+     - +16.5 (framer)
+   * - Framer output to flight, flight to launch
+     - about 40 um east with fanout to four lanes, then inside the lane
+     - 250, 100
+     - over 220 (TX lanes)
+   * - CRC32C
+     - XOR tree of depth about 7 over 128 data and 32 state bits
+     - 300
+     - +24.0 (ingress, sign-off)
+   * - Fill offset and line sequence
+     - 16-entry select, 8-bit add, same-queue bypass
+     - 350
+     - +54.2 (packer)
+   * - Flush table read and commit
+     - SRAM clock-to-output, entry decode, compare and committed update
+     - 350 (estimate)
+     - +24.4 (commit, sign-off)
+
+The trial figures are the flow's extraction of the finished trial, and the
+sign-off run's where so marked. The estimates of the 1.0625 GHz grade
+already fit 0.76 ns, and the RTL's logic depth leaves each stage about 100 to
+250 ps of the cycle for wire and fanout.
+
+Pipeline
+--------
+
+No unit gains a register stage. Each stage of the trial closed at 0.833 ns
+with the sizing and threshold swaps of repair, so a stage would buy margin
+that the layout does not need and would cost latency. The commit path keeps
+its stages: capture, the crossing FIFO with its pointer synchronizer, the
+pop and acceptance check, the flush table read, the compare and committed
+update, the report register and the flight register at the west pins. The
+commit latency therefore stays at 8.98 core cycles in release 2.0's bench
+(7.48 ns at 1.2 GHz), against the 10 of the specification. Throughput in
+bits per core cycle, and every latency in cycles at the ports, stay those of
+release 2.1.
+
+A queue's fill offset and line sequence advance every cycle for back-to-back
+appends to one queue as in release 2.0. Each is held per queue in flops with
+a bypass from the stage that updates it, so the next beat of the same queue
+reads the updated value through the bypass mux rather than the register, and
+the loop is one select, one 8-bit add and the bypass in one cycle. The
+ingress's next sequence works the same way per append. The trial's worst
+packer path has 54.2 ps of slack.
+
+The TX beat leaves the eight-bank read mux of the retain ring through the
+same stages as before: the retain read with the first mux level into a
+register beside the array, the gearbox, the framer's output register, and
+the flight and launch registers of each lane at the east pins. The lane's
+window is set by the gap between its launch flops' clock and its forwarded
+clock, not by the period, so it keeps its budget at 0.833 ns. The link
+partner samples half a cycle after the falling edge, 416 ps rather than
+470 ps, which is far more than the window needs.
+
+Clock structure
+---------------
+
+The trees are built as in release 2.0, with three changes for margin. Each
+TX lane's branch starts with a repeater at the tree net it taps, so that the
+net carries one short stub a lane. In release 2.0 and in the trial the four
+lanes' feed cells hung on one level-3 net that also fed level-4 buffers, and
+its long wire to the east edge gave the worst clock-path slew (57.8 ps at
+``tx_lane0_feed0/A`` in release 2.0, 63.9 ps at ``clkbuf_4_4__f_core_clk/A``
+in the trial). The launch flops aim at 288 ps rather than 283, since routing
+takes up to 2 ps off them and the earliest sink should stay 5 ps over the
+280 ps limit, and the forwarded clocks at 342 ps in the tree and 343 ps on the
+extracted wires, 7 ps under 350. The routed layout's ECO lifts any other
+``core_clk`` sink under 287 ps. The core tree keeps its 40 ps skew aim, which
+leaves room under the grade's 70 ps bar.
+
+Vt, clock gates, spares and floorplan
+-------------------------------------
+
+Flops and clock buffers are LVT. Repair swaps logic to SLVT only where a path
+fails, which gave 5.4% of the trial's cells against the limit of 35%. The 175
+clock gates of release 2.0, on the retain and pack banks and the per-queue
+and per-entry registers, and their 60% share of ``core_clk`` flops, are
+kept. Power scales with the clock, about 125 mW from release 2.0's 111.05
+mW at 1.0625 GHz, under the grade's 132.0 mW. The spare cells are release
+2.0's, 24 clusters of 21 cells placed over the logic. The floorplan, macro
+places, pins and power grid are release 2.1's, which the frozen outline and
+pins leave unchanged.
+
+Register core
+-------------
+
+RETAIN_PEAK becomes ordinary logic of the register core, scanned and reset
+like its neighbours. A read returns it in the decode cycle through the same
+read select as every other register, and its count copy, one cycle behind
+the retained count, takes the core reset. The copy stays, since the count
+is the difference of the framer's retain pointers, formed late in the cycle
+on the far side of the block, and compare, select and load do not fit after
+it in the same cycle. The peak still follows the count one cycle late.
+
+NEXT_SEQ, NEXT_LINE_SEQ and COMMITTED_SEQ read 0 for queue numbers 9 to 15.
+The fabric half sends these registers only with queues 0 to 8, so no access
+reaches them. Release 2.1 stated there the values that release 2.0's layout
+held, read off its netlist, because a change in metal could not move them;
+release 3.0 is a new synthesis and gives those reads a value of its own.
+
+Neither change is seen at the AHB port. The fabric half takes the response at
+least two ``fabric_clk`` edges after the acknowledge toggle, so a response
+ready in the decode cycle rather than the cycle after it reaches the bus at
+the same edge.
+
 RTL freeze
 ==========
 
