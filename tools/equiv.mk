@@ -25,8 +25,12 @@ equiv: $(EQUIV_NEEDS)
 	perl -0777 -pe 's{^(module\s+mlw\s*\()(.*?)(\);)}{$$1 . join(",", grep { !/^\s*scan_out\s*$$/ } split(/,/, $$2)) . $$3}sem; \
 	  s/^(\s*)output(\s+\[\d+:\d+\])?\s+scan_out\s*;/$$1wire$$2 scan_out;/m' $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/mlw.v
 	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
-	cd "$$(readlink -f $(EQUIV_DIR))" && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 || { tail -n 8 run.log; exit 1; }
+	cd "$$(readlink -f $(EQUIV_DIR))" && { $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; echo $$? > status; }
 	@grep -h -o 'Verdict: .*' $(EQUIV_DIR)/equiv.log | cut -c1-160
+	@test "$$(cat $(EQUIV_DIR)/status)" = 0 || { tail -n 8 $(EQUIV_DIR)/run.log; exit 1; }
+
+# the tool's exit status for a proved difference, which $(EQUIV_DIR)/status holds after a run
+EQUIV_DIFFERENT := 1
 
 # one netlist against another, both from the core and fabric resets: EQUIV_GOLDEN (the synthesized
 # patched RTL) against EQUIV_NETLIST (a layout's netlist, its ECO flops already named after their
