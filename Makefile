@@ -674,6 +674,120 @@ v3-synth v3-floorplan v3-place v3-check v3-cts v3-route v3-eco v3-final v3-gds v
 v3: v3-gds $(V3_SRC)/applied
 	$(V3_MAKE) $(V3_BUILD)/final/mlw.png
 
+# equivalence of the placed netlist with the RTL (v3-equiv), and the same proof on a placed netlist
+# whose ahb_hresp port buffer inverts, a difference seen in the first cycle after reset, which the
+# tool must show as different
+V3_EQUIV_CASE := tests/cases/release3_equiv_hresp_inverted.sed
+
+.PHONY: v3-equiv-refute
+v3-equiv-refute: $(V3_SRC)/applied $(V3_EQUIV_CASE)
+	$(V3_MAKE) $(V3_BUILD)/place/mlw.odb
+	@mkdir -p $(V3_BUILD)/equiv_refute_in
+	sed -f $(V3_EQUIV_CASE) $(V3_BUILD)/place/mlw.v > $(V3_BUILD)/equiv_refute_in/mlw.v
+	@if cmp -s $(V3_BUILD)/place/mlw.v $(V3_BUILD)/equiv_refute_in/mlw.v; then \
+	  echo "FAIL $(V3_EQUIV_CASE) changed nothing"; exit 1; fi
+	@if $(V3_MAKE) equiv EQUIV_NETLIST=$(V3_BUILD)/equiv_refute_in/mlw.v EQUIV_DIR=$(V3_BUILD)/equiv_refute \
+	  > $(V3_BUILD)/equiv_refute_in/run.log 2>&1; then \
+	  echo "FAIL the placed netlist with $(V3_EQUIV_CASE) passed the proof"; exit 1; \
+	elif [ "$$(cat $(V3_BUILD)/equiv_refute/status)" = "$(EQUIV_DIFFERENT)" ]; then \
+	  echo "PASS $(V3_EQUIV_CASE) caught: a difference was proved"; \
+	else echo "FAIL $(V3_EQUIV_CASE) did not pass, but the proof gave no difference"; tail -n 5 $(V3_BUILD)/equiv_refute_in/run.log; exit 1; fi
+
+# release 3.0 beside release 2.1 in transfer order: both copies on the same inputs, the outputs
+# driven from release 3.0, and each output's transfers compared in the order that the interface
+# fixes, not cycle by cycle (checks/transfer_order.py states the streams and the rule at the end of a
+# run). Every run of the design file's bench at the grade's period, and a directed AHB run of
+# RETAIN_PEAK reads while the retained count moves; a run passes only with the bench's pass and no
+# difference.
+V3_ORDER := $(V3_BUILD)/order
+V3_ORDER_DESIGN ?= $(V3_SRC)/rtl
+V3_ORDER_REFERENCE ?= $(V21_SRC)/rtl
+V3_ORDER_JSON ?= v3/design.json
+V3_ORDER_PERIOD ?= 0.833
+# Release 3.0 takes RETAIN_PEAK into the response in the decode cycle, one core_clk cycle before
+# release 2.1 joins it in, so where the retained count reaches a new largest value in the cycle
+# before the decode, release 2.1 reads one more. Every other response is compared exactly.
+V3_ORDER_PEAK_LAG ?= 1
+# one simulator thread a run keeps two busy
+V3_ORDER_JOBS ?= 2
+
+.PHONY: v3-order v3-order-refute
+
+v3-order: $(V3_SRC)/applied $(V21_SRC)/applied checks/transfer_order.py checks/transfer_order_ahb_tb.sv
+	rm -rf $(V3_ORDER)
+	python3 checks/transfer_order.py --reference $(V3_ORDER_REFERENCE) --design $(V3_ORDER_DESIGN) --out $(V3_ORDER)/rtl \
+	  --peak-lag $(V3_ORDER_PEAK_LAG)
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	  print(" ".join(design["bench"]["files"]), file=open(sys.argv[2], "w")); \
+	  [print(entry if "+period_ns=" in entry else entry + " +period_ns=$(V3_ORDER_PERIOD)") \
+	   for entry in design["bench"]["plusargs"]]; print("ahb_order")' $(V3_ORDER_JSON) $(V3_ORDER)/bench.txt \
+	  > $(V3_ORDER)/runs.txt
+	@tr '\n' '\0' < $(V3_ORDER)/runs.txt | xargs -0 -P $(V3_ORDER_JOBS) -I RUN sh -c '\
+	  log=$(V3_ORDER)/$$(echo "RUN" | tr -d "+" | tr " =" "_-").log; \
+	  if [ "RUN" = ahb_order ]; then \
+	    SIMULATE_THREADS=1 $(SIMULATE) mlw_order_ahb_tb $$(cat $(V3_ORDER)/rtl/files.txt) sim/macros/*.sv sim/cells/*.sv \
+	      checks/transfer_order_ahb_tb.sv +period_ns=$(V3_ORDER_PERIOD) > $$log 2>&1; \
+	  else \
+	    SIMULATE_THREADS=1 $(SIMULATE) mlw_tb $$(cat $(V3_ORDER)/rtl/files.txt) sim/macros/*.sv sim/cells/*.sv \
+	      $$(cat $(V3_ORDER)/bench.txt) RUN > $$log 2>&1; \
+	  fi; \
+	  if [ $$? -eq 0 ] && [ "$$(grep -E "^BENCH (PASS|FAIL)" $$log | tail -1)" = "BENCH PASS" ] \
+	    && grep -q "^order: 0 differences" $$log; then \
+	    echo "PASS order RUN: $$(sed -n "s/^order: transfers compared: //p" $$log)"; \
+	  else echo "FAIL order RUN: $$(grep -m1 -E "order: [1-9][0-9]* differences|ERROR|Error|BENCH FAIL" $$log | cut -c1-160)"; fi' \
+	  | tee $(V3_ORDER)/summary.txt
+	@! grep -q '^FAIL' $(V3_ORDER)/summary.txt
+	@test $$(grep -c '^PASS' $(V3_ORDER)/summary.txt) -eq $$(wc -l < $(V3_ORDER)/runs.txt)
+
+# wrong copies of release 3.0 (tests/cases/v3_order_*.sed, each applied to every RTL file of a copy),
+# each of which the comparison must fail. A copy is caught by a run that shows a difference. The
+# runs in which the bench, or an assertion of the release 3.0 copy, fails are listed beside, to tell
+# which faults the bench alone also sees. A run that fails on the correct copy judges nothing.
+V3_ORDER_REFUTE := $(V3_BUILD)/order_refute
+V3_ORDER_CASES := $(sort $(wildcard tests/cases/v3_order_*.sed))
+V3_ORDER_MAKE ?= $(MAKE) --no-print-directory
+
+v3-order-refute: $(V3_SRC)/applied $(V21_SRC)/applied $(V3_ORDER_CASES)
+	@rm -rf $(V3_ORDER_REFUTE); mkdir -p $(V3_ORDER_REFUTE); \
+	$(V3_ORDER_MAKE) v3-order V3_ORDER=$(V3_ORDER_REFUTE)/design > $(V3_ORDER_REFUTE)/design.log 2>&1; \
+	sed -n 's/^PASS order \([^:]*\):.*/\1/p' $(V3_ORDER_REFUTE)/design/summary.txt | tr -d "+" | tr " =" "_-" \
+	  > $(V3_ORDER_REFUTE)/design_passes.txt; \
+	echo "correct copy passes $$(wc -l < $(V3_ORDER_REFUTE)/design_passes.txt) of $$(wc -l < $(V3_ORDER_REFUTE)/design/runs.txt) runs"; \
+	failed=0; \
+	for case in $(V3_ORDER_CASES); do \
+	  name=$$(basename $$case .sed); work=$(V3_ORDER_REFUTE)/$$name; \
+	  mkdir -p $$work; cp -r $(V3_ORDER_DESIGN) $$work/rtl; \
+	  sed -i -f $$case $$work/rtl/*.sv; \
+	  if diff -rq $(V3_ORDER_DESIGN) $$work/rtl > /dev/null; then echo "FAIL $$case alters nothing"; failed=1; continue; fi; \
+	  if $(V3_ORDER_MAKE) v3-order V3_ORDER_DESIGN=$$work/rtl V3_ORDER=$$work/order > $$work/order.log 2>&1; then \
+	    echo "FAIL $$case passed the comparison"; failed=1; continue; fi; \
+	  differing=$$(grep -l "^order: [1-9][0-9]* differences" $$work/order/*.log | xargs -r -n1 basename -s .log \
+	    | grep -Fx -f $(V3_ORDER_REFUTE)/design_passes.txt | paste -sd " " -); \
+	  bench=$$(for log in $$work/order/*.log; do \
+	    if ! grep -q "^BENCH PASS" $$log || grep -qE "/rtl/mlw_[a-z0-9_]*[.]sv:[0-9]+: .ProcAssertFail" $$log; then \
+	      basename -s .log $$log; fi; done | paste -sd " " -); \
+	  if [ -n "$$differing" ]; then \
+	    echo "PASS $$case caught: differences in ($$differing); bench failed in ($$bench)"; \
+	  else echo "FAIL $$case: no difference in a run that the correct copy passes (bench failed in ($$bench))"; failed=1; fi; \
+	done; \
+	test $$failed -eq 0
+
+# the workload at the requirement's 1.9 us flush round trip, 2281 core cycles at 0.833 ns, beyond the
+# 2019 cycles that the retain buffer covers at the grade; its figures carry no bound
+V3_ROUND_TRIP := $(V3_BUILD)/round_trip
+
+.PHONY: v3-round-trip
+v3-round-trip: $(V3_SRC)/applied
+	@mkdir -p $(V3_ROUND_TRIP)
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	  print(" ".join(design["files"] + design["bench"]["files"]))' v3/design.json > $(V3_ROUND_TRIP)/files.txt
+	$(SIMULATE) mlw_tb $$(cat $(V3_ROUND_TRIP)/files.txt) sim/macros/*.sv sim/cells/*.sv \
+	  +test=round_trip +round_trip_ns=1900 +period_ns=0.833 > $(V3_ROUND_TRIP)/round_trip.log 2>&1 \
+	  || { tail -n 5 $(V3_ROUND_TRIP)/round_trip.log; exit 1; }
+	@grep -E '^FIGURE round_trip_' $(V3_ROUND_TRIP)/round_trip.log
+	@test "$$(grep -E '^BENCH (PASS|FAIL)' $(V3_ROUND_TRIP)/round_trip.log | tail -n 1)" = "BENCH PASS"
+	@test $$(grep -c '^FIGURE round_trip_' $(V3_ROUND_TRIP)/round_trip.log) -eq 3
+
 # unit bench of the register core on release 3.0's copy: RETAIN_PEAK and its count copy in each
 # cycle around a clearing write and a core reset, every read checked at the edge that performs it,
 # queue registers past the end, and the drop counter, plain and +saturate (about two minutes)

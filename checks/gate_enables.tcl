@@ -33,9 +33,7 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
-read_sdc constraints/mlw_$mode.sdc
-
-read_sdc constraints/mlw_func.sdc
+read_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/mlw_func.sdc"}]
 
 set side [dict get {ss max ff min} $corner]
 set groups [dict create]

@@ -22,11 +22,13 @@ set spare_flops {spare_*}
 # chains take the flops behind each clock gate in one run
 set scan_order_by_gate 1
 
-# the 1.2 GHz grade keeps 5 ps from each insertion limit: the launch flops aim 8 ps over 280, since
-# routing takes up to 2 ps off them, and the forwarded clocks 7 ps under 350
-set tx_launch_target 288.0
-set tx_fclk_limit 342.0
-set eco_tx_fclk_target 343.0
+# the 1.2 GHz grade keeps 5 ps from each insertion limit: the launch flops aim 7 ps over 280, since
+# routing takes up to 2 ps off them, and the forwarded clocks 5.5 ps under 350; the narrower tolerance
+# keeps a launch branch from landing so late that one delay cell takes its forwarded clock past 345 ps
+set tx_launch_target 287.0
+set tx_launch_tolerance 4.0
+set tx_fclk_limit 343.5
+set eco_tx_fclk_target 344.5
 set core_clk_floor 293.0
 
 # the lane branches of release 2.0 hung on one tree net that also fed level-4 buffers, whose long wire

@@ -1,0 +1,1 @@
+s/assign round_request = .*/assign round_request = class_request;/

@@ -1,0 +1,1 @@
+s/report_seq       = report_seq | (report_pick\[q\] ? committed_seq\[q\] : 32'd0);/report_seq       = report_seq | (report_pick[q] ? (priority_valid \&\& record_valid[q] ? record_seq[q] : committed_seq[q]) : 32'd0);/
