@@ -480,7 +480,7 @@ v21-bench-refute: $(V21_SRC)/applied checks/wrong_copies.py $(V21_WRONG_CASES)
 
 # release 2.1's function on the patched copy
 ci-v21-function: $(V21_SRC)/applied
-	signoff run signoff/mlw_v21.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/v21_function
+	signoff run signoff/mlw_v21.toml -j $(CI_CORES) --only lock,design,bench --out $(CI_OUT)/v21_function
 
 # release 2.0 beside release 1.1 in lockstep under the release 1.1 bench and its runs: the bench
 # judges release 2.0's outputs, every output bit of the two copies is compared after every clock
@@ -604,6 +604,17 @@ v2-gate-timing: $(V2_SIGNOFF_SPEF)
 	  sed -n '/^gate group/,$$p' $(BUILD)/checks/v2_gates/$$corner.log; \
 	done
 
+# the same on release 3.0's final layout, with the grade's constraints
+.PHONY: v3-gate-timing
+v3-gate-timing: $(V3_SIGNOFF_SPEF)
+	@mkdir -p $(BUILD)/checks/v3_gates
+	@for corner in ss ff; do \
+	  DEF=$(V3_BUILD)/final/mlw.def CORNER=$$corner SPEF=$(V3_SIGNOFF_OUT)/parasitics/$$(echo $$corner | tr a-z A-Z).spef \
+	    FUNC_SDC=$(V3_SDC_FUNC) openroad -no_splash -threads 4 -exit checks/gate_enables.tcl > $(BUILD)/checks/v3_gates/$$corner.log 2>&1 \
+	    || { grep -E 'FAIL' $(BUILD)/checks/v3_gates/$$corner.log; exit 1; }; \
+	  sed -n '/^gate group/,$$p' $(BUILD)/checks/v3_gates/$$corner.log; \
+	done
+
 # share of core_clk flops behind a clock gate on each release's final netlist, with every gate's
 # sinks; release 2.0 must keep its planned gates and share, the others have the 16 bank gates
 V2_GATES := 175
@@ -611,11 +622,11 @@ V2_GATED_SHARE := 0.60
 GATED_SHARE_OUT := $(BUILD)/checks/gated_share
 
 .PHONY: gated-share power-classes
-gated-share: $(BUILD)/final/mlw.v $(ECO_FINAL)/mlw.v $(V21_FINAL)/mlw.v
+gated-share: $(BUILD)/final/mlw.v $(ECO_FINAL)/mlw.v $(V21_FINAL)/mlw.v $(V3_BUILD)/final/mlw.v
 	@mkdir -p $(GATED_SHARE_OUT)
 	@failed=0; \
 	for run in "1.0 $(BUILD)/final/mlw.v 16 0" "1.1 $(ECO_FINAL)/mlw.v 16 0" "2.0 $(V2_BUILD)/final/mlw.v $(V2_GATES) $(V2_GATED_SHARE)" \
-	  "2.1 $(V21_FINAL)/mlw.v $(V2_GATES) $(V2_GATED_SHARE)"; do \
+	  "2.1 $(V21_FINAL)/mlw.v $(V2_GATES) $(V2_GATED_SHARE)" "3.0 $(V3_BUILD)/final/mlw.v $(V2_GATES) $(V2_GATED_SHARE)"; do \
 	  set -- $$run; \
 	  python3 checks/gated_share.py $$2 --min-gates $$3 --min-share $$4 > $(GATED_SHARE_OUT)/release_$$1.txt 2>&1 || failed=1; \
 	  echo "release $$1: $$(tail -n 3 $(GATED_SHARE_OUT)/release_$$1.txt | tr '\n' ' ')"; \
@@ -624,7 +635,8 @@ gated-share: $(BUILD)/final/mlw.v $(ECO_FINAL)/mlw.v $(V21_FINAL)/mlw.v
 
 # power of each release's sign-off run by class, from its power table and final netlist
 POWER_RUNS := "1.0 build/signoff/mlw $(BUILD)/final/mlw.v" "1.1 build/signoff/mlw_eco $(ECO_FINAL)/mlw.v" \
-  "2.0 build/signoff/mlw_v2 $(V2_BUILD)/final/mlw.v" "2.1 build/signoff/mlw_v21 $(V21_FINAL)/mlw.v"
+  "2.0 build/signoff/mlw_v2 $(V2_BUILD)/final/mlw.v" "2.1 build/signoff/mlw_v21 $(V21_FINAL)/mlw.v" \
+  "3.0 build/signoff/mlw_v3 $(V3_BUILD)/final/mlw.v"
 
 power-classes:
 	@failed=0; \
@@ -858,12 +870,23 @@ $(ECO_FINAL)/clocks_%.rpt: $(ECO_FINAL)/mlw.odb flow/clock_report.tcl
 
 # hand-off views: abstract, a Liberty view for each mode and corner from that corner's sign-off
 # extraction, the netlists, parasitics and constraints, and the constraints of a top that holds the view
-.PHONY: handoff handoff-check handoff-tests lanes
+.PHONY: handoff handoff-check handoff-tests handoff-previous lanes
 
-# release 2.0 by default; RELEASE=1.1 builds the views of the ECO's layout and RELEASE=1.0 those of
-# release 1.0, each in folders of their own
-RELEASE ?= 2.1
-ifeq ($(RELEASE),2.1)
+# release 3.0 by default; RELEASE=2.1, 2.0, 1.1 (the ECO's layout) and 1.0 build the views of those
+# releases, each in folders of their own
+RELEASE ?= 3.0
+ifeq ($(RELEASE),3.0)
+HANDOFF := $(V3_BUILD)/handoff
+HANDOFF_FINAL ?= $(V3_BUILD)/final
+HANDOFF_PARASITICS ?= build/signoff/mlw_v3/parasitics
+# the 1.2 GHz grade's functional constraints and core_clk skew bar
+HANDOFF_SDC_FUNC := $(V3_SDC_FUNC)
+HANDOFF_CHIP_SDC_FUNC := checks/handoff_chip_v3_func.sdc
+HANDOFF_LANE_SETTINGS := FUNC_SDC=$(V3_SDC_FUNC) SKEW_LIMIT=70
+# release 3.0 takes release 2.1's place in the chip, so its abstract keeps release 2.1's pins
+HANDOFF_PREVIOUS := $(V21_BUILD)/handoff/mlw.lef
+HANDOFF_PREVIOUS_CASES := $(sort $(wildcard tests/cases/handoff_previous_*.sed))
+else ifeq ($(RELEASE),2.1)
 HANDOFF := $(V21_BUILD)/handoff
 HANDOFF_FINAL ?= $(V21_FINAL)
 HANDOFF_PARASITICS ?= build/signoff/mlw_v21/parasitics
@@ -880,8 +903,11 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_FINAL ?= $(BUILD)/eco_function
 HANDOFF_PARASITICS ?= build/signoff/mlw_eco/parasitics
 else
-$(error RELEASE is 1.0, 1.1, 2.0 or 2.1)
+$(error RELEASE is 1.0, 1.1, 2.0, 2.1 or 3.0)
 endif
+HANDOFF_SDC_FUNC ?= $(SDC_FUNC)
+HANDOFF_CHIP_SDC_FUNC ?= checks/handoff_chip_func.sdc
+HANDOFF_CHIP_SDC := $(HANDOFF_CHIP_SDC_FUNC) checks/handoff_chip_shift.sdc
 HANDOFF_WORK := $(HANDOFF)_work
 HANDOFF_CHECK := $(HANDOFF)_check
 # the final stage and the sign-off extraction above; a copy elsewhere can stand in for either
@@ -892,7 +918,7 @@ HANDOFF_ASYNC := core_rst_n fabric_rst_n phy_link_up
 HANDOFF_FILES := $(addprefix $(HANDOFF)/,mlw.lef mlw.gds mlw.v mlw_pg.v \
   $(foreach view,$(HANDOFF_VIEWS),$(view).lib $(view)_arrival.tcl) \
   $(foreach corner,$(HANDOFF_CORNERS),mlw_$(corner).spef) \
-  $(notdir $(SDC_FUNC) $(SDC_SHIFT)) $(foreach mode,$(HANDOFF_MODES),mlw_chip_$(mode).sdc))
+  $(notdir $(HANDOFF_SDC_FUNC) $(SDC_SHIFT)) $(patsubst checks/handoff_%,mlw_%,$(HANDOFF_CHIP_SDC)))
 
 handoff: $(HANDOFF_FILES) $(HANDOFF_WORK)/lef_check.log
 
@@ -908,7 +934,9 @@ $(HANDOFF_WORK)/lef_check.log: $(HANDOFF)/mlw.lef $(HANDOFF_FINAL)/mlw.def $(HAN
 	@tail -n 1 $@
 
 # the timing views leave out the board driver, which would otherwise be counted into every arc
-$(HANDOFF_WORK)/mlw_%_views.sdc: constraints/mlw_%.sdc
+$(HANDOFF_WORK)/mlw_func_views.sdc: $(HANDOFF_SDC_FUNC)
+$(HANDOFF_WORK)/mlw_shift_views.sdc: $(SDC_SHIFT)
+$(HANDOFF_WORK)/mlw_func_views.sdc $(HANDOFF_WORK)/mlw_shift_views.sdc:
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
@@ -957,16 +985,16 @@ $(HANDOFF_CHECK)/mlw_top.v: $(HANDOFF_FINAL)/mlw.v checks/handoff_wrapper.py
 
 # arguments are mode, corner and the report; the stem of a report is MODE_CORNER
 handoff_timing = CORNER=$(2) WRAPPER=$(HANDOFF_CHECK)/mlw_top.v ARRIVAL=$(HANDOFF)/mlw_$(1)_$(2)_arrival.tcl \
-  TOP_SDC=checks/handoff_chip_$(1).sdc REPORT=$(3) $(call run_layout,checks/handoff_timing.tcl,$(3).log) \
+  TOP_SDC=$(filter %_$(1).sdc,$(HANDOFF_CHIP_SDC)) REPORT=$(3) $(call run_layout,checks/handoff_timing.tcl,$(3).log) \
   || { tail -n 5 $(3).log; exit 1; }
 stem_mode = $(word 1,$(subst _, ,$(1)))
 stem_corner = $(word 2,$(subst _, ,$(1)))
 
-$(HANDOFF_CHECK)/flat_%.txt: $(HANDOFF_CHECK)/mlw_top.v $(HANDOFF_FILES) checks/handoff_timing.tcl checks/handoff_chip_func.sdc checks/handoff_chip_shift.sdc
+$(HANDOFF_CHECK)/flat_%.txt: $(HANDOFF_CHECK)/mlw_top.v $(HANDOFF_FILES) checks/handoff_timing.tcl $(HANDOFF_CHIP_SDC)
 	BLOCK=$(HANDOFF_FINAL)/mlw.v SPEF=$(HANDOFF)/mlw_$(call stem_corner,$*).spef \
 	  $(call handoff_timing,$(call stem_mode,$*),$(call stem_corner,$*),$@)
 
-$(HANDOFF_CHECK)/view_%.txt: $(HANDOFF_CHECK)/mlw_top.v $(HANDOFF_FILES) checks/handoff_timing.tcl checks/handoff_chip_func.sdc checks/handoff_chip_shift.sdc
+$(HANDOFF_CHECK)/view_%.txt: $(HANDOFF_CHECK)/mlw_top.v $(HANDOFF_FILES) checks/handoff_timing.tcl $(HANDOFF_CHIP_SDC)
 	VIEW=$(HANDOFF)/mlw_$*.lib $(call handoff_timing,$(call stem_mode,$*),$(call stem_corner,$*),$@)
 
 # arguments are mode, table, and CORNER FLAT VIEW for each corner
@@ -984,11 +1012,12 @@ handoff-check: $(HANDOFF_REPORTS) checks/handoff_compare.py
 
 # every bad input must be caught: altered copies of the abstract, a view of the wrong corner and
 # a lane that misses its window
-$(HANDOFF_CHECK)/wrong_corner.txt: $(HANDOFF_CHECK)/mlw_top.v $(HANDOFF_FILES) checks/handoff_timing.tcl checks/handoff_chip_func.sdc
+$(HANDOFF_CHECK)/wrong_corner.txt: $(HANDOFF_CHECK)/mlw_top.v $(HANDOFF_FILES) checks/handoff_timing.tcl $(HANDOFF_CHIP_SDC_FUNC)
 	VIEW=$(HANDOFF)/mlw_func_FF.lib $(call handoff_timing,func,SS,$@)
 
 handoff-tests: $(HANDOFF)/mlw.lef $(HANDOFF_FINAL)/mlw.def $(HANDOFF_FINAL)/mlw.gds $(HANDOFF_CHECK)/flat_func_SS.txt \
-  $(HANDOFF_CHECK)/wrong_corner.txt checks/handoff_lef.py checks/handoff_compare.py checks/handoff_lanes.py
+  $(HANDOFF_CHECK)/wrong_corner.txt checks/handoff_lef.py checks/handoff_compare.py checks/handoff_lanes.py \
+  $(if $(HANDOFF_PREVIOUS),$(HANDOFF_PREVIOUS) checks/handoff_same_pins.py)
 	@failed=0; \
 	for case in tests/cases/handoff_lef_*.sed; do \
 	  altered=$(HANDOFF_CHECK)/$$(basename $$case .sed).lef; \
@@ -1011,16 +1040,41 @@ handoff-tests: $(HANDOFF)/mlw.lef $(HANDOFF_FINAL)/mlw.def $(HANDOFF_FINAL)/mlw.
 	else \
 	  echo "PASS tests/cases/handoff_lanes_miss.log caught: $$(tail -n 1 $(HANDOFF_CHECK)/lanes_miss.log)"; \
 	fi; \
+	for case in $(HANDOFF_PREVIOUS_CASES); do \
+	  altered=$(HANDOFF_CHECK)/$$(basename $$case .sed).lef; \
+	  sed -f $$case $(HANDOFF)/mlw.lef > $$altered; \
+	  if cmp -s $$altered $(HANDOFF)/mlw.lef; then \
+	    echo "FAIL $$case alters nothing"; failed=1; \
+	  elif $(call run_check_script,checks/handoff_same_pins.py $$altered $(HANDOFF_PREVIOUS),$$altered.log); then \
+	    echo "FAIL $$case passed the comparison with the previous release"; failed=1; \
+	  else \
+	    echo "PASS $$case caught: $$(head -n 1 $$altered.log)"; \
+	  fi; \
+	done; \
 	test $$failed -eq 0
+
+# the abstract's outline, pins and supply pins against those of the release that it replaces in the
+# chip; obstructions follow each layout's own routing and are left out
+handoff-previous: $(HANDOFF)/mlw.lef $(HANDOFF_PREVIOUS) checks/handoff_same_pins.py
+	@test -n "$(HANDOFF_PREVIOUS)" || { echo "FAIL no previous abstract is named for release $(RELEASE)"; exit 1; }
+	@mkdir -p $(HANDOFF_WORK)
+	@$(call run_check_script,checks/handoff_same_pins.py $(HANDOFF)/mlw.lef $(HANDOFF_PREVIOUS),$(HANDOFF_WORK)/previous_pins.log); \
+	  status=$$?; cat $(HANDOFF_WORK)/previous_pins.log; exit $$status
+
+# release 2.1's abstract alone, when its other views are not wanted
+ifeq ($(RELEASE),3.0)
+$(HANDOFF_PREVIOUS): FORCE
+	$(MAKE) --no-print-directory RELEASE=2.1 HANDOFF_FINAL=$(V21_FINAL) $@
+endif
 
 # the per-lane table from the extracted final layout at SS and FF, from the lane lines of
 # checks/targets.tcl; its exit status also counts figures that are not the lanes', so only those
 # lines are judged, and a session that stops early leaves them out
 lanes: $(HANDOFF_FINAL)/mlw.def $(HANDOFF_PARASITICS)/SS.spef $(HANDOFF_PARASITICS)/FF.spef checks/targets.tcl checks/handoff_lanes.py
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
-	DEF=$(HANDOFF_FINAL)/mlw.def CORNER=ss MODE=func SPEF=$(HANDOFF_PARASITICS)/SS.spef \
+	$(HANDOFF_LANE_SETTINGS) DEF=$(HANDOFF_FINAL)/mlw.def CORNER=ss MODE=func SPEF=$(HANDOFF_PARASITICS)/SS.spef \
 	  $(call run_layout,checks/targets.tcl,$(HANDOFF_WORK)/lanes_ss.log) || true
-	DEF=$(HANDOFF_FINAL)/mlw.def CORNER=ff MODE=func SPEF=$(HANDOFF_PARASITICS)/FF.spef \
+	$(HANDOFF_LANE_SETTINGS) DEF=$(HANDOFF_FINAL)/mlw.def CORNER=ff MODE=func SPEF=$(HANDOFF_PARASITICS)/FF.spef \
 	  $(call run_layout,checks/targets.tcl,$(HANDOFF_WORK)/lanes_ff.log) || true
 	@$(call run_check_script,checks/handoff_lanes.py $(HANDOFF_WORK)/lanes_ss.log $(HANDOFF_WORK)/lanes_ff.log $(HANDOFF)/mlw_lanes.rst,$(HANDOFF_WORK)/lanes.log); \
 	  status=$$?; cat $(HANDOFF_WORK)/lanes.log; exit $$status
@@ -1045,6 +1099,10 @@ V21_SIGNOFF_OUT ?= build/signoff/mlw_v21
 V21_SIGNOFF_SPEF := $(addprefix $(V21_SIGNOFF_OUT)/parasitics/,SS.spef TT.spef FF.spef)
 # the ECO's registers: the count copy, the peak and the read marker
 V21_ECO_REGISTERS := 17
+V3_SIGNOFF_OUT ?= build/signoff/mlw_v3
+V3_SIGNOFF_SPEF := $(addprefix $(V3_SIGNOFF_OUT)/parasitics/,SS.spef TT.spef FF.spef)
+# the grade's core_clk skew bar, ps
+V3_SKEW_LIMIT := 70
 
 SIGNOFF_STEPS := "signoff run signoff/mlw.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)" \
   "checks/reset_x.sh rtl" \
@@ -1076,11 +1134,24 @@ SIGNOFF_STEPS := "signoff run signoff/mlw.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_O
   "$(MAKE) --no-print-directory v21-unit" \
   "$(MAKE) --no-print-directory formal-peak" \
   "$(MAKE) --no-print-directory v21-lockstep" \
+  "signoff run signoff/mlw_v3.toml $(SIGNOFF_ARGS) --out $(V3_SIGNOFF_OUT)" \
+  "env RTL_DIR=$(V3_SRC)/rtl checks/reset_x.sh rtl" \
+  "checks/reset_x.sh $(V3_BUILD)/final/mlw.v" \
+  "checks/scan_chains.sh $(V3_BUILD)/final/mlw.v $(BUILD)/checks/v3_scan" \
+  "env TARGETS_WORK=$(BUILD)/checks/v3_targets FUNC_SDC=$(V3_SDC_FUNC) SKEW_LIMIT=$(V3_SKEW_LIMIT) checks/targets.sh $(V3_BUILD)/final/mlw.def $(V3_SIGNOFF_SPEF)" \
+  "$(MAKE) --no-print-directory v3-equiv EQUIV_NETLIST=$(V3_BUILD)/final/mlw.v EQUIV_NEEDS=$(V3_BUILD)/final/mlw.odb" \
+  "$(MAKE) --no-print-directory v3-equiv-refute" \
+  "$(MAKE) --no-print-directory v3-unit" \
+  "$(MAKE) --no-print-directory formal-peak-v3" \
+  "$(MAKE) --no-print-directory formal-drop-v3" \
+  "$(MAKE) --no-print-directory v3-order" \
+  "$(MAKE) --no-print-directory v3-round-trip" \
+  "$(MAKE) --no-print-directory v3-gate-timing" \
   "$(MAKE) --no-print-directory gated-share" \
   "$(MAKE) --no-print-directory power-classes"
 
 .PHONY: signoff
-signoff: $(BUILD)/final/mlw.gds $(ECO_FINAL)/mlw.gds v2 v21
+signoff: $(BUILD)/final/mlw.gds $(ECO_FINAL)/mlw.gds v2 v21 v3
 	@failed=0; total=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
@@ -1119,8 +1190,8 @@ CI_OUT ?= build/ci
 CI_CORES ?= 8
 # release 2.0 gets the whole set; releases 1.0 and 1.1 keep lock, design and bench, and 1.1 its unit
 # bench and proof, to stay near the 20-minute aim
-CI_STEPS := ci-function ci-eco-function ci-eco-checks ci-v2-function v2-lockstep v2-refute ci-v2-flow v2-equiv ci-v2-early v2-check \
-  ci-v21-function ci-v21-checks
+CI_STEPS := ci-function ci-eco-function ci-eco-checks ci-v2-function v2-lockstep v2-refute ci-v21-function \
+  ci-v3-function ci-v3-checks ci-v3-flow v3-equiv v3-equiv-refute ci-v3-early v3-check
 
 include tools/equiv.mk
 include checks/exceptions.mk
@@ -1159,7 +1230,7 @@ ci-early: $(BUILD)/place/mlw.odb
 # release 2.0: function on its patched copy, its flow through placement, the placed netlist's proof
 # against its RTL, the early sign-off of the placed design and the floorplan and scan check
 ci-v2-function: $(V2_SRC)/applied
-	signoff run signoff/mlw_v2.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/v2_function
+	signoff run signoff/mlw_v2.toml -j $(CI_CORES) --only lock,design,bench --out $(CI_OUT)/v2_function
 
 ci-v2-flow: $(V2_SRC)/applied
 	$(V2_MAKE) synth floorplan place
@@ -1167,3 +1238,20 @@ ci-v2-flow: $(V2_SRC)/applied
 ci-v2-early: $(V2_SRC)/applied
 	$(V2_MAKE) $(V2_BUILD)/place/mlw.odb
 	signoff run signoff/mlw_v2.toml -j $(CI_CORES) --early $(V2_BUILD)/place/mlw.def --out $(CI_OUT)/v2_early
+
+# release 3.0, the release on new base layers: function, coverage and mutants on its patched copy, the
+# register core's unit bench and proofs, the transfer-order comparison with release 2.1, its flow
+# through placement, the placed netlist's proof and its refutation, the early sign-off of the placed
+# design and the floorplan and scan check
+ci-v3-function: $(V3_SRC)/applied
+	signoff run signoff/mlw_v3.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/v3_function
+
+ci-v3-checks: $(V3_SRC)/applied
+	$(MAKE) --no-print-directory v3-unit formal-peak-v3 formal-peak-v3-refute formal-drop-v3 v3-order
+
+ci-v3-flow: $(V3_SRC)/applied
+	$(V3_MAKE) synth floorplan place
+
+ci-v3-early: $(V3_SRC)/applied
+	$(V3_MAKE) $(V3_BUILD)/place/mlw.odb
+	signoff run signoff/mlw_v3.toml -j $(CI_CORES) --early $(V3_BUILD)/place/mlw.def --out $(CI_OUT)/v3_early

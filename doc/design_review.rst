@@ -15,7 +15,11 @@ timing of the release 1.1 layout. R37 to R44 were found in the review of the
 release 2.1 change, RETAIN_PEAK made of release 2.0's spare cells, given the
 requirements, the plan, the register text, the RTL patch and the spare plan
 with the layout that the ECO stage had built from them; its timing and slew
-figures came from the ECO stage's own extraction. Each row gives the failing case, its severity, the fix now in
+figures came from the ECO stage's own extraction. R45 to R52 were found in
+the review of the release 3.0 plan, the 1.2 GHz speed grade, given the
+requirements, the plan, the register text, the RTL patch, the grade's limits
+and constraints, the trial layout at 0.833 ns and the flow's settings of the
+grade. Each row gives the failing case, its severity, the fix now in
 the specification and what covers it. Bench runs are named by their
 ``+test`` argument and the models by their files, which ``make model`` runs.
 
@@ -428,4 +432,80 @@ the specification and what covers it. Bench runs are named by their
      - minor
      - Text corrected.
      - none, documents
-
+   * - R45
+     - Launch flops at 288 ps and forwarded clocks at 343 ps shrink the gap
+       that sets each lane's late margin from about 63 ps in the trial to
+       55 ps. The late margin falls from 16.7 to 18.5 ps to 8.9 to 11.8 ps
+       in a layout with the grade's clock settings, and the plan gave no
+       figure for it.
+     - moderate
+     - The plan states the gap and the late margin of about 9 ps at SS and
+       accepts it, since a larger gap needs a sink under 285 ps or a
+       forwarded clock over 345 ps.
+     - sign-off slack on the TX ports at every corner, the lane table of
+       ``make lanes``
+   * - R46
+     - The tree accepted a launch up to 8 ps over its aim, and each forwarded
+       clock needs at least one delay cell, about 52.5 ps, after it. Lanes 0
+       and 3 left repair at 292.2 and 293.6 ps, and the ECO found no delay
+       cell that brought their forwarded clocks under 343 ps, so they ended at
+       345.8 and 346.1 ps.
+     - moderate
+     - The grade's launch tolerance is 4 ps and its aims are 287 ps for the
+       launch, 343.5 ps in the tree and 344.5 ps on the extracted wires. The
+       layout of release 3.0 lands every lane's launch at 289.6 to 290.8 ps
+       and its forwarded clock at 343.2 to 344.4 ps.
+     - the own target check's insertion figures at SS, the ECO's lane lines
+   * - R47
+     - At the requirement's 1.9 us round trip (2281 cycles at 0.833 ns) the
+       workload gives 109.3 and 73.9 bits a cycle, under the goals, while the
+       register text still said that the 128 lines were sized for the goals
+       at 1.9 us and the ports table gave 0.941 ns.
+     - moderate
+     - The register text and the plan give the grade's 2019 cycles (1.68 us)
+       as the round trip for which the goals hold, and the figures at 1.9 us.
+       The ports table gives the grade's clock.
+     - ``make v3-round-trip``, ``+test=workload +period_ns=0.833``
+   * - R48
+     - The count rises from 5 to 6 in cycle r - 1 and a RETAIN_PEAK read is
+       performed in cycle r. Release 2.1's register core returns 6, release
+       3.0's returns 5, while the plan said that the change was not seen at
+       the AHB port.
+     - minor
+     - The plan and the register text say that the response reaches the bus
+       at the same edge and that its value covers the count up to r - 2
+       rather than r - 1, which the pins cannot tell apart.
+     - ``make v3-unit``, ``make v3-order`` (release 2.1 may read one more on
+       these reads alone)
+   * - R49
+     - The ECO lifts only a sink that is the only load of its buffer. A sink
+       on a shared leaf that routing lowers under 287 ps stays there, and the
+       tree's floor of 293 ps was not in the plan.
+     - minor
+     - The plan says which sinks the tree and the ECO lift.
+     - the own target check's earliest ``core_clk`` sink
+   * - R50
+     - The plan gave release 2.0's bench figure of 8.98 cycles as the commit
+       latency; release 3.0's bench measures 7.99, and the worst case is
+       9.25.
+     - minor
+     - The plan gives the worst case and the release 3.0 figure.
+     - ``+test=workload +period_ns=0.833`` and its latency goal
+   * - R51
+     - Times that the specification derives at 0.941 ns were not restated for
+       the grade: the guard of 4096 cycles is 3.41 us, the minimum core reset
+       53.3 ns, the RX input delays 612 and 221 ps, the west-port budgets 381
+       and 427 ps.
+     - minor
+     - The grade's section gives them.
+     - ``+test=reset_min +period_ns=0.833``, sign-off slack
+   * - R52
+     - The plan said that every internal unit lay within 5 ps after
+       placement (the queue table and the register bank lay 11.5 and 33.6 ps
+       over), that four lanes shared the feed net in the trial (three did),
+       gave the framer's batch-count slack to the retain read and the gearbox,
+       and called every flop LVT (the TX launch flops are SLVT).
+     - minor
+     - Text corrected. The decision to add no stage rests on the trial's
+       closure.
+     - none, documents

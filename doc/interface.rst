@@ -30,7 +30,7 @@ module.
      - in
      - 1
      -
-     - core clock, 0.941 ns
+     - core clock, 0.941 ns (0.833 ns in release 3.0, the 1.2 GHz grade)
    * - ``core_rst_n``
      - in
      - 1
@@ -454,10 +454,13 @@ is unmapped and answers ERROR.
 
 RETAIN_PEAK shows how close the retain buffer has come to full. The 128 lines
 of the buffer are sized for the throughput goals at a flush round trip of
-1.9 us, where the buffer is already the limit: under the throughput workload
-it fills at that round trip, appends stall whenever all 128 lines are
-retained, and a longer round trip lowers the throughput further
-(*Mamore-MLW specification*, section Throughput). The register follows the
+1.9 us at 1.0625 GHz, about 2019 core cycles, where the buffer is already the
+limit: under the throughput workload it fills at that round trip, appends
+stall whenever all 128 lines are retained, and a longer round trip lowers the
+throughput further (*Mamore-MLW specification*, section Throughput). In
+release 3.0, the 1.2 GHz grade, the same 2019 cycles are 1.68 us, and at a
+1.9 us round trip the workload gives 109.30 and 73.90 payload bits a cycle
+(*Mamore-MLW specification*, section 1.2 GHz speed grade). The register follows the
 retained line count (the value that LINK_STATUS bits 23:16 return) one
 ``core_clk`` cycle late: in each cycle outside a core reset it takes the
 count of the cycle before if that count is larger than the register, and

@@ -2028,12 +2028,24 @@ Requirements of the grade
      - the same
      -
 
-The memories do not change, so the retain buffer's 128 lines cover a flush
-round trip of 2019 core cycles at full rate, 1.68 us at 1.2 GHz against 1.9
-us at 1.0625 GHz. This is the grade's limit: a partner whose flush round trip
-is longer slows the link to what the retain buffer can hold. The workload run
-of the bench keeps the 2019-cycle round trip, and a further run at 2281
-cycles (1.9 us) reports its throughput as a figure without a bound.
+The memories do not change, so the retain buffer's 128 lines hold the
+throughput goals up to a flush round trip of about 2019 core cycles, 1.68 us
+at 1.2 GHz against 1.9 us at 1.0625 GHz. This is the grade's limit: a partner
+whose flush round trip is longer slows the link to what the retain buffer can
+hold. The workload run of the bench keeps the 2019-cycle round trip, and a
+further run at 2281 cycles (1.9 us) reports its throughput as a figure
+without a bound. It gives 109.30 payload bits a cycle for 4 KiB appends and
+73.90 for 64-byte appends, under the goals of 120 and 76, and about the same
+bits a second as the 1.0625 GHz grade at that round trip.
+
+Times that the specification gives in core cycles keep their cycle counts
+and shrink with the period. The post-reset guard of 4096 cycles is 3.41 us,
+over one 1.9 us round trip and twice the grade's 2019 cycles. The minimum
+core reset of 64 cycles with every clock running is 53.3 ns. The RX budget
+per lane becomes an input delay of 612 ps (max) and 221 ps (min), which
+leaves about 280 ps of setup and 65 ps of hold margin on a 150 ps tree, and
+the west ports have about 381 ps for an input's buffer and wire and 427 ps
+for an output's clock-to-output, buffer and wire.
 
 Trial and stage budgets
 -----------------------
@@ -2041,8 +2053,9 @@ Trial and stage budgets
 Release 2.1's RTL was first synthesized and laid out by release 2.0's flow at
 the grade's period. At 0.833 ns less 28 ps of uncertainty and the 5% late
 derate, about 0.76 ns is usable per stage at SS. Synthesis at the new period
-left every internal unit within 5 ps of it after placement, with ideal
-clocks and before any timing repair. After the trees were built the worst
+left four of the six internal units within 5 ps of it after placement, with
+ideal clocks and before any timing repair, and the queue table and the
+register bank 11.5 and 33.6 ps over it. After the trees were built the worst
 setup slack was -66.6 ps on 144 endpoints, and repair closed them with sizing
 and threshold swaps alone. The finished trial passed the sign-off command's
 slack check with +16.9 ps at SS (TX window) and +24.0 ps on internal paths,
@@ -2060,11 +2073,11 @@ at 5.4% SLVT.
      - SRAM clock-to-output 218 + 10% derate, two 2:1 mux levels, up to
        90 um of wire
      - 450 (estimate)
-     - +16.5 (framer)
+     - +15.6 (framer's worst, its batch count)
    * - Gearbox and framer output
      - 256-bit register, select among eight 32-bit offsets, header beat mux
      - 250
-     - +16.5 (framer)
+     - +15.6 (framer's worst, its batch count)
    * - Framer output to flight, flight to launch
      - about 40 um east with fanout to four lanes, then inside the lane
      - 250, 100
@@ -2083,9 +2096,10 @@ at 5.4% SLVT.
      - +24.4 (commit, sign-off)
 
 The trial figures are the flow's extraction of the finished trial, and the
-sign-off run's where so marked. The estimates of the 1.0625 GHz grade
-already fit 0.76 ns, and the RTL's logic depth leaves each stage about 100 to
-250 ps of the cycle for wire and fanout.
+sign-off run's where so marked. The estimates of the 1.0625 GHz grade fit
+0.76 ns, but they leave out wire and fanout, which after placement took up
+the rest of the cycle in four units. The CRC32C stage, estimated at 300 ps,
+is the worst internal path at sign-off.
 
 Pipeline
 --------
@@ -2096,8 +2110,10 @@ that the layout does not need and would cost latency. The commit path keeps
 its stages: capture, the crossing FIFO with its pointer synchronizer, the
 pop and acceptance check, the flush table read, the compare and committed
 update, the report register and the flight register at the west pins. The
-commit latency therefore stays at 8.98 core cycles in release 2.0's bench
-(7.48 ns at 1.2 GHz), against the 10 of the specification. Throughput in
+commit latency therefore keeps its worst case of 9.25 core cycles in
+zero-delay simulation, against the 10 of the specification, and the release
+3.0 bench measures 7.99 cycles at 0.833 ns (8.98 in release 2.0's bench,
+whose random lane choices differ). Throughput in
 bits per core cycle, and every latency in cycles at the ports, stay those of
 release 2.1.
 
@@ -2121,24 +2137,41 @@ partner samples half a cycle after the falling edge, 416 ps rather than
 Clock structure
 ---------------
 
-The trees are built as in release 2.0, with three changes for margin. Each
-TX lane's branch starts with a repeater at the tree net it taps, so that the
-net carries one short stub a lane. In release 2.0 and in the trial the four
-lanes' feed cells hung on one level-3 net that also fed level-4 buffers, and
-its long wire to the east edge gave the worst clock-path slew (57.8 ps at
-``tx_lane0_feed0/A`` in release 2.0, 63.9 ps at ``clkbuf_4_4__f_core_clk/A``
-in the trial). The launch flops aim at 288 ps rather than 283, since routing
-takes up to 2 ps off them and the earliest sink should stay 5 ps over the
-280 ps limit, and the forwarded clocks at 342 ps in the tree and 343 ps on the
-extracted wires, 7 ps under 350. The routed layout's ECO lifts any other
-``core_clk`` sink under 287 ps. The core tree keeps its 40 ps skew aim, which
-leaves room under the grade's 70 ps bar.
+The trees are built as in release 2.0, with changes that keep 5 ps from each
+clock limit: a clock-path slew of at most 55 ps at SS, and every
+``core_clk`` sink and ``tx_fclk`` pin within 285 to 345 ps. Each TX lane's
+branch starts with a repeater at the tree net it taps, so that the net
+carries one short stub a lane. In release 2.0 the four lanes' feed cells, and
+in the trial those of lanes 0 to 2, hung on one level-3 net that also fed
+level-4 buffers, and its long wire to the east edge gave the worst clock-path
+slew (57.8 ps at ``tx_lane0_feed0/A`` in release 2.0, 63.9 ps at
+``clkbuf_4_4__f_core_clk/A`` in the trial). The launch flops aim at 287 ps
+rather than 283, since routing takes up to 2 ps off them, and a launch branch
+may land at most 4 ps over that aim rather than 8. The forwarded clocks aim
+at 343.5 ps in the tree and 344.5 ps on the extracted wires. The tree gives a
+buffer of its own to each leaf net that holds a sink under 293 ps, and the
+routed layout's ECO weakens such a buffer where its sink, the buffer's only
+load, has fallen under 287 ps. A sink on a shared leaf is not lifted by the
+ECO. The core tree keeps its 40 ps skew aim, which leaves room under the
+grade's 70 ps bar.
+
+These aims cost TX late margin. Each forwarded clock hangs on its lane's
+launch branch through at least one delay cell, the inverter and the port
+buffer, about 52.5 ps, and the launch lands 2 to 4 ps over its aim, so the
+gap between launch and forwarded clock is about 54 ps against 59 to 63 ps in
+release 2.0 and the trial. The late margin of the lanes falls from about
+17 ps to about 9 ps at SS, and the early margin grows to about 46 ps. A
+larger gap would need a sink under 285 ps or a forwarded clock over 345 ps,
+so the grade accepts the smaller late margin, which the sign-off slack check
+and the lane table hold at both corners.
 
 Vt, clock gates, spares and floorplan
 -------------------------------------
 
-Flops and clock buffers are LVT. Repair swaps logic to SLVT only where a path
-fails, which gave 5.4% of the trial's cells against the limit of 35%. The 175
+Flops and clock buffers are LVT, but for the TX launch flops and the
+forwarding inverters, which are SLVT for the lane window. Repair swaps logic
+to SLVT only where a path fails, which gave 5.4% of the trial's cells
+against the limit of 35%. The 175
 clock gates of release 2.0, on the retain and pack banks and the per-queue
 and per-entry registers, and their 60% share of ``core_clk`` flops, are
 kept. Power scales with the clock, about 125 mW from release 2.0's 111.05
@@ -2164,10 +2197,13 @@ reaches them. Release 2.1 stated there the values that release 2.0's layout
 held, read off its netlist, because a change in metal could not move them;
 release 3.0 is a new synthesis and gives those reads a value of its own.
 
-Neither change is seen at the AHB port. The fabric half takes the response at
-least two ``fabric_clk`` edges after the acknowledge toggle, so a response
-ready in the decode cycle rather than the cycle after it reaches the bus at
-the same edge.
+The fabric half takes the response at least two ``fabric_clk`` edges after
+the acknowledge toggle, so a response ready in the decode cycle rather than
+the cycle after it reaches the bus at the same edge. Its value can leave out
+one more cycle of the count: a read performed in cycle r returns the largest
+count up to cycle r - 2 rather than r - 1. The pins cannot tell the two
+apart, since the cycle r is not fixed at the pins, and the past-the-end
+reads are never performed.
 
 RTL freeze
 ==========
