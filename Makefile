@@ -882,7 +882,7 @@ HANDOFF_PARASITICS ?= build/signoff/mlw_v3/parasitics
 # the 1.2 GHz grade's functional constraints and core_clk skew bar
 HANDOFF_SDC_FUNC := $(V3_SDC_FUNC)
 HANDOFF_CHIP_SDC_FUNC := checks/handoff_chip_v3_func.sdc
-HANDOFF_LANE_SETTINGS := FUNC_SDC=$(V3_SDC_FUNC) SKEW_LIMIT=70
+HANDOFF_LANE_SETTINGS := FUNC_SDC=$(V3_SDC_FUNC) SKEW_LIMIT=70 RX_HALF_WINDOW=221
 # release 3.0 takes release 2.1's place in the chip, so its abstract keeps release 2.1's pins
 HANDOFF_PREVIOUS := $(V21_BUILD)/handoff/mlw.lef
 HANDOFF_PREVIOUS_CASES := $(sort $(wildcard tests/cases/handoff_previous_*.sed))
@@ -1010,8 +1010,8 @@ handoff-check: $(HANDOFF_REPORTS) checks/handoff_compare.py
 	  tail -n 1 $(HANDOFF_CHECK)/timing_$(mode).log;) \
 	test $$failed -eq 0
 
-# every bad input must be caught: altered copies of the abstract, a view of the wrong corner and
-# a lane that misses its window
+# every bad input must be caught: altered copies of the abstract, a view of the wrong corner, a
+# lane that misses its window and, for release 3.0, abstracts whose pins differ from release 2.1's
 $(HANDOFF_CHECK)/wrong_corner.txt: $(HANDOFF_CHECK)/mlw_top.v $(HANDOFF_FILES) checks/handoff_timing.tcl $(HANDOFF_CHIP_SDC_FUNC)
 	VIEW=$(HANDOFF)/mlw_func_FF.lib $(call handoff_timing,func,SS,$@)
 
@@ -1055,16 +1055,16 @@ handoff-tests: $(HANDOFF)/mlw.lef $(HANDOFF_FINAL)/mlw.def $(HANDOFF_FINAL)/mlw.
 
 # the abstract's outline, pins and supply pins against those of the release that it replaces in the
 # chip; obstructions follow each layout's own routing and are left out
-handoff-previous: $(HANDOFF)/mlw.lef $(HANDOFF_PREVIOUS) checks/handoff_same_pins.py
+handoff-previous: $(if $(HANDOFF_PREVIOUS),$(HANDOFF)/mlw.lef $(HANDOFF_PREVIOUS) checks/handoff_same_pins.py)
 	@test -n "$(HANDOFF_PREVIOUS)" || { echo "FAIL no previous abstract is named for release $(RELEASE)"; exit 1; }
 	@mkdir -p $(HANDOFF_WORK)
 	@$(call run_check_script,checks/handoff_same_pins.py $(HANDOFF)/mlw.lef $(HANDOFF_PREVIOUS),$(HANDOFF_WORK)/previous_pins.log); \
 	  status=$$?; cat $(HANDOFF_WORK)/previous_pins.log; exit $$status
 
-# release 2.1's abstract alone, when its other views are not wanted
+# release 2.1's abstract, written from its final layout by its own hand-off rule
 ifeq ($(RELEASE),3.0)
-$(HANDOFF_PREVIOUS): FORCE
-	$(MAKE) --no-print-directory RELEASE=2.1 HANDOFF_FINAL=$(V21_FINAL) $@
+$(HANDOFF_PREVIOUS): $(V21_FINAL)/mlw.odb flow/handoff.tcl
+	$(MAKE) --no-print-directory RELEASE=2.1 $@
 endif
 
 # the per-lane table from the extracted final layout at SS and FF, from the lane lines of
@@ -1076,7 +1076,7 @@ lanes: $(HANDOFF_FINAL)/mlw.def $(HANDOFF_PARASITICS)/SS.spef $(HANDOFF_PARASITI
 	  $(call run_layout,checks/targets.tcl,$(HANDOFF_WORK)/lanes_ss.log) || true
 	$(HANDOFF_LANE_SETTINGS) DEF=$(HANDOFF_FINAL)/mlw.def CORNER=ff MODE=func SPEF=$(HANDOFF_PARASITICS)/FF.spef \
 	  $(call run_layout,checks/targets.tcl,$(HANDOFF_WORK)/lanes_ff.log) || true
-	@$(call run_check_script,checks/handoff_lanes.py $(HANDOFF_WORK)/lanes_ss.log $(HANDOFF_WORK)/lanes_ff.log $(HANDOFF)/mlw_lanes.rst,$(HANDOFF_WORK)/lanes.log); \
+	@$(HANDOFF_LANE_SETTINGS) $(call run_check_script,checks/handoff_lanes.py $(HANDOFF_WORK)/lanes_ss.log $(HANDOFF_WORK)/lanes_ff.log $(HANDOFF)/mlw_lanes.rst,$(HANDOFF_WORK)/lanes.log); \
 	  status=$$?; cat $(HANDOFF_WORK)/lanes.log; exit $$status
 
 # the ECO's netlist proved against the patched RTL
@@ -1147,6 +1147,7 @@ SIGNOFF_STEPS := "signoff run signoff/mlw.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_O
   "$(MAKE) --no-print-directory v3-order" \
   "$(MAKE) --no-print-directory v3-round-trip" \
   "$(MAKE) --no-print-directory v3-gate-timing" \
+  "$(MAKE) --no-print-directory handoff-previous" \
   "$(MAKE) --no-print-directory gated-share" \
   "$(MAKE) --no-print-directory power-classes"
 

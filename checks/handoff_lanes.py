@@ -1,7 +1,10 @@
+import os
 import re
 import sys
 
 *logs, table = sys.argv[1:]
+# half the RX data valid window, ps: 250 at 1.0625 GHz, 221 in the 1.2 GHz grade
+rx_half_window = os.environ.get("RX_HALF_WINDOW", "250")
 figures = {}
 problems = []
 
@@ -43,7 +46,7 @@ lines = [title, "=" * len(title), "",
          "the setup and hold uncertainty of the constraints. TX margins are those of the lane's data and "
          "valid, whichever is worse, against its tx_fclk falling edge at the pins, late to 60 ps after the "
          "edge and early to 60 ps before it. RX margins are setup and hold of the lane's data "
-         "and valid against its rx_fclk rising edge, with data valid 250 ps either side of it. A margin in "
+         f"and valid against its rx_fclk rising edge, with data valid {rx_half_window} ps either side of it. A margin in "
          "bold misses.", ""]
 for kind in ("TX", "RX"):
     header = ["Lane"]
