@@ -35,6 +35,105 @@ the run or report that made it:
 Another rebuild of the clock trees, or a change to the lane delays, will
 change every clock and lane figure.
 
+Release 3.0
+===========
+
+Release 3.0 is the block for the chip's 1.2 GHz grade. It has release 2.1's
+function, RETAIN_PEAK included, on a new layout from its own synthesis at
+0.833 ns (*Mamore-MLW specification*, section 1.2 GHz speed grade). The
+chip of that grade takes its GDS and its hand-off views (``make handoff``, now
+of release 3.0 by default) in place of release 2.1's, and every mask
+changes. The chip of the 1.0625 GHz grade keeps release 2.1.
+
+Nothing changes at the chip's floorplan. The ports, the pin shapes and their
+order and the outline are release 2.1's, which the sign-off configuration
+checks against release 2.1's final layout (``[frozen]`` in
+``signoff/mlw_v3.toml``), and ``make handoff-previous`` finds the abstract's
+outline, signal pins and supply pins equal to release 2.1's. Only the
+obstructions on M2 to M7 follow the new routing.
+
+What the chip changes for the grade:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 2.1
+     - Release 3.0
+   * - ``core_clk`` and each ``rx_fclk`` period
+     - 0.941 ns
+     - 0.833 ns; ``fabric_clk`` and scan shift unchanged
+   * - Write cache input and output delay, from the mean clock arrival
+     - 423 ps, 376 ps
+     - 374 ps, 333 ps
+   * - RX data valid at the pins
+     - 250 ps either side of the ``rx_fclk`` rising edge
+     - 221 ps either side
+   * - ``core_clk`` skew budget of the block
+     - 80 ps
+     - 70 ps
+   * - Power at TT on the bench workload (sign-off run)
+     - 111.05 mW
+     - 124.77 mW, against the grade's 132.0 mW
+   * - Macro power for IR analysis
+     - 5 mW per ``fakeram_256x128``, 2 mW others
+     - 5.65 mW, 2.26 mW
+   * - Static drop from the feed points (sign-off run)
+     - 2.02% worst rail
+     - 1.85% on VDD, 2.33% on VSS
+   * - Flush round trip for which the throughput goals hold
+     - 1.9 us (2019 core cycles)
+     - 1.68 us (the same 2019 cycles)
+
+Every latency at the ports is the same number of cycles as in release 2.1,
+so each is about 11% shorter in time. The bench's commit latency is 8.49
+core cycles in the sign-off run, against the specification's 10 plus one
+``rx_fclk`` cycle. A partner whose flush round trip reaches the 1.9 us of the
+1.0625 GHz grade gets 109.30 payload bits a cycle for 4 KiB appends and 73.90
+for 64-byte appends (``make v3-round-trip``), under the goals of 120 and 76,
+since the retain buffer's 128 lines are the limit. A read of RETAIN_PEAK
+returns the register in the cycle in which the core performs it, so its
+value can leave out the count of one more cycle than in release 2.1
+(*Mamore-MLW ports and registers*, section Registers). The pins cannot tell
+the two apart.
+
+Every flop is on a scan chain but the 48 spare flops, so RETAIN_PEAK is
+loaded and observed by scan, unlike in release 2.1. The 504 spare cells of
+release 2.0 are placed again, in 24 clusters over the new layout.
+
+.. list-table:: Figures of release 3.0 (sign-off run and own check)
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 2.1
+     - Release 3.0
+   * - ``core_clk`` insertion at SS, earliest sink to latest ``tx_fclk`` pin
+     - 282.2 to 346.5 ps
+     - 286.9 to 344.4 ps
+   * - ``core_clk`` skew at SS
+     - 49.7 ps
+     - 30.9 ps
+   * - Clock-path slew at SS, worst pin
+     - 57.7 ps
+     - 54.2 ps
+   * - Setup slack at SS (TX port), hold slack at FF
+     - +14.5, +8.5 ps
+     - +8.9, +8.9 ps
+   * - TX window at SS, late and early margin
+     - 14.5 to 16.5, 38.4 to 42.2 ps
+     - 8.9 to 10.7, 44.6 to 46.0 ps
+   * - RX setup and hold margin at SS
+     - 193.8 to 222.4 ps
+     - 164.8 to 189.1 ps
+
+The hand-off views of release 3.0 are timed at 0.833 ns with the grade's
+constraints (``mlw_v3_func.sdc``), and the chip-level constraints that the
+view check uses are ``mlw_chip_v3_func.sdc``. The lane table of section Lane
+timing is release 2.1's; release 3.0's is ``make lanes``, whose figures are
+those above.
+
 Release 2.1
 ===========
 

@@ -290,3 +290,23 @@ typical-only SRAM views are estimates.
      - 0 (router)
      - 51,631, none changed, 144 nets
      - `release 2.1 <release_2_1.rst>`_
+   * - Trial of the 1.2 GHz grade, release 2.1's RTL at 0.833 ns with release 2.0's flow
+     - 7d9c774
+     - GDS; sign-off slack, clocks, electrical, sdc and frozen PASS; own targets fail the clock-path slew (63.9 ps)
+     - +16.9 (TX), +24.0 internal; -66.6 after the tree before repair
+     - 0
+     - +26.7 SS, +9.1 FF
+     - none reported
+     - 0 (router)
+     - 51,895 with 504 spares
+     - `trial at 0.833 ns <v3_trial.rst>`_
+   * - Release 3.0, first build, working build folder
+     - a07123d
+     - GDS; mlw_v3 29 checks PASS, record failed (no row yet), then recorded; every own check PASS
+     - +8.9 (TX), +18.5 internal
+     - 0
+     - +18.2 SS, +8.9 FF
+     - none reported
+     - 0 (router)
+     - 50,831 with 504 spares
+     - `release 3.0 <release_3_0.rst>`_

@@ -1,0 +1,148 @@
+==========================================
+Release 3.0, the 1.2 GHz grade, first build
+==========================================
+
+Release 3.0 was built by ``make v3`` in the working build folder from the
+flow and RTL of commit a07123d (later commits up to this record change
+checks, make targets and documents only), and judged by ``signoff run
+signoff/mlw_v3.toml`` (``build/signoff/mlw_v3``), by the own checks on the
+same layout with that run's parasitics, and by the hand-off views and lane
+table of the same layout. The RTL is release 2.1's with the register core
+patch of release 3.0 and no pipeline change (*Mamore-MLW specification*,
+section 1.2 GHz speed grade).
+
+The sign-off run passed 29 checks and failed one, ``record``, because
+``runs/signoff.csv`` had no row for ``mlw_v3``; a second run with
+``--record --only bench,size,placement,routing,slack,power,exceptions``
+wrote them.
+
+Clock structure
+===============
+
+Two changes to the flow's clock settings decided the grade's clock figures.
+The first gave each TX lane branch a repeater at its tap, which took the
+shared feed net out of the tree, with the launch flops aimed at 288 ps and the
+forwarded clocks at 342 ps in the tree and 343 ps on the extracted wires.
+It was tried on release 2.1's RTL in ``build/mlw_v3_clk``. Two lanes' launch
+branches then landed 4 to 6 ps over their aim, and one delay cell, about
+52.5 ps, put their forwarded clocks at 345.8 and 346.1 ps. The second
+narrowed the launch tolerance from 8 to 4 ps and moved the aims to 287 ps
+for the launch and 343.5 and 344.5 ps for the forwarded clocks.
+
+.. list-table:: Clock figures at SS (ps)
+   :header-rows: 1
+   :widths: 30 17 17 17 19
+
+   * - Figure
+     - Trial, release 2.0's settings
+     - Lane repeaters, first aims
+     - Release 3.0
+     - Aim
+   * - Clock-path slew, worst pin
+     - 63.9
+     - 53.8
+     - 54.2
+     - at most 55
+   * - Earliest ``core_clk`` sink
+     - 281.2
+     - 287.6
+     - 286.9
+     - at least 285
+   * - Latest ``tx_fclk`` pin
+     - 345.3
+     - 345.9
+     - 344.4
+     - at most 345
+   * - ``core_clk`` skew
+     - 46.6
+     - 45.5
+     - 30.9
+     - at most 70
+   * - TX late margin, worst lane
+     - 16.9
+     - 8.9
+     - 8.9
+     - at least 0
+   * - TX early margin, worst lane
+     - 36.2
+     - 45.5
+     - 44.6
+     - at least 0
+
+The trial and release 3.0 are measured with their sign-off runs'
+parasitics, the middle column with the flow's own extraction. The worst
+clock-path slew of release 3.0 lies on a leaf buffer's input
+(``clkbuf_leaf_3__011938_/A``), no longer on the lanes' feed. The smaller gap
+between launch and forwarded clock costs about 8 ps of TX late margin, which
+the specification accepts for the insertion aims.
+
+Closure by class
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Class
+     - Before
+     - After
+   * - Setup, internal
+     - placed, ideal clocks: -49.6 ps on 73 endpoints (packer line batch
+       sequence from the closed-line head, 6.0% of the period); tree built,
+       before repair: -91.2 ps on 229 endpoints
+     - repair at the tree: 1,843 cells up, 1,370 down, 2,642 to another Vt,
+       368 buffers, +5.5 ps; sign-off +18.5 ps at SS (``wc_app_valid`` to the
+       ingress descriptor register)
+   * - Setup, TX window
+     - placed, ideal clocks: -48.1 ps (the window needs the tree's gap)
+     - sign-off +8.9 ps at SS on ``tx1_data[8]``, late margin 8.9 to 10.7 ps
+       at SS and 16.7 to 18.0 ps at FF (lane table)
+   * - Hold
+     - tree built: -41.5 ps on 1,128 endpoints
+     - 2,066 hold buffers at the tree and 380 after global routing; sign-off
+       +18.2 ps at SS, +8.9 ps at FF (framer gearbox word)
+   * - Clock slew and insertion
+     - the trial's 63.9 ps and 281.2 ps
+     - 54.2 ps and 286.9 to 344.4 ps (above)
+   * - Routing
+     -
+     - no DRC violation from the router or the sign-off deck, every net
+       routed, LVS passed
+   * - Power and drop
+     -
+     - 124.77 mW at TT on the workload against 132.0; static drop 1.85% on
+       VDD and 2.33% on VSS (estimates)
+
+No violation was left for an ECO on the routed database. The flow's ECO
+stage ran as scripted: it retuned each lane's last delay cell toward 344.5 ps
+(to 343.2 to 344.4 ps) and found no ``core_clk`` sink under its 287 ps floor.
+
+Sign-off
+========
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 164 s
+   PASS  slack        42 of 42 items passed, 363 s
+   PASS  rtl          6 of 6 items passed, 558 s
+   PASS  clocks       28 of 28 items passed, 958 s
+   PASS  bench        18 of 18 items passed, 1072 s
+   PASS  drc          3 of 3 items passed, 1689 s
+   PASS  mutants      2 of 2 items passed, 1770 s
+   PASS  goals        6 of 6 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for mlw_v3: run once with --record, and commit it
+   figures: bench_payload_bits_per_cycle_4k=122.72 bench_payload_bits_per_cycle_64b=83.11
+     bench_commit_latency_core_cycles=8.49 synth_cells=43461 power_mw=124.77 period_ns=0.833
+     setup_slack_ns=0.008858 hold_slack_ns=0.008881
+   SIGNOFF FAIL mlw_v3 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+The own checks on the same layout passed: the scan shift through all 16
+chains (every flop but the 48 spare flops), the four-state reset check of
+the RTL and the final netlist, the targets at all corners and both modes with
+the grade's 70 ps skew bar, the 175 clock gates with 62.5% of the
+``core_clk`` flops behind them (worst enable setup +178.8 ps at SS, hold
++57.0 ps at FF), the placed netlist's equivalence proof and its refutation,
+the transfer-order comparison with release 2.1 (13 of 13 runs), and the
+hand-off views, their comparison with flat timing (no difference over 3 ps)
+and the abstract's pins, outline and supply pins against release 2.1's.
