@@ -146,3 +146,41 @@ the grade's 70 ps skew bar, the 175 clock gates with 62.5% of the
 the transfer-order comparison with release 2.1 (13 of 13 runs), and the
 hand-off views, their comparison with flat timing (no difference over 3 ps)
 and the abstract's pins, outline and supply pins against release 2.1's.
+
+Verification of the release 3.0 patches
+=======================================
+
+These runs were made on the patched copy of the working build folder at the
+commits that added them (d2e8cc6, a07123d):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Run
+     - Result
+   * - The bench at 0.833 ns, sign-off ``bench``
+     - 12 of 12 runs pass (18 items), 122.72 and 83.11 bits a cycle
+   * - ``make v3-unit``
+     - UNIT PASS, plain and ``+saturate``; on release 2.1's register core the
+       same bench fails with 2,328 errors, since it sees the later read
+   * - ``make formal-peak-v3``, ``formal-peak-v3-refute``
+     - proved (k-induction), 9 of 9 covers reached; 9 of 9 wrong copies fail
+   * - ``make formal-drop-v3``, ``formal-drop-v3-refute``
+     - proved; the 5 wrong copies of DROP_COUNT fail on the 3.0 core
+   * - ``make v3-mutants``
+     - 35 mutants of the 6 changed lines, 35 caught, none equivalent
+   * - ``make v3-bench-refute``
+     - 9 of 9 wrong copies caught by the unit bench; the 12 bench runs alone
+       see 4 of them, and miss release 2.1's read timing, the count copy
+       without reset, the copy without its lag and both past-the-end copies
+   * - ``make v3-order``, ``v3-order-refute``
+     - 13 of 13 runs with no difference; 7 of 7 wrong copies show a
+       difference, two of which (a TX beat after the link falls, sweep
+       reports lowest queue first) pass the bench alone
+   * - ``make v3-equiv``, ``v3-equiv-refute``
+     - the placed and the final netlist proved equal to the RTL (about 10 s
+       each); the netlist with the inverted ``ahb_hresp`` buffer ends with a
+       proved difference (exit status 1) in 50 s
+   * - ``make v3-round-trip``
+     - BENCH PASS; 109.30 and 73.90 bits a cycle, commit latency 8.00

@@ -79,3 +79,22 @@ mlw_v21,setup_slack_ns,0.014473
 mlw_v21,synth_cells,43483
 mlw_v21,timed_endpoints,46619
 mlw_v21,wire_length_um,544293
+mlw_v3,bench_all_queues_payload_bits_per_cycle_64b,83.76
+mlw_v3,bench_commit_latency_core_cycles,8.49
+mlw_v3,bench_payload_bits_per_cycle_4k,122.72
+mlw_v3,bench_payload_bits_per_cycle_64b,83.11
+mlw_v3,bench_short_batch_payload_bits_per_cycle_4k,117.88
+mlw_v3,bench_short_batch_payload_bits_per_cycle_64b,16.13
+mlw_v3,cell_area_um2,7979.59
+mlw_v3,core_area_um2,38829.1
+mlw_v3,die_area_um2,39709.3
+mlw_v3,excepted_endpoints,4768
+mlw_v3,exceptions,16
+mlw_v3,hold_slack_ns,0.008881
+mlw_v3,max_delays_ns,5.8
+mlw_v3,multicycles,-1
+mlw_v3,period_ns,0.833
+mlw_v3,power_mw,124.771
+mlw_v3,setup_slack_ns,0.008858
+mlw_v3,synth_cells,43461
+mlw_v3,wire_length_um,489976
