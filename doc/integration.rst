@@ -214,7 +214,7 @@ sign-off run of both (``runs/release_2_1.rst``) power, setup and hold, clock
 insertion and skew, the TX windows and the RX margins are the same, the
 clock-path slew at SS reads 57.7 ps against 57.8 ps, and the ``tx_fclk``
 lane-to-lane skew 0.9 ps against 0.8 ps. The hand-off views of release 2.1
-(``make handoff``, now of release 2.1 by default) replace release 2.0's.
+(``make handoff RELEASE=2.1``) replace release 2.0's.
 
 Release 2.0
 ===========
@@ -225,7 +225,7 @@ and small SRAMs that are written far less often than once a cycle
 (*Mamore-MLW specification*, section Clock gating), and 504 spare cells for
 later changes in metal alone (section Spare cells). It is a new layout, so
 every base layer differs from release 1.1, and the chip takes its GDS and
-its hand-off views (``make handoff``, now of release 2.0 by default) in place
+its hand-off views (``make handoff RELEASE=2.0``) in place
 of those of release 1.1.
 
 Nothing changes at the chip's floorplan. The ports, the pin shapes and their

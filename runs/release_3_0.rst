@@ -184,3 +184,90 @@ commits that added them (d2e8cc6, a07123d):
        proved difference (exit status 1) in 50 s
    * - ``make v3-round-trip``
      - BENCH PASS; 109.30 and 73.90 bits a cycle, commit latency 8.00
+
+Targets against release 2.1
+===========================
+
+Release 3.0's figures come from the sign-off run and own checks above,
+release 2.1's from the clean run of commit a76adfe (``runs/release_2_1.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 23 23
+
+   * - Target (the specification's)
+     - Goal, 1.2 GHz grade
+     - Release 3.0
+     - Release 2.1 (1.0625 GHz)
+   * - Setup at SS, 5% OCV, 28 ps uncertainty, both modes
+     - at least 0
+     - +8.9 ps (TX port), +18.5 ps internal; +14.0 TT, +16.6 FF
+     - +14.5 ps (TX port)
+   * - Hold at SS and FF, 8 ps uncertainty, both modes
+     - at least 0
+     - +18.2 ps SS, +8.9 ps FF
+     - +26.8 ps SS, +8.5 ps FF
+   * - ``core_clk`` insertion to every sink and ``tx_fclk`` pin at SS
+     - 280 to 350 ps (aim 285 to 345)
+     - 286.9 to 344.4
+     - 282.2 to 346.5
+   * - ``core_clk`` skew at SS
+     - at most 70 ps (80 in 2.1)
+     - 30.9
+     - 49.7
+   * - ``tx_fclk`` lane-to-lane skew at SS
+     - at most 100 ps
+     - 2.4
+     - 0.9
+   * - ``rx_fclk`` insertion, spread within a lane at SS
+     - at most 150 ps, 25 ps
+     - 70.6, 67.1; 1.9, 1.2
+     - 69.4, 71.1; 1.2, 1.9
+   * - TX window per lane, late and early margin at SS (FF)
+     - at least 0
+     - late 8.9 to 10.7 (16.7 to 18.0), early 44.6 to 46.0 (48.0 to 48.6) ps
+     - late 14.5 to 16.5, early 38.4 to 42.2 ps
+   * - RX setup and hold margin per lane at SS (FF), eye 221 ps either side (250 in 2.1)
+     - at least 0
+     - 164.8 to 189.1 (180.7 to 195.8) ps
+     - 193.8 to 222.4 ps
+   * - Clock-path slew at every pin of every tree, SS, TT, FF, both modes
+     - at most 60 ps (aim 55)
+     - 54.2, 40.0, 35.9
+     - 57.7, 45.8, 40.5
+   * - Power at TT on the bench workload
+     - at most 132.0 mW (117.0 in 2.1)
+     - 124.77 mW
+     - 111.05 mW
+   * - Payload bits per cycle, 4 KiB and 64-byte appends (bench workload)
+     - at least 120, 76
+     - 122.72, 83.11
+     - 122.71, 83.11
+   * - The same at a 1.9 us round trip, 2281 cycles (``make v3-round-trip``)
+     - no bound
+     - 109.30, 73.90
+     - (2019 cycles are 1.9 us)
+   * - Commit latency, core cycles beyond one ``rx_fclk`` cycle (bench)
+     - at most 10
+     - 8.49
+     - 8.00
+   * - SLVT share of cells, utilization
+     - at most 35%, 52%
+     - 5.2%, 52.7%
+     - 5.9%, 52.7%
+   * - Static IR drop, worst rail (fed every 50 um on M9)
+     - at most 3%
+     - 2.33% (VSS), 1.85% (VDD)
+     - 2.02%
+   * - Signals up to M7, supply on M8 and M9
+     - M7
+     - no signal wire on M8 or M9
+     - the same
+   * - Ports, pins, pin order and outline against release 2.1
+     - unchanged
+     - unchanged (frozen check, and the abstract's pins and supply pins)
+     - unchanged against release 2.0
+   * - Scan, clock gates
+     - full scan; gates of release 2.0
+     - every flop but the 48 spares on a chain; 175 gates, 62.5% of ``core_clk`` flops
+     - 17 ECO registers unscanned; 175 gates
