@@ -303,6 +303,8 @@ v2: v2-gds $(V2_SRC)/applied
 # release 2.1 is a metal-only ECO on the release 2.0 database: RETAIN_PEAK is made of release 2.0's
 # spare cells; its patches are applied to a copy of release 2.0's patched source
 V21_BUILD ?= build/mlw_v21
+# release 3.0, the 1.2 GHz grade, builds in a folder of its own (its rules follow further down)
+V3_BUILD ?= build/mlw_v3
 V21_SRC := $(V21_BUILD)/src
 V21_PATCHES := $(V2_PATCHES) eco/retain_peak.patch eco/retain_peak_bench.patch
 V21_MAKE = $(MAKE) --no-print-directory BUILD=$(V21_BUILD) RTL_DIR=$(V21_SRC)/rtl FLOW_SETTINGS=flow/config_v2.tcl
@@ -660,7 +662,6 @@ v3-trial: $(V21_SRC)/applied
 
 # release 3.0 is a new layout from its own synthesis; its RTL is release 2.1's patched copy with the
 # patches of v3/ on top, and every stage of the flow runs again in a build folder of its own
-V3_BUILD ?= build/mlw_v3
 V3_SRC := $(V3_BUILD)/src
 V3_PATCHES := $(V21_PATCHES) $(sort $(wildcard v3/*.patch))
 V3_MAKE = $(MAKE) --no-print-directory BUILD=$(V3_BUILD) RTL_DIR=$(V3_SRC)/rtl FLOW_SETTINGS=flow/config_v3.tcl \

@@ -97,4 +97,5 @@ mlw_v3,period_ns,0.833
 mlw_v3,power_mw,124.771
 mlw_v3,setup_slack_ns,0.008858
 mlw_v3,synth_cells,43461
+mlw_v3,timed_endpoints,46649
 mlw_v3,wire_length_um,489976
