@@ -2055,7 +2055,7 @@ the grade's period. At 0.833 ns less 28 ps of uncertainty and the 5% late
 derate, about 0.76 ns is usable per stage at SS. Synthesis at the new period
 left four of the six internal units within 5 ps of it after placement, with
 ideal clocks and before any timing repair, and the queue table and the
-register bank 11.5 and 33.6 ps over it. After the trees were built the worst
+register bank with 11.5 and 33.6 ps to spare. After the trees were built the worst
 setup slack was -66.6 ps on 144 endpoints, and repair closed them with sizing
 and threshold swaps alone. The finished trial passed the sign-off command's
 slack check with +16.9 ps at SS (TX window) and +24.0 ps on internal paths,

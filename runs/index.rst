@@ -310,3 +310,13 @@ typical-only SRAM views are estimates.
      - 0 (router)
      - 50,831 with 504 spares
      - `release 3.0 <release_3_0.rst>`_
+   * - Release 3.0, clean checkout, releases 1.0 to 3.0
+     - 722ae23
+     - GDS of all five, every DEF equal to an earlier build; SIGNOFF PASS for mlw, mlw_eco, mlw_v2 and mlw_v21; mlw_v3 29 checks PASS, record failed on one unrecorded figure; gated share and power classes failed on a Makefile fault; 3 of 46 steps failed; after 2cd4273 both steps and the mlw_v3 release run on the same build passed, mlw_v3 release run SIGNOFF PASS
+     - +8.9 (TX), +18.5 internal
+     - 0
+     - +18.2 SS, +8.9 FF
+     - none reported
+     - 0 (router)
+     - 50,831 with 504 spares
+     - `release 3.0 <release_3_0.rst>`_

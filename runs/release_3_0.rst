@@ -1,6 +1,55 @@
-==========================================
-Release 3.0, the 1.2 GHz grade, first build
-==========================================
+==============================
+Release 3.0, the 1.2 GHz grade
+==============================
+
+Clean run, commit 722ae23
+=========================
+
+``make signoff`` from a clean checkout of commit 722ae23, with an empty build
+folder, rebuilt releases 1.0, 1.1, 2.0, 2.1 and 3.0 to GDS in 157 minutes,
+with CI running beside it. Every layout equals an earlier build byte for
+byte: the final DEFs of releases 1.0, 1.1, 2.0 and 2.1 those of the clean
+run of commit a76adfe, although the clock tree aims had moved from the tree
+script into the flow settings, and release 3.0's the DEF of the first build
+below. The run gave SIGNOFF PASS for ``mlw``, ``mlw_eco``, ``mlw_v2`` and
+``mlw_v21``. Three of its 46 steps failed:
+
+.. code-block:: text
+
+   FAIL  record       20 of 21 items passed, 0 s
+           fail listed: 1 figures are not in runs/signoff.csv (--record writes them): timed_endpoints
+   SIGNOFF FAIL mlw_v3 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+   make[1]: *** No rule to make target '/final/mlw.v', needed by 'gated-share'.  Stop.
+   FAIL make --no-print-directory gated-share
+   FAIL make --no-print-directory power-classes
+   make signoff: 3 of 46 steps failed
+
+The recording run of the first build had left out the ``constrained`` check,
+whose figure ``timed_endpoints`` the record compares; every other figure of
+``mlw_v3`` equalled its row. A ``--record --only constrained`` run wrote the
+row (46,649). The gated share and power class steps named release 3.0's
+build folder before the Makefile defined it, so they found no netlist;
+with the folder named first (commit 2cd4273) both pass on the clean build:
+release 3.0 has 175 gates and 62.5% of its ``core_clk`` flops behind them,
+and its power by class is that of the first build. Every other own check of
+release 3.0 passed in the clean run, as did every own check of the older
+releases.
+
+The release run, ``signoff run signoff/mlw_v3.toml --release`` on the same
+clean build at commit 2cd4273 (``build/signoff/mlw_v3_release``), then
+passed every check:
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS mlw_v3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its report says ``"release": true``. It took 19 minutes. A clean
+``make signoff`` in which all five levels pass in one run is still to be
+made at commit 2cd4273 or later.
+
+First build
+===========
 
 Release 3.0 was built by ``make v3`` in the working build folder from the
 flow and RTL of commit a07123d (later commits up to this record change
