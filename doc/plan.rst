@@ -2055,8 +2055,8 @@ the grade's period. At 0.833 ns less 28 ps of uncertainty and the 5% late
 derate, about 0.76 ns is usable per stage at SS. Synthesis at the new period
 left four of the six internal units within 5 ps of it after placement, with
 ideal clocks and before any timing repair, and the queue table and the
-register bank with 11.5 and 33.6 ps to spare. After the trees were built the worst
-setup slack was -66.6 ps on 144 endpoints, and repair closed them with sizing
+register bank with 11.5 and 33.6 ps to spare. After the trees were built the
+worst setup slack was -66.6 ps on 144 endpoints, and repair closed them with sizing
 and threshold swaps alone. The finished trial passed the sign-off command's
 slack check with +16.9 ps at SS (TX window) and +24.0 ps on internal paths,
 at 5.4% SLVT.
@@ -2099,7 +2099,10 @@ The trial figures are the flow's extraction of the finished trial, and the
 sign-off run's where so marked. The estimates of the 1.0625 GHz grade fit
 0.76 ns, but they leave out wire and fanout, which after placement took up
 the rest of the cycle in four units. The CRC32C stage, estimated at 300 ps,
-is the worst internal path at sign-off.
+is the worst internal path at sign-off. In release 3.0's own placement the
+worst path before the tree was the packer's line batch sequence, read
+through two chained 16-way selects (the closed-line FIFO's head slot, then
+that slot's entry), at -49.6 ps, and repair at the tree closed it.
 
 Pipeline
 --------
@@ -2112,10 +2115,10 @@ pop and acceptance check, the flush table read, the compare and committed
 update, the report register and the flight register at the west pins. The
 commit latency therefore keeps its worst case of 9.25 core cycles in
 zero-delay simulation, against the 10 of the specification, and the release
-3.0 bench measures 7.99 cycles at 0.833 ns (8.98 in release 2.0's bench,
-whose random lane choices differ). Throughput in
-bits per core cycle, and every latency in cycles at the ports, stay those of
-release 2.1.
+3.0 bench measures 8.49 cycles at 0.833 ns in its sign-off run (8.98 in
+release 2.0's, whose random lane choices differ). Throughput in bits per
+core cycle, and every latency in cycles at the ports, stay those of release
+2.1.
 
 A queue's fill offset and line sequence advance every cycle for back-to-back
 appends to one queue as in release 2.0. Each is held per queue in flops with
@@ -2170,12 +2173,13 @@ Vt, clock gates, spares and floorplan
 
 Flops and clock buffers are LVT, but for the TX launch flops and the
 forwarding inverters, which are SLVT for the lane window. Repair swaps logic
-to SLVT only where a path fails, which gave 5.4% of the trial's cells
-against the limit of 35%. The 175
-clock gates of release 2.0, on the retain and pack banks and the per-queue
+to SLVT only where a path fails, which gave 5.4% of the trial's cells and
+5.2% of release 3.0's against the limit of 35%. The 175 clock gates of
+release 2.0, on the retain and pack banks and the per-queue
 and per-entry registers, and their 60% share of ``core_clk`` flops, are
 kept. Power scales with the clock, about 125 mW from release 2.0's 111.05
-mW at 1.0625 GHz, under the grade's 132.0 mW. The spare cells are release
+mW at 1.0625 GHz, under the grade's 132.0 mW, and the sign-off run of
+release 3.0 measures 124.77 mW. The spare cells are release
 2.0's, 24 clusters of 21 cells placed over the logic. The floorplan, macro
 places, pins and power grid are release 2.1's, which the frozen outline and
 pins leave unchanged.
