@@ -48,6 +48,13 @@ Its report says ``"release": true``. It took 19 minutes. A clean
 ``make signoff`` in which all five levels pass in one run is still to be
 made at commit 2cd4273 or later.
 
+On the same clean build, ``make handoff handoff-check handoff-tests lanes``
+wrote release 3.0's views at 0.833 ns, found every view within 3 ps of flat
+timing (2,152 slacks in ``func``, 2,216 in ``shift``), caught the nine
+altered inputs (three abstracts against the layout, four against release
+2.1's pins and outline, the FF view at SS and a lane log that misses), and
+gave the lane table with no miss at SS and FF.
+
 First build
 ===========
 
