@@ -320,3 +320,13 @@ typical-only SRAM views are estimates.
      - 0 (router)
      - 50,831 with 504 spares
      - `release 3.0 <release_3_0.rst>`_
+   * - Release 3.0 signed off, clean checkout, releases 1.0 to 3.0
+     - 8a1b3c3
+     - GDS of all five, every DEF equal to the run of 722ae23; SIGNOFF PASS for mlw, mlw_eco, mlw_v2, mlw_v21 and mlw_v3; 0 of 46 steps failed in 165 min
+     - +8.9 (TX), +18.5 internal
+     - 0
+     - +18.2 SS, +8.9 FF
+     - none reported
+     - 0 (router)
+     - 50,831 with 504 spares
+     - `release 3.0 <release_3_0.rst>`_

@@ -2,6 +2,24 @@
 Release 3.0, the 1.2 GHz grade
 ==============================
 
+Signed-off run, commit 8a1b3c3
+==============================
+
+``make signoff`` from a clean checkout of commit 8a1b3c3, with an empty build
+folder, rebuilt releases 1.0 to 3.0 to GDS and gave SIGNOFF PASS for
+``mlw``, ``mlw_eco``, ``mlw_v2``, ``mlw_v21`` and ``mlw_v3`` with every own
+check passing: 0 of 46 steps failed, in 165 minutes. Every final DEF
+equals the one of the run of 722ae23 below.
+
+.. code-block:: text
+
+   SIGNOFF PASS mlw: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mlw_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mlw_v2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mlw_v21: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mlw_v3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   make signoff: 0 of 46 steps failed
+
 Clean run, commit 722ae23
 =========================
 
@@ -46,7 +64,7 @@ passed every check:
 
 Its report says ``"release": true``. It took 19 minutes. A clean
 ``make signoff`` in which all five levels pass in one run is still to be
-made at commit 2cd4273 or later.
+made at commit 2cd4273 or later; the run of 8a1b3c3 above is that run.
 
 On the same clean build, ``make handoff handoff-check handoff-tests lanes``
 wrote release 3.0's views at 0.833 ns, found every view within 3 ps of flat
