@@ -305,6 +305,7 @@ v2: v2-gds $(V2_SRC)/applied
 V21_BUILD ?= build/mlw_v21
 # release 3.0, the 1.2 GHz grade, builds in a folder of its own (its rules follow further down)
 V3_BUILD ?= build/mlw_v3
+V4_BUILD ?= build/mlw_v4
 V21_SRC := $(V21_BUILD)/src
 V21_PATCHES := $(V2_PATCHES) eco/retain_peak.patch eco/retain_peak_bench.patch
 V21_MAKE = $(MAKE) --no-print-directory BUILD=$(V21_BUILD) RTL_DIR=$(V21_SRC)/rtl FLOW_SETTINGS=flow/config_v2.tcl
@@ -855,6 +856,39 @@ formal-drop-v3: $(V3_SRC)/applied
 
 formal-drop-v3-refute: $(V3_SRC)/applied
 	$(MAKE) -C formal drop-v3-refute BUILD=$(abspath $(V3_FORMAL)) V3_SRC=$(abspath $(V3_SRC))
+
+# release 4.0, the 160-line retain buffer of the 1.2 GHz grade: release 3.0's patched RTL with the
+# patches of v4/ on top, and the locked bench with its DROP_COUNT and RETAIN_PEAK patches and the
+# bench patches of v4/; every stage of the flow runs again in a build folder of its own
+V4_SRC := $(V4_BUILD)/src
+V4_RTL_PATCHES :=
+V4_BENCH_PATCHES :=
+V4_PATCHES := $(V4_RTL_PATCHES) $(V4_BENCH_PATCHES)
+V4_MAKE = $(MAKE) --no-print-directory BUILD=$(V4_BUILD) RTL_DIR=$(V4_SRC)/rtl FLOW_SETTINGS=flow/config_v4.tcl \
+  SDC_FUNC=$(V3_SDC_FUNC)
+
+.PHONY: v4 v4-src v4-synth v4-floorplan v4-place v4-check v4-cts v4-route v4-eco v4-final v4-gds v4-clocks v4-equiv \
+  v4-power-sources
+
+v4-src: $(V4_SRC)/applied
+
+$(V4_BUILD)/stamps/src: FORCE
+	$(call stamp,$(V3_PATCHES) $(V4_PATCHES) $(ECO_SOURCES),$(V4_RTL_PATCHES) $(V4_BENCH_PATCHES))
+
+# the top-level bench is release 2.1's, without release 3.0's extra round-trip run
+$(V4_SRC)/applied: $(V4_BUILD)/stamps/src $(V3_SRC)/applied $(V21_SRC)/applied
+	rm -rf $(V4_SRC)
+	mkdir -p $(V4_SRC)
+	cp -r $(V3_SRC)/rtl $(V3_SRC)/tb $(V3_SRC)/model $(V4_SRC)/
+	cp $(V21_SRC)/tb/mlw_tb.sv $(V4_SRC)/tb/mlw_tb.sv
+	for patch in $(V4_PATCHES); do patch -d $(V4_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+v4-synth v4-floorplan v4-place v4-check v4-cts v4-route v4-eco v4-final v4-gds v4-clocks v4-equiv v4-power-sources: v4-%: $(V4_SRC)/applied
+	$(V4_MAKE) $*
+
+v4: v4-gds $(V4_SRC)/applied
+	$(V4_MAKE) $(V4_BUILD)/final/mlw.png
 
 # clock latency, slew and the lane windows, one corner a session
 clocks: $(BUILD)/final/clocks_ss.rpt $(BUILD)/final/clocks_ff.rpt
