@@ -2209,6 +2209,322 @@ count up to cycle r - 2 rather than r - 1. The pins cannot tell the two
 apart, since the cycle r is not fixed at the pins, and the past-the-end
 reads are never performed.
 
+160-line retain buffer
+======================
+
+Release 4.0 is the derivative for chips whose link partner has a flush round
+trip of 1.9 us at 1.2 GHz (2281 core cycles). Release 3.0's 128 lines hold the
+throughput goals only up to 2019 cycles, and at 2281 its workload gives 109.30
+and 73.90 payload bits a cycle. Release 4.0 keeps release 3.0's function,
+clocks, constraints and register map, and holds 160 lines in ten
+``fakeram_256x128`` retain banks instead of eight, 20 macros in all. It is a
+new implementation from the RTL up, in an outline of its own, and keeps
+release 3.0's ports on the same edges in the same order. The sign-off
+configuration is ``mlw_v4``.
+
+Requirements of the derivative
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 22 26
+
+   * - Item
+     - Release 3.0
+     - Release 4.0
+     - Reason
+   * - Retain buffer
+     - 8 banks of 256 x 128, 128 lines
+     - 10 banks of 256 x 128, 160 lines
+     - the retain bound at 2281 cycles
+   * - Workload flush round trip
+     - 2019 cycles (1.68 us)
+     - 2281 cycles (1.9 us at 0.833 ns)
+     - the partner's round trip
+   * - Throughput on that workload
+     - 120 and 76 bits a core cycle
+     - the same
+     -
+   * - Power at TT on the workload
+     - at most 132.0 mW
+     - at most 143.3 mW
+     - 5.65 mW for each added bank
+   * - Placed cells
+     - at most 100,000 (50,000 planned)
+     - at most 104,000 (about 52,000 planned)
+     - the larger ring
+   * - Outline
+     - release 2.1's, frozen
+     - its own, 1.6:1 tall at 52% starting utilization, fixed at RTL freeze
+     - ten banks do not fit release 2.1's outline
+   * - Ports, pin sides, pin order
+     - release 2.1's
+     - release 3.0's, on the same edges in the same order
+     - the same place against the PHY and the write cache
+   * - Clocks, port budgets, TX window, RX eye, insertion, skew, slew, SLVT,
+       IR drop, layers
+     - as in section 1.2 GHz speed grade
+     - the same, with release 3.0's clock aims
+     -
+
+The workload run of the bench sets its completion delay from the round trip
+in time, 1900 ns over the core period, and prints it as the figure
+``round_trip_cycles``, which the sign-off configuration holds at 2281 or more.
+
+Retain bound at 160 lines
+-------------------------
+
+With the retain term of section Throughput at 160 lines, (8B/n)(160 - g - 1)/(R + D)
+with D = 14, the port bound of 127.0 binds for 4 KiB appends up to a round
+trip of about 2338 cycles for 4 KiB batches and 2447 cycles for 16 KiB
+batches, and the goal of 120 holds up to about 2475 and 2590 cycles. At 2281 cycles the retain term gives 130.2 bits a cycle for 4 KiB
+batches and 136.2 for the workload's 16 KiB batches. Nine banks (144 lines)
+would give 116.7 for 4 KiB batches, under the goal, so ten is the smallest
+count that holds it. The 4 KiB goal holds at 2281 cycles while D stays
+under 200 cycles.
+
+.. list-table:: Bound at 160 lines and 0.833 ns (bits per core cycle)
+   :header-rows: 1
+   :widths: 18 16 8 8 10 10 14 14 14
+
+   * - Append
+     - Batch per queue
+     - n
+     - f
+     - Port
+     - Link
+     - 1 us (1200)
+     - 1.9 us (2281)
+     - 4 us (4802)
+   * - 4 KiB
+     - 4 KiB
+     - 17
+     - 5
+     - 127.0
+     - 134.8
+     - 127.0 port
+     - 127.0 port
+     - 62.0 retain
+   * - 4 KiB
+     - 16 KiB
+     - 65
+     - 17
+     - 127.0
+     - 141.4
+     - 127.0 port
+     - 127.0 port
+     - 64.9 retain
+   * - 4 KiB
+     - 64 KiB
+     - 258
+     - 65
+     - 127.0
+     - 142.6
+     - 127.0 port
+     - 127.0 port
+     - 65.4 retain
+   * - 64 B
+     - 64 B
+     - 1
+     - 1
+     - 85.3
+     - 34.1
+     - 27.0 flush
+     - 14.3 flush
+     - 6.8 flush
+   * - 64 B
+     - 4 KiB
+     - 24
+     - 6
+     - 85.3
+     - 95.8
+     - 85.3 port
+     - 85.3 port
+     - 43.9 retain
+   * - 64 B
+     - 16 KiB
+     - 96
+     - 24
+     - 85.3
+     - 95.8
+     - 85.3 port
+     - 85.3 port
+     - 43.9 retain
+
+The workload's bounds at 2281 cycles are therefore 127.0 and 85.3, which
+leaves the measured throughput at the port's rate less the block's own
+gaps, as at 2019 cycles in release 3.0 (122.72 and 83.11).
+
+Ring arithmetic
+---------------
+
+A retain position is 9 bits, a wrap bit over an 8-bit line index that runs
+from 0 to 159. Incrementing index 159 gives index 0 with the wrap bit
+inverted, so a position counts modulo 320. The distance from position b to
+position a is a's index less b's index, plus 160 when the wrap bits differ,
+and lies in 0 to 160 for every pair of positions that the block compares.
+The ring is empty when the tail equals the head and full when the distance
+from head to tail is 160. Modulo-256 subtraction of release 3.0 would be
+wrong here, because 320 is not a power of two. Every compare of two
+positions uses the distance:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Compare
+     - Rule at 160 lines
+   * - Drain room
+     - a line drains while the distance from ``retain_head`` to the drain
+       position is under 160
+   * - Send and fetch
+     - the send, fetch and read positions run up to ``retain_tail``, compared
+       for equality
+   * - Acceptance advance
+     - the distance from ``retain_head`` to the entry's pointer, 0 to 160
+   * - Pending-record sweep
+     - a record is swept when the distance from ``retain_head`` to its
+       position is under the advance
+   * - Retained count
+     - the distance from ``retain_head`` to ``retain_tail``, 0 to 160, in
+       LINK_STATUS bits 23:16 and RETAIN_PEAK bits 7:0
+
+Positions travel at 9 bits wherever release 3.0 carried 8: the head and the
+tail between framer and commit tracker, the drain notice, the flush
+pointer, the batch-end FIFO, the pending records and the flush table entry,
+which takes one of its three spare bits and stays 56 bits in the two
+``fakeram7_64x28`` banks.
+
+The tag array holds 160 tags in flops, gated in pairs of entries (80 gates).
+The header fetch reads it in two stages as before: the first picks entry
+``{g, index[3:0]}`` from each of ten groups of 16, the second picks the group
+``index[7:4]``.
+
+The line sequence is rebuilt from the tag's low 8 bits as before, N - ((N -
+s) mod 256). At most 160 lines are retained and 16 more of a queue can be
+closed in the pack slots, so N lies 1 to 176 above a retained line, still
+under 256. The extreme is reached at the first line of a replay after a
+retrain with the ring full and every pack slot closed on one queue.
+
+After a retrain the replay starts from ``retain_head`` and runs to the tail
+in order, across the wrap when the head's index lies above the tail's. The
+send, fetch and read positions are each seated at ``retain_head`` on the
+rising link, and the read side also seats its bank row (next section).
+
+LINK_STATUS bits 23:16 and RETAIN_PEAK bits 7:0 read 0 to 160, still 8-bit
+fields. The ring's size is not a register field; software reads it from this
+specification.
+
+Bank mapping and read path
+--------------------------
+
+A line is eight 256-bit rows. The ten banks form five pair classes: class c
+is the even bank 2c (bits 127:0 of a row) and the odd bank 2c + 1 (bits
+255:128), so banks 8 and 9 are class 4. Row k of the line at index i has the
+linear row number L = 8i + k, from 0 to 1279, and is stored in class L mod 5
+at bank address L div 5, from 0 to 255. The five classes hold 256 rows each,
+exactly the 1280 rows of the ring.
+
+Drain writes and TX reads each keep a row pointer, a class from 0 to 4 and a
+bank address, that advances one row per row written or pair read and wraps
+from class 4, address 255 to class 0, address 0. The drain's pointer starts
+at 0 and is never seated again, because drain positions advance one line at
+a time. The read pointer is seated on the rising link at row 0 of the line at
+``retain_head``, class (3i) mod 5 and address (8i) div 5 for index i. That
+seat is computed into a register from ``retain_head`` every cycle. The head
+cannot move in the cycle before the rising link, since acceptance needs the
+link up, so the register is exact when it is used, and an assertion checks
+it there.
+
+A drain write and a TX read of the same class in the same cycle cannot both
+be served. The drain wins and the read waits a cycle. Both pointers step
+through the classes in order, so after one such wait the read trails the
+write by a class for the rest of the drain, and a drain of eight rows delays
+a read by at most one cycle, as with four classes. The gearbox of three
+pairs therefore still rides over every conflict, and the beats of a frame
+stay consecutive. Banks 8 and 9 take part in conflicts like any other class.
+
+Each of the even and odd read muxes selects one of five banks by the issued
+class. The pair classes 0 to 3 keep their places in the two rows, with the
+first 2:1 stage in each pair's channel, and class 4 joins at the final stage,
+which becomes 3:1 (the two 2:1 results and bank 8 or 9) ahead of the
+gearbox register. The stage estimate of section 1.2 GHz speed grade, the SRAM
+clock-to-output of 240 ps with derate, two mux levels and up to 90 um of
+wire, keeps about 300 ps of the 0.76 ns usable cycle for a 3:1 level and a
+longer wire to bank 8 or 9.
+
+Packer head slot
+----------------
+
+In release 3.0's placement the worst path before the tree, at -49.6 ps, was
+the packer's line batch sequence, read through two chained 16-way selects:
+the closed-line FIFO's head slot, then that slot's record, into the line
+output registers. Release 4.0 registers the head slot. A register holds the
+slot at the FIFO's head at every cycle, loaded from the entries at the head
+and the next position, chosen by the pop, with a bypass for a push into an
+empty FIFO or one that the pop empties. The line output registers then read
+one 16-way select of the slot records. The bypass keeps the timing of every
+line at the pins, so the change costs no latency, and an assertion checks
+the register against the FIFO's head whenever the FIFO holds a line.
+
+TX late margin
+--------------
+
+Release 3.0's worst TX late margin is 8.9 ps at SS (``tx1_data[8]``, lane
+1). In that path the launch flop's clock arrives 39.9 ps after the lane's
+root buffer (its leaf buffer and wire, late), and the data path from the
+launch flop to the pin takes 68.0 ps: 45.6 ps of clock-to-output of the
+SLVT ``SDFHx4`` launch flop, 20.6 ps of the SLVT port buffer and 1.8 ps of
+wire. The forwarded clock leaves the same root buffer and reaches its pin
+84.8 ps later (leaf buffer, delay cell, the forwarding inverter and its port
+buffer, early). The margin is the 60 ps window less the 28 ps uncertainty,
+plus the 44.9 ps by which the forwarded clock's branch is longer than the
+launch branch, less the 68.0 ps of data path. The data path is one flop and
+one buffer and cannot be shortened, and the insertion aims (launch flops at
+least 285 ps, forwarded clocks at most 345 ps) cap the branch difference.
+Release 4.0 keeps release 3.0's clock aims and lane structure, so the plan
+expects a late margin of about 9 ps at SS (8 to 11 ps over the lanes) and an
+early margin of about 46 ps, with the same lane table at both corners.
+
+Power
+-----
+
+Release 3.0's sign-off run gives 124.77 mW at TT on the workload, of which
+103.87 mW is macro power: 36.1 mW from the macros' own views under the
+workload's activity (7.1 mW for the eight retain banks) and 67.8 mW that the
+sign-off configuration adds for the macros. Two more retain banks add 11.3
+mW by that table and about 1.8 mW by their views, and the 160-entry tag
+array, the wider positions and the fifth mux input about 1 mW of cells. The
+estimate for release 4.0 is therefore about 139 mW against the limit of
+143.3 mW. Drain writes and TX reads spread over five classes instead of four,
+so each bank is enabled less often, which the estimate leaves out.
+
+Floorplan
+---------
+
+The outline is sized as release 1.0's was: 52% utilization of the
+scan-inserted standard cells plus the macros over the core, 1.6 times as tall
+as wide, with the core inset by 1.08 um. The 20 macros cover 15,948.3
+um\ :sup:`2`, 2,809.0 more than release 3.0's 18. With about 7,400
+um\ :sup:`2` of standard cells the core is about 167 by 268 um and the die
+about 170 by 272 um (about 46,000 um\ :sup:`2`). The data flow runs west to
+east as before: ingress FIFO banks at the west edge, the pack banks west of
+the retain array, the array in the middle, the gearbox, the framer's output
+and the TX lanes east of it by the east pins, and the flush and descriptor
+banks with the commit tracker and the RX lanes in the south-east. Ten upright
+banks in two rows of five span about 120 um of the core's width, against
+about 90 um for release 3.0's eight, which leaves about 48 um for the west
+macros, the packer and the TX logic together.
+
+Clock gates, spares and Vt
+--------------------------
+
+Every retain bank keeps its own clock gate, so the banks take ten gates, and
+the tag array's pairs add 16 gates to release 3.0's 175. The spare cells are
+release 3.0's, 24 clusters of 21 cells placed over the logic. Flops and clock
+buffers are LVT but for the TX launch flops and the forwarding inverters,
+and repair swaps logic to SLVT only where a path fails.
+
 RTL freeze
 ==========
 
