@@ -650,6 +650,18 @@ power-classes:
 	done; \
 	test $$failed -eq 0
 
+# the same two checks on release 4.0, in steps of their own while its layout is still open
+.PHONY: v4-gated-share v4-power-classes
+v4-gated-share: $(V4_BUILD)/final/mlw.v
+	@mkdir -p $(GATED_SHARE_OUT)
+	python3 checks/gated_share.py $< --min-gates $(V2_GATES) --min-share $(V2_GATED_SHARE) > $(GATED_SHARE_OUT)/release_4.0.txt 2>&1 \
+	  || { tail -n 3 $(GATED_SHARE_OUT)/release_4.0.txt; exit 1; }
+	@echo "release 4.0: $$(tail -n 3 $(GATED_SHARE_OUT)/release_4.0.txt | tr '\n' ' ')"
+
+v4-power-classes: $(V4_BUILD)/final/mlw.v
+	@echo "release 4.0 ($(V4_SIGNOFF_OUT))"
+	python3 checks/power_classes.py $< $(V4_SIGNOFF_OUT)/power/instances.tsv
+
 # release 3.0, the 1.2 GHz grade: its constraints, and the trial that starts it, release 2.1's patched
 # RTL synthesized and placed as release 2.0 was, timed at the grade's period (runs/v3_trial.rst)
 V3_SDC_FUNC := constraints/mlw_v3_func.sdc
@@ -889,6 +901,39 @@ v4-synth v4-floorplan v4-place v4-check v4-cts v4-route v4-eco v4-final v4-gds v
 
 v4: v4-gds $(V4_SRC)/applied
 	$(V4_MAKE) $(V4_BUILD)/final/mlw.png
+
+# equivalence of the placed netlist with the RTL (v4-equiv), and the same proof on a placed netlist
+# with one port buffer inverted, which the tool must show as different
+V4_EQUIV_CASE := tests/cases/release4_equiv_hresp_inverted.sed
+
+.PHONY: v4-equiv-refute
+v4-equiv-refute: $(V4_SRC)/applied $(V4_EQUIV_CASE)
+	$(V4_MAKE) $(V4_BUILD)/place/mlw.odb
+	@mkdir -p $(V4_BUILD)/equiv_refute_in
+	sed -f $(V4_EQUIV_CASE) $(V4_BUILD)/place/mlw.v > $(V4_BUILD)/equiv_refute_in/mlw.v
+	@if cmp -s $(V4_BUILD)/place/mlw.v $(V4_BUILD)/equiv_refute_in/mlw.v; then \
+	  echo "FAIL $(V4_EQUIV_CASE) changed nothing"; exit 1; fi
+	@if $(V4_MAKE) equiv EQUIV_NETLIST=$(V4_BUILD)/equiv_refute_in/mlw.v EQUIV_DIR=$(V4_BUILD)/equiv_refute \
+	  > $(V4_BUILD)/equiv_refute_in/run.log 2>&1; then \
+	  echo "FAIL the placed netlist with $(V4_EQUIV_CASE) passed the proof"; exit 1; \
+	elif [ "$$(cat $(V4_BUILD)/equiv_refute/status)" = "$(EQUIV_DIFFERENT)" ]; then \
+	  echo "PASS $(V4_EQUIV_CASE) caught: a difference was proved"; \
+	else echo "FAIL $(V4_EQUIV_CASE) did not pass, but the proof gave no difference"; tail -n 5 $(V4_BUILD)/equiv_refute_in/run.log; exit 1; fi
+
+# worst setup slack at SS and hold slack at FF on every clock gate's enable of release 4.0's final
+# layout, by gate group, with the sign-off run's parasitics; one corner a session
+V4_SIGNOFF_OUT ?= build/signoff/mlw_v4
+V4_SIGNOFF_SPEF := $(addprefix $(V4_SIGNOFF_OUT)/parasitics/,SS.spef TT.spef FF.spef)
+
+.PHONY: v4-gate-timing
+v4-gate-timing: $(V4_SIGNOFF_SPEF)
+	@mkdir -p $(BUILD)/checks/v4_gates
+	@for corner in ss ff; do \
+	  DEF=$(V4_BUILD)/final/mlw.def CORNER=$$corner SPEF=$(V4_SIGNOFF_OUT)/parasitics/$$(echo $$corner | tr a-z A-Z).spef \
+	    FUNC_SDC=$(V3_SDC_FUNC) openroad -no_splash -threads 4 -exit checks/gate_enables.tcl > $(BUILD)/checks/v4_gates/$$corner.log 2>&1 \
+	    || { grep -E 'FAIL' $(BUILD)/checks/v4_gates/$$corner.log; exit 1; }; \
+	  sed -n '/^gate group/,$$p' $(BUILD)/checks/v4_gates/$$corner.log; \
+	done
 
 # clock latency, slew and the lane windows, one corner a session
 clocks: $(BUILD)/final/clocks_ss.rpt $(BUILD)/final/clocks_ff.rpt
@@ -1184,10 +1229,22 @@ SIGNOFF_STEPS := "signoff run signoff/mlw.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_O
   "$(MAKE) --no-print-directory v3-gate-timing" \
   "$(MAKE) --no-print-directory handoff-previous" \
   "$(MAKE) --no-print-directory gated-share" \
-  "$(MAKE) --no-print-directory power-classes"
+  "$(MAKE) --no-print-directory power-classes" \
+  "signoff run signoff/mlw_v4.toml $(SIGNOFF_ARGS) --out $(V4_SIGNOFF_OUT)" \
+  "env RTL_DIR=$(V4_SRC)/rtl checks/reset_x.sh rtl" \
+  "checks/reset_x.sh $(V4_BUILD)/final/mlw.v" \
+  "checks/scan_chains.sh $(V4_BUILD)/final/mlw.v $(BUILD)/checks/v4_scan" \
+  "env TARGETS_WORK=$(BUILD)/checks/v4_targets FUNC_SDC=$(V3_SDC_FUNC) SKEW_LIMIT=$(V3_SKEW_LIMIT) checks/targets.sh $(V4_BUILD)/final/mlw.def $(V4_SIGNOFF_SPEF)" \
+  "$(MAKE) --no-print-directory v4-equiv EQUIV_NETLIST=$(V4_BUILD)/final/mlw.v EQUIV_NEEDS=$(V4_BUILD)/final/mlw.odb" \
+  "$(MAKE) --no-print-directory v4-equiv-refute" \
+  "$(MAKE) --no-print-directory v4-tests" \
+  "$(MAKE) --no-print-directory v4-order" \
+  "$(MAKE) --no-print-directory v4-gate-timing" \
+  "$(MAKE) --no-print-directory v4-gated-share" \
+  "$(MAKE) --no-print-directory v4-power-classes"
 
 .PHONY: signoff
-signoff: $(BUILD)/final/mlw.gds $(ECO_FINAL)/mlw.gds v2 v21 v3
+signoff: $(BUILD)/final/mlw.gds $(ECO_FINAL)/mlw.gds v2 v21 v3 v4
 	@failed=0; total=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
@@ -1224,10 +1281,11 @@ clean:
 # continuous integration
 CI_OUT ?= build/ci
 CI_CORES ?= 8
-# release 2.0 gets the whole set; releases 1.0 and 1.1 keep lock, design and bench, and 1.1 its unit
-# bench and proof, to stay near the 20-minute aim
+# release 4.0, the release in progress, gets the whole set; the released ones keep lock, design and
+# bench, 1.1 its unit bench and proof and 2.0 its lockstep checks, to stay near the 20-minute aim;
+# make signoff runs the rest of each release's checks
 CI_STEPS := ci-function ci-eco-function ci-eco-checks ci-v2-function v2-lockstep v2-refute ci-v21-function \
-  ci-v3-function ci-v3-checks ci-v3-flow v3-equiv v3-equiv-refute ci-v3-early v3-check
+  ci-v3-function ci-v4-function ci-v4-flow v4-equiv v4-equiv-refute ci-v4-early v4-check
 
 include tools/equiv.mk
 include checks/exceptions.mk
@@ -1275,12 +1333,11 @@ ci-v2-early: $(V2_SRC)/applied
 	$(V2_MAKE) $(V2_BUILD)/place/mlw.odb
 	signoff run signoff/mlw_v2.toml -j $(CI_CORES) --early $(V2_BUILD)/place/mlw.def --out $(CI_OUT)/v2_early
 
-# release 3.0, the release on new base layers: function, coverage and mutants on its patched copy, the
-# register core's unit bench and proofs, the transfer-order comparison with release 2.1, its flow
-# through placement, the placed netlist's proof and its refutation, the early sign-off of the placed
-# design and the floorplan and scan check
+# release 3.0: lock, design and bench in CI; its register core's unit bench and proofs, the
+# transfer-order comparison with release 2.1, its flow through placement and the early sign-off stay
+# as targets of their own
 ci-v3-function: $(V3_SRC)/applied
-	signoff run signoff/mlw_v3.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/v3_function
+	signoff run signoff/mlw_v3.toml -j $(CI_CORES) --only lock,design,bench --out $(CI_OUT)/v3_function
 
 ci-v3-checks: $(V3_SRC)/applied
 	$(MAKE) --no-print-directory v3-unit formal-peak-v3 formal-peak-v3-refute formal-drop-v3 v3-order
@@ -1291,3 +1348,16 @@ ci-v3-flow: $(V3_SRC)/applied
 ci-v3-early: $(V3_SRC)/applied
 	$(V3_MAKE) $(V3_BUILD)/place/mlw.odb
 	signoff run signoff/mlw_v3.toml -j $(CI_CORES) --early $(V3_BUILD)/place/mlw.def --out $(CI_OUT)/v3_early
+
+# release 4.0, in progress: function, coverage and mutants on its patched copy, its flow through
+# placement, the placed netlist's proof and its refutation, the early sign-off of the placed design
+# and the floorplan and scan check; release 3.0 keeps its lock, design and bench checks above
+ci-v4-function: $(V4_SRC)/applied
+	signoff run signoff/mlw_v4.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/v4_function
+
+ci-v4-flow: $(V4_SRC)/applied
+	$(V4_MAKE) synth floorplan place
+
+ci-v4-early: $(V4_SRC)/applied
+	$(V4_MAKE) $(V4_BUILD)/place/mlw.odb
+	signoff run signoff/mlw_v4.toml -j $(CI_CORES) --early $(V4_BUILD)/place/mlw.def --out $(CI_OUT)/v4_early
