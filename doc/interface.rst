@@ -30,7 +30,7 @@ module.
      - in
      - 1
      -
-     - core clock, 0.941 ns (0.833 ns in release 3.0, the 1.2 GHz grade)
+     - core clock, 0.941 ns (0.833 ns in releases 3.0 and 4.0, the 1.2 GHz grade)
    * - ``core_rst_n``
      - in
      - 1
@@ -360,7 +360,7 @@ address not listed are unmapped.
      - epoch
    * -
      - 23:16
-     - retained lines, 0 to 128
+     - retained lines, 0 to 128 (0 to 160 in release 4.0)
    * - REJECT_COUNT
      - 31:0
      - rejected appends, saturating at 0xFFFFFFFF, cleared by any write
@@ -372,7 +372,8 @@ address not listed are unmapped.
      - dropped completions, saturating at 0xFFFFFFFF, cleared by any write
    * - RETAIN_PEAK
      - 7:0
-     - largest retained line count (LINK_STATUS bits 23:16, 0 to 128) since
+     - largest retained line count (LINK_STATUS bits 23:16, 0 to 128, and 0
+       to 160 in release 4.0) since
        the last write to RETAIN_PEAK or the last core reset
    * - RING_BASE
      - 31:0
@@ -460,19 +461,21 @@ stall whenever all 128 lines are retained, and a longer round trip lowers the
 throughput further (*Mamore-MLW specification*, section Throughput). In
 release 3.0, the 1.2 GHz grade, the same 2019 cycles are 1.68 us, and at a
 1.9 us round trip the workload gives 109.30 and 73.90 payload bits a cycle
-(*Mamore-MLW specification*, section 1.2 GHz speed grade). The register follows the
+(*Mamore-MLW specification*, section 1.2 GHz speed grade). Release 4.0 holds
+160 lines, which keep the goals at that round trip (*Mamore-MLW
+specification*, section 160-line retain buffer). The register follows the
 retained line count (the value that LINK_STATUS bits 23:16 return) one
 ``core_clk`` cycle late: in each cycle outside a core reset it takes the
 count of the cycle before if that count is larger than the register, and
 keeps its value otherwise. It never falls but by a write or a core reset,
-and it reads 0 to 128. Bits 31:8 read 0.
+and it reads 0 to 128 (0 to 160 in release 4.0). Bits 31:8 read 0.
 
 A write of any value clears the register to 0 in the cycle in which the core
 domain performs the write, and the count of that cycle is the first that the
 register takes after the clear. In release 2.1 a read returns the register as
 it stands in the cycle after the one in which the core domain performs the
 read, so a read performed in cycle r returns the largest count up to cycle
-r - 1. In release 3.0 a read returns the register as it stands in the cycle
+r - 1. In releases 3.0 and 4.0 a read returns the register as it stands in the cycle
 in which the core domain performs the read, like every other register, so a
 read performed in cycle r returns the largest count up to cycle r - 2. The
 AHB response is the same in both, since the fabric half takes it at least
@@ -486,7 +489,7 @@ with the write performed in cycle w and the retained count c(t) in cycle t:
    * - Cycle
      - Value held in the cycle, which a read performed in the cycle before
        returns in release 2.1 and a read performed in the same cycle in
-       release 3.0
+       releases 3.0 and 4.0
    * - w (write performed)
      - the value before the write
    * - w + 1
@@ -502,14 +505,16 @@ the count of the cycle before the write is left out, and a count in any
 later cycle is taken two cycles later if it is the largest. Seen from the
 pins, the cycles w and r are not fixed, and two accesses are never performed
 in consecutive cycles, since each has a handshake of its own. The count wraps at no value:
-it is the difference of two 8-bit pointers that are never more than 128
-apart, so a buffer that fills to 128 lines reads 0x80, and 128 is the
-largest value the register can hold.
+it is the distance between the retain head and tail, which is never more
+than the ring's size, so a buffer that fills to 128 lines reads 0x80, and 128
+is the largest value the register can hold. In release 4.0 the distance is
+taken between 9-bit positions modulo 320, a full ring reads 0xA0, and 160 is
+the largest value.
 
 A core reset clears the register, and the first read performed after the
 core domain leaves reset returns the largest count from the last cycle of
-the reset on (release 2.1) or from the first cycle after it (release 3.0,
-whose count copy is reset too), which is 0 until a line is retained. A fabric reset leaves the
+the reset on (release 2.1) or from the first cycle after it (releases 3.0
+and 4.0, whose count copy is reset too), which is 0 until a line is retained. A fabric reset leaves the
 register unchanged. A write that gets ERROR (the core domain in reset) has
 no effect.
 
