@@ -63,8 +63,9 @@ if {$placed_utilization > 0.62} {
 }
 
 # macros: inside the core, upright, apart, with their keep-out free of cells
-if {[llength $macros] != 18} {
-  fail "[llength $macros] macros, not 18"
+set macro_count [expr {$retain_banks + 10}]
+if {[llength $macros] != $macro_count} {
+  fail "[llength $macros] macros, not $macro_count"
 }
 set halo [expr {round($macro_halo * $dbu)}]
 foreach inst $macros {
@@ -105,30 +106,46 @@ dict for {macro cells} $intruders {
   fail "[llength $cells] cells lie inside the keep-out of $macro, such as [lindex $cells 0]"
 }
 
-# retain array: two rows of two pairs, pin edges facing a channel of the set width
+# retain array: the rows of the settings, each bank in its place from west to east and turned as set,
+# and every gap that a pin edge faces at least a channel wide
 set rows [dict create]
+set retain_count 0
 foreach inst $macros {
   if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
     dict lappend rows [[$inst getBBox] yMin] $inst
+    incr retain_count
   }
 }
-if {[dict size $rows] != 2} {
-  fail "retain banks stand in [dict size $rows] rows, not 2"
+if {$retain_count != $retain_banks} {
+  fail "$retain_count retain banks, not $retain_banks"
 }
-dict for {y banks} $rows {
-  set banks [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $banks]
-  if {[llength $banks] != 4} {
-    fail "retain row at [um $y] um holds [llength $banks] banks, not 4"
+if {[dict size $rows] != [llength $retain_rows]} {
+  fail "retain banks stand in [dict size $rows] rows, not [llength $retain_rows]"
+}
+foreach y [lsort -integer [dict keys $rows]] row $retain_rows {
+  if {$y eq "" || $row eq ""} {
+    break
+  }
+  set banks [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} [dict get $rows $y]]
+  if {[llength $banks] != [llength $row] / 2} {
+    fail "retain row at [um $y] um holds [llength $banks] banks, not [expr {[llength $row] / 2}]"
     continue
   }
-  foreach {west east} $banks {
-    if {[$west getOrient] ni {MY R180} || [$east getOrient] ni {R0 MX}} {
-      fail "[$west getName] and [$east getName] do not face their pins to a shared channel"
+  set previous ""
+  foreach inst $banks {bank orientation} $row {
+    if {[string first "gen_retain\[$bank\]." [string map {\\ {}} [$inst getName]]] < 0} {
+      fail "[$inst getName] stands where the settings put retain bank $bank"
     }
-    set channel [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
-    if {$channel < $retain_pair_channel - 0.5} {
-      fail [format "channel between %s and %s is %.2f um, under %.1f" [$west getName] [$east getName] $channel $retain_pair_channel]
+    if {[$inst getOrient] ne $orientation} {
+      fail "[$inst getName] is placed [$inst getOrient], not $orientation"
     }
+    if {$previous ne "" && ([$previous getOrient] in {MY R180} || [$inst getOrient] ni {MY R180})} {
+      set channel [um [expr {[[$inst getBBox] xMin] - [[$previous getBBox] xMax]}]]
+      if {$channel < $retain_pair_channel - 0.5} {
+        fail [format "channel between %s and %s is %.2f um, under %.1f" [$previous getName] [$inst getName] $channel $retain_pair_channel]
+      }
+    }
+    set previous $inst
   }
 }
 

@@ -27,7 +27,15 @@ set pin_layer_vertical M5
 # macro keep-out, as row cut-outs around every macro
 set macro_halo 1.0
 
-# retain array: two rows of two mirrored pairs, pin edges facing each pair's channel
+# retain array: rows from south to north, each a list of bank and orientation from west to east; a bank
+# in MY has its pins on its east edge, in R0 on its west edge, and a gap that a pin edge faces is a channel
+set retain_banks 8
+set retain_rows {
+  {0 MY 2 R0 1 MY 3 R0}
+  {4 MY 6 R0 5 MY 7 R0}
+}
+# west edge of the array from the core's west edge (um); empty centres the array
+set retain_array_west {}
 set retain_pair_channel 10.0
 set retain_pair_gap 3.0
 set retain_row_gap 8.0

@@ -29,7 +29,7 @@ set pack [find_macros fakeregfile_128x64 {gen_pack\\?\[(\d+)\\?\]\.u_pack_bank[.
 set fifo [find_macros fakeregfile_64x64 {u_ingress[./]gen_fifo\\?\[(\d+)\\?\]\.u_fifo_bank[./]u_macro$}]
 set flush [find_macros fakeram7_64x28 {u_commit[./]gen_flush\\?\[(\d+)\\?\]\.u_flush_bank[./]u_macro$}]
 set desc [find_macros fakeram_32x46 {u_queue_table[./]gen_desc\\?\[(\d+)\\?\]\.u_desc_bank[./]u_macro$}]
-foreach {kind count} [list retain 8 pack 4 fifo 2 flush 2 desc 2] {
+foreach {kind count} [list retain $retain_banks pack 4 fifo 2 flush 2 desc 2] {
   if {[dict size [set $kind]] != $count} {
     error "floorplan: found [dict size [set $kind]] $kind banks, expected $count"
   }
@@ -46,18 +46,49 @@ set flush_height 6.0
 set desc_width 6.08
 set desc_height 11.2
 
-# retain array in the middle; row 0 holds banks 0, 2 | 1, 3 and row 1 banks 4, 6 | 5, 7,
-# so that each channel holds one 2:1 stage of the even or the odd read mux
-set pair_width [expr {2 * $retain_width + $retain_pair_channel}]
-set array_width [expr {2 * $pair_width + $retain_pair_gap}]
-set array_height [expr {2 * $retain_height + $retain_row_gap}]
-set array_x0 [expr {($core_x0 + $core_x1 - $array_width) / 2.0}]
+# retain array; in each row the even banks' pairs hold the first stage of the even read mux in their
+# channel and the odd banks' pairs that of the odd mux, and the band between the rows the final stages
+proc row_offsets {row} {
+  global retain_width retain_pair_channel retain_pair_gap
+  set offsets {}
+  set x 0.0
+  set previous ""
+  foreach {bank orientation} $row {
+    if {$previous ne ""} {
+      if {$previous in {MY R180} || $orientation ni {MY R180}} {
+        set x [expr {$x + $retain_pair_channel}]
+      } else {
+        set x [expr {$x + $retain_pair_gap}]
+      }
+    }
+    lappend offsets $x
+    set x [expr {$x + $retain_width}]
+    set previous $orientation
+  }
+  return [list $offsets $x]
+}
+set array_width 0.0
+foreach row $retain_rows {
+  set array_width [expr {max($array_width, [lindex [row_offsets $row] 1])}]
+}
+set array_height [expr {[llength $retain_rows] * $retain_height + ([llength $retain_rows] - 1) * $retain_row_gap}]
+if {$retain_array_west eq ""} {
+  set array_x0 [expr {($core_x0 + $core_x1 - $array_width) / 2.0}]
+} else {
+  set array_x0 [expr {$core_x0 + $retain_array_west}]
+}
 set array_y0 [expr {$core_y0 + $retain_south_share * ($core_y1 - $core_y0 - $array_height)}]
-foreach {row pair west east} {0 0 0 2  0 1 1 3  1 0 4 6  1 1 5 7} {
-  set x [expr {$array_x0 + $pair * ($pair_width + $retain_pair_gap)}]
-  set y [expr {$array_y0 + $row * ($retain_height + $retain_row_gap)}]
-  put_macro [dict get $retain $west] $x $y MY
-  put_macro [dict get $retain $east] [expr {$x + $retain_width + $retain_pair_channel}] $y R0
+set placed_banks {}
+set y $array_y0
+foreach row $retain_rows {
+  foreach {bank orientation} $row offset [lindex [row_offsets $row] 0] {
+    put_macro [dict get $retain $bank] [expr {$array_x0 + $offset}] $y $orientation
+    lappend placed_banks $bank
+  }
+  set y [expr {$y + $retain_height + $retain_row_gap}]
+}
+if {[lsort -integer $placed_banks] ne [lsort -integer [dict keys $retain]]} {
+  error "floorplan: the retain rows place banks [lsort -integer $placed_banks], not each of [lsort -integer [dict keys $retain]] once"
 }
 
 # pack banks in a column west of the array, pins facing west to the packer
