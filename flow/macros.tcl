@@ -48,28 +48,23 @@ set desc_height 11.2
 
 # retain array; in each row the even banks' pairs hold the first stage of the even read mux in their
 # channel and the odd banks' pairs that of the odd mux, and the band between the rows the final stages
-proc row_offsets {row} {
-  global retain_width retain_pair_channel retain_pair_gap
-  set offsets {}
-  set x 0.0
-  set previous ""
-  foreach {bank orientation} $row {
-    if {$previous ne ""} {
-      if {$previous in {MY R180} || $orientation ni {MY R180}} {
-        set x [expr {$x + $retain_pair_channel}]
-      } else {
-        set x [expr {$x + $retain_pair_gap}]
-      }
-    }
-    lappend offsets $x
-    set x [expr {$x + $retain_width}]
-    set previous $orientation
+proc gap_after {west east} {
+  global retain_pair_channel retain_pair_gap
+  if {$west in {MY R180} || $east ni {MY R180}} {
+    return $retain_pair_channel
   }
-  return [list $offsets $x]
+  return $retain_pair_gap
+}
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-6) * $grid}]
 }
 set array_width 0.0
 foreach row $retain_rows {
-  set array_width [expr {max($array_width, [lindex [row_offsets $row] 1])}]
+  set width [expr {[llength $row] / 2 * $retain_width}]
+  foreach {bank west} [lrange $row 0 end-2] {- east} [lrange $row 2 end] {
+    set width [expr {$width + [gap_after $west $east]}]
+  }
+  set array_width [expr {max($array_width, $width)}]
 }
 set array_height [expr {[llength $retain_rows] * $retain_height + ([llength $retain_rows] - 1) * $retain_row_gap}]
 if {$retain_array_west eq ""} {
@@ -78,14 +73,22 @@ if {$retain_array_west eq ""} {
   set array_x0 [expr {$core_x0 + $retain_array_west}]
 }
 set array_y0 [expr {$core_y0 + $retain_south_share * ($core_y1 - $core_y0 - $array_height)}]
+
+# each bank and row is placed on the grid at the set channel, gap or band from the one before, or further
 set placed_banks {}
-set y $array_y0
+set y [snap $array_y0 2.16]
 foreach row $retain_rows {
-  foreach {bank orientation} $row offset [lindex [row_offsets $row] 0] {
-    put_macro [dict get $retain $bank] [expr {$array_x0 + $offset}] $y $orientation
+  set x [snap $array_x0 0.432]
+  set previous ""
+  foreach {bank orientation} $row {
+    if {$previous ne ""} {
+      set x [snap_up [expr {$x + $retain_width + [gap_after $previous $orientation]}] 0.432]
+    }
+    put_macro [dict get $retain $bank] $x $y $orientation
     lappend placed_banks $bank
+    set previous $orientation
   }
-  set y [expr {$y + $retain_height + $retain_row_gap}]
+  set y [snap_up [expr {$y + $retain_height + $retain_row_gap}] 2.16]
 }
 if {[lsort -integer $placed_banks] ne [lsort -integer [dict keys $retain]]} {
   error "floorplan: the retain rows place banks [lsort -integer $placed_banks], not each of [lsort -integer [dict keys $retain]] once"
