@@ -874,7 +874,7 @@ formal-drop-v3-refute: $(V3_SRC)/applied
 # bench patches of v4/; every stage of the flow runs again in a build folder of its own
 V4_SRC := $(V4_BUILD)/src
 V4_RTL_PATCHES := v4/framer_ring.patch v4/commit_ring.patch v4/top_ring.patch v4/packer_head.patch
-V4_BENCH_PATCHES := v4/bench_ring.patch
+V4_BENCH_PATCHES := v4/bench_ring.patch v4/bench_tests.patch
 V4_PATCHES := $(V4_RTL_PATCHES) $(V4_BENCH_PATCHES)
 V4_MAKE = $(MAKE) --no-print-directory BUILD=$(V4_BUILD) RTL_DIR=$(V4_SRC)/rtl FLOW_SETTINGS=flow/config_v4.tcl \
   SDC_FUNC=$(V3_SDC_FUNC)
