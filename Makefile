@@ -920,6 +920,69 @@ v4-equiv-refute: $(V4_SRC)/applied $(V4_EQUIV_CASE)
 	  echo "PASS $(V4_EQUIV_CASE) caught: a difference was proved"; \
 	else echo "FAIL $(V4_EQUIV_CASE) did not pass, but the proof gave no difference"; tail -n 5 $(V4_BUILD)/equiv_refute_in/run.log; exit 1; fi
 
+# release 4.0's added bench runs, from make because the sign-off bench takes twelve: the ring filled
+# to 160 lines, a retrain and each reset with more than 128 lines retained, and drain writes meeting
+# TX reads on banks 8 and 9, which a probe bound into the framer counts. Every run must end with
+# BENCH PASS.
+V4_TESTS ?= $(V4_BUILD)/tests
+V4_TESTS_RTL ?= $(V4_SRC)/rtl
+V4_TESTS_RUNS := "+test=ring_full +seed=11" "+test=retrain_full +seed=12" "+test=reset_full +seed=13" \
+  "+test=bank_conflict +seed=14"
+V4_TESTS_JOBS ?= 4
+
+.PHONY: v4-tests v4-tests-refute
+v4-tests: $(V4_SRC)/applied
+	@rm -rf $(V4_TESTS)
+	@mkdir -p $(V4_TESTS)
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	  print(" ".join([name.replace(sys.argv[2], sys.argv[3]) for name in design["files"]] + design["bench"]["files"]))' \
+	  v4/design.json $(V4_SRC)/rtl $(V4_TESTS_RTL) > $(V4_TESTS)/files.txt
+	@for run in $(V4_TESTS_RUNS); do printf '%s\0' "$$run"; done | xargs -0 -P $(V4_TESTS_JOBS) -I RUN sh -c '\
+	  log=$(V4_TESTS)/$$(echo "RUN" | sed "s/^+test=//; s/ .*//").log; \
+	  start=$$(date +%s); \
+	  SIMULATE_THREADS=1 $(SIMULATE) mlw_tb $$(cat $(V4_TESTS)/files.txt) sim/macros/*.sv sim/cells/*.sv \
+	    $(V4_SRC)/tb/mlw_bank_probe.sv RUN +period_ns=0.833 > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(grep -E "^BENCH (PASS|FAIL)" $$log | tail -1)" = "BENCH PASS" ]; then \
+	    echo "PASS RUN in $$(($$(date +%s) - start)) s"; \
+	  else echo "FAIL RUN: $$(grep -m1 -E "ERROR|Error|BENCH FAIL" $$log | cut -c1-200)"; fi' \
+	  | tee $(V4_TESTS)/summary.txt
+	@test $$(grep -c '^PASS' $(V4_TESTS)/summary.txt) -eq $(words $(filter "+test=%,$(V4_TESTS_RUNS)))
+
+# the same runs where each must fail: on release 3.0's RTL, whose ring holds 128 lines in eight banks,
+# and on wrong copies of release 4.0's RTL (tests/cases/v4_tests_*.sed, applied to every RTL file),
+# each of which the bank conflict run must fail; a run counts as caught only by an error of the bench
+# itself, not by an assertion of the RTL alone
+V4_TESTS_REFUTE := $(V4_BUILD)/tests_refute
+V4_TESTS_CASES := $(sort $(wildcard tests/cases/v4_tests_*.sed))
+
+v4-tests-refute: $(V4_SRC)/applied $(V3_SRC)/applied $(V4_TESTS_CASES)
+	@rm -rf $(V4_TESTS_REFUTE)
+	@mkdir -p $(V4_TESTS_REFUTE)
+	@failed=0; \
+	$(MAKE) --no-print-directory v4-tests V4_TESTS_RTL=$(V3_SRC)/rtl V4_TESTS=$(V4_TESTS_REFUTE)/release3 \
+	  > $(V4_TESTS_REFUTE)/release3.log 2>&1; \
+	for run in ring_full retrain_full reset_full bank_conflict; do \
+	  if grep -q "^PASS +test=$$run " $(V4_TESTS_REFUTE)/release3/summary.txt; then \
+	    echo "FAIL $$run passed on release 3.0's RTL"; failed=1; \
+	  elif grep -q '^ERROR [0-9.]* ns:' $(V4_TESTS_REFUTE)/release3/$$run.log; then \
+	    echo "PASS $$run caught release 3.0's RTL: $$(grep -m1 '^ERROR [0-9.]* ns:' $(V4_TESTS_REFUTE)/release3/$$run.log | cut -c1-160)"; \
+	  else echo "FAIL $$run failed on release 3.0's RTL with no error of the bench's own"; failed=1; fi; \
+	done; \
+	for case in $(V4_TESTS_CASES); do \
+	  work=$(V4_TESTS_REFUTE)/$$(basename $$case .sed); \
+	  mkdir -p $$work; cp -r $(V4_SRC)/rtl $$work/rtl; \
+	  sed -i -f $$case $$work/rtl/*.sv; \
+	  if diff -rq $(V4_SRC)/rtl $$work/rtl > /dev/null; then echo "FAIL $$case alters nothing"; failed=1; continue; fi; \
+	  $(MAKE) --no-print-directory v4-tests V4_TESTS_RTL=$$work/rtl V4_TESTS=$$work/tests > $$work/tests.log 2>&1; \
+	  if grep -q "^PASS +test=bank_conflict " $$work/tests/summary.txt; then \
+	    echo "FAIL $$case passed the bank conflict run"; failed=1; \
+	  elif grep -q '^ERROR [0-9.]* ns:' $$work/tests/bank_conflict.log; then \
+	    echo "PASS $$case caught: $$(grep -m1 '^ERROR [0-9.]* ns:' $$work/tests/bank_conflict.log | cut -c1-160)"; \
+	  else echo "FAIL $$case failed the bank conflict run with no error of the bench's own"; failed=1; fi; \
+	done; \
+	test $$failed -eq 0
+
 # worst setup slack at SS and hold slack at FF on every clock gate's enable of release 4.0's final
 # layout, by gate group, with the sign-off run's parasitics; one corner a session
 V4_SIGNOFF_OUT ?= build/signoff/mlw_v4
