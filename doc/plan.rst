@@ -2403,8 +2403,11 @@ The header fetch reads it in two stages as before: the first picks entry
 The line sequence is rebuilt from the tag's low 8 bits as before, N - ((N -
 s) mod 256). At most 160 lines are retained and 16 more of a queue can be
 closed in the pack slots, so N lies 1 to 176 above a retained line, still
-under 256. The extreme is reached at the first line of a replay after a
-retrain with the ring full and every pack slot closed on one queue.
+under 256. The queue's open line always keeps one pack slot, since the
+packer takes a beat only while a slot is free, so at most 15 closed lines
+wait behind a full ring and the largest distance reached is 175, at the
+first line of a replay after a retrain with the ring full of one queue's
+lines and the other slots closed on it.
 
 After a retrain the replay starts from ``retain_head`` and runs to the tail
 in order, across the wrap when the head's index lies above the tail's. The
