@@ -1301,6 +1301,7 @@ SIGNOFF_STEPS := "signoff run signoff/mlw.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_O
   "$(MAKE) --no-print-directory v4-equiv EQUIV_NETLIST=$(V4_BUILD)/final/mlw.v EQUIV_NEEDS=$(V4_BUILD)/final/mlw.odb" \
   "$(MAKE) --no-print-directory v4-equiv-refute" \
   "$(MAKE) --no-print-directory v4-tests" \
+  "$(MAKE) --no-print-directory v4-tests-refute" \
   "$(MAKE) --no-print-directory v4-order" \
   "$(MAKE) --no-print-directory v4-gate-timing" \
   "$(MAKE) --no-print-directory v4-gated-share" \
@@ -1348,7 +1349,7 @@ CI_CORES ?= 8
 # bench, 1.1 its unit bench and proof and 2.0 its lockstep checks, to stay near the 20-minute aim;
 # make signoff runs the rest of each release's checks
 CI_STEPS := ci-function ci-eco-function ci-eco-checks ci-v2-function v2-lockstep v2-refute ci-v21-function \
-  ci-v3-function ci-v4-function ci-v4-flow v4-equiv v4-equiv-refute ci-v4-early v4-check
+  ci-v3-function ci-v4-function v4-tests v4-tests-refute ci-v4-flow v4-equiv v4-equiv-refute ci-v4-early v4-check
 
 include tools/equiv.mk
 include checks/exceptions.mk
