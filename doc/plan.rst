@@ -2268,8 +2268,9 @@ Requirements of the derivative
      -
 
 The workload run of the bench sets its completion delay from the round trip
-in time, 1900 ns over the core period, and prints it as the figure
-``round_trip_cycles``, which the sign-off configuration holds at 2281 or more.
+in time, 1900 ns over the core period rounded to the nearest cycle (2280.9,
+so 2281), and prints it as the figure ``round_trip_cycles``, which the
+sign-off configuration holds at 2281 or more.
 
 Retain bound at 160 lines
 -------------------------
@@ -2393,7 +2394,39 @@ Positions travel at 9 bits wherever release 3.0 carried 8: the head and the
 tail between framer and commit tracker, the drain notice, the flush
 pointer, the batch-end FIFO, the pending records and the flush table entry,
 which takes one of its three spare bits and stays 56 bits in the two
-``fakeram7_64x28`` banks.
+``fakeram7_64x28`` banks:
+
+.. list-table:: Flush table entry of release 4.0
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Field
+     - Bits
+     - Meaning
+   * - pointer
+     - 8:0
+     - send position after the last line sent before the flush
+   * - has_batch
+     - 9
+     - the flush carries a batch end
+   * - queue
+     - 13:10
+     - queue of that batch end
+   * - sequence
+     - 45:14
+     - append sequence of that batch end
+   * - epoch
+     - 53:46
+     - epoch when sent
+   * - spare
+     - 55:54
+     - zero
+
+The post-reset guard keeps its 4096 cycles, 3.41 us. Against the partner's
+round trip of 2281 cycles that is 1.8 round trips rather than the two of
+section Resets. A completion answers its flush within one round trip, so a
+flush sent just before a core reset is answered, and dropped, inside the
+guard with 1,815 cycles to spare.
 
 The tag array holds 160 tags in flops, gated in pairs of entries (80 gates).
 The header fetch reads it in two stages as before: the first picks entry
@@ -2441,11 +2474,18 @@ it there.
 
 A drain write and a TX read of the same class in the same cycle cannot both
 be served. The drain wins and the read waits a cycle. Both pointers step
-through the classes in order, so after one such wait the read trails the
-write by a class for the rest of the drain, and a drain of eight rows delays
-a read by at most one cycle, as with four classes. The gearbox of three
-pairs therefore still rides over every conflict, and the beats of a frame
-stay consecutive. Banks 8 and 9 take part in conflicts like any other class.
+through the classes in order, so after a wait the read trails the write by a
+class for as long as the read issues every cycle. The read stops issuing only
+while the gearbox holds three pairs, and a second wait in the same drain
+needs the write to come round to the read's class again, at least four
+cycles later, which happens only after such a stop, so every wait finds
+the gearbox full or holding at least the two pairs that the current beat
+needs. A frame therefore never pauses, as with four classes, and the
+gearbox of three pairs still rides over every conflict. Banks 8 and 9 take
+part in conflicts like any other class. The framer's assertions that no
+bank is read and written in one cycle and that the pairs of every beat are
+in the gearbox hold this in every bench run, and the bank conflict run
+drives more than 1,000 conflicts on class 4.
 
 Each of the even and odd read muxes selects one of five banks by the issued
 class. The pair classes 0 to 3 keep their places in the two rows, with the
@@ -2498,8 +2538,9 @@ workload's activity (7.1 mW for the eight retain banks) and 67.8 mW that the
 sign-off configuration adds for the macros. Two more retain banks add 11.3
 mW by that table and about 1.8 mW by their views, and the 160-entry tag
 array, the wider positions and the fifth mux input about 1 mW of cells. The
-estimate for release 4.0 is therefore about 139 mW against the limit of
-143.3 mW. Drain writes and TX reads spread over five classes instead of four,
+die is about 16% larger, and the clock and switching power of release 3.0
+(4.87 and 9.07 mW) grow with the wire, about 1 mW more. The estimate for
+release 4.0 is therefore about 140 mW against the limit of 143.3 mW. Drain writes and TX reads spread over five classes instead of four,
 so each bank is enabled less often, which the estimate leaves out.
 
 Floorplan
@@ -2522,8 +2563,9 @@ macros, the packer and the TX logic together.
 Clock gates, spares and Vt
 --------------------------
 
-Every retain bank keeps its own clock gate, so the banks take ten gates, and
-the tag array's pairs add 16 gates to release 3.0's 175. The spare cells are
+Every retain bank keeps its own clock gate, so the banks take ten gates. With
+the 16 more gates of the tag array's pairs and one more gate of its group
+registers, release 4.0 has 194 clock gates against release 3.0's 175. The spare cells are
 release 3.0's, 24 clusters of 21 cells placed over the logic. Flops and clock
 buffers are LVT but for the TX launch flops and the forwarding inverters,
 and repair swaps logic to SLVT only where a path fails.
