@@ -330,3 +330,13 @@ typical-only SRAM views are estimates.
      - 0 (router)
      - 50,831 with 504 spares
      - `release 3.0 <release_3_0.rst>`_
+   * - Release 4.0 trial, floorplan and placement in its own outline
+     - be93343
+     - placement, ideal clocks, before repair
+     - -12.5 internal (TX -49.3 before the tree)
+     - -52.3 (TX -4,932)
+     - not timed
+     - 0 (global route of the placement)
+     - not routed
+     - 51,386 with 504 spares
+     - `release 4.0 trial <v4_trial.rst>`_
