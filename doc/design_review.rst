@@ -19,7 +19,10 @@ figures came from the ECO stage's own extraction. R45 to R52 were found in
 the review of the release 3.0 plan, the 1.2 GHz speed grade, given the
 requirements, the plan, the register text, the RTL patch, the grade's limits
 and constraints, the trial layout at 0.833 ns and the flow's settings of the
-grade. Each row gives the failing case, its severity, the fix now in
+grade. R53 to R64 were found in the review of the release 4.0 plan, the
+160-line retain buffer, given the requirements, the plan, the register text
+and release 3.0's sign-off reports, before its RTL was read; R64 was found by
+the release 4.0 bench. Each row gives the failing case, its severity, the fix now in
 the specification and what covers it. Bench runs are named by their
 ``+test`` argument and the models by their files, which ``make model`` runs.
 
@@ -509,3 +512,108 @@ the specification and what covers it. Bench runs are named by their
      - Text corrected. The decision to add no stage rests on the trial's
        closure.
      - none, documents
+   * - R53
+     - Ten upright banks in two rows of five take about 120 um of a core
+       about 168 um wide. With release 3.0's west side kept, a plan that
+       left the tag array and the gearbox beside the array put about
+       2,350 um\ :sup:`2` of cells into an east strip of about 14 um, near
+       95% density, and the plan gave no macro places, pins or feed points
+       for the new outline.
+     - major
+     - The plan gives the arrangement that fits (banks 8 and 9 single at the
+       rows' east ends, pins facing east, an east strip of 25.6 um), the two
+       that do not and why, the macro table, the pins, the power feed points
+       and the regions; the tag array is placed in the north-east.
+     - the floorplan check of ``make v4-check``, the trial placement with the
+       east strip at 32 to 36% density and a global route without overflow
+       (``runs/v4_trial.rst``), static IR in the first full pass
+   * - R54
+     - The modulo-320 distance puts a subtract and a conditional add of 160 on
+       each operand of the pending-record sweep and of the drain room, paths
+       that had 43.8 ps (sweep into ``committed_seq``, sign-off) and about
+       64 ps (drain room to the packer's pop, synthesis estimate) of slack in
+       release 3.0; the distance form took the drain room to -2.3 ps in
+       synthesis.
+     - major
+     - The drain room is formed as the ring not being full, checked against
+       the distance by an assertion. The sweep keeps the distance form; the
+       trial's worst commit tracker path is the later-of compare of
+       ``committed_seq`` (-11.8 ps before repair), not the sweep.
+     - the trial's worst paths by unit, sign-off slack of the first full pass
+   * - R55
+     - The plan said that after one wait the read trails the write for the
+       rest of the drain. Reads stop while the gearbox holds three pairs, so
+       the write can meet the read's class again in the same drain and a
+       second wait follows.
+     - minor
+     - The argument now rests on the gearbox's stops: a second wait in one
+       drain comes only after a stop, so the beat's pairs are stored.
+     - the framer's gearbox and bank assertions in every bench run,
+       ``+test=bank_conflict`` (1,207 conflicts on class 4)
+   * - R56
+     - The plan did not say that the row pointers take the core reset. A
+       pointer left at class 3, address 224 by a reset in mid-drain would
+       write line 0 where the read, seated at class 0, address 0, does not
+       look.
+     - minor
+     - Both pointers take the core reset, and assertions check each pointer
+       against its position at every row written and pair read.
+     - ``+test=reset_full``, ``+test=core_reset``, the place assertions in
+       every bench run, the mutants of the framer patch
+   * - R57
+     - The post-reset guard of 4096 cycles was called over twice the 1.9 us
+       round trip; at 2281 cycles two round trips are 4562 cycles.
+     - minor
+     - The plan states 1.8 round trips and why one round trip suffices.
+     - the message model (guard), ``+test=core_reset``; no run answers a
+       flush from before a reset exactly at the guard's end
+   * - R58
+     - The read path's budget assumed up to 90 um of wire, where release 3.0
+       placed the gearbox up to about 150 um from bank 0, and did not quote
+       the measured slack; the bank gates' enable fans out over a wider
+       array.
+     - minor
+     - The plan quotes release 3.0's gearbox slack (about 142 ps) and places
+       banks 8 and 9 nearest the gearbox.
+     - the trial (the read from bank 8 has over 100 ps), sign-off slack
+   * - R59
+     - East pins spread over the taller edge lengthen each lane, and the
+       launch leaf buffer's wire sets part of the TX late margin.
+     - minor
+     - The east pitch grows from 0.864 to 0.96 um only, so that a lane is
+       about 11% longer; the first full pass measures the late margin.
+     - the lane table at both corners and sign-off TX slack of the first full
+       pass
+   * - R60
+     - The plan counted 16 added clock gates; release 4.0 adds 2 bank gates,
+       16 tag pair gates and 1 group gate, 194 in all.
+     - minor
+     - The plan gives 194.
+     - the own gated-share check
+   * - R61
+     - The flush table entry of section Flush and commit keeps an 8-bit
+       pointer, and no table gave release 4.0's fields.
+     - minor
+     - The 4.0 section gives the entry with a 9-bit pointer.
+     - the bench, the mutants of the commit tracker patch
+   * - R62
+     - The power estimate left out the clock and switching power of a 16%
+       larger die.
+     - minor
+     - About 1 mW added, about 140 mW in all.
+     - sign-off power of the first full pass, the own power-by-class check
+   * - R63
+     - The plan did not say how the round trip in time becomes cycles; 1900
+       over 0.833 is 2280.9, and truncation would miss the locked 2281.
+     - minor
+     - Rounded to the nearest cycle.
+     - the ``round_trip_cycles`` goal of the sign-off run
+   * - R64
+     - The plan said that the sequence rebuild reaches N - s = 176. The
+       queue's open line always keeps one pack slot, so at most 15 closed
+       lines wait behind a full ring and 175 is the most reached; 176 stays
+       the bound.
+     - minor
+     - Text corrected.
+     - ``+test=ring_full`` (a replay whose first line lies 175 below
+       NEXT_LINE_SEQ)

@@ -2377,7 +2377,10 @@ positions uses the distance:
      - Rule at 160 lines
    * - Drain room
      - a line drains while the distance from ``retain_head`` to the drain
-       position is under 160
+       position is under 160, formed as the ring not being full (the
+       indices differ or the wrap bits are equal), which equals it for
+       every distance up to 160 and is checked against it by an assertion
+       in every cycle
    * - Send and fetch
      - the send, fetch and read positions run up to ``retain_tail``, compared
        for equality
@@ -2463,9 +2466,11 @@ exactly the 1280 rows of the ring.
 
 Drain writes and TX reads each keep a row pointer, a class from 0 to 4 and a
 bank address, that advances one row per row written or pair read and wraps
-from class 4, address 255 to class 0, address 0. The drain's pointer starts
-at 0 and is never seated again, because drain positions advance one line at
-a time. The read pointer is seated on the rising link at row 0 of the line at
+from class 4, address 255 to class 0, address 0. Both pointers take the
+core reset to class 0, address 0, with the positions. The drain's pointer is
+never seated again, because drain positions advance one line at a time, and
+assertions check at every row written and every pair read that each pointer
+equals the row of its position. The read pointer is seated on the rising link at row 0 of the line at
 ``retain_head``, class (3i) mod 5 and address (8i) div 5 for index i. That
 seat is computed into a register from ``retain_head`` every cycle. The head
 cannot move in the cycle before the rising link, since acceptance needs the
@@ -2489,12 +2494,14 @@ drives more than 1,000 conflicts on class 4.
 
 Each of the even and odd read muxes selects one of five banks by the issued
 class. The pair classes 0 to 3 keep their places in the two rows, with the
-first 2:1 stage in each pair's channel, and class 4 joins at the final stage,
-which becomes 3:1 (the two 2:1 results and bank 8 or 9) ahead of the
-gearbox register. The stage estimate of section 1.2 GHz speed grade, the SRAM
-clock-to-output of 240 ps with derate, two mux levels and up to 90 um of
-wire, keeps about 300 ps of the 0.76 ns usable cycle for a 3:1 level and a
-longer wire to bank 8 or 9.
+first 2:1 stage in each pair's channel, and class 4 joins at the final stage
+ahead of the gearbox register, with banks 8 and 9 at the east ends of the
+rows, nearest the gearbox (section Floorplan below). In release 3.0's
+sign-off run every gearbox register endpoint had about 142 ps of setup
+slack at SS, with the gearbox placed up to about 150 um from bank 0, so
+the read path has room for the fifth input. The bank clock gates' enable,
+with 98 ps of slack in release 3.0, fans out to ten gates over the wider
+array.
 
 Packer head slot
 ----------------
@@ -2546,19 +2553,185 @@ so each bank is enabled less often, which the estimate leaves out.
 Floorplan
 ---------
 
-The outline is sized as release 1.0's was: 52% utilization of the
-scan-inserted standard cells plus the macros over the core, 1.6 times as tall
-as wide, with the core inset by 1.08 um. The 20 macros cover 15,948.3
-um\ :sup:`2`, 2,809.0 more than release 3.0's 18. With about 7,400
-um\ :sup:`2` of standard cells the core is about 167 by 268 um and the die
-about 170 by 272 um (about 46,000 um\ :sup:`2`). The data flow runs west to
-east as before: ingress FIFO banks at the west edge, the pack banks west of
-the retain array, the array in the middle, the gearbox, the framer's output
-and the TX lanes east of it by the east pins, and the flush and descriptor
-banks with the commit tracker and the RX lanes in the south-east. Ten upright
-banks in two rows of five span about 120 um of the core's width, against
-about 90 um for release 3.0's eight, which leaves about 48 um for the west
-macros, the packer and the TX logic together.
+Outline. The die is 170.424 by 272.700 um (46,474.6 um\ :sup:`2`, 1.600:1
+tall), and the core, inset by 1.08 um, is 168.264 by 270.540 um
+(45,522.1 um\ :sup:`2`, 1,002 rows). The floorplan sizes it for 52% of the
+standard cells of the scan-inserted netlist (7,677.2 um\ :sup:`2`) plus the
+20 macros (15,948.3 um\ :sup:`2`) over the core, with the width rounded up to
+the site grid and the height to the row grid, which gives 51.9%. Release 4.0
+holds ``die_size`` empty until RTL freeze, when these figures are frozen.
+
+Retain array. Ten banks of 16.72 by 84 um do not fit as release 3.0's pairs
+alone. Two rows of five keep release 3.0's four mirrored pairs and add one
+single bank at the east end of each row: bank 8 in the south row and bank 9
+in the north row, each in MY with its pins facing east and its back 3.15 um
+from the back of bank 3 or bank 7. The array is 110.03 by 176.88 um. It
+keeps release 3.0's distance of 32.6 um from the core's west edge, so the
+ingress and pack banks and the packer between them stand as in release 3.0,
+and the east strip is 25.6 um wide between the single banks' pins and the
+core edge (32.5 um in release 3.0). The taller core leaves 52.9 um south of
+the array and 40.7 um north of it.
+
+Two other arrangements were measured against the same core. A mirrored pair
+of banks 8 and 9 makes rows of six and four banks, and the row of six is
+136.8 um wide, so with the west side of release 3.0 it ends 1.2 um outside
+the core and leaves no strip for the TX lanes. With an east strip of
+25.6 um it needs a core about 195 um wide (a die of about 197 by 315 um, at
+39% utilization). Single banks at the
+west end face the back of bank 0 or 4 and need a channel there, which makes
+the rows 116.9 um wide, leaves an east strip of 18.7 um and moves the
+class 4 read data about 90 um west, away from the gearbox and the TX pins. The single banks at the east end are the
+only arrangement of the three that fits the 52% outline.
+
+.. list-table:: Macro placement
+   :header-rows: 1
+   :widths: 26 14 36 24
+
+   * - Macros
+     - Orientation
+     - Lower-left corner (x, y in um)
+     - Pins face
+   * - Retain banks 0, 4
+     - MY
+     - 33.696, 54.000 and 33.696, 146.880
+     - east, into the channel
+   * - Retain banks 2, 6
+     - R0
+     - 60.480, 54.000 and 60.480, 146.880
+     - west, into the channel
+   * - Retain banks 1, 5
+     - MY
+     - 80.352, 54.000 and 80.352, 146.880
+     - east, into the channel
+   * - Retain banks 3, 7
+     - R0
+     - 107.136, 54.000 and 107.136, 146.880
+     - west, into the channel
+   * - Retain banks 8, 9
+     - MY
+     - 127.008, 54.000 and 127.008, 146.880
+     - east, to the east strip
+   * - Pack banks 0 to 3
+     - R0
+     - column at x 19.440, y 179.280, 142.560, 105.840 and 69.120
+     - west, to the packer
+   * - Ingress FIFO banks 0, 1
+     - MY
+     - 6.048, 138.240 and 6.048, 105.840, around centre height
+     - east, to the packer
+   * - Descriptor banks 0, 1
+     - MY
+     - 98.496, 6.480 and 98.496, 21.600
+     - east, to the queue table
+   * - Flush banks 0, 1
+     - MY
+     - 124.848, 6.480 and 124.848, 15.120
+     - east, to the commit tracker
+
+.. list-table:: Retain array dimensions (um)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Release 3.0
+     - Release 4.0
+   * - Array, x
+     - 33.696 to 123.856
+     - 33.696 to 143.728
+   * - Array, y
+     - 41.040 to 217.920
+     - 54.000 to 230.880
+   * - Pair channel, back-to-back gap, band between the rows
+     - 10.064, 3.152, 8.880
+     - the same
+   * - West of the array, in the core
+     - 32.6
+     - 32.6
+   * - East of the array, in the core
+     - 32.5
+     - 25.6
+   * - South and north of the array, in the core
+     - 40.0, 33.2
+     - 52.9, 40.7
+
+Read mux. Pair class c reads even bank 2c and odd bank 2c+1, and class 4 is
+banks 8 and 9, so each side of the TX read has a 5:1 select: banks 0, 2, 4,
+6 and 8 on the even side, banks 1, 3, 5, 7 and 9 on the odd side. The first
+level of each select lies in the channel of its pair (banks 0 and 2, 4 and 6
+in the west channels, 1 and 3, 5 and 7 in the east channels). The last level
+takes the two rows' pairs and the single bank of that side, whose pins face
+the east strip, and feeds the gearbox registers, which the placement put
+around the east half of the array, in the east channels, the band and the
+east strip. In the trial placement the read from bank 8, the farthest from
+the band, has the least slack of the ten banks and still over 100 ps. The
+drain write buses to banks 8 and 9 cross the array, which raises the use of
+M6 from 6.4% to 9.4% in a global route of the placement.
+
+Regions. The ingress, the packer, the south group and the north strip keep
+release 3.0's places, the south group and the north strip 12.9 and 7.5 um
+taller. The framer's tag array of 160 entries is placed in the north-east,
+most of it above the array, and the east strip holds the gearbox output,
+the framer output and the four TX lanes' flight and launch registers at the
+pins.
+
+Every macro has a 1 um halo, kept free of cells by cutting the rows, as in
+release 3.0.
+
+Pins. The ports, their edges and their order are release 3.0's. The west and
+east pins are spread over the taller edges, on M4, and the north and south
+pins stay on M5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 12 66
+
+   * - Edge
+     - Count
+     - Pitch (um)
+     - Order and position
+   * - West
+     - 232
+     - 0.624
+     - ``core_clk`` at the centre (y 136.3), ``wc_app_data`` above it
+       (y 137.6 to 216.8), then ``wc_app_valid``, ``wc_app_ready``,
+       ``wc_app_desc`` and ``wc_commit_*`` below it (y 135.1 to 71.4)
+   * - North
+     - 88
+     - 0.864
+     - ``fabric_clk`` at the centre, ``fabric_rst_n`` and the AHB inputs
+       west of it, the AHB outputs east of it (x 38.6 to 115.5)
+   * - East
+     - 213
+     - 0.960
+     - from north to south in the PHY's lane order, starting 4 um below the
+       north edge with 2.6 um between lanes: TX0 (y 268.7 to 229.4), TX1
+       (225.8 to 186.4), TX2 (182.9 to 143.5), TX3 (140.0 to 100.6), RX0
+       (97.1 to 76.9), RX1 (73.4 to 53.2), then ``phy_link_up`` at 49.6.
+       Each lane's forwarded clock is in the middle of its group.
+   * - South
+     - 35
+     - 4.64
+     - ``core_rst_n``, ``scan_mode``, ``scan_en``, then ``scan_in[n]`` beside
+       ``scan_out[n]`` for each chain, spread over the edge
+
+Power grid. The straps of release 3.0 (M5 to M9, 2.7 um apart per pair,
+5.4 um per net on each layer) and the macro grids cover the new core
+without a change of width or pitch. The static IR analysis feeds each rail
+at points on its own M9 straps about 50 um apart:
+
+.. list-table:: Supply feed points on M9 (um)
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Rail
+     - x
+     - y
+   * - VDD (24)
+     - 10.53, 59.13, 107.73, 161.73
+     - 10.53, 59.13, 113.13, 161.73, 210.33, 258.93
+   * - VSS (18)
+     - 34.83, 83.43, 137.43
+     - 13.23, 61.83, 110.43, 159.03, 213.03, 261.63
 
 Clock gates, spares and Vt
 --------------------------
