@@ -983,6 +983,95 @@ v4-tests-refute: $(V4_SRC)/applied $(V3_SRC)/applied $(V4_TESTS_CASES)
 	done; \
 	test $$failed -eq 0
 
+# release 4.0 beside release 3.0 in transfer order, under every bench run of the design file, the
+# added runs of v4-tests (with their bank probe) and the directed AHB run, with the outputs driven
+# from release 4.0. Release
+# 3.0 holds 128 lines and stalls its drain earlier by design, so it is fed: it takes the append
+# beats that release 4.0 took, in order and at its own ready, and its flushes are answered once the
+# bench's partner has completed a flush of release 4.0 sent after as many lines. What that leaves
+# free, and why (checks/transfer_order.py states the rules at the end of each run):
+#   lines     first transmissions are compared by queue, payload bytes exactly and headers until the
+#             copies first close a line of the queue at different fills (idle and slot pressure
+#             closes move with the stall); flush beats and the count of repeats of a replay are
+#             free, since 3.0 sends its flushes where its drain stalls and replays fewer lines; each
+#             repeat must equal its first transmission, and line sequences must rise by one
+#   reports   by queue, each rising, and the newest of each queue equal at the end, since 3.0's
+#             flushes group the batch ends differently
+#   AHB       every response in order with its hresp, and the data but for LINK_STATUS bits 23:16
+#             and 1 (retained count, replay), DROP_COUNT (3.0's completions are the feed's, without
+#             the bench's stale and duplicate beats), RETAIN_PEAK, and NEXT_SEQ, NEXT_LINE_SEQ and
+#             COMMITTED_SEQ, which the stalled copy reaches later
+V4_ORDER := $(V4_BUILD)/order
+V4_ORDER_DESIGN ?= $(V4_SRC)/rtl
+V4_ORDER_REFERENCE ?= $(V3_SRC)/rtl
+V4_ORDER_PERIOD ?= 0.833
+# one simulator thread a run keeps two busy
+V4_ORDER_JOBS ?= 3
+V4_ORDER_FREE := --ahb-free 0x014:0x00ff0002 --ahb-free 0x020:0xffffffff --ahb-free 0x024:0x000000ff \
+  --ahb-free-queue 0x08:0xffffffff --ahb-free-queue 0x0c:0xffffffff --ahb-free-queue 0x10:0xffffffff
+
+.PHONY: v4-order v4-order-refute
+
+v4-order: $(V4_SRC)/applied $(V3_SRC)/applied checks/transfer_order.py checks/transfer_order_ahb_tb.sv
+	rm -rf $(V4_ORDER)
+	python3 checks/transfer_order.py --reference $(V4_ORDER_REFERENCE) --design $(V4_ORDER_DESIGN) --out $(V4_ORDER)/rtl \
+	  --design-top mlw_release4 --design-name "release 4.0" --reference-name "release 3.0" \
+	  --feed --lines --reports-per-queue $(V4_ORDER_FREE)
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	  print(" ".join(design["bench"]["files"]), file=open(sys.argv[2], "w")); \
+	  [print(entry if "+period_ns=" in entry else entry + " +period_ns=$(V4_ORDER_PERIOD)") \
+	   for entry in design["bench"]["plusargs"] + sys.argv[3:]]; print("ahb_order")' \
+	  v4/design.json $(V4_ORDER)/bench.txt $(V4_TESTS_RUNS) > $(V4_ORDER)/runs.txt
+	@tr '\n' '\0' < $(V4_ORDER)/runs.txt | xargs -0 -P $(V4_ORDER_JOBS) -I RUN sh -c '\
+	  log=$(V4_ORDER)/$$(echo "RUN" | tr -d "+" | tr " =" "_-").log; \
+	  start=$$(date +%s); \
+	  if [ "RUN" = ahb_order ]; then \
+	    SIMULATE_THREADS=1 $(SIMULATE) mlw_order_ahb_tb $$(cat $(V4_ORDER)/rtl/files.txt) sim/macros/*.sv sim/cells/*.sv \
+	      checks/transfer_order_ahb_tb.sv +period_ns=$(V4_ORDER_PERIOD) > $$log 2>&1; \
+	  else \
+	    SIMULATE_THREADS=1 $(SIMULATE) mlw_tb $$(cat $(V4_ORDER)/rtl/files.txt) sim/macros/*.sv sim/cells/*.sv \
+	      $$(cat $(V4_ORDER)/bench.txt) $(V4_SRC)/tb/mlw_bank_probe.sv RUN > $$log 2>&1; \
+	  fi; \
+	  if [ $$? -eq 0 ] && [ "$$(grep -E "^BENCH (PASS|FAIL)" $$log | tail -1)" = "BENCH PASS" ] \
+	    && grep -q "^order: 0 differences" $$log; then \
+	    echo "PASS order RUN in $$(($$(date +%s) - start)) s: $$(sed -n "s/^order: transfers compared: //p" $$log)"; \
+	  else echo "FAIL order RUN: $$(grep -m1 -E "order: [1-9][0-9]* differences|ERROR|Error|BENCH FAIL" $$log | cut -c1-160)"; fi' \
+	  | tee $(V4_ORDER)/summary.txt
+	@! grep -q '^FAIL' $(V4_ORDER)/summary.txt
+	@test $$(grep -c '^PASS' $(V4_ORDER)/summary.txt) -eq $$(wc -l < $(V4_ORDER)/runs.txt)
+
+# wrong copies of release 4.0 (tests/cases/v4_order_*.sed, each applied to every RTL file of a copy),
+# each of which the comparison must fail: a copy is caught by a run that shows a difference and that
+# the correct copy passes. The runs in which the bench, or an assertion of the release 4.0 copy,
+# fails are listed beside, to tell which faults the bench alone also sees.
+V4_ORDER_REFUTE := $(V4_BUILD)/order_refute
+V4_ORDER_CASES := $(sort $(wildcard tests/cases/v4_order_*.sed))
+
+v4-order-refute: $(V4_SRC)/applied $(V3_SRC)/applied $(V4_ORDER_CASES)
+	@rm -rf $(V4_ORDER_REFUTE); mkdir -p $(V4_ORDER_REFUTE); \
+	$(V3_ORDER_MAKE) v4-order V4_ORDER=$(V4_ORDER_REFUTE)/design > $(V4_ORDER_REFUTE)/design.log 2>&1; \
+	sed -n 's/^PASS order \([^:]*\) in [0-9]* s:.*/\1/p' $(V4_ORDER_REFUTE)/design/summary.txt | tr -d "+" | tr " =" "_-" \
+	  > $(V4_ORDER_REFUTE)/design_passes.txt; \
+	echo "correct copy passes $$(wc -l < $(V4_ORDER_REFUTE)/design_passes.txt) of $$(wc -l < $(V4_ORDER_REFUTE)/design/runs.txt) runs"; \
+	failed=0; \
+	for case in $(V4_ORDER_CASES); do \
+	  name=$$(basename $$case .sed); work=$(V4_ORDER_REFUTE)/$$name; \
+	  mkdir -p $$work; cp -r $(V4_ORDER_DESIGN) $$work/rtl; \
+	  sed -i -f $$case $$work/rtl/*.sv; \
+	  if diff -rq $(V4_ORDER_DESIGN) $$work/rtl > /dev/null; then echo "FAIL $$case alters nothing"; failed=1; continue; fi; \
+	  if $(V3_ORDER_MAKE) v4-order V4_ORDER_DESIGN=$$work/rtl V4_ORDER=$$work/order > $$work/order.log 2>&1; then \
+	    echo "FAIL $$case passed the comparison"; failed=1; continue; fi; \
+	  differing=$$(grep -l "^order: [1-9][0-9]* differences" $$work/order/*.log | xargs -r -n1 basename -s .log \
+	    | grep -Fx -f $(V4_ORDER_REFUTE)/design_passes.txt | paste -sd " " -); \
+	  bench=$$(for log in $$work/order/*.log; do \
+	    if ! grep -q "^BENCH PASS" $$log || grep -qE "/rtl/mlw_[a-z0-9_]*[.]sv:[0-9]+: .ProcAssertFail" $$log; then \
+	      basename -s .log $$log; fi; done | paste -sd " " -); \
+	  if [ -n "$$differing" ]; then \
+	    echo "PASS $$case caught: differences in ($$differing); bench failed in ($$bench)"; \
+	  else echo "FAIL $$case: no difference in a run that the correct copy passes (bench failed in ($$bench))"; failed=1; fi; \
+	done; \
+	test $$failed -eq 0
+
 # worst setup slack at SS and hold slack at FF on every clock gate's enable of release 4.0's final
 # layout, by gate group, with the sign-off run's parasitics; one corner a session
 V4_SIGNOFF_OUT ?= build/signoff/mlw_v4
