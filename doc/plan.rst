@@ -2862,19 +2862,53 @@ Both pass every invariant and the liveness property.
      - messages on the link: flush issue with a batch-end FIFO of 2,
        acceptance, superseding and the walk, later_of, the sweep, link-down
        and replay with two link-downs in a row, a core reset with the guard
-       and recovery. Two queues, a ring of four lines, two table entries,
-       2-bit tags and epochs.
+       and recovery. Two queues, a ring of four lines with 3-bit positions
+       compared modulo 8, two table entries, 2-bit tags and epochs.
      - 18,667,997
-     - 185 s
+     - 170 s
    * - ``model/mlw_commit_pipeline.m``
      - the commit tracker cycle by cycle: table and record updates, the
        candidate register and the walk, the acceptance window, the clear
        against an allocation in the same cycle, the drain against a sweep of
        the same queue and the order of reports. A batch-end FIFO of 1, a ring
-       of three lines (six positions) so that the walk can be reached, and
-       one link-down.
+       of three lines with the wrap bit, index and distance of the 160-line
+       ring, and one link-down.
      - 491,895
-     - 103 s
+     - 76 s
+
+The two runs take 247 s together, and ``make model`` fails when their sum
+exceeds the five minutes. Other runs of the pipeline model at this size took
+up to 98 s on the shared machine, most of it in proving the liveness property
+after the search, which still leaves the sum under 300 s.
+
+The pipeline model follows section Ring arithmetic with a ring of three
+lines (RING), which is not a power of two either. Its positions are a wrap
+bit and an index from 0 to 2, incremented and compared as that section
+states, and the model stops with an error on a distance outside 0 to RING.
+The compares are made as the RTL makes them:
+
+* the drain's room is formed as the ring not being full, and an invariant
+  holds it equal to a distance under RING from ``retain_head`` to the drain
+  position,
+* an accepted completion advances by the distance from ``retain_head`` to
+  the entry's pointer,
+* its sweep takes a record whose distance from ``retain_head`` is under that
+  advance,
+* the retained count, the distance from ``retain_head`` to ``retain_tail``,
+  must equal the lines held in the tag array,
+* the send pointer, the replay end and the head of the batch-end FIFO are
+  compared for equality.
+
+The replay after a link-down runs from ``retain_head`` to the tail across the
+wrap, and each table entry holds the whole position, as the 9-bit pointer
+does. The other ring checks count the lines held in the tag array and
+measure the ring with arithmetic of their own, so a wrong distance or
+increment is seen. Three lines are the fewest at which the walk can be
+reached. The first start state's 4 lines fill the ring and wrap it, and the
+second start state wraps the positions without end. A ring of five lines,
+with 6 lines in the first start state and append sequences modulo 32, was
+stopped at 300 s with its search unfinished at 6.5 million states, so the
+ring stays at three lines.
 
 The pipeline model has a second start state in which one-line batches of a
 queue drain ahead of the link without end. Its append sequences wrap modulo
@@ -2890,12 +2924,20 @@ checks. The walk reads one entry a cycle, and flushes are at least 15 cycles
 apart.
 
 The message model takes a completion, walk included, in one step, so a
-link-down never cuts a walk there, and its sequences do not wrap. The
-pipeline model reads the table in one cycle, where the RTL takes two, and
-leaves out two retrains in a row, the guard, core reset and merged flushes,
-which the message model covers. Neither model has the arbitration between
-the two RX lanes, and the wrap-around of line sequences is left to the
-testbench's wrap run.
+link-down never cuts a walk there, and its sequences do not wrap. It keeps
+release 3.0's positions, 3 bits compared modulo 8, because the pipeline model
+checks the arithmetic of release 4.0. The pipeline model reads the table in
+one cycle, where the RTL takes two, and leaves out two retrains in a row, the
+guard, core reset and merged flushes, which the message model covers. Neither
+model has the arbitration between the two RX lanes.
+
+The models hold no line sequences, registers or retain banks. The ring at
+its own size is therefore left to the testbench: 160 lines, a full ring and
+the wrap at 160, the width of the 9-bit pointer, the retained count in
+LINK_STATUS and RETAIN_PEAK, the line sequence rebuilt from its 8 stored low
+bits at its largest distance (175), the wrap-around of line sequences, and
+the five pair classes of the bank mapping with the conflicts of banks 8 and
+9.
 
 The models assume that a completion returns within 4096 flushes of its own
 flush (12-bit tags), which section Flush and commit requires of the partner,
@@ -2903,7 +2945,14 @@ and that recovery after a core reset follows the order given in section
 Resets.
 
 A copy of a model without one of the rules fails as follows (R numbers from
-the *Mamore-MLW design review*).
+the *Mamore-MLW design review*). The two copies of the ring arithmetic are
+the pipeline model edited by a case of ``tests/cases`` and run by hand as
+``make model`` runs it, for example::
+
+    sed -f tests/cases/model_ring_distance_no_wrap.sed model/mlw_commit_pipeline.m > copy.m
+    rumur --threads 4 --deadlock-detection off --output copy.c copy.m
+    cc -std=c11 -O2 -mcx16 -pthread -o copy copy.c
+    ./copy
 
 .. list-table::
    :header-rows: 1
@@ -2940,3 +2989,19 @@ the *Mamore-MLW design review*).
      - In the pipeline model the link goes down with an entry of the old
        epoch still outstanding. Its completion is dropped by the epoch check,
        so the table is not empty while the link is down.
+   * - the wrap bit in d() (``model_ring_distance_no_wrap.sed``, the
+       distance taken modulo RING)
+     - With the link down, queue 0 drains three lines, and the third takes
+       the tail to index 0 with the wrap bit set. The distance from head to
+       tail is then 0 while the tag array holds three lines (three cycles,
+       64 states). With the two invariants on the distance taken out, the
+       copy breaks the liveness property (14 cycles, 520,013 states). The
+       ring is full when the link goes down, and the flush after queue 1's
+       last batch end is cleared with the table. The replay flush then
+       points a whole ring past ``retain_head``, its advance comes out as 0,
+       and its sweep never commits that batch end.
+   * - the index wrap at RING (``model_ring_wraps_early.sed``, the index
+       wraps after RING - 1)
+     - After two drains the tail is at index 0 with the wrap bit set, and
+       the distance from head to tail is 3 while the tag array holds two
+       lines (two cycles, 23 states).

@@ -10,7 +10,10 @@ CFLAGS := -std=c11 -O2 -mcx16 -pthread
 .PHONY: all model rumur clean
 .DELETE_ON_ERROR:
 
+# both models share the five minutes
 all: $(MODELS:%=$(BUILD)/%.result)
+	@awk '{ total += $$1 } END { print "models took " total " s of $(TIME_LIMIT)"; exit total > $(TIME_LIMIT) }' \
+	  $(MODELS:%=$(BUILD)/%.seconds)
 
 model: all
 
@@ -26,7 +29,8 @@ $(BUILD)/%: $(BUILD)/%.c
 
 # the verifier exits non-zero on an error, and a run past the limit fails too
 $(BUILD)/%.result: $(BUILD)/%
-	timeout $(TIME_LIMIT) $< > $(BUILD)/$*.out 2>&1 || { tail -40 $(BUILD)/$*.out; exit 1; }
+	start=$$(date +%s); timeout $(TIME_LIMIT) $< > $(BUILD)/$*.out 2>&1 || { tail -40 $(BUILD)/$*.out; exit 1; }; \
+	  echo $$(($$(date +%s) - start)) > $(BUILD)/$*.seconds
 	grep -q "No error found" $(BUILD)/$*.out
 	grep -A2 "State Space Explored" $(BUILD)/$*.out | tail -1 | tee $@
 

@@ -1,6 +1,8 @@
--- Reduced sizes: 2 queues, a retain ring of 3 lines with 6 positions (so
--- positions wrap), 2 flush table entries with 2-bit tags, 2-bit epochs, a
--- flush after every 2 lines, a batch-end FIFO of 1 and one link down in all.
+-- Reduced sizes: 2 queues, a retain ring of 3 lines, 2 flush table entries
+-- with 2-bit tags, 2-bit epochs, a flush after every 2 lines, a batch-end
+-- FIFO of 1 and one link down in all. A retain position is a wrap bit and an
+-- index 0 to RING-1, incremented and compared as in the RTL, so a ring size
+-- that is not a power of two wraps here as the 160-line ring does.
 -- Two retrains in a row, the guard, core reset and merged flushes are left
 -- to the message model.
 --
@@ -20,7 +22,6 @@
 const
   QUEUES: 2;
   RING: 3;
-  POSITIONS: 6;
   ENTRIES: 2;
   TAGS: 4;
   SERIALS: 8;
@@ -35,7 +36,13 @@ const
 type
   queue_t: 0..QUEUES-1;
   index_t: 0..RING-1;
-  position_t: 0..POSITIONS-1;
+  distance_t: -RING..2*RING;
+
+  position_t: record
+    wrap: boolean;
+    index: index_t;
+  end;
+
   entry_t: 0..ENTRIES-1;
   tag_t: 0..TAGS-1;
   serial_t: 0..SERIALS-1;
@@ -147,9 +154,53 @@ var
   life: life_t;
   downs: 0..DOWNS;
 
-function distance(start: position_t; finish: position_t): position_t;
+function increment(position: position_t): position_t;
+var next: position_t;
 begin
-  return (finish + POSITIONS - start) % POSITIONS;
+  if position.index = RING - 1 then
+    next.wrap := !position.wrap;
+    next.index := 0;
+  else
+    next.wrap := position.wrap;
+    next.index := position.index + 1;
+  endif;
+  return next;
+end;
+
+-- d(a, b) is only defined with a at most RING lines after b, and the RTL
+-- relies on that, so any other use is an error here.
+function d(a: position_t; b: position_t): distance_t;
+var distance: distance_t;
+begin
+  distance := a.index - b.index + (a.wrap != b.wrap ? RING : 0);
+  assert 0 <= distance & distance <= RING "ring distance outside 0 to RING";
+  return distance;
+end;
+
+-- The drain's room is formed without d(), as the ring not being full, and
+-- an invariant holds it equal to d(drain position, head) < RING.
+function not_full(tail: position_t; head: position_t): boolean;
+begin
+  return tail.index != head.index | tail.wrap = head.wrap;
+end;
+
+-- checker arithmetic, kept apart from d() so that a wrong d() shows up
+function span(start: position_t; finish: position_t): 0..2*RING-1;
+begin
+  return (finish.index + (finish.wrap ? RING : 0) + 2 * RING
+          - start.index - (start.wrap ? RING : 0)) % (2 * RING);
+end;
+
+function retained_lines(): 0..RING;
+var count: 0..RING;
+begin
+  count := 0;
+  for i: index_t do
+    if !isundefined(retain[i].queue) then
+      count := count + 1;
+    endif;
+  endfor;
+  return count;
 end;
 
 function serial_distance(start: serial_t; finish: serial_t): serial_t;
@@ -214,7 +265,7 @@ end;
 -- cycle, and lose a mask of completions lost if the link falls in this cycle.
 ruleset drain: 0..2*QUEUES; action: 0..2; pop: 0..3; toggle: boolean; lose: 0..3 do
   rule "cycle"
-    (drain = 0 | (distance(retain_head, retain_tail) < RING & (steady | lines < LINES)
+    (drain = 0 | (not_full(retain_tail, retain_head) & (steady | lines < LINES)
                   & ((drain - 1) % 2 = 0 | fifo_count < FIFO_DEPTH)
                   & (!steady | drain = 2)))
     & (action != 1 | (link_up & phy_link_up & due = NO_FLUSH & send != (replaying ? replay_end : retain_tail)))
@@ -240,6 +291,7 @@ ruleset drain: 0..2*QUEUES; action: 0..2; pop: 0..3; toggle: boolean; lose: 0..3
   var completion: completion_t;
   var entry: flush_entry_t;
   var old_head: position_t;
+  var advance: distance_t;
   var position: position_t;
   var new_entry: flush_entry_t;
   var line: retain_tag_t;
@@ -347,7 +399,7 @@ ruleset drain: 0..2*QUEUES; action: 0..2; pop: 0..3; toggle: boolean; lose: 0..3
       assert serial_distance(flush_head, data_serial) < serial_distance(flush_head, flush_tail) "accepted flush outside the window";
       assert same_entry(entry, allocated[data_serial % ENTRIES]) & entry_life[data_serial % ENTRIES] = life
              & entry_serial[data_serial % ENTRIES] = data_serial "table entry read is not the one allocated";
-      assert distance(old_head, entry.pointer) <= distance(old_head, send) "retain head moves outside the sent lines";
+      assert span(old_head, entry.pointer) <= span(old_head, send) "retain head moves outside the sent lines";
 
       -- batch ends the walk must commit, checked when the engine goes idle
       for k: serial_t do
@@ -361,13 +413,14 @@ ruleset drain: 0..2*QUEUES; action: 0..2; pop: 0..3; toggle: boolean; lose: 0..3
         endif;
       endfor;
 
+      advance := d(entry.pointer, old_head);
       position := old_head;
       while position != entry.pointer do
-        assert durable[position % RING] "retained line freed before the partner holds it";
-        undefine retain[position % RING];
-        durable[position % RING] := false;
-        in_flight[position % RING] := false;
-        position := (position + 1) % POSITIONS;
+        assert durable[position.index] "retained line freed before the partner holds it";
+        undefine retain[position.index];
+        durable[position.index] := false;
+        in_flight[position.index] := false;
+        position := increment(position);
       endwhile;
       retain_head := entry.pointer;
       flush_head := (data_serial + 1) % SERIALS;
@@ -379,7 +432,7 @@ ruleset drain: 0..2*QUEUES; action: 0..2; pop: 0..3; toggle: boolean; lose: 0..3
       endif;
       for queue: queue_t do
         if pending[queue].valid
-           & distance(old_head, pending[queue].position) < distance(old_head, entry.pointer) then
+           & d(pending[queue].position, old_head) < advance then
           commit(queue, pending[queue].append, sweep_report);
           pending[queue].valid := false;
           undefine pending[queue].append;
@@ -477,7 +530,7 @@ ruleset drain: 0..2*QUEUES; action: 0..2; pop: 0..3; toggle: boolean; lose: 0..3
 
     -- line beat, the batch-end FIFO pops on every send of its line
     if action = 1 then
-      line := retain[send % RING];
+      line := retain[send.index];
       sent_batch := fifo_count > 0 & fifo[0].position = send;
       assert replaying | (line.batch_end = sent_batch) "batch end sent first time is not at the fifo head";
       if sent_batch then
@@ -500,8 +553,8 @@ ruleset drain: 0..2*QUEUES; action: 0..2; pop: 0..3; toggle: boolean; lose: 0..3
         fifo_count := fifo_count - 1;
         undefine fifo[fifo_count];
       endif;
-      in_flight[send % RING] := true;
-      send := (send + 1) % POSITIONS;
+      in_flight[send.index] := true;
+      send := increment(send);
       if replaying then
         if send = replay_end then
           replaying := false;
@@ -524,9 +577,10 @@ ruleset drain: 0..2*QUEUES; action: 0..2; pop: 0..3; toggle: boolean; lose: 0..3
       drained.queue := drain_queue;
       drained.batch_end := (drain - 1) % 2 = 1;
       drained.append := next_append[drain_queue];
-      retain[retain_tail % RING] := drained;
-      durable[retain_tail % RING] := false;
-      in_flight[retain_tail % RING] := false;
+      assert isundefined(retain[retain_tail.index].queue) "drain overwrites a retained line";
+      retain[retain_tail.index] := drained;
+      durable[retain_tail.index] := false;
+      in_flight[retain_tail.index] := false;
       if drained.batch_end then
         pending[drain_queue].valid := true;
         pending[drain_queue].append := drained.append;
@@ -542,7 +596,7 @@ ruleset drain: 0..2*QUEUES; action: 0..2; pop: 0..3; toggle: boolean; lose: 0..3
       if !steady then
         lines := lines + 1;
       endif;
-      retain_tail := (retain_tail + 1) % POSITIONS;
+      retain_tail := increment(retain_tail);
     endif;
 
     -- Link down clears the table and epoch and aborts a walk. The batch ends
@@ -618,13 +672,14 @@ begin
   undefine data_own;
   undefine data_serial;
   undefine data;
-  retain_head := 0;
+  retain_head.wrap := false;
+  retain_head.index := 0;
   own_report := false;
   undefine own_queue;
   round_robin := 0;
   undefine retain;
-  retain_tail := 0;
-  send := 0;
+  retain_tail := retain_head;
+  send := retain_head;
   replaying := false;
   undefine replay_end;
   due := NO_FLUSH;
@@ -665,12 +720,19 @@ invariant "outstanding flushes fit the table"
 
 invariant "batch-end FIFO holds unsent lines only"
   forall i: fifo_slot_t do
-    i < fifo_count -> distance(send, fifo[i].position) < distance(send, retain_tail)
+    i < fifo_count -> span(send, fifo[i].position) < span(send, retain_tail)
   endforall;
 
+invariant "retained count equals the lines held"
+  d(retain_tail, retain_head) = retained_lines();
+
+invariant "drain room agrees with the distance"
+  not_full(retain_tail, retain_head) = (d(retain_tail, retain_head) < RING);
+
 invariant "no more lines retained than the ring holds"
-  distance(retain_head, send) <= distance(retain_head, retain_tail)
-  & distance(retain_head, retain_tail) <= RING;
+  span(retain_head, send) <= span(retain_head, retain_tail)
+  & span(retain_head, retain_tail) <= RING
+  & retained_lines() = span(retain_head, retain_tail);
 
 invariant "outstanding entries belong to this epoch"
   forall k: serial_t do

@@ -1,0 +1,1 @@
+s/if position\.index = RING - 1 then/if position.index = RING - 2 then/
