@@ -1072,6 +1072,20 @@ v4-order-refute: $(V4_SRC)/applied $(V3_SRC)/applied $(V4_ORDER_CASES)
 	done; \
 	test $$failed -eq 0
 
+# mutants on the lines that release 4.0's RTL patches add or change, each run on the twelve bench
+# runs of the design file and the added runs of v4-tests with their bank probe; a mutant with a
+# reason in the list is one that no input can tell from the design
+V4_MUTANTS := tests/cases/v4_mutants.toml
+V4_MUTANT_JOBS ?= 3
+
+.PHONY: v4-mutants
+v4-mutants: $(V4_SRC)/applied checks/eco_mutants.py $(V4_MUTANTS)
+	rm -rf $(V4_BUILD)/mutants
+	SIMULATE=$(SIMULATE) SIMULATE_THREADS=1 python3 checks/eco_mutants.py $(addprefix --patch ,$(V4_RTL_PATCHES)) \
+	  --list $(V4_MUTANTS) --source $(V4_SRC) --design v4/design.json --out $(V4_BUILD)/mutants \
+	  $(patsubst "+test=%,--run "+test=%,$(V4_TESTS_RUNS)) --bench-file $(V4_SRC)/tb/mlw_bank_probe.sv \
+	  --jobs $(V4_MUTANT_JOBS) --timeout $(ECO_MUTANT_TIMEOUT) --only "$(ECO_MUTANT_ONLY)"
+
 # worst setup slack at SS and hold slack at FF on every clock gate's enable of release 4.0's final
 # layout, by gate group, with the sign-off run's parasitics; one corner a session
 V4_SIGNOFF_OUT ?= build/signoff/mlw_v4

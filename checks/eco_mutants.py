@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-# usage: eco_mutants.py --patch PATCH --list MUTANTS.toml --source PATCHED_COPY --design DESIGN.json --out DIR
+# usage: eco_mutants.py --patch PATCH [--patch PATCH ...] --list MUTANTS.toml --source PATCHED_COPY
+#        --design DESIGN.json --out DIR [--run PLUSARGS ... --bench-file FILE ...]
 #        [--unit-top TOP --unit-files "FILE ..." --unit-plusargs ARGS ...]
 import argparse
 import concurrent.futures
@@ -79,7 +80,7 @@ def run_name(plusargs):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--patch", required=True)
+    parser.add_argument("--patch", action="append", required=True, help="repeatable, each changing files of its own")
     parser.add_argument("--list", required=True)
     parser.add_argument("--source", required=True)
     parser.add_argument("--design", required=True)
@@ -87,6 +88,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("--timeout", type=float, default=30.0)
     parser.add_argument("--only", default="", help="comma-separated mutant numbers, to repeat a few")
+    parser.add_argument("--run", action="append", default=[], help="a bench run beside the design file's, repeatable")
+    parser.add_argument("--bench-file", action="append", default=[], help="a bench file beside the design file's")
     parser.add_argument("--unit-top", default="")
     parser.add_argument("--unit-files", default="", help="space-separated files of the unit bench")
     parser.add_argument("--unit-plusargs", action="append", default=[], help="one unit run, repeatable")
@@ -96,9 +99,9 @@ def main():
     design = json.loads(pathlib.Path(arguments.design).read_text())
     bench = design["bench"]
     models = sorted(glob.glob("sim/macros/*.sv")) + sorted(glob.glob("sim/cells/*.sv"))
-    files = design["files"] + models + bench["files"]
+    files = design["files"] + models + bench["files"] + arguments.bench_file
     period = f"+period_ns={design['clocks'][0]['period_ns']}"
-    runs = [(run_name(entry), entry.split() + [period]) for entry in bench["plusargs"]]
+    runs = [(run_name(entry), entry.split() + [period]) for entry in bench["plusargs"] + arguments.run]
 
     # unit runs, after the bench's, for mutants of the files that the unit bench holds
     unit_files = arguments.unit_files.split()
@@ -111,7 +114,13 @@ def main():
 
     # the list against the patch: every changed line has a mutant or a reason, and nothing else is listed
     problems = []
-    changed = changed_lines(arguments.patch)
+    changed = {}
+    for patch in arguments.patch:
+        for name, numbers in changed_lines(patch).items():
+            # line numbers of the patched copy hold only while no two patches change one file
+            if name in changed:
+                problems.append(f"{name} is changed by more than one patch, so its line numbers do not hold")
+            changed.setdefault(name, set()).update(numbers)
     listed = {}
     for entry in mutants + entries.get("no_site", []):
         listed.setdefault(entry["file"], set()).add(entry["line"])
@@ -204,7 +213,9 @@ def main():
     survived = [row for row in rows if row["verdict"] == "survived"]
     errors = [row for row in rows if row["verdict"] in ("error", "not run")]
     for row in survived:
-        print(f"survivor {row['mutant']}: {row['line']} {row['kind']}: {row['change']}")
+        reason = mutants[row["mutant"] - 1].get("reason")
+        print(f"survivor {row['mutant']}: {row['line']} {row['kind']}: {row['change']}"
+              + (f" (no input can tell: {reason})" if reason else ""))
     for row in errors:
         print(f"FAIL mutant {row['mutant']} could not be run: {row['reason']}")
     failing = [name for name, verdict in baseline.items() if verdict != "pass"]
@@ -214,9 +225,15 @@ def main():
     if len(rows) < len(mutants):
         print(f"FAIL only {len(rows)} of {len(mutants)} mutants were run")
     usable_units = sum(run[5] == "UNIT" for run in usable)
+    # a reason claims that no input tells the mutant apart, which a catch disproves
+    wrong = [row for row in rows if row["verdict"] == "caught" and mutants[row["mutant"] - 1].get("reason")]
+    for row in wrong:
+        print(f"FAIL mutant {row['mutant']} carries a reason but was caught by {row['run']}")
+    explained = sum(bool(mutants[row["mutant"] - 1].get("reason")) for row in survived)
     print(f"{caught} caught, {len(survived)} survived, {len(errors)} not run, of {len(rows)} mutants "
-          f"on {len(usable) - usable_units} bench runs and {usable_units} unit runs")
-    return 1 if failing or errors or len(rows) < len(mutants) else 0
+          f"on {len(usable) - usable_units} bench runs and {usable_units} unit runs"
+          + (f"; {explained} of the survivors carry a reason" if any("reason" in mutant for mutant in mutants) else ""))
+    return 1 if failing or errors or wrong or len(rows) < len(mutants) else 0
 
 
 if __name__ == "__main__":
