@@ -2756,6 +2756,22 @@ from then on; the sign-off configuration holds ``die_area_um2`` to it as a
 goal. A later change to the RTL needs a reason from a report, a review or a
 failing test.
 
+Release 4.0's RTL is frozen at commit 447dff5, the last commit that changes
+its RTL patches (``v4/framer_ring.patch``, ``v4/commit_ring.patch``,
+``v4/top_ring.patch`` and ``v4/packer_head.patch``), on release 3.0's
+patched RTL with ``NUM_QUEUES`` at 9. Its outline is frozen with it: the die
+is 170.424 by 272.700 um (46,474.6 um\ :sup:`2`, 1.600:1 tall) and the core,
+inset by 1.08 um, is 168.264 by 270.540 um (45,522.1 um\ :sup:`2`, 1,002
+rows). The floorplan derived it from 52% utilization of the scan-inserted
+standard cells of that RTL (7,677.2 um\ :sup:`2`) plus the 20 macros
+(15,948.3 um\ :sup:`2`), 51.9% at the floorplan, with the width rounded up
+to the site grid and the height to the row grid. Release 4.0's settings hold
+it from then on, and the floorplan, placement and tree built with the frozen
+figures equal those built from the computed ones byte for byte. The outline
+becomes a goal on ``die_area_um2`` when it joins the locked limits. A later
+change to release 4.0's RTL needs a reason from a report, a review or a
+failing test.
+
 Sign-off targets
 ================
 

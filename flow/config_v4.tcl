@@ -39,8 +39,8 @@ set tx_branch_split 1
 # their estimated arrival, so the ECO on the routed layout lifts any sink under 287 ps
 set eco_sink_floor 287.0
 
-# outline: computed from the scan-inserted cells and the macros until RTL freeze
-set die_size {}
+# outline frozen at RTL freeze, as the floorplan computed it from the scan-inserted cells and the macros
+set die_size {170.424 272.700}
 
 # ten retain banks in two rows of five: the pairs of release 3.0 and a single bank at each row's east
 # end, pins facing east; the array keeps release 3.0's distance from the core's west edge, so the
