@@ -874,7 +874,7 @@ formal-drop-v3-refute: $(V3_SRC)/applied
 # bench patches of v4/; every stage of the flow runs again in a build folder of its own
 V4_SRC := $(V4_BUILD)/src
 V4_RTL_PATCHES := v4/framer_ring.patch v4/commit_ring.patch v4/top_ring.patch v4/packer_head.patch
-V4_BENCH_PATCHES := v4/bench_ring.patch v4/bench_tests.patch
+V4_BENCH_PATCHES := v4/bench_ring.patch v4/bench_tests.patch v4/bench_sweep.patch v4/bench_gate_probe.patch
 V4_PATCHES := $(V4_RTL_PATCHES) $(V4_BENCH_PATCHES)
 V4_MAKE = $(MAKE) --no-print-directory BUILD=$(V4_BUILD) RTL_DIR=$(V4_SRC)/rtl FLOW_SETTINGS=flow/config_v4.tcl \
   SDC_FUNC=$(V3_SDC_FUNC)
@@ -921,13 +921,17 @@ v4-equiv-refute: $(V4_SRC)/applied $(V4_EQUIV_CASE)
 	else echo "FAIL $(V4_EQUIV_CASE) did not pass, but the proof gave no difference"; tail -n 5 $(V4_BUILD)/equiv_refute_in/run.log; exit 1; fi
 
 # release 4.0's added bench runs, from make because the sign-off bench takes twelve: the ring filled
-# to 160 lines, a retrain and each reset with more than 128 lines retained, and drain writes meeting
-# TX reads on banks 8 and 9, which a probe bound into the framer counts. Every run must end with
-# BENCH PASS.
+# to 160 lines, a retrain and each reset with more than 128 lines retained, drain writes meeting
+# TX reads on banks 8 and 9, which a probe bound into the framer counts, and the pending-record
+# sweep of a completion and of a replay flush with records past the wrap from the head. A probe
+# bound into every clock gate fails a run whose gate enable is unknown out of reset, which
+# four-state simulation would otherwise hide because an unknown enable still clocks the gated
+# flops. Every run must end with BENCH PASS.
 V4_TESTS ?= $(V4_BUILD)/tests
 V4_TESTS_RTL ?= $(V4_SRC)/rtl
 V4_TESTS_RUNS := "+test=ring_full +seed=11" "+test=retrain_full +seed=12" "+test=reset_full +seed=13" \
-  "+test=bank_conflict +seed=14"
+  "+test=bank_conflict +seed=14" "+test=sweep_wrap +seed=15"
+V4_TESTS_PROBES := $(V4_SRC)/tb/mlw_bank_probe.sv $(V4_SRC)/tb/mlw_gate_probe.sv
 V4_TESTS_JOBS ?= 4
 
 .PHONY: v4-tests v4-tests-refute
@@ -941,7 +945,7 @@ v4-tests: $(V4_SRC)/applied
 	  log=$(V4_TESTS)/$$(echo "RUN" | sed "s/^+test=//; s/ .*//").log; \
 	  start=$$(date +%s); \
 	  SIMULATE_THREADS=1 $(SIMULATE) mlw_tb $$(cat $(V4_TESTS)/files.txt) sim/macros/*.sv sim/cells/*.sv \
-	    $(V4_SRC)/tb/mlw_bank_probe.sv RUN +period_ns=0.833 > $$log 2>&1; \
+	    $(V4_TESTS_PROBES) RUN +period_ns=0.833 > $$log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && [ "$$(grep -E "^BENCH (PASS|FAIL)" $$log | tail -1)" = "BENCH PASS" ]; then \
 	    echo "PASS RUN in $$(($$(date +%s) - start)) s"; \
@@ -1073,8 +1077,8 @@ v4-order-refute: $(V4_SRC)/applied $(V3_SRC)/applied $(V4_ORDER_CASES)
 	test $$failed -eq 0
 
 # mutants on the lines that release 4.0's RTL patches add or change, each run on the twelve bench
-# runs of the design file and the added runs of v4-tests with their bank probe; a mutant with a
-# reason in the list is one that no input can tell from the design
+# runs of the design file and the added runs of v4-tests with their bank and gate probes; a mutant
+# with a reason in the list is one that no input can tell from the design
 V4_MUTANTS := tests/cases/v4_mutants.toml
 V4_MUTANT_JOBS ?= 3
 
@@ -1083,7 +1087,7 @@ v4-mutants: $(V4_SRC)/applied checks/eco_mutants.py $(V4_MUTANTS)
 	rm -rf $(V4_BUILD)/mutants
 	SIMULATE=$(SIMULATE) SIMULATE_THREADS=1 python3 checks/eco_mutants.py $(addprefix --patch ,$(V4_RTL_PATCHES)) \
 	  --list $(V4_MUTANTS) --source $(V4_SRC) --design v4/design.json --out $(V4_BUILD)/mutants \
-	  $(patsubst "+test=%,--run "+test=%,$(V4_TESTS_RUNS)) --bench-file $(V4_SRC)/tb/mlw_bank_probe.sv \
+	  $(patsubst "+test=%,--run "+test=%,$(V4_TESTS_RUNS)) $(addprefix --bench-file ,$(V4_TESTS_PROBES)) \
 	  --jobs $(V4_MUTANT_JOBS) --timeout $(ECO_MUTANT_TIMEOUT) --only "$(ECO_MUTANT_ONLY)"
 
 # worst setup slack at SS and hold slack at FF on every clock gate's enable of release 4.0's final
