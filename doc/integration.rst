@@ -35,6 +35,45 @@ the run or report that made it:
 Another rebuild of the clock trees, or a change to the lane delays, will
 change every clock and lane figure.
 
+Release 4.0
+===========
+
+Release 4.0 is in progress: its RTL and outline are frozen and its first
+full layout has been built and signed off with open items, but it is not
+released and has no hand-off views yet (*Mamore-MLW specification*, section
+160-line retain buffer). It is meant for chips of the 1.2 GHz grade whose link
+partner has a flush round trip of 1.9 us, and it keeps release 3.0's
+function, clocks, port budgets and register map. What a chip must plan for:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 3.0
+     - Release 4.0
+   * - Outline
+     - 157.464 by 252.180 um
+     - 170.424 by 272.700 um (46,474.6 um\ :sup:`2`)
+   * - Ports, edges and pin order
+     - release 2.1's
+     - release 3.0's, checked against its final layout
+   * - Pin positions
+     - release 2.1's
+     - spread over the taller edges: west pins at a 0.624 um pitch around
+       ``core_clk`` at y 136.3 um, east pins at 0.96 um from 4 um below
+       the north edge in the PHY's lane order, north and south as before
+   * - Retained lines, LINK_STATUS and RETAIN_PEAK
+     - 0 to 128
+     - 0 to 160
+   * - Power at TT on the workload
+     - 124.77 mW (sign-off run)
+     - 138.51 mW in its first full pass (estimate), limit 143.3 mW
+
+The outline is frozen. The pin positions are those of the first full pass,
+and the abstract, Liberty views and chip constraints follow with the
+release.
+
 Release 3.0
 ===========
 

@@ -340,3 +340,13 @@ typical-only SRAM views are estimates.
      - not routed
      - 51,386 with 504 spares
      - `release 4.0 trial <v4_trial.rst>`_
+   * - Release 4.0 first full pass, sign-off run and record
+     - a03fcf1 (layout), b1e1a47 (record)
+     - sign-off, every check but record; record written; own targets: 2 open
+     - +5.3 (TX late +7.1)
+     - 0
+     - +23.4 SS, +6.7 FF
+     - 0 (router)
+     - 0 (sign-off DRC)
+     - 46,471 by the sign-off count
+     - `release 4.0 first pass <release_4_0_first_pass.rst>`_
