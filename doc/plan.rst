@@ -2733,6 +2733,19 @@ at points on its own M9 straps about 50 um apart:
      - 34.83, 83.43, 137.43
      - 13.23, 61.83, 110.43, 159.03, 213.03, 261.63
 
+First full pass
+---------------
+
+The trial placement of the frozen RTL left the worst internal path at -12.5
+ps before any repair, 1.5% of the period, against the aim of 5%, so no RTL
+change followed it. The first full pass closed setup and hold at sign-off
+(+5.3 ps at SS, TX late margin 7.1 to 9.3 ps against the expected 8 to 11,
+hold +6.7 ps at FF) at 138.51 mW against the estimate of about 140 mW. Its
+forwarded clocks land at 346.5 to 352.7 ps and its worst clock-path slew is
+58.3 ps, over the aims of 345 and 55 ps, because the lane branches and one
+trunk net are slower on the routed wires of the taller die than the tree
+estimates. Both are open and belong to closure in the tree's settings.
+
 Clock gates, spares and Vt
 --------------------------
 

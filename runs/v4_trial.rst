@@ -141,6 +141,31 @@ buses that cross the array to banks 8 and 9. Cell density in the east strip
 is 32 to 36% against release 3.0's 34 to 40%, because the tag array of 160
 entries settled in the north-east, most of it above the array.
 
+RTL changes, before and after
+=============================
+
+Two changes of release 4.0's RTL were made for timing before the trial, and
+the trial kept them; no RTL change followed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Change
+     - Before
+     - After
+   * - Packer head slot registered (``v4/packer_head.patch``)
+     - -49.6 ps, release 3.0's placed worst path (line batch sequence through
+       two chained 16-way selects)
+     - +19.1 ps, the packer's worst placed path in the trial, on another
+       path; the head slot to the line registers had +118 ps in synthesis's
+       estimate
+   * - Drain room formed as the ring not being full (``v4/framer_ring.patch``)
+     - -2.3 ps in synthesis's estimate with the modulo-320 distance, from
+       the drain position to the packer's pop
+     - +40 ps in the same estimate; not among the framer's worst placed
+       paths
+
 Not run
 =======
 
