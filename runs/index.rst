@@ -348,5 +348,5 @@ typical-only SRAM views are estimates.
      - +23.4 SS, +6.7 FF
      - 0 (router)
      - 0 (sign-off DRC)
-     - 46,471 by the sign-off count
+     - 55,249 with 504 spares
      - `release 4.0 first pass <release_4_0_first_pass.rst>`_

@@ -127,9 +127,9 @@ but the command was not run again in full on it.
    * - Commit latency
      - 8.9 core cycles
      - 8.49 core cycles
-   * - Cells (sign-off count), wire
-     - 46,471, 575.6 mm
-     - 43,399, 490.0 mm
+   * - Cells (sign-off count), placed standard cells, wire
+     - 46,471, 55,249, 575.6 mm
+     - 43,399, 50,831, 490.0 mm
    * - Coverage, lines and branches
      - 99.6%, 97.7%
      - 99.6%, 97.6%
