@@ -350,3 +350,13 @@ typical-only SRAM views are estimates.
      - 0 (sign-off DRC)
      - 55,249 with 504 spares
      - `release 4.0 first pass <release_4_0_first_pass.rst>`_
+   * - Release 4.0 first pass in a clean make signoff of all releases
+     - be5afa5
+     - GDS of releases 1.0 to 4.0, every sign-off and own step
+     - +5.3 (TX late +7.1)
+     - 0
+     - +23.4 SS, +6.7 FF
+     - 0 (router)
+     - 0 (sign-off DRC)
+     - 55,249 with 504 spares
+     - `release 4.0 first pass <release_4_0_first_pass.rst>`_

@@ -145,6 +145,29 @@ fails ``make v4-tests`` (``ring_full``, ``retrain_full``, ``reset_full`` and
 variant on the odd entry, which only overwrites a line retained 159 places
 back). Those runs are not among the twelve that the sign-off command reads.
 
+Clean run, commit be5afa5
+=========================
+
+``make signoff`` from a clean checkout of commit be5afa5, with an empty
+build folder, rebuilt releases 1.0 to 4.0 to GDS and ran its 59 steps in 180
+minutes, with CI running beside it for the first 16. Every final DEF equals
+the working build's, so release 4.0's layout is this first pass's, built
+from the frozen outline. The sign-off command passed at all six levels, and
+one own step failed, release 4.0's target check on the open forwarded-clock
+insertion:
+
+.. code-block:: text
+
+   SIGNOFF PASS mlw: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mlw_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mlw_v2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mlw_v21: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mlw_v3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS mlw_v4: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   tx_fclk_insertion_max.ss.func           352.7  at most 350 ps         FAIL
+   make signoff: 1 of 59 steps failed
+
 Own checks
 ==========
 
