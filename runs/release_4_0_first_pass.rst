@@ -150,7 +150,7 @@ Clean run, commit be5afa5
 
 ``make signoff`` from a clean checkout of commit be5afa5, with an empty
 build folder, rebuilt releases 1.0 to 4.0 to GDS and ran its 59 steps in 180
-minutes, with CI running beside it for the first 16. Every final DEF equals
+minutes, with CI running beside it for its first 16 minutes. Every final DEF equals
 the working build's, so release 4.0's layout is this first pass's, built
 from the frozen outline. The sign-off command passed at all six levels, and
 one own step failed, release 4.0's target check on the open forwarded-clock
