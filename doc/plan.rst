@@ -2744,7 +2744,7 @@ hold +6.7 ps at FF) at 138.51 mW against the estimate of about 140 mW. Its
 forwarded clocks land at 346.5 to 352.7 ps and its worst clock-path slew is
 58.3 ps, over the aims of 345 and 55 ps, because the lane branches and one
 trunk net are slower on the routed wires of the taller die than the tree
-estimates. Both are open and belong to closure in the tree's settings.
+estimates. Both are open and belong to closure of the clock tree.
 
 Clock gates, spares and Vt
 --------------------------

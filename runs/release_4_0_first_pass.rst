@@ -225,13 +225,35 @@ The forwarded clocks land at 346.5 to 352.7 ps. The lanes' launch flops and
 their forwarded clocks hang on the same lane branch, and that branch arrives
 about 10 ps later on the routed wires of the taller die than the tree
 estimates: lane 1's launch flops stand at 320.2 ps late-derated in the
-sign-off path, against 307.6 ps in release 3.0, for the same tree aims. The
-ECO cannot take it back once the delay cell is the fastest. The late margin
-holds (7.1 ps), since launch and forwarded clock move together. The fix is
-in release 4.0's tree settings: a launch aim lower by about the measured
-offset, so that the routed launch flops land at about 287 ps and the
-forwarded clocks under 345 ps, checked against the 285 ps floor of the
-launch flops.
+sign-off path, against 307.6 ps in release 3.0, for the same tree aims, and
+its lane root at 285.2 ps against 267.7 ps. The forwarded clock's own cells
+after the root (leaf buffer, delay cell, inverter and port buffer) take about
+what they took in release 3.0. The ECO cannot take the difference back once
+the delay cell is the fastest. The late margin holds (7.1 ps), since launch
+and forwarded clock move together.
+
+One experiment, outside the committed settings, lowered the launch aim alone:
+release 4.0's settings with ``tx_launch_target`` at 279.0 ps rather than
+287.0 and ``eco_tx_fclk_target`` at 341.5 rather than 344.5, in a build
+folder of its own. The tree placed the launch flops at 279 to 283 ps and the
+forwarded clocks at 337.3 to 341.3 ps, but on the routed wires the ECO found
+the forwarded clocks at 346.3 to 349.7 ps again and could bring only lane 3
+down to 341.1:
+
+.. code-block:: text
+
+   lane 0: tx_lane0_delay0 BUFx5_ASAP7_75t_L -> BUFx5_ASAP7_75t_L, tx_fclk 348.2 -> 348.2 ps (target 341.5)
+   lane 1: tx_lane1_delay0 BUFx5_ASAP7_75t_L -> BUFx5_ASAP7_75t_L, tx_fclk 349.7 -> 349.7 ps (target 341.5)
+   lane 2: tx_lane2_delay0 BUFx10_ASAP7_75t_L -> BUFx10_ASAP7_75t_L, tx_fclk 347.3 -> 347.3 ps (target 341.5)
+   lane 3: tx_lane3_delay0 BUFx10_ASAP7_75t_L -> BUFx6f_ASAP7_75t_L, tx_fclk 346.3 -> 341.1 ps (target 341.5)
+
+The lower aim gave the lanes longer branches (two repeaters on lanes 0, 1
+and 3), whose routed delay grew by as much as the aim fell, so the error lies
+in the estimate of the long lane branches to the east edge, not in the aim.
+The next work is to make the routed branch match the estimate (a layer and
+rule for the lane branch nets that the router keeps, or the tree's wire
+model set from the routed layers) and then to set the aim; the experiment's
+sign-off run was not made.
 
 The clock-path slew of 58.3 ps is on the input of the level-2 buffer in the
 north row's east pair channel, about 55 um from its level-1 driver in the band
