@@ -1142,6 +1142,173 @@ v4-gate-timing: $(V4_SIGNOFF_SPEF)
 	  sed -n '/^gate group/,$$p' $(BUILD)/checks/v4_gates/$$corner.log; \
 	done
 
+# release 4.1: release 4.0's patched RTL with the mends of v41/ on top (the domain resets and the core
+# reset's copy in fabric_clk taken through their clock on both edges, each port's ready gated with its
+# domain's synchronized reset, the fabric reset's copy no longer an enable of the core registers, and
+# the queue table's idle compare masked in the cycle of the packer's write notice), and release 4.0's
+# bench with the bench patches of v41/; the flow runs again with release 4.0's settings in a build
+# folder of its own
+V41_BUILD ?= build/mlw_v41
+V41_SRC := $(V41_BUILD)/src
+V41_RTL_PATCHES := v41/reset_ports.patch v41/regs_core_perform.patch v41/queue_table_touch.patch v41/assertions_reset.patch
+V41_BENCH_PATCHES := v41/bench_idle_touch.patch v41/bench_reset_ports.patch v41/bench_reset_crossing.patch
+V41_PATCHES := $(V41_RTL_PATCHES) $(V41_BENCH_PATCHES)
+V41_MAKE = $(MAKE) --no-print-directory BUILD=$(V41_BUILD) RTL_DIR=$(V41_SRC)/rtl FLOW_SETTINGS=flow/config_v4.tcl \
+  SDC_FUNC=$(V3_SDC_FUNC) ECO_EXTRACTION=open
+V41_SIGNOFF_OUT ?= build/signoff/mlw_v41
+V41_SIGNOFF_SPEF := $(addprefix $(V41_SIGNOFF_OUT)/parasitics/,SS.spef TT.spef FF.spef)
+
+.PHONY: v41 v41-src v41-synth v41-floorplan v41-place v41-check v41-cts v41-route v41-eco v41-final v41-gds \
+  v41-clocks v41-equiv v41-lane-delays
+
+v41-src: $(V41_SRC)/applied
+
+$(V41_BUILD)/stamps/src: FORCE
+	$(call stamp,$(V3_PATCHES) $(V4_PATCHES) $(V41_PATCHES) $(ECO_SOURCES),$(V41_PATCHES))
+
+$(V41_SRC)/applied: $(V41_BUILD)/stamps/src $(V4_SRC)/applied
+	rm -rf $(V41_SRC)
+	mkdir -p $(V41_SRC)
+	cp -r $(V4_SRC)/rtl $(V4_SRC)/tb $(V4_SRC)/model $(V41_SRC)/
+	for patch in $(V41_PATCHES); do patch -d $(V41_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+v41-synth v41-floorplan v41-place v41-check v41-cts v41-route v41-eco v41-final v41-gds v41-clocks v41-equiv: v41-%: $(V41_SRC)/applied
+	$(V41_MAKE) $*
+
+v41-lane-delays: $(V41_SRC)/applied
+	$(V41_MAKE) lane-delays LANE_SPEF=$(V41_SIGNOFF_OUT)/parasitics/SS.spef
+
+v41: v41-gds $(V41_SRC)/applied
+	$(V41_MAKE) $(V41_BUILD)/final/mlw.png
+
+# release 4.1's added bench runs, with every probe bound: appends to an idle queue against the idle
+# close, stepped over four rounds of the queue table's scan; each port under a reset of its own domain
+# that falls inside a cycle with a transfer offered, at five points of the cycle; a fabric reset tens
+# of picoseconds before the end of a QUEUE_ENABLE write's decode; and a core reset before each edge of
+# a core register write. The port probes fail a transfer taken while the logic behind the port is in
+# reset, and the crossing probes fail a load enable of core registers, or the core reset's copy in
+# fabric_clk, that changes away from its clock's rising edge. Every run must end with BENCH PASS.
+V41_TESTS ?= $(V41_BUILD)/tests
+V41_TESTS_RTL ?= $(V41_SRC)/rtl
+V41_TESTS_RUNS := "+test=idle_touch +seed=21" "+test=reset_ports +seed=22" "+test=fabric_reset_write +seed=23" \
+  "+test=core_reset_access +seed=24"
+V41_TESTS_PROBES := $(addprefix $(V41_SRC)/tb/,mlw_bank_probe.sv mlw_gate_probe.sv mlw_guard_probe.sv mlw_scan_probe.sv \
+  mlw_port_probe.sv mlw_crossing_probe.sv)
+V41_TESTS_JOBS ?= 4
+
+.PHONY: v41-tests v41-tests-refute
+v41-tests: $(V41_SRC)/applied
+	@rm -rf $(V41_TESTS)
+	@mkdir -p $(V41_TESTS)
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	  print(" ".join([name.replace(sys.argv[2], sys.argv[3]) for name in design["files"]] + design["bench"]["files"]))' \
+	  v41/design.json $(V41_SRC)/rtl $(V41_TESTS_RTL) > $(V41_TESTS)/files.txt
+	@for run in $(V41_TESTS_RUNS); do printf '%s\0' "$$run"; done | xargs -0 -P $(V41_TESTS_JOBS) -I RUN sh -c '\
+	  log=$(V41_TESTS)/$$(echo "RUN" | sed "s/^+test=//; s/ .*//").log; \
+	  start=$$(date +%s); \
+	  SIMULATE_THREADS=1 $(SIMULATE) mlw_tb $$(cat $(V41_TESTS)/files.txt) sim/macros/*.sv sim/cells/*.sv \
+	    $(V41_TESTS_PROBES) RUN +period_ns=0.833 > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(grep -E "^BENCH (PASS|FAIL)" $$log | tail -1)" = "BENCH PASS" ]; then \
+	    echo "PASS RUN in $$(($$(date +%s) - start)) s"; \
+	  else echo "FAIL RUN: $$(grep -m1 -E "ERROR|Error|BENCH FAIL" $$log | cut -c1-200)"; fi' \
+	  | tee $(V41_TESTS)/summary.txt
+	@test $$(grep -c '^PASS' $(V41_TESTS)/summary.txt) -eq $(words $(filter "+test=%,$(V41_TESTS_RUNS)))
+
+# the same runs on release 4.0's RTL, where each must fail with an error of the bench itself, not
+# with an assertion of the RTL alone, and on wrong copies of release 4.1's RTL
+# (tests/cases/v41_tests_RUN__NAME.sed, applied to every RTL file), each of which run RUN must fail
+# the same way; the copies reach the outcome checks that release 4.0 passes
+V41_TESTS_REFUTE := $(V41_BUILD)/tests_refute
+V41_TESTS_CASES := $(sort $(wildcard tests/cases/v41_tests_*.sed))
+
+v41-tests-refute: $(V41_SRC)/applied $(V4_SRC)/applied $(V41_TESTS_CASES)
+	@rm -rf $(V41_TESTS_REFUTE)
+	@mkdir -p $(V41_TESTS_REFUTE)
+	@failed=0; \
+	$(MAKE) --no-print-directory v41-tests V41_TESTS_RTL=$(V4_SRC)/rtl V41_TESTS=$(V41_TESTS_REFUTE)/release4 \
+	  > $(V41_TESTS_REFUTE)/release4.log 2>&1; \
+	for run in $(patsubst "+test=%,%,$(filter "+test=%,$(V41_TESTS_RUNS))); do \
+	  if grep -q "^PASS +test=$$run " $(V41_TESTS_REFUTE)/release4/summary.txt; then \
+	    echo "FAIL $$run passed on release 4.0's RTL"; failed=1; \
+	  elif grep -q '^ERROR [0-9.]* ns:' $(V41_TESTS_REFUTE)/release4/$$run.log; then \
+	    echo "PASS $$run caught release 4.0's RTL: $$(grep -m1 '^ERROR [0-9.]* ns:' $(V41_TESTS_REFUTE)/release4/$$run.log | cut -c1-160)"; \
+	  else echo "FAIL $$run failed on release 4.0's RTL with no error of the bench's own"; failed=1; fi; \
+	done; \
+	for case in $(V41_TESTS_CASES); do \
+	  name=$$(basename $$case .sed); run=$${name#v41_tests_}; run=$${run%%__*}; \
+	  work=$(V41_TESTS_REFUTE)/$$name; \
+	  mkdir -p $$work; cp -r $(V41_SRC)/rtl $$work/rtl; \
+	  sed -i -f $$case $$work/rtl/*.sv; \
+	  if diff -rq $(V41_SRC)/rtl $$work/rtl > /dev/null; then echo "FAIL $$case alters nothing"; failed=1; continue; fi; \
+	  $(MAKE) --no-print-directory v41-tests V41_TESTS_RTL=$$work/rtl V41_TESTS=$$work/tests > $$work/tests.log 2>&1; \
+	  if grep -q "^PASS +test=$$run " $$work/tests/summary.txt; then \
+	    echo "FAIL $$case passed the $$run run"; failed=1; \
+	  elif grep -q '^ERROR [0-9.]* ns:' $$work/tests/$$run.log; then \
+	    echo "PASS $$case caught: $$(grep -m1 '^ERROR [0-9.]* ns:' $$work/tests/$$run.log | cut -c1-160)"; \
+	  else echo "FAIL $$case failed the $$run run with no error of the bench's own"; failed=1; fi; \
+	done; \
+	test $$failed -eq 0
+
+
+# mutants on the lines that release 4.1's mends add or change, each run on the twelve bench runs of
+# the design file, release 4.0's added runs and release 4.1's, with every probe bound
+V41_MUTANTS := tests/cases/v41_mutants.toml
+V41_MUTANT_PATCHES := v41/reset_ports.patch v41/regs_core_perform.patch v41/queue_table_touch.patch
+V41_MUTANT_JOBS ?= 4
+
+.PHONY: v41-mutants
+v41-mutants: $(V41_SRC)/applied checks/eco_mutants.py $(V41_MUTANTS)
+	rm -rf $(V41_BUILD)/mutants
+	SIMULATE=$(SIMULATE) SIMULATE_THREADS=1 python3 checks/eco_mutants.py $(addprefix --patch ,$(V41_MUTANT_PATCHES)) \
+	  --list $(V41_MUTANTS) --source $(V41_SRC) --design v41/design.json --out $(V41_BUILD)/mutants \
+	  $(patsubst "+test=%,--run "+test=%,$(V4_TESTS_RUNS) $(V4_ADDED_RUNS) $(V41_TESTS_RUNS)) \
+	  $(addprefix --bench-file ,$(V41_TESTS_PROBES)) \
+	  --jobs $(V41_MUTANT_JOBS) --timeout $(ECO_MUTANT_TIMEOUT) --only "$(ECO_MUTANT_ONLY)"
+
+# equivalence of release 4.1's placed netlist with its RTL, and the same proof on a placed netlist
+# with the ahb_hresp port buffer inverted, which must end with a difference
+.PHONY: v41-equiv-refute
+v41-equiv-refute: $(V41_SRC)/applied $(V4_EQUIV_CASE)
+	$(V41_MAKE) $(V41_BUILD)/place/mlw.odb
+	@mkdir -p $(V41_BUILD)/equiv_refute_in
+	sed -f $(V4_EQUIV_CASE) $(V41_BUILD)/place/mlw.v > $(V41_BUILD)/equiv_refute_in/mlw.v
+	@if cmp -s $(V41_BUILD)/place/mlw.v $(V41_BUILD)/equiv_refute_in/mlw.v; then \
+	  echo "FAIL $(V4_EQUIV_CASE) changed nothing"; exit 1; fi
+	@if $(V41_MAKE) equiv EQUIV_NETLIST=$(V41_BUILD)/equiv_refute_in/mlw.v EQUIV_DIR=$(V41_BUILD)/equiv_refute \
+	  > $(V41_BUILD)/equiv_refute_in/run.log 2>&1; then \
+	  echo "FAIL the placed netlist with $(V4_EQUIV_CASE) passed the proof"; exit 1; \
+	elif [ "$$(cat $(V41_BUILD)/equiv_refute/status)" = "$(EQUIV_DIFFERENT)" ]; then \
+	  echo "PASS $(V4_EQUIV_CASE) caught: a difference was proved"; \
+	else echo "FAIL $(V4_EQUIV_CASE) did not pass, but the proof gave no difference"; tail -n 5 $(V41_BUILD)/equiv_refute_in/run.log; exit 1; fi
+
+# release 4.0's added runs with their probes on release 4.1's RTL
+.PHONY: v41-v4-tests
+v41-v4-tests: $(V41_SRC)/applied $(V4_SRC)/applied
+	$(MAKE) --no-print-directory v4-tests V4_TESTS_RTL=$(V41_SRC)/rtl V4_TESTS=$(V41_BUILD)/v4_tests
+
+# the gates' enable timing, the gated share and the power by class of release 4.1's layout
+.PHONY: v41-gate-timing v41-gated-share v41-power-classes
+v41-gate-timing: $(V41_SIGNOFF_SPEF)
+	@mkdir -p $(BUILD)/checks/v41_gates
+	@for corner in ss ff; do \
+	  DEF=$(V41_BUILD)/final/mlw.def CORNER=$$corner SPEF=$(V41_SIGNOFF_OUT)/parasitics/$$(echo $$corner | tr a-z A-Z).spef \
+	    FUNC_SDC=$(V3_SDC_FUNC) openroad -no_splash -threads 4 -exit checks/gate_enables.tcl > $(BUILD)/checks/v41_gates/$$corner.log 2>&1 \
+	    || { grep -E 'FAIL' $(BUILD)/checks/v41_gates/$$corner.log; exit 1; }; \
+	  sed -n '/^gate group/,$$p' $(BUILD)/checks/v41_gates/$$corner.log; \
+	done
+
+v41-gated-share: $(V41_BUILD)/final/mlw.v
+	@mkdir -p $(GATED_SHARE_OUT)
+	python3 checks/gated_share.py $< --min-gates $(V2_GATES) --min-share $(V2_GATED_SHARE) > $(GATED_SHARE_OUT)/release_4.1.txt 2>&1 \
+	  || { tail -n 3 $(GATED_SHARE_OUT)/release_4.1.txt; exit 1; }
+	@echo "release 4.1: $$(tail -n 3 $(GATED_SHARE_OUT)/release_4.1.txt | tr '\n' ' ')"
+
+v41-power-classes: $(V41_BUILD)/final/mlw.v
+	@echo "release 4.1 ($(V41_SIGNOFF_OUT))"
+	python3 checks/power_classes.py $< $(V41_SIGNOFF_OUT)/power/instances.tsv
+
 # clock latency, slew and the lane windows, one corner a session
 clocks: $(BUILD)/final/clocks_ss.rpt $(BUILD)/final/clocks_ff.rpt
 
@@ -1171,8 +1338,8 @@ $(ECO_FINAL)/clocks_%.rpt: $(ECO_FINAL)/mlw.odb flow/clock_report.tcl
 # extraction, the netlists, parasitics and constraints, and the constraints of a top that holds the view
 .PHONY: handoff handoff-check handoff-tests handoff-previous lanes
 
-# release 3.0 by default; RELEASE=4.0, 2.1, 2.0, 1.1 (the ECO's layout) and 1.0 build the views of those
-# releases, each in folders of their own
+# release 3.0 by default; RELEASE=4.1, 4.0, 2.1, 2.0, 1.1 (the ECO's layout) and 1.0 build the views of
+# those releases, each in folders of their own
 RELEASE ?= 3.0
 HANDOFF_SAME_PINS := checks/handoff_same_pins.py
 ifeq ($(RELEASE),4.0)
@@ -1187,6 +1354,16 @@ HANDOFF_LANE_SETTINGS := FUNC_SDC=$(V3_SDC_FUNC) SKEW_LIMIT=70 RX_HALF_WINDOW=22
 HANDOFF_PREVIOUS := $(V3_BUILD)/handoff/mlw.lef
 HANDOFF_SAME_PINS := checks/handoff_same_pins.py --order
 HANDOFF_PREVIOUS_CASES := tests/cases/handoff_previous_direction.sed $(sort $(wildcard tests/cases/handoff_order_*.sed))
+else ifeq ($(RELEASE),4.1)
+HANDOFF := $(V41_BUILD)/handoff
+HANDOFF_FINAL ?= $(V41_BUILD)/final
+HANDOFF_PARASITICS ?= $(V41_SIGNOFF_OUT)/parasitics
+HANDOFF_SDC_FUNC := $(V3_SDC_FUNC)
+HANDOFF_CHIP_SDC_FUNC := checks/handoff_chip_v3_func.sdc
+HANDOFF_LANE_SETTINGS := FUNC_SDC=$(V3_SDC_FUNC) SKEW_LIMIT=70 RX_HALF_WINDOW=221
+# release 4.1 takes release 4.0's place in the chip, so its abstract keeps release 4.0's outline and pins
+HANDOFF_PREVIOUS := $(V4_BUILD)/handoff/mlw.lef
+HANDOFF_PREVIOUS_CASES := $(sort $(wildcard tests/cases/handoff_previous_*.sed))
 else ifeq ($(RELEASE),3.0)
 HANDOFF := $(V3_BUILD)/handoff
 HANDOFF_FINAL ?= $(V3_BUILD)/final
@@ -1215,14 +1392,14 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_FINAL ?= $(BUILD)/eco_function
 HANDOFF_PARASITICS ?= build/signoff/mlw_eco/parasitics
 else
-$(error RELEASE is 1.0, 1.1, 2.0, 2.1, 3.0 or 4.0)
+$(error RELEASE is 1.0, 1.1, 2.0, 2.1, 3.0, 4.0 or 4.1)
 endif
 HANDOFF_SDC_FUNC ?= $(SDC_FUNC)
 HANDOFF_CHIP_SDC_FUNC ?= checks/handoff_chip_func.sdc
 HANDOFF_CHIP_SDC := $(HANDOFF_CHIP_SDC_FUNC) checks/handoff_chip_shift.sdc
 HANDOFF_CHECK := $(HANDOFF)_check
-# release 4.0 keeps its logs in its check folder
-HANDOFF_WORK := $(if $(filter 4.0,$(RELEASE)),$(HANDOFF_CHECK)/work,$(HANDOFF)_work)
+# releases 4.0 and 4.1 keep their logs in their check folders
+HANDOFF_WORK := $(if $(filter 4.0 4.1,$(RELEASE)),$(HANDOFF_CHECK)/work,$(HANDOFF)_work)
 # the final stage and the sign-off extraction above; a copy elsewhere can stand in for either
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
@@ -1375,10 +1552,14 @@ handoff-previous: $(if $(HANDOFF_PREVIOUS),$(HANDOFF)/mlw.lef $(HANDOFF_PREVIOUS
 	@$(call run_check_script,$(HANDOFF_SAME_PINS) $(HANDOFF)/mlw.lef $(HANDOFF_PREVIOUS),$(HANDOFF_WORK)/previous_pins.log); \
 	  status=$$?; cat $(HANDOFF_WORK)/previous_pins.log; exit $$status
 
-# release 2.1's abstract, written from its final layout by its own hand-off rule
+# the previous release's abstract, written from its final layout by its own hand-off rule
 ifeq ($(RELEASE),3.0)
 $(HANDOFF_PREVIOUS): $(V21_FINAL)/mlw.odb flow/handoff.tcl
 	$(MAKE) --no-print-directory RELEASE=2.1 $@
+endif
+ifeq ($(RELEASE),4.1)
+$(HANDOFF_PREVIOUS): $(V4_BUILD)/final/mlw.odb flow/handoff.tcl
+	$(MAKE) --no-print-directory RELEASE=4.0 $@
 endif
 
 # the per-lane table from the extracted final layout at SS and FF, from the lane lines of
@@ -1393,13 +1574,13 @@ lanes: $(HANDOFF_FINAL)/mlw.def $(HANDOFF_PARASITICS)/SS.spef $(HANDOFF_PARASITI
 	@$(HANDOFF_LANE_SETTINGS) $(call run_check_script,checks/handoff_lanes.py $(HANDOFF_WORK)/lanes_ss.log $(HANDOFF_WORK)/lanes_ff.log $(HANDOFF)/mlw_lanes.rst,$(HANDOFF_WORK)/lanes.log); \
 	  status=$$?; cat $(HANDOFF_WORK)/lanes.log; exit $$status
 
-# release 4.0 also hands off its lane table and its supply pins with the feed points and static drop
+# releases 4.0 and 4.1 also hand off their lane table and its supply pins with the feed points and static drop
 # of the sign-off run, and every view that reads the sign-off extraction first finds that the run
 # extracted the final layout that is there now, since the layout can be rebuilt after the run
-ifeq ($(RELEASE),4.0)
-HANDOFF_SIGNOFF := signoff/mlw_v4.toml
+ifneq ($(filter 4.0 4.1,$(RELEASE)),)
+HANDOFF_SIGNOFF := $(if $(filter 4.1,$(RELEASE)),signoff/mlw_v41.toml,signoff/mlw_v4.toml)
 HANDOFF_SIGNOFF_OUT := $(patsubst %/,%,$(dir $(HANDOFF_PARASITICS)))
-HANDOFF_SIGNOFF_DEF := $(V4_BUILD)/final/mlw.def
+HANDOFF_SIGNOFF_DEF := $(if $(filter 4.1,$(RELEASE)),$(V41_BUILD),$(V4_BUILD))/final/mlw.def
 HANDOFF_EXTRACTION := $(HANDOFF_CHECK)/extraction.log
 # V; the sign-off run's static drop is taken at the typical corner
 HANDOFF_SUPPLY := 0.7
@@ -1485,28 +1666,29 @@ V3_SIGNOFF_SPEF := $(addprefix $(V3_SIGNOFF_OUT)/parasitics/,SS.spef TT.spef FF.
 # the grade's core_clk skew bar, ps
 V3_SKEW_LIMIT := 70
 
-SIGNOFF_STEPS := "signoff run signoff/mlw.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)" \
+# the steps of each release; SIGNOFF_RELEASES picks the releases whose steps run, all by default
+SIGNOFF_STEPS_1.0 := "signoff run signoff/mlw.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)" \
   "checks/reset_x.sh rtl" \
   "checks/reset_x.sh $(BUILD)/final/mlw.v" \
   "checks/scan_chains.sh $(BUILD)/final/mlw.v $(BUILD)/checks/scan" \
-  "env TARGETS_WORK=$(BUILD)/checks/targets checks/targets.sh $(BUILD)/final/mlw.def $(SIGNOFF_SPEF)" \
-  "signoff run signoff/mlw_eco.toml $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT)" \
+  "env TARGETS_WORK=$(BUILD)/checks/targets checks/targets.sh $(BUILD)/final/mlw.def $(SIGNOFF_SPEF)"
+SIGNOFF_STEPS_1.1 := "signoff run signoff/mlw_eco.toml $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT)" \
   "env RTL_DIR=$(ECO_SRC)/rtl checks/reset_x.sh rtl" \
   "checks/reset_x.sh $(ECO_FINAL)/mlw.v" \
   "checks/scan_chains.sh $(ECO_FINAL)/mlw.v $(BUILD)/checks/eco_scan" \
   "env TARGETS_WORK=$(BUILD)/checks/eco_targets checks/targets.sh $(ECO_FINAL)/mlw.def $(ECO_SIGNOFF_SPEF)" \
   "$(MAKE) --no-print-directory eco-equiv" \
   "$(MAKE) --no-print-directory eco-unit" \
-  "$(MAKE) --no-print-directory formal-drop" \
-  "signoff run signoff/mlw_v2.toml $(SIGNOFF_ARGS) --out $(V2_SIGNOFF_OUT)" \
+  "$(MAKE) --no-print-directory formal-drop"
+SIGNOFF_STEPS_2.0 := "signoff run signoff/mlw_v2.toml $(SIGNOFF_ARGS) --out $(V2_SIGNOFF_OUT)" \
   "env RTL_DIR=$(V2_SRC)/rtl checks/reset_x.sh rtl" \
   "checks/reset_x.sh $(V2_BUILD)/final/mlw.v" \
   "checks/scan_chains.sh $(V2_BUILD)/final/mlw.v $(BUILD)/checks/v2_scan" \
   "env TARGETS_WORK=$(BUILD)/checks/v2_targets checks/targets.sh $(V2_BUILD)/final/mlw.def $(V2_SIGNOFF_SPEF)" \
   "$(MAKE) --no-print-directory v2-equiv EQUIV_NETLIST=$(V2_BUILD)/final/mlw.v EQUIV_NEEDS=$(V2_BUILD)/final/mlw.odb" \
   "$(MAKE) --no-print-directory v2-lockstep" \
-  "$(MAKE) --no-print-directory v2-refute" \
-  "signoff run signoff/mlw_v21.toml $(SIGNOFF_ARGS) --out $(V21_SIGNOFF_OUT)" \
+  "$(MAKE) --no-print-directory v2-refute"
+SIGNOFF_STEPS_2.1 := "signoff run signoff/mlw_v21.toml $(SIGNOFF_ARGS) --out $(V21_SIGNOFF_OUT)" \
   "env RTL_DIR=$(V21_SRC)/rtl checks/reset_x.sh rtl" \
   "checks/reset_x.sh $(V21_FINAL)/mlw.v" \
   "env ECO_REGISTERS=$(V21_ECO_REGISTERS) checks/scan_chains.sh $(V21_FINAL)/mlw.v $(BUILD)/checks/v21_scan" \
@@ -1514,8 +1696,8 @@ SIGNOFF_STEPS := "signoff run signoff/mlw.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_O
   "$(MAKE) --no-print-directory v21-equiv" \
   "$(MAKE) --no-print-directory v21-unit" \
   "$(MAKE) --no-print-directory formal-peak" \
-  "$(MAKE) --no-print-directory v21-lockstep" \
-  "signoff run signoff/mlw_v3.toml $(SIGNOFF_ARGS) --out $(V3_SIGNOFF_OUT)" \
+  "$(MAKE) --no-print-directory v21-lockstep"
+SIGNOFF_STEPS_3.0 := "signoff run signoff/mlw_v3.toml $(SIGNOFF_ARGS) --out $(V3_SIGNOFF_OUT)" \
   "env RTL_DIR=$(V3_SRC)/rtl checks/reset_x.sh rtl" \
   "checks/reset_x.sh $(V3_BUILD)/final/mlw.v" \
   "checks/scan_chains.sh $(V3_BUILD)/final/mlw.v $(BUILD)/checks/v3_scan" \
@@ -1530,8 +1712,8 @@ SIGNOFF_STEPS := "signoff run signoff/mlw.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_O
   "$(MAKE) --no-print-directory v3-gate-timing" \
   "$(MAKE) --no-print-directory handoff-previous" \
   "$(MAKE) --no-print-directory gated-share" \
-  "$(MAKE) --no-print-directory power-classes" \
-  "signoff run signoff/mlw_v4.toml $(SIGNOFF_ARGS) --out $(V4_SIGNOFF_OUT)" \
+  "$(MAKE) --no-print-directory power-classes"
+SIGNOFF_STEPS_4.0 := "signoff run signoff/mlw_v4.toml $(SIGNOFF_ARGS) --out $(V4_SIGNOFF_OUT)" \
   "env RTL_DIR=$(V4_SRC)/rtl checks/reset_x.sh rtl" \
   "checks/reset_x.sh $(V4_BUILD)/final/mlw.v" \
   "checks/scan_chains.sh $(V4_BUILD)/final/mlw.v $(BUILD)/checks/v4_scan" \
@@ -1544,9 +1726,24 @@ SIGNOFF_STEPS := "signoff run signoff/mlw.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_O
   "$(MAKE) --no-print-directory v4-gate-timing" \
   "$(MAKE) --no-print-directory v4-gated-share" \
   "$(MAKE) --no-print-directory v4-power-classes"
+SIGNOFF_STEPS_4.1 := "signoff run signoff/mlw_v41.toml $(SIGNOFF_ARGS) --out $(V41_SIGNOFF_OUT)" \
+  "env RTL_DIR=$(V41_SRC)/rtl checks/reset_x.sh rtl" \
+  "checks/reset_x.sh $(V41_BUILD)/final/mlw.v" \
+  "checks/scan_chains.sh $(V41_BUILD)/final/mlw.v $(BUILD)/checks/v41_scan" \
+  "env TARGETS_WORK=$(BUILD)/checks/v41_targets FUNC_SDC=$(V3_SDC_FUNC) SKEW_LIMIT=$(V3_SKEW_LIMIT) checks/targets.sh $(V41_BUILD)/final/mlw.def $(V41_SIGNOFF_SPEF)" \
+  "$(MAKE) --no-print-directory v41-equiv EQUIV_NETLIST=$(V41_BUILD)/final/mlw.v EQUIV_NEEDS=$(V41_BUILD)/final/mlw.odb" \
+  "$(MAKE) --no-print-directory v41-equiv-refute" \
+  "$(MAKE) --no-print-directory v41-tests" \
+  "$(MAKE) --no-print-directory v41-tests-refute" \
+  "$(MAKE) --no-print-directory v41-v4-tests" \
+  "$(MAKE) --no-print-directory v41-gate-timing" \
+  "$(MAKE) --no-print-directory v41-gated-share" \
+  "$(MAKE) --no-print-directory v41-power-classes"
+SIGNOFF_RELEASES ?= 1.0 1.1 2.0 2.1 3.0 4.0 4.1
+SIGNOFF_STEPS := $(foreach release,$(SIGNOFF_RELEASES),$(SIGNOFF_STEPS_$(release)))
 
 .PHONY: signoff
-signoff: $(BUILD)/final/mlw.gds $(ECO_FINAL)/mlw.gds v2 v21 v3 v4
+signoff: $(BUILD)/final/mlw.gds $(ECO_FINAL)/mlw.gds v2 v21 v3 v4 v41
 	@failed=0; total=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
@@ -1583,11 +1780,12 @@ clean:
 # continuous integration
 CI_OUT ?= build/ci
 CI_CORES ?= 8
-# release 4.0, the release in progress, gets the whole set; the released ones keep lock, design and
+# release 4.1, the release in progress, gets the whole set; the released ones keep lock, design and
 # bench, 1.1 its unit bench and proof and 2.0 its lockstep checks, to stay near the 20-minute aim;
 # make signoff runs the rest of each release's checks
 CI_STEPS := ci-function ci-eco-function ci-eco-checks ci-v2-function v2-lockstep v2-refute ci-v21-function \
-  ci-v3-function ci-v4-function v4-tests v4-tests-refute ci-v4-flow v4-equiv v4-equiv-refute ci-v4-early v4-check
+  ci-v3-function ci-v4-function ci-v41-function v41-tests v41-tests-refute ci-v41-flow v41-equiv v41-equiv-refute \
+  ci-v41-early v41-check
 
 include tools/equiv.mk
 include checks/exceptions.mk
@@ -1651,15 +1849,19 @@ ci-v3-early: $(V3_SRC)/applied
 	$(V3_MAKE) $(V3_BUILD)/place/mlw.odb
 	signoff run signoff/mlw_v3.toml -j $(CI_CORES) --early $(V3_BUILD)/place/mlw.def --out $(CI_OUT)/v3_early
 
-# release 4.0, in progress: function, coverage and mutants on its patched copy, its flow through
-# placement, the placed netlist's proof and its refutation, the early sign-off of the placed design
-# and the floorplan and scan check; release 3.0 keeps its lock, design and bench checks above
+# release 4.0: lock, design and bench
 ci-v4-function: $(V4_SRC)/applied
-	signoff run signoff/mlw_v4.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/v4_function
+	signoff run signoff/mlw_v4.toml -j $(CI_CORES) --only lock,design,bench --out $(CI_OUT)/v4_function
 
-ci-v4-flow: $(V4_SRC)/applied
-	$(V4_MAKE) synth floorplan place
+# release 4.1, in progress: function, coverage and mutants on its patched copy, its added runs and
+# their refutation on release 4.0's RTL, its flow through placement, the placed netlist's proof and
+# its refutation, the early sign-off of the placed design and the floorplan and scan check
+ci-v41-function: $(V41_SRC)/applied
+	signoff run signoff/mlw_v41.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/v41_function
 
-ci-v4-early: $(V4_SRC)/applied
-	$(V4_MAKE) $(V4_BUILD)/place/mlw.odb
-	signoff run signoff/mlw_v4.toml -j $(CI_CORES) --early $(V4_BUILD)/place/mlw.def --out $(CI_OUT)/v4_early
+ci-v41-flow: $(V41_SRC)/applied
+	$(V41_MAKE) synth floorplan place
+
+ci-v41-early: $(V41_SRC)/applied
+	$(V41_MAKE) $(V41_BUILD)/place/mlw.odb
+	signoff run signoff/mlw_v41.toml -j $(CI_CORES) --early $(V41_BUILD)/place/mlw.def --out $(CI_OUT)/v41_early

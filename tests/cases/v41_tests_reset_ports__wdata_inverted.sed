@@ -1,0 +1,1 @@
+/^      request_wdata <= ahb_hwdata;$/s/ahb_hwdata/~ahb_hwdata/
