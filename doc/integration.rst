@@ -780,6 +780,10 @@ order given.
      - 49.452
      -
 
+``phy_link_up`` is an asynchronous level, synchronized in ``core_clk`` and in
+each ``rx_fclk``. Each level of ``phy_link_up`` lasts at least eight cycles of
+``core_clk`` and of each running ``rx_fclk``.
+
 Every input is timed with the driving cell ``BUFx4_ASAP7_75t_L`` and every
 output with a load of 4 fF, and every switching port is buffered inside the
 block.
@@ -884,12 +888,20 @@ read side stays empty until that release has come back into ``core_clk``.
 Resets
 ======
 
-Both resets are active low, asserted asynchronously and released through a
-two-stage reset synchronizer in each clock that they clear. A synchronizer
-clears its output at once and releases it at the second rising edge of its
-clock, so each domain leaves reset at the third rising edge after its reset
-input rises, or the fourth if that rise falls inside the synchronizer's
-recovery window. With ``scan_mode`` at 1 every synchronizer is bypassed.
+Both resets are active low and are asserted asynchronously at the pins. Each
+reaches the logic it clears through a two-stage reset synchronizer in that
+logic's clock. The synchronizers of the two domains and the core reset's copy
+in ``fabric_clk`` take both edges through their two flops, so their output
+falls at the second rising edge of their clock after the pin falls and rises
+at the second after it rises. The fabric reset's copy in ``core_clk`` and the
+synchronizers of the RX lanes clear their output as soon as the pin falls and
+release it at the second rising edge. Each domain is therefore reset at the
+third rising edge of its clock after its reset input falls, and leaves reset
+at the third after it rises, or the fourth if the pin changes inside the first
+flop's setup or recovery window. A domain's registers and outputs take their
+reset values only while its clock runs, which the minimum low times below
+count in cycles of each clock. With ``scan_mode`` at 1 every synchronizer is
+bypassed.
 
 .. list-table:: Reset pins
    :header-rows: 1

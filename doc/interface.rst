@@ -46,6 +46,7 @@ module.
      - 1
      - core
      - beat accepted when valid and ready are both high, driven by a flop
+       ANDed with the core domain's synchronized reset
    * - ``wc_app_desc``
      - in
      - 64
@@ -177,11 +178,15 @@ later_of. A queue owes at most one report, which carries its value when it
 is sent, so two changes before a report give one report. The last report of
 a queue equals its COMMITTED_SEQ until NEXT_SEQ is written, which changes
 COMMITTED_SEQ without a report. After an accepted completion the queue of its own
-entry is reported first, then the queues committed by the sweep, round robin,
-and then those committed by the walk of superseded entries, one report a
-cycle. The first report meets the commit latency target of the specification
-when the completion finds the commit tracker idle, and a completion that
-arrives during a walk waits up to one cycle per entry still to be read.
+entry is reported first. The queues committed by the sweep follow round
+robin, starting above the last queue that a round-robin report named, and
+then those committed by the walk of superseded entries, which continue the
+same round, one report a cycle. The first report meets the commit latency
+target of the specification when the completion finds the commit tracker
+idle, and a completion that arrives during a walk waits up to one cycle per
+entry still to be read. The tracker is idle when no completion is in its
+accept engine or walk. Reports still owed do not delay the own queue's
+report, which goes first.
 
 TX lanes
 ========
@@ -211,17 +216,23 @@ that keeps the rules below never causes.
 
 The partner and the link must keep these rules:
 
-* each flush is answered at most once, with the tag and epoch of its flush
-  beat,
-* a completion reaches the RX pins within 4096 flushes of its own flush.
+* each flush is answered exactly once, with the tag and epoch of its flush
+  beat, unless the link goes down before its answer reaches the RX pins,
+* a completion reaches the RX pins within 4096 flushes of its own flush,
+* ``rx_fclk`` runs at most 200 ppm faster than ``core_clk``.
 
 The tag is a 12-bit flush serial, so an older completion could otherwise
-match a newer flush with the same tag and epoch.
+match a newer flush with the same tag and epoch. The rate bound keeps the
+longest burst of answers that these rules allow from filling a lane's FIFO
+(*Mamore-MLW specification*, section Flush and commit).
 
 ``phy_link_up`` is an asynchronous level. A change is seen in ``core_clk``
 after a two-flop synchronizer, and it takes effect for completions and flushes
 from the cycle in which the synchronized level changes. After a rise, TX
-starts once the synchronized level has been high for two cycles.
+starts once the synchronized level has been high for two cycles. Each level of
+``phy_link_up`` lasts at least eight cycles of ``core_clk`` and of each
+running ``rx_fclk``, because a shorter drop can be missed by the core's
+synchronizer and seen by a lane's.
 
 AHB-Lite slave
 ==============
@@ -244,7 +255,7 @@ number is not fixed, but while ``core_clk`` runs and the core domain is out of
 reset the transfer ends within 32 ``fabric_clk`` cycles. A core register read
 returns the value of one ``core_clk`` cycle during the transfer. While the
 core domain is in reset (FABRIC_STATUS bit 0 low), a core address gets ERROR
-at once and a write is dropped.
+without a request to the core domain, and a write is dropped.
 
 Registers
 =========
@@ -351,7 +362,10 @@ address not listed are unmapped.
      - link up (core-synchronized)
    * -
      - 1
-     - replay in progress
+     - replay in progress, set from the cycle after the core-synchronized
+       link rises until the last replayed line has been sent (one cycle for
+       an empty replay) or the link falls. The replay's flush is not part of
+       it.
    * -
      - 2
      - post-reset guard active
@@ -527,6 +541,10 @@ flight, and enables the queue afterwards.
 Resets at the ports
 ===================
 
+Both resets are asserted asynchronously at the pins and reach their domain
+through its reset synchronizer, which changes only at edges of the domain's
+clock (*Mamore-MLW specification*, section Resets).
+
 .. list-table::
    :header-rows: 1
    :widths: 28 36 36
@@ -550,33 +568,57 @@ Resets at the ports
      - ignored, no completion captured
      - unaffected
    * - AHB, core addresses
-     - ERROR at once, write dropped, a waiting transfer ends with ERROR
+     - ERROR in two cycles, write dropped, a waiting transfer ends with
+       ERROR
      - slave in reset
    * - AHB, fabric addresses
      - answered normally
      - ``ahb_hreadyout`` 0, no transfer taken
 
+Registered outputs take these values at the third rising edge of their clock
+after the reset input falls (two in the reset synchronizer, one in the
+register). For ``txN_valid`` and ``txN_data`` this is the ``core_clk``
+rising edge at which ``tx_fclk`` falls. A beat or report launched before that
+edge is still shown until then.
+
+No port accepts a transfer while the logic behind it is in reset.
+``wc_app_ready`` and ``ahb_hreadyout`` are each ANDed with their domain's
+synchronized reset. Each is low in every cycle in which that reset is low,
+from the second rising edge of its clock after the reset input falls, and
+changes only at edges of its clock, so no beat or address phase is taken at an
+edge at which the logic behind the port is reset. A beat taken at the first or
+second ``core_clk`` edge after ``core_rst_n`` falls enters the ingress before
+it is reset and is lost with its contents, like any beat accepted before a
+reset. An address phase taken at the first or second ``fabric_clk`` edge after
+``fabric_rst_n`` falls has its data phase cut by the reset. A transfer whose
+data phase a fabric reset cuts ends with OKAY when ``ahb_hreadyout`` rises
+again. Its read data are then undefined.
+
+``core_ready`` (FABRIC_STATUS bit 0) falls at the second ``fabric_clk`` edge
+after ``core_rst_n`` falls. From then on a core address gets ERROR, and a
+transfer waiting for its acknowledge ends with ERROR. A transfer whose
+acknowledge arrived before then ends normally.
+
 Each domain leaves reset at the third rising edge of its clock after its
 reset input rises, or the fourth if the rise falls within the synchronizer's
-recovery window. The first cycles after each reset behave as follows.
+setup window. The first cycles after each reset behave as follows.
 
 * Core reset. ``wc_app_ready`` is first high after the edge at which the core
   domain leaves reset, and a beat presented earlier waits with its valid
   high. For two to three ``fabric_clk`` cycles after ``core_rst_n`` rises,
-  core addresses still answer ERROR, until ``core_ready`` (FABRIC_STATUS
-  bit 0) is 1. An access sampled with FABRIC_STATUS bit 0 high is performed
-  normally. Completions are dropped and no flush is sent until the post-reset
-  guard is over.
-* Fabric reset. ``ahb_hreadyout`` is 0 during the reset and in the first
-  cycle after its release, so no transfer is taken in reset and a master
-  holds its address phase until the slave can take it. A core register
-  access made then waits until the core half of the handshake has left its
-  reset, and is then performed normally.
+  core addresses still answer ERROR, until ``core_ready`` is 1. An access
+  sampled with FABRIC_STATUS bit 0 high is performed normally. Completions
+  are dropped and no flush is sent until the post-reset guard is over.
+* Fabric reset. ``ahb_hreadyout`` rises at the edge at which the fabric
+  domain leaves reset, so no transfer is taken in reset and a master holds
+  its address phase until the slave can take it. A core register access made
+  then waits until the core half of the handshake has left its reset, and is
+  then performed normally.
 
-A reset that hits a register write in flight may or may not let it take
-effect. After a fabric reset the write has taken effect at most once and with
-the value written, never with a stale or repeated value. After a core reset
-the transfer ends with ERROR, even if the write took effect.
+A core register write that a fabric reset hits takes effect whole or not at
+all, and never more than once. A core reset that hits a register write lets
+it take effect or not, and the transfer ends with ERROR unless its
+acknowledge arrived before ``core_ready`` fell.
 
 The minimum reset lengths are given in the specification, section Resets.
 

@@ -279,9 +279,27 @@ the queue, saturates at 0xFFFF and is cleared when the queue's close is
 accepted. The queue table scans one queue a cycle, round robin, reading its
 RING_CONFIG in cycles in which the framer leaves the descriptor SRAM free, and
 requests a close when the queue's line is open and either the queue is
-disabled or its timeout is non-zero and reached. While the descriptor SRAM is
-free, the close is requested at most about 3 x ``NUM_QUEUES`` + 3 cycles after
-the count reaches the timeout (30 cycles with 9 queues).
+disabled or its timeout is non-zero and reached.
+
+While the descriptor SRAM is free, each queue is compared once every
+``NUM_QUEUES`` cycles, and the request is raised in the cycle after a compare
+that finds the timeout reached. The close is therefore requested at most
+``NUM_QUEUES`` cycles after the count reaches the timeout (9 cycles), unless
+its compare is dropped. A request is raised for one cycle, one at a time, and
+a compare made in a cycle in which another request is raised is dropped and
+made again on the next round. Only the request of the queue compared just
+before can fall in that cycle, and each time it delays the close by
+``NUM_QUEUES`` cycles. It can do so in successive rounds only while that queue
+takes new bytes and is either disabled or has a timeout below
+``NUM_QUEUES`` - 3 cycles.
+
+From the request, the line's header beat reaches the TX pins 22 cycles later
+when the link is up with no line or flush waiting and no drain in progress.
+The line reaches the framer after 3 cycles (the packer's close stage and
+closed-line queue), its drain takes 10 (acceptance, eight rows and the move of
+the retain tail), the header fetch takes 6 (tag, line sequence, descriptor and
+partner address), and the header beat passes the framer's output register and
+the lane's flight and launch registers in 3.
 
 The pack banks hold 16 line slots. A queue takes a slot when its line opens,
 and the slot is freed when the framer has drained it. With 9 queues (and with
@@ -398,8 +416,9 @@ Flush issue. A flush is sent after every line sent whose tag has batch end
 set, and after every fourth line sent outside a replay. The line count
 restarts after every flush and at link-down. A flush is sent only when it is
 allowed (link up and the post-reset guard over) and the outstanding-flush
-table has a free entry. While the table is full, TX waits. A flush that is
-due but not allowed is owed. Lines go on being sent during the guard, and the
+table has a free entry. While a flush is due and the table is full, TX waits.
+Lines whose flush is not yet due are still sent. A flush that is due but not
+allowed is owed. Lines go on being sent during the guard, and the
 flushes that fall due meanwhile are merged into the owed one, which is sent
 as soon as the guard ends and before any further line. Outside the guard,
 flushes are never merged.
@@ -476,9 +495,23 @@ the batch sent just before its flush. A full FIFO costs no throughput,
 because 16 lines waiting to be sent keep the link busy for at least 224
 cycles.
 
-Acceptance. The commit tracker pops both RX lanes in every cycle outside
-reset, so the crossing FIFOs never back up. A popped completion with tag t
-passes only if all of these hold:
+RX rate. The commit tracker pops both RX lanes in every cycle outside reset,
+so a lane's 8-entry crossing FIFO holds only the beats still crossing. The
+write side counts a beat until its pop has come back. The write pointer
+crosses in two ``core_clk`` edges, the pop follows at the next edge, and the
+read pointer returns in two ``rx_fclk`` edges, so a beat is counted at the
+four ``rx_fclk`` edges after its own, or six when both synchronizers resolve
+an edge late. At equal clock rates a run of back-to-back beats therefore
+takes at most six entries in the write side's count, which leaves two spare.
+When ``rx_fclk`` runs faster than ``core_clk`` by a fraction e, a burst of B
+beats gets ahead of the pops by less than eB + 1 entries, so no beat is lost
+while eB < 1. A burst carries at most one answer per flush. When it starts, at
+most 4096 flushes can still be answered, and while it lasts the block sends at
+most one flush every 15 core cycles (a 14-beat frame and the flush beat), so B
+is at most 4096 x 15 / 14, under 4400. The partner therefore keeps ``rx_fclk``
+at most 200 ppm faster than ``core_clk``, which gives eB < 0.88.
+
+Acceptance. A popped completion with tag t passes only if all of these hold:
 
 * the core-synchronized link is up,
 * the post-reset guard is over,
@@ -535,14 +568,18 @@ owes at most one report, so two changes before a report give one report with
 the final value, and the reports of one queue are strictly later in the sense
 of later_of. After an accepted completion the own queue is reported first, in
 the cycle after the update. The queues changed by the sweep follow, one a
-cycle, round robin, and then those changed by the walk. Writing NEXT_SEQ = v
-sets the committed sequence of the queue to v - 1 without a report. The write
-wins over a commit of the queue in the same cycle and withdraws a report still
-owed for the queue.
+cycle, round robin, starting above the last queue that a round-robin report
+named, and then those changed by the walk, which continue the same round.
+Writing NEXT_SEQ = v sets the committed sequence of the queue to v - 1
+without a report. The write wins over a commit of the queue in the same cycle
+and withdraws a report still owed for the queue.
 
-Commit latency. The report of the accepted completion's own queue must reach
-the ``wc_commit_*`` pins within 10 core cycles plus one ``rx_fclk`` cycle of
-the completion beat at the RX pins (the specification's target).
+Commit latency. For a completion that finds the commit tracker idle, the
+report of its own queue must reach the ``wc_commit_*`` pins within 10 core
+cycles plus one ``rx_fclk`` cycle of the completion beat at the RX pins (the
+specification's target). The tracker is idle when no completion is in its
+accept engine or walk. Reports still owed do not delay the own queue's report,
+which goes first.
 
 Retrain and replay
 ==================
@@ -574,27 +611,58 @@ Resets
 
 ``core_rst_n`` resets the core domain and, through a synchronizer in each
 lane's own clock, the RX capture and the write side of each crossing FIFO.
-``fabric_rst_n`` resets the fabric domain. Both are active low, asserted
-asynchronously and released through a two-stage synchronizer in each domain.
+``fabric_rst_n`` resets the fabric domain. Both are active low and are
+asserted asynchronously at the pins. The reset synchronizer of each domain
+(in ``core_clk`` and in ``fabric_clk``) takes both edges through its two
+flops. Its output falls at the second rising edge of the domain's clock after
+the pin falls and rises at the second after the pin rises, one edge later if
+the pin changes inside the first flop's setup window, and it changes only at
+edges of that clock. The domain's registers are therefore reset at the third
+edge after the pin falls and leave reset at the third after it rises. Every
+other register has a synchronous reset or none. With ``scan_mode`` set, every
+synchronizer is bypassed.
+
 Each domain's reset is also synchronized into the other, where it clears that
-domain's half of the register handshake. Every other register has a
-synchronous reset or none. With ``scan_mode`` set, every synchronizer is
-bypassed.
+domain's half of the register handshake. The core reset's copy in
+``fabric_clk`` (``core_ready``, FABRIC_STATUS bit 0) is taken in the same way
+as the domain resets, so it falls at the second ``fabric_clk`` edge after
+``core_rst_n`` falls. The fabric reset's copy in ``core_clk`` is asserted
+asynchronously and released through two stages. It only clears the core half
+of the handshake and qualifies no register load or enable. The synchronizer
+of each RX lane in its ``rx_fclk`` is also asserted asynchronously, so a
+stopped ``rx_fclk`` still holds its lane's write side in reset.
+
+No port accepts a transfer while the logic behind it is in reset.
+``wc_app_ready`` is the ingress's ready register ANDed with the core domain's
+synchronized reset, and ``ahb_hreadyout`` is the slave's ready register ANDed
+with the fabric domain's. Each is low in every cycle in which that reset is
+low and changes only at edges of its clock, so no beat or address phase is
+taken at an edge at which the logic behind the port is reset. Beats taken at
+the first and second ``core_clk`` edges after ``core_rst_n`` falls enter the
+ingress before it is reset, and are lost with its contents like any beat
+accepted before a reset. An address phase taken at the first or second
+``fabric_clk`` edge after ``fabric_rst_n`` falls has its data phase cut by the
+reset. The outcome at each port, for an access in the first cycles after each
+reset and for a transfer that a reset cuts short, is given in the document
+*Mamore-MLW ports and registers*, section Resets at the ports.
 
 Core reset alone. Every queue is disabled, open lines and the contents of the
 ingress FIFO and pack slots are lost, the retain ring and the flush table are
 emptied, and every next sequence, next line sequence and flush serial returns
 to 0, every committed sequence to 0xFFFFFFFF and the epoch to 0. The
-descriptor SRAM keeps its contents. ``wc_app_ready``, ``wc_commit_valid`` and
-every ``txN_valid`` are 0, and completions are dropped. In the fabric domain
-``core_ready`` is low and every core address answers ERROR at once, with
-writes dropped. A transfer that was waiting for its acknowledge ends with
-ERROR. Fabric registers answer normally. After the release, completions are dropped and no flush is
-sent until 4096 core cycles have passed with the synchronized link up, and
-the count restarts from 0 whenever the link falls before it ends. The guard
-is over twice the 1.9 us flush round trip, because flushes sent before the
-reset may still be answered, and it counts only while the link is up because
-those answers can only arrive then.
+descriptor SRAM keeps its contents. ``wc_app_ready`` is 0 from the second
+``core_clk`` edge after ``core_rst_n`` falls, ``wc_commit_valid`` and every
+``txN_valid`` are 0 from the third, and completions are dropped. In the fabric
+domain ``core_ready`` falls at the second ``fabric_clk`` edge after
+``core_rst_n`` falls. From then on every core address answers ERROR in the
+two-cycle form, with writes dropped, and a transfer that was waiting for its
+acknowledge ends with ERROR. A transfer whose acknowledge arrived before then
+ends normally. Fabric registers answer normally. After the release,
+completions are dropped and no flush is sent until 4096 core cycles have
+passed with the synchronized link up, and the count restarts from 0 whenever
+the link falls before it ends. The guard is over twice the 1.9 us flush round
+trip, because flushes sent before the reset may still be answered, and it
+counts only while the link is up because those answers can only arrive then.
 
 Recovery after a core reset loads each queue's NEXT_SEQ with its last
 reported append sequence plus 1 and its NEXT_LINE_SEQ with the line sequence
@@ -605,17 +673,21 @@ take an old line after the new count.
 
 Fabric reset alone. The AHB slave and the fabric half of the handshake are
 reset. The core domain keeps every register, and traffic goes on. The core
-half of the handshake is cleared.
+half of the handshake is cleared. A core register write that the fabric reset
+hits takes effect whole or not at all, because the load enables of the core
+registers come from the handshake's state register and never from the reset
+copy.
 
-Minimum lengths. Each synchronizer asserts its output at once and releases it
-two edges of its own clock after the input rises. A register with a
-synchronous reset needs one edge of its clock while its synchronized reset is
-low, and every pipeline keeps its valid bits in such registers, so one edge
-clears a pipeline. The longest chain that a
-reset must clear is a two-flop synchronizer into another domain followed by
-one register stage there, which takes at most three cycles of that clock
-(one more if the edge falls in the synchronizer's recovery window). The
-minimum lengths below give at least four times that in every clock.
+Minimum lengths. A register with a synchronous reset needs one edge of its
+clock while its synchronized reset is low, and every pipeline keeps its valid
+bits in such registers, so one edge clears a pipeline. The longest chain that
+a reset must clear in one clock is a two-flop synchronizer followed by one
+register stage, either the domain's own reset synchronizer or a synchronizer
+from the other domain. It takes at most three cycles of that clock, or four if
+its input changes inside the first flop's setup or recovery window. The
+minimum lengths below give at least four times that in every clock, and twice
+that in both clocks together for a chain that passes from one domain into the
+other.
 
 .. list-table::
    :header-rows: 1
@@ -636,13 +708,8 @@ A stopped ``rx_fclk`` holds its lane's write side in reset until the clock
 runs again and two of its edges have passed. The read side of the crossing
 FIFO stays empty until the write side's release has come back through a
 synchronizer and two further flops, so the two Gray pointers never start
-apart. ``phy_link_up``
-gates capture and completion acceptance only and resets no pointer.
-
-No port accepts a transfer while the logic behind it is in reset. The
-outcome at each port, for an access in the first cycles after each reset and
-for a register write that a reset cuts short, is given in the document
-*Mamore-MLW ports and registers*, section Resets at the ports.
+apart. ``phy_link_up`` gates capture and completion acceptance only and resets
+no pointer.
 
 Clocks and modes
 ================
@@ -1116,11 +1183,12 @@ which moves margin from setup to hold. The lane table gives these margins:
 
 West ports. Inputs arrive 0.423 ns after the clock edge and outputs must be
 valid 0.376 ns before the next one, both against the mean clock arrival.
-Every west port is registered next to its pin and ``wc_app_ready`` comes
-straight from a flop. An input then has about 440 ps for its buffer and wire
-(941 - 423 - 28 uncertainty - 25 setup - 25 for a flop clocked early), and
-an output about 490 ps for clock-to-output, buffer and wire (941 - 376 - 28
-- 45 for a flop clocked late). The minimum input delay of 0 means an input
+Every west port is registered next to its pin, and ``wc_app_ready`` is its
+ready flop ANDed with the core reset synchronizer's output flop. An input then
+has about 440 ps for its buffer and wire (941 - 423 - 28 uncertainty - 25
+setup - 25 for a flop clocked early), and an output about 490 ps (941 - 376 -
+28 - 45 for a flop clocked late) for clock-to-output, buffer and wire, and for
+the AND gate of ``wc_app_ready``. The minimum input delay of 0 means an input
 path must exceed the capture flop's lateness over the mean plus its hold time
 and 8 ps, which the hold repair supplies where the path is too short.
 
