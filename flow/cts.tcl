@@ -19,6 +19,54 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none
 estimate_parasitics -placement
 
+# a trunk net of the clocks in trunk_repeat_clocks whose one load lies farther than trunk_segment from
+# its driver gets a repeater at the middle, because its wire alone sets the far slew once routed
+proc repeat_trunk {port} {
+  set block [ord::get_db_block]
+  set repeated 0
+  set level [list [[$block findBTerm $port] getNet]]
+  while {[llength $level]} {
+    set next {}
+    foreach net $level {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      set driver [net_driver $net]
+      if {[llength $loads] == 1 && $driver ne "NULL" && [$driver getInst] ne "NULL"} {
+        set load [lindex $loads 0]
+        lassign [$driver getAvgXY] found driver_x driver_y
+        lassign [$load getAvgXY] found load_x load_y
+        set length [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / double([$block getDbUnitsPerMicron])}]
+        if {$length > $::trunk_segment} {
+          set middle [list [expr {($driver_x + $load_x) / 2.0 / [$block getDbUnitsPerMicron]}] \
+            [expr {($driver_y + $load_y) / 2.0 / [$block getDbUnitsPerMicron]}]]
+          insert_buffer -buffer_cell $::clock_root_buffer -load_pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] \
+            -location $middle -buffer_name trunk_repeater -net_name trunk_repeat
+          puts [format "%s: repeater for %.1f um at %.1f %.1f" [$net getName] $length {*}$middle]
+          incr repeated
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getInst] findITerm Y] ne "NULL" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          lappend next [[[$iterm getInst] findITerm Y] getNet]
+        }
+      }
+    }
+    set level $next
+  }
+  return $repeated
+}
+if {![info exists trunk_repeat_clocks]} {
+  set trunk_repeat_clocks {}
+}
+foreach port $trunk_repeat_clocks {
+  puts "$port: [repeat_trunk $port] trunk repeaters"
+  estimate_parasitics -placement
+}
+
 # the builder sizes every level for the leaves' aim, and its long upper nets reach the SDC's clock-path
 # limit once routed; their drivers step up in size, from the root down, until each net's slowest load
 # is within the trunk aim
