@@ -1185,7 +1185,8 @@ v41-lane-delays: $(V41_SRC)/applied
 v41: v41-gds $(V41_SRC)/applied
 	$(V41_MAKE) $(V41_BUILD)/final/mlw.png
 
-# release 4.1's added bench runs, with every probe bound: appends to an idle queue against the idle
+# release 4.1's added bench runs, with every probe bound, on release 4.1's bench (the sign-off runs of the
+# design file use release 4.0's bench, whose twelve runs the added runs leave as they are): appends to an idle queue against the idle
 # close, stepped over four rounds of the queue table's scan; each port under a reset of its own domain
 # that falls inside a cycle with a transfer offered, at five points of the cycle; a fabric reset tens
 # of picoseconds before the end of a QUEUE_ENABLE write's decode; and a core reset before each edge of
@@ -1205,8 +1206,9 @@ v41-tests: $(V41_SRC)/applied
 	@rm -rf $(V41_TESTS)
 	@mkdir -p $(V41_TESTS)
 	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
-	  print(" ".join([name.replace(sys.argv[2], sys.argv[3]) for name in design["files"]] + design["bench"]["files"]))' \
-	  v41/design.json $(V41_SRC)/rtl $(V41_TESTS_RTL) > $(V41_TESTS)/files.txt
+	  print(" ".join([name.replace(sys.argv[2], sys.argv[3]) for name in design["files"]] \
+	    + [name.replace(sys.argv[4], sys.argv[5]) for name in design["bench"]["files"]]))' \
+	  v41/design.json $(V41_SRC)/rtl $(V41_TESTS_RTL) $(V4_SRC)/ $(V41_SRC)/ > $(V41_TESTS)/files.txt
 	@for run in $(V41_TESTS_RUNS); do printf '%s\0' "$$run"; done | xargs -0 -P $(V41_TESTS_JOBS) -I RUN sh -c '\
 	  log=$(V41_TESTS)/$$(echo "RUN" | sed "s/^+test=//; s/ .*//").log; \
 	  start=$$(date +%s); \
@@ -1255,8 +1257,8 @@ v41-tests-refute: $(V41_SRC)/applied $(V4_SRC)/applied $(V41_TESTS_CASES)
 	test $$failed -eq 0
 
 
-# mutants on the lines that release 4.1's mends add or change, each run on the twelve bench runs of
-# the design file, release 4.0's added runs and release 4.1's, with every probe bound
+# mutants on the lines that release 4.1's mends add or change, each run on release 4.1's bench with the
+# twelve runs of the design file, release 4.0's added runs and release 4.1's, with every probe bound
 V41_MUTANTS := tests/cases/v41_mutants.toml
 V41_MUTANT_PATCHES := v41/reset_ports.patch v41/regs_core_perform.patch v41/queue_table_touch.patch
 V41_MUTANT_JOBS ?= 4
@@ -1264,8 +1266,11 @@ V41_MUTANT_JOBS ?= 4
 .PHONY: v41-mutants
 v41-mutants: $(V41_SRC)/applied checks/eco_mutants.py $(V41_MUTANTS)
 	rm -rf $(V41_BUILD)/mutants
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	  design["bench"]["files"] = [name.replace(sys.argv[2], sys.argv[3]) for name in design["bench"]["files"]]; \
+	  json.dump(design, open(sys.argv[4], "w"), indent=2)' v41/design.json $(V4_SRC)/ $(V41_SRC)/ $(V41_BUILD)/design_tests.json
 	SIMULATE=$(SIMULATE) SIMULATE_THREADS=1 python3 checks/eco_mutants.py $(addprefix --patch ,$(V41_MUTANT_PATCHES)) \
-	  --list $(V41_MUTANTS) --source $(V41_SRC) --design v41/design.json --out $(V41_BUILD)/mutants \
+	  --list $(V41_MUTANTS) --source $(V41_SRC) --design $(V41_BUILD)/design_tests.json --out $(V41_BUILD)/mutants \
 	  $(patsubst "+test=%,--run "+test=%,$(V4_TESTS_RUNS) $(V4_ADDED_RUNS) $(V41_TESTS_RUNS)) \
 	  $(addprefix --bench-file ,$(V41_TESTS_PROBES)) \
 	  --jobs $(V41_MUTANT_JOBS) --timeout $(ECO_MUTANT_TIMEOUT) --only "$(ECO_MUTANT_ONLY)"

@@ -22,7 +22,9 @@ and constraints, the trial layout at 0.833 ns and the flow's settings of the
 grade. R53 to R64 were found in the review of the release 4.0 plan, the
 160-line retain buffer, given the requirements, the plan, the register text
 and release 3.0's sign-off reports, before its RTL was read; R64 was found by
-the release 4.0 bench. Each row gives the failing case, its severity, the fix now in
+the release 4.0 bench. R74 to R77 are faults at the ports and registers of
+releases 1.0 to 4.0, found after release 4.0 was released and mended in
+release 4.1, and R78 to R81 were found while laying out release 4.1. Each row gives the failing case, its severity, the fix now in
 the specification and what covers it. Bench runs are named by their
 ``+test`` argument and the models by their files, which ``make model`` runs.
 
@@ -662,7 +664,9 @@ the specification and what covers it. Bench runs are named by their
        flops at 290.3 to 292.9 ps with the fastest root cell, over the 291 ps
        window; its TX late margin is 7.8 ps. Another ps of reroute would take
        the lane past the aim, and no step of the flow fails on a lane left
-       without range.
+       without range. Release 4.1's layout ends the same way on lane 1
+       (launch flops at 288.5 to 292.7 ps, delay cell at 343.7 ps of 343.2 to
+       353.2 ps, TX late margin 8.4 ps).
      - major
      - None in this release; listed as a weakness. A lane that ends on its
        fastest cell or over its launch window should stop the ECO.
@@ -688,3 +692,80 @@ the specification and what covers it. Bench runs are named by their
      - The README and the release record give each aim with its figure from
        the target check's log.
      - none beyond the documents
+   * - R74
+     - The packer's write notice is registered, so the idle count of a queue
+       is cleared a cycle after the write that opens its line. A scan that
+       compares that queue in the notice cycle sees the old count, and a new
+       line is closed after one or two beats (queue 1, timeout 40: fill 32,
+       sent 28 cycles after its last beat), or an open line after two beats
+       instead of one.
+     - minor
+     - The queue table does not compare the count of the queue whose notice it
+       takes in that cycle.
+     - ``+test=idle_touch`` of ``make v41-tests``
+   * - R75
+     - ``wc_app_ready`` and ``ahb_hreadyout`` were registers with a synchronous
+       reset, so they fell at the first edge after the reset synchronizer's
+       output, which fell asynchronously. A beat or an address phase offered
+       at that edge was taken by logic already in reset and lost.
+     - major
+     - The domain synchronizers take both edges through their flops, and each
+       port's ready is ANDed with its domain's synchronized reset, taken
+       before the scan bypass.
+     - ``+test=reset_ports`` of ``make v41-tests`` with the port probe
+   * - R76
+     - The fabric reset's copy in ``core_clk`` falls asynchronously and
+       qualified the register core's load enables, so paths of different
+       length could load part of a multi-bit register (QUEUE_ENABLE 0x1FF
+       written 0x000 and left at 0x0F0) or cut the count clears and sequence
+       strobes.
+     - major
+     - The load enables come from the handshake state alone; the copy only
+       clears the core half of the handshake.
+     - ``+test=fabric_reset_write`` with the crossing probe; zero-delay
+       simulation cannot show the split itself
+   * - R77
+     - The core reset's copy in ``fabric_clk`` fell asynchronously into the
+       AHB slave's state, ready and response, which could end a core
+       register access hit by the reset with OKAY, or with an ERROR of one or
+       three cycles.
+     - major
+     - The copy is taken through ``fabric_clk`` on both edges, so every
+       register of the slave sees it change at an edge.
+     - ``+test=core_reset_access`` with the crossing probe
+   * - R78
+     - In release 4.1's first layouts the level-2 net of ``fabric_clk`` (89 um
+       from the level-1 buffer to the AHB slave's branch) was routed on M5 and
+       its far slew read 62.9 ps at SS, over the clock-path limit.
+     - minor
+     - A trunk net of ``fabric_clk`` longer than 80 um gets a repeater at its
+       middle in the tree step.
+     - the own target check's clock slew at every tree pin
+   * - R79
+     - With the domain synchronizers asserted at an edge, the synchronized
+       reset is unknown for two edges after power-up, and every interface
+       assertion that was disabled by a low reset fired on the unknown value
+       in four-state simulation.
+     - minor
+     - The assertions are disabled while the reset is not known to be high.
+     - every bench run in the four-state simulator
+   * - R80
+     - A port's ready gated with the reset after the scan bypass gave a path
+       from ``fabric_rst_n`` to ``ahb_hreadyout`` against the output budget
+       (-554.8 ps at the tree step).
+     - minor
+     - The ports are gated with the synchronizer's last flop, before the
+       bypass. The gate with either copy acts alike while ``scan_mode`` is 0.
+     - sign-off setup slack; five standing mutants of ``make v41-mutants``
+       with their written reason
+   * - R81
+     - Synthesis maps the scan bypass of release 4.1's core reset synchronizer
+       to one OA222 with a consensus term that takes the raw ``core_rst_n``,
+       so the sign-off crossing search finds 1,882 crossings from the pin to
+       the core domain's registers, although the gate's output equals the
+       synchronizer's second flop while ``scan_mode`` is 0.
+     - minor
+     - The crossings are listed with that reason (scheme other, not
+       verified by the command); release 4.0's mapping was an AO22 without
+       the term.
+     - the Boolean identity in the reason; the four-state reset check

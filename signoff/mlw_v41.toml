@@ -113,6 +113,13 @@ from = ["u_regs.u_core.response_error", "u_regs.u_core.response_data"]
 to = ["u_regs.u_ahb.ahb_hrdata", "u_regs.u_ahb.hreadyout", "u_regs.u_ahb.ahb_hresp", "u_regs.u_ahb.state"]
 reason = "the response is held stable from the acknowledge toggle and is taken at the second fabric_clk edge after the synchronized toggle, at least 5 ns later"
 
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["gen_tx*", "u_commit.*", "u_framer.*", "u_ingress.*", "u_packer.*", "u_queue_table.*", "u_regs.u_core.*", "u_rx_lane0.u_fifo.*", "u_rx_lane1.u_fifo.*"]
+reason = "a path in structure only: synthesis maps the scan bypass of u_core_reset_sync to one OA222 with a consensus term, (!scan_mode | !core_rst_n) & (scan_mode | stage2_n) & (!core_rst_n | stage2_n), which with scan_mode at 0 equals stage2_n whatever core_rst_n is; the core domain's registers take the reset from the synchronizer's second flop, which changes only at core_clk edges"
+
 [[allow]]
 what = "unread_input"
 names = ["ahb_htrans[0]"]

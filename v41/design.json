@@ -62,13 +62,13 @@
   "bench": {
     "top": "mlw_tb",
     "files": [
-      "build/mlw_v41/src/model/mlw_ref_pkg.sv",
-      "build/mlw_v41/src/tb/mlw_bench_pkg.sv",
-      "build/mlw_v41/src/tb/mlw_append_driver.sv",
-      "build/mlw_v41/src/tb/mlw_ahb_master.sv",
-      "build/mlw_v41/src/tb/mlw_link_partner.sv",
-      "build/mlw_v41/src/tb/mlw_commit_monitor.sv",
-      "build/mlw_v41/src/tb/mlw_tb.sv"
+      "build/mlw_v4/src/model/mlw_ref_pkg.sv",
+      "build/mlw_v4/src/tb/mlw_bench_pkg.sv",
+      "build/mlw_v4/src/tb/mlw_append_driver.sv",
+      "build/mlw_v4/src/tb/mlw_ahb_master.sv",
+      "build/mlw_v4/src/tb/mlw_link_partner.sv",
+      "build/mlw_v4/src/tb/mlw_commit_monitor.sv",
+      "build/mlw_v4/src/tb/mlw_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -90,7 +90,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "build/mlw_v41/src/model/mlw_ref_pkg.sv",
+  "model": "build/mlw_v4/src/model/mlw_ref_pkg.sv",
   "macros": [
     "fakeram_256x128",
     "fakeregfile_128x64",
