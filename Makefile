@@ -1371,7 +1371,7 @@ HANDOFF_CHIP_SDC_FUNC := checks/handoff_chip_v3_func.sdc
 HANDOFF_LANE_SETTINGS := FUNC_SDC=$(V3_SDC_FUNC) SKEW_LIMIT=70 RX_HALF_WINDOW=221
 # release 4.1 takes release 4.0's place in the chip, so its abstract keeps release 4.0's outline and pins
 HANDOFF_PREVIOUS := $(V4_BUILD)/handoff/mlw.lef
-HANDOFF_PREVIOUS_CASES := $(sort $(wildcard tests/cases/handoff_previous_*.sed))
+HANDOFF_PREVIOUS_CASES := tests/cases/handoff_previous_direction.sed $(sort $(wildcard tests/cases/handoff_v41_*.sed))
 else ifeq ($(RELEASE),3.0)
 HANDOFF := $(V3_BUILD)/handoff
 HANDOFF_FINAL ?= $(V3_BUILD)/final
@@ -1645,8 +1645,10 @@ HANDOFF_MORE_TESTS = for case in $(HANDOFF_POWER_CASES); do \
 	done;
 
 # release 3.0's abstract is released and is not written again here
+ifeq ($(RELEASE),4.0)
 $(HANDOFF_PREVIOUS):
 	@echo "FAIL $@ is missing; make handoff RELEASE=3.0 writes it"; exit 1
+endif
 endif
 
 # the ECO's netlist proved against the patched RTL
