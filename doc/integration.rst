@@ -35,6 +35,53 @@ the run or report that made it:
 Another rebuild of the clock trees, or a change to the lane delays, will
 change every clock and lane figure.
 
+Release 4.1
+===========
+
+Release 4.1 is release 4.0 with the ports and registers mended for resets
+and the idle close (*Mamore-MLW design review*, R74 to R77). It is a new
+layout in release 4.0's outline, with release 4.0's ports, pins, pin order,
+supply pins and feed points, and the chip takes its GDS and hand-off views in
+place of release 4.0's. The sign-off configuration is ``signoff/mlw_v41.toml``,
+whose ``[frozen]`` table holds the ports, pins, pin order and outline of
+release 4.0's final layout.
+
+Function, clocks, port budgets, constraints and register map are release
+4.0's, and so are the chip-level constraints. The chip sees a difference
+only at the resets (section Resets, and *Mamore-MLW ports and registers*,
+section Resets at the ports):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Release 4.0
+     - Release 4.1
+   * - ``wc_app_ready`` and ``ahb_hreadyout``
+     - flop outputs, low from the first edge after the reset pin falls
+     - a ready flop ANDed with the domain's synchronized reset, low from the
+       second edge after the reset pin falls
+   * - Core addresses during core reset
+     - ERROR at once
+     - ERROR from the second ``fabric_clk`` edge after ``core_rst_n`` falls
+   * - Registered outputs in core reset
+     - reset at the first ``core_clk`` edge after the pin falls
+     - reset at the third ``core_clk`` edge after the pin falls
+   * - Core and fabric domain resets while the clock is stopped
+     - asserted at once
+     - asserted once the domain's clock runs
+   * - Power at TT on the bench workload, limit
+     - 138.72 mW, 143.3 mW
+     - 139.10 mW, 143.3 mW
+
+``make handoff RELEASE=4.1`` writes the views in ``build/mlw_v41/handoff``,
+and ``make handoff-previous RELEASE=4.1`` checks that the abstract's outline,
+pins and supply pins equal release 4.0's. On the views of commit b630c01's
+layout, ``make handoff-check RELEASE=4.1`` found every port's slack within
+0.74 ps of flat timing at SS and FF in both modes, and ``make lanes
+RELEASE=4.1`` wrote the lane table with no miss.
+
 Release 4.0
 ===========
 

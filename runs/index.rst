@@ -390,3 +390,33 @@ typical-only SRAM views are estimates.
      - 0 (sign-off DRC)
      - 55,131 with 504 spares
      - `release 4.0 <release_4_0.rst>`_
+   * - make signoff of releases 1.0 to 4.0 on the release 4.0 sources
+     - eac0737, working build from empty
+     - GDS of releases 1.0 to 4.0 with the ECO layouts of 1.1 and 2.1, every sign-off and own step (0 of 59 failed)
+     - +7.8 (release 4.0, TX late, lane 1)
+     - 0
+     - +25.3 SS, +9.5 FF (release 4.0)
+     - 0 (router)
+     - 0 (sign-off DRC)
+     - 55,131 with 504 spares (release 4.0)
+     - `release 4.1 <release_4_1.rst>`_
+   * - Release 4.1 first and second layouts, and the trial with clock trunks on M6 and M7
+     - 40b9f82 and be9baa5; the trial uncommitted; builds of their own
+     - sign-off --only slack,clocks,electrical and the own target check
+     - +4.1 (first), +9.0 (second), +11.1 (trial, flow extraction)
+     - 0
+     - +8.1 FF (first), +8.6 FF (second)
+     - 0 (router)
+     - not run
+     - not read
+     - `release 4.1 <release_4_1.rst>`_
+   * - Release 4.1 steps of make signoff, with --record, and its release run
+     - b630c01, working build
+     - GDS of release 4.1, sign-off of mlw_v41 and its own steps; release run of mlw_v41
+     - +8.4 (TX late, lane 1)
+     - 0
+     - +23.2 SS, +8.35 FF
+     - 0 (router)
+     - 0 (sign-off DRC)
+     - 54,488 with 504 spares
+     - `release 4.1 <release_4_1.rst>`_

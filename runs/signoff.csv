@@ -120,3 +120,24 @@ mlw_v4,setup_slack_ns,0.007792
 mlw_v4,synth_cells,46538
 mlw_v4,timed_endpoints,50337
 mlw_v4,wire_length_um,574454
+mlw_v41,bench_all_queues_payload_bits_per_cycle_64b,85.33
+mlw_v41,bench_commit_latency_core_cycles,8.9
+mlw_v41,bench_payload_bits_per_cycle_4k,127.01
+mlw_v41,bench_payload_bits_per_cycle_64b,85.33
+mlw_v41,bench_round_trip_cycles,2281
+mlw_v41,bench_short_batch_payload_bits_per_cycle_4k,127.01
+mlw_v41,bench_short_batch_payload_bits_per_cycle_64b,16.13
+mlw_v41,cell_area_um2,8553.9
+mlw_v41,core_area_um2,45522.1
+mlw_v41,die_area_um2,46474.6
+mlw_v41,excepted_endpoints,8598
+mlw_v41,exceptions,16
+mlw_v41,hold_slack_ns,0.00835
+mlw_v41,max_delays_ns,5.8
+mlw_v41,multicycles,-1
+mlw_v41,period_ns,0.833
+mlw_v41,power_mw,139.101
+mlw_v41,setup_slack_ns,0.008405
+mlw_v41,synth_cells,46212
+mlw_v41,timed_endpoints,50342
+mlw_v41,wire_length_um,575981
