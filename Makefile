@@ -640,11 +640,11 @@ V2_GATED_SHARE := 0.60
 GATED_SHARE_OUT := $(BUILD)/checks/gated_share
 
 .PHONY: gated-share power-classes
-gated-share: $(BUILD)/final/mlw.v $(V2_BUILD)/final/mlw.v $(V3_BUILD)/final/mlw.v
+gated-share: $(BUILD)/final/mlw.v $(ECO_FINAL)/mlw.v $(V21_FINAL)/mlw.v $(V3_BUILD)/final/mlw.v
 	@mkdir -p $(GATED_SHARE_OUT)
 	@failed=0; \
-	for run in "1.0 $(BUILD)/final/mlw.v 16 0" "2.0 $(V2_BUILD)/final/mlw.v $(V2_GATES) $(V2_GATED_SHARE)" \
-	  "3.0 $(V3_BUILD)/final/mlw.v $(V2_GATES) $(V2_GATED_SHARE)"; do \
+	for run in "1.0 $(BUILD)/final/mlw.v 16 0" "1.1 $(ECO_FINAL)/mlw.v 16 0" "2.0 $(V2_BUILD)/final/mlw.v $(V2_GATES) $(V2_GATED_SHARE)" \
+	  "2.1 $(V21_FINAL)/mlw.v $(V2_GATES) $(V2_GATED_SHARE)" "3.0 $(V3_BUILD)/final/mlw.v $(V2_GATES) $(V2_GATED_SHARE)"; do \
 	  set -- $$run; \
 	  python3 checks/gated_share.py $$2 --min-gates $$3 --min-share $$4 > $(GATED_SHARE_OUT)/release_$$1.txt 2>&1 || failed=1; \
 	  echo "release $$1: $$(tail -n 3 $(GATED_SHARE_OUT)/release_$$1.txt | tr '\n' ' ')"; \
@@ -652,7 +652,8 @@ gated-share: $(BUILD)/final/mlw.v $(V2_BUILD)/final/mlw.v $(V3_BUILD)/final/mlw.
 	test $$failed -eq 0
 
 # power of each release's sign-off run by class, from its power table and final netlist
-POWER_RUNS := "1.0 build/signoff/mlw $(BUILD)/final/mlw.v" "2.0 build/signoff/mlw_v2 $(V2_BUILD)/final/mlw.v" \
+POWER_RUNS := "1.0 build/signoff/mlw $(BUILD)/final/mlw.v" "1.1 build/signoff/mlw_eco $(ECO_FINAL)/mlw.v" \
+  "2.0 build/signoff/mlw_v2 $(V2_BUILD)/final/mlw.v" "2.1 build/signoff/mlw_v21 $(V21_FINAL)/mlw.v" \
   "3.0 build/signoff/mlw_v3 $(V3_BUILD)/final/mlw.v"
 
 power-classes:
@@ -1676,17 +1677,18 @@ V3_SIGNOFF_SPEF := $(addprefix $(V3_SIGNOFF_OUT)/parasitics/,SS.spef TT.spef FF.
 # the grade's core_clk skew bar, ps
 V3_SKEW_LIMIT := 70
 
-# the steps of each release; SIGNOFF_RELEASES picks the releases whose steps run, all by default.
-# Releases 1.1 and 2.1 are ECOs on the layouts of releases 1.0 and 2.0, which no later layout needs:
-# their RTL checks stay here, while their layouts (make eco-function-gds, make v21), sign-off runs,
-# layout checks and the abstract comparison of release 3.0 with 2.1 (make handoff-previous) stay in
-# the tree outside this target and CI, and ran in make signoff at commit eac0737
+# the steps of each release; SIGNOFF_RELEASES picks the releases whose steps run, all by default
 SIGNOFF_STEPS_1.0 := "signoff run signoff/mlw.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)" \
   "checks/reset_x.sh rtl" \
   "checks/reset_x.sh $(BUILD)/final/mlw.v" \
   "checks/scan_chains.sh $(BUILD)/final/mlw.v $(BUILD)/checks/scan" \
   "env TARGETS_WORK=$(BUILD)/checks/targets checks/targets.sh $(BUILD)/final/mlw.def $(SIGNOFF_SPEF)"
-SIGNOFF_STEPS_1.1 := "env RTL_DIR=$(ECO_SRC)/rtl checks/reset_x.sh rtl" \
+SIGNOFF_STEPS_1.1 := "signoff run signoff/mlw_eco.toml $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT)" \
+  "env RTL_DIR=$(ECO_SRC)/rtl checks/reset_x.sh rtl" \
+  "checks/reset_x.sh $(ECO_FINAL)/mlw.v" \
+  "checks/scan_chains.sh $(ECO_FINAL)/mlw.v $(BUILD)/checks/eco_scan" \
+  "env TARGETS_WORK=$(BUILD)/checks/eco_targets checks/targets.sh $(ECO_FINAL)/mlw.def $(ECO_SIGNOFF_SPEF)" \
+  "$(MAKE) --no-print-directory eco-equiv" \
   "$(MAKE) --no-print-directory eco-unit" \
   "$(MAKE) --no-print-directory formal-drop"
 SIGNOFF_STEPS_2.0 := "signoff run signoff/mlw_v2.toml $(SIGNOFF_ARGS) --out $(V2_SIGNOFF_OUT)" \
@@ -1697,7 +1699,12 @@ SIGNOFF_STEPS_2.0 := "signoff run signoff/mlw_v2.toml $(SIGNOFF_ARGS) --out $(V2
   "$(MAKE) --no-print-directory v2-equiv EQUIV_NETLIST=$(V2_BUILD)/final/mlw.v EQUIV_NEEDS=$(V2_BUILD)/final/mlw.odb" \
   "$(MAKE) --no-print-directory v2-lockstep" \
   "$(MAKE) --no-print-directory v2-refute"
-SIGNOFF_STEPS_2.1 := "env RTL_DIR=$(V21_SRC)/rtl checks/reset_x.sh rtl" \
+SIGNOFF_STEPS_2.1 := "signoff run signoff/mlw_v21.toml $(SIGNOFF_ARGS) --out $(V21_SIGNOFF_OUT)" \
+  "env RTL_DIR=$(V21_SRC)/rtl checks/reset_x.sh rtl" \
+  "checks/reset_x.sh $(V21_FINAL)/mlw.v" \
+  "env ECO_REGISTERS=$(V21_ECO_REGISTERS) checks/scan_chains.sh $(V21_FINAL)/mlw.v $(BUILD)/checks/v21_scan" \
+  "env TARGETS_WORK=$(BUILD)/checks/v21_targets checks/targets.sh $(V21_FINAL)/mlw.def $(V21_SIGNOFF_SPEF)" \
+  "$(MAKE) --no-print-directory v21-equiv" \
   "$(MAKE) --no-print-directory v21-unit" \
   "$(MAKE) --no-print-directory formal-peak" \
   "$(MAKE) --no-print-directory v21-lockstep"
@@ -1714,6 +1721,7 @@ SIGNOFF_STEPS_3.0 := "signoff run signoff/mlw_v3.toml $(SIGNOFF_ARGS) --out $(V3
   "$(MAKE) --no-print-directory v3-order" \
   "$(MAKE) --no-print-directory v3-round-trip" \
   "$(MAKE) --no-print-directory v3-gate-timing" \
+  "$(MAKE) --no-print-directory handoff-previous" \
   "$(MAKE) --no-print-directory gated-share" \
   "$(MAKE) --no-print-directory power-classes"
 SIGNOFF_STEPS_4.0 := "signoff run signoff/mlw_v4.toml $(SIGNOFF_ARGS) --out $(V4_SIGNOFF_OUT)" \
@@ -1746,7 +1754,7 @@ SIGNOFF_RELEASES ?= 1.0 1.1 2.0 2.1 3.0 4.0 4.1
 SIGNOFF_STEPS := $(foreach release,$(SIGNOFF_RELEASES),$(SIGNOFF_STEPS_$(release)))
 
 .PHONY: signoff
-signoff: $(BUILD)/final/mlw.gds v2 v3 v4 v41
+signoff: $(BUILD)/final/mlw.gds $(ECO_FINAL)/mlw.gds v2 v21 v3 v4 v41
 	@failed=0; total=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
