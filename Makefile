@@ -1765,6 +1765,39 @@ signoff: $(BUILD)/final/mlw.gds $(ECO_FINAL)/mlw.gds v2 v21 v3 v4 v41
 	echo "make signoff: $$failed of $$total steps failed"; \
 	test $$failed -eq 0
 
+# every layout file and source that a sign-off run of make signoff reads is built by its
+# prerequisites, judged from make's dry run of the whole target with every file out of date; each
+# refutation drops one release's layout from the prerequisites (release 2.1's is the start of release
+# 3.0's frozen check)
+SIGNOFF_INPUTS := $(BUILD)/checks/signoff_inputs
+SIGNOFF_INPUTS_CASES := $(sort $(wildcard tests/cases/signoff_inputs_*.sed))
+
+.PHONY: signoff-inputs signoff-inputs-refute
+signoff-inputs:
+	@mkdir -p $(SIGNOFF_INPUTS)
+	$(MAKE) -f $(SIGNOFF_INPUTS_MAKEFILE) -n -B --debug=b signoff > $(SIGNOFF_INPUTS)/dry_run.txt 2>&1
+	python3 checks/signoff_inputs.py $(SIGNOFF_INPUTS)/dry_run.txt > $(SIGNOFF_INPUTS)/report.txt 2>&1; \
+	  status=$$?; grep -v '^PASS' $(SIGNOFF_INPUTS)/report.txt; exit $$status
+
+SIGNOFF_INPUTS_MAKEFILE ?= Makefile
+
+signoff-inputs-refute: $(SIGNOFF_INPUTS_CASES)
+	@mkdir -p $(SIGNOFF_INPUTS)
+	@test -n "$(SIGNOFF_INPUTS_CASES)" || { echo "FAIL no case in tests/cases/signoff_inputs_*.sed"; exit 1; }
+	@failed=0; \
+	for case in $(SIGNOFF_INPUTS_CASES); do \
+	  name=$$(basename $$case .sed); \
+	  sed -f $$case Makefile > $(SIGNOFF_INPUTS)/$$name.mk; \
+	  if cmp -s Makefile $(SIGNOFF_INPUTS)/$$name.mk; then echo "FAIL $$case alters nothing"; failed=1; continue; fi; \
+	  if $(MAKE) --no-print-directory signoff-inputs SIGNOFF_INPUTS_MAKEFILE=$(SIGNOFF_INPUTS)/$$name.mk \
+	    SIGNOFF_INPUTS=$(SIGNOFF_INPUTS)/$$name > $(SIGNOFF_INPUTS)/$$name.log 2>&1; then \
+	    echo "FAIL $$case passed the check"; failed=1; \
+	  elif grep -q '^FAIL .*no prerequisite of make signoff builds' $(SIGNOFF_INPUTS)/$$name/report.txt; then \
+	    echo "PASS $$case caught: $$(grep -m1 '^FAIL' $(SIGNOFF_INPUTS)/$$name/report.txt)"; \
+	  else echo "FAIL $$case failed with no missing file named"; tail -n 3 $(SIGNOFF_INPUTS)/$$name.log; failed=1; fi; \
+	done; \
+	test $$failed -eq 0
+
 $(BUILD)/final/mlw.png: $(BUILD)/final/mlw.odb flow/picture.tcl
 	PICTURE_STAGE=final $(call run_picture,flow/picture.tcl,$(BUILD)/final/picture.log)
 
@@ -1796,7 +1829,7 @@ CI_CORES ?= 8
 # make signoff runs the rest of each release's checks
 CI_STEPS := ci-function ci-eco-function ci-eco-checks ci-v2-function v2-lockstep v2-refute ci-v21-function \
   ci-v3-function ci-v4-function ci-v41-function v41-tests v41-tests-refute ci-v41-flow v41-equiv v41-equiv-refute \
-  ci-v41-early v41-check
+  ci-v41-early v41-check signoff-inputs signoff-inputs-refute
 
 include tools/equiv.mk
 include checks/exceptions.mk
