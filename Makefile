@@ -1682,7 +1682,9 @@ SIGNOFF_STEPS_1.0 := "signoff run signoff/mlw.toml $(SIGNOFF_ARGS) --out $(SIGNO
   "checks/reset_x.sh rtl" \
   "checks/reset_x.sh $(BUILD)/final/mlw.v" \
   "checks/scan_chains.sh $(BUILD)/final/mlw.v $(BUILD)/checks/scan" \
-  "env TARGETS_WORK=$(BUILD)/checks/targets checks/targets.sh $(BUILD)/final/mlw.def $(SIGNOFF_SPEF)"
+  "env TARGETS_WORK=$(BUILD)/checks/targets checks/targets.sh $(BUILD)/final/mlw.def $(SIGNOFF_SPEF)" \
+  "$(MAKE) --no-print-directory report-order" \
+  "$(MAKE) --no-print-directory report-order-refute"
 SIGNOFF_STEPS_1.1 := "signoff run signoff/mlw_eco.toml $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT)" \
   "env RTL_DIR=$(ECO_SRC)/rtl checks/reset_x.sh rtl" \
   "checks/reset_x.sh $(ECO_FINAL)/mlw.v" \
@@ -1826,13 +1828,15 @@ CI_OUT ?= build/ci
 CI_CORES ?= 8
 # release 4.1, the release in progress, gets the whole set; the released ones keep lock, design and
 # bench, 1.1 its unit bench and proof and 2.0 its lockstep checks, to stay near the 20-minute aim;
-# make signoff runs the rest of each release's checks
+# the report order runs on every release, and the sign-off inputs check reads make signoff's dry
+# run; make signoff runs the rest of each release's checks
 CI_STEPS := ci-function ci-eco-function ci-eco-checks ci-v2-function v2-lockstep v2-refute ci-v21-function \
   ci-v3-function ci-v4-function ci-v41-function v41-tests v41-tests-refute ci-v41-flow v41-equiv v41-equiv-refute \
-  ci-v41-early v41-check signoff-inputs signoff-inputs-refute
+  ci-v41-early v41-check signoff-inputs signoff-inputs-refute report-order report-order-refute
 
 include tools/equiv.mk
 include checks/exceptions.mk
+include checks/report_order.mk
 
 .PHONY: ci $(CI_STEPS)
 
