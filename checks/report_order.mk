@@ -1,10 +1,10 @@
 # the commit report order: tb/report_order.patch adds the directed run +test=report_order to a copy
 # of each release's bench, which runs on that release's RTL; the refutation runs it on copies of the
-# RTL with tests/cases/report_order_round_seen.sed, which must fail it with an error of the order check
+# RTL with each of tests/cases/report_order_*.sed, which must fail it with an error of the order check
 REPORT_ORDER ?= build/report_order
 REPORT_ORDER_RUN := +test=report_order
 REPORT_ORDER_PATCH := tb/report_order.patch
-REPORT_ORDER_CASE := tests/cases/report_order_round_seen.sed
+REPORT_ORDER_CASES := $(sort $(wildcard tests/cases/report_order_*.sed))
 REPORT_ORDER_RELEASES ?= 1.0 1.1 2.0 2.1 3.0 4.0 4.1
 
 # design file, its RTL folder, and the bench folder that the run patches
@@ -56,22 +56,26 @@ report-order: $(REPORT_ORDER_NEEDS)
 	$(foreach release,$(REPORT_ORDER_RELEASES),$(call report_order_run,$(release),$(word 2,$(REPORT_ORDER_$(release))),$(REPORT_ORDER)/runs/$(release)) || failed=1;) \
 	test $$failed -eq 0
 
-report-order-refute: $(REPORT_ORDER_NEEDS) $(REPORT_ORDER_CASE)
+report-order-refute: $(REPORT_ORDER_NEEDS) $(REPORT_ORDER_CASES)
 	@rm -rf $(REPORT_ORDER)/refute
+	@test -n "$(REPORT_ORDER_CASES)" || { echo "FAIL no case in tests/cases/report_order_*.sed"; exit 1; }
 	@failed=0; \
-	$(foreach release,$(REPORT_ORDER_RELEASES), \
-	  work=$(REPORT_ORDER)/refute/$(release); \
-	  mkdir -p $$work; cp -r $(word 2,$(REPORT_ORDER_$(release))) $$work/rtl; \
-	  sed -i -f $(REPORT_ORDER_CASE) $$work/rtl/*.sv; \
-	  if diff -rq $(word 2,$(REPORT_ORDER_$(release))) $$work/rtl > /dev/null; then \
-	    echo "FAIL $(REPORT_ORDER_CASE) alters nothing in release $(release)"; failed=1; \
-	  elif $(call report_order_run,$(release),$$work/rtl,$$work/run) > $$work/result.txt; then \
-	    echo "FAIL $(REPORT_ORDER_CASE) passed on release $(release)"; failed=1; \
-	  elif grep -m1 '^ERROR [0-9.]* ns:' $$work/run/run.log | grep -q ' ns: report order round '; then \
-	    echo "PASS $(REPORT_ORDER_CASE) caught on release $(release): $$(grep -m1 '^ERROR [0-9.]* ns:' $$work/run/run.log | cut -c1-160)"; \
-	  elif grep -q '^ERROR [0-9.]* ns:' $$work/run/run.log; then \
-	    echo "FAIL $(REPORT_ORDER_CASE) on release $(release) failed first with another error: $$(grep -m1 '^ERROR [0-9.]* ns:' $$work/run/run.log | cut -c1-160)"; failed=1; \
-	  else \
-	    echo "FAIL $(REPORT_ORDER_CASE) on release $(release) failed with no error of the bench's own: $$(cat $$work/result.txt)"; failed=1; \
-	  fi;) \
+	for case in $(REPORT_ORDER_CASES); do \
+	  name=$$(basename $$case .sed); \
+	  $(foreach release,$(REPORT_ORDER_RELEASES), \
+	    work=$(REPORT_ORDER)/refute/$$name/$(release); \
+	    mkdir -p $$work; cp -r $(word 2,$(REPORT_ORDER_$(release))) $$work/rtl; \
+	    sed -i -f $$case $$work/rtl/*.sv; \
+	    if diff -rq $(word 2,$(REPORT_ORDER_$(release))) $$work/rtl > /dev/null; then \
+	      echo "FAIL $$case alters nothing in release $(release)"; failed=1; \
+	    elif $(call report_order_run,$(release),$$work/rtl,$$work/run) > $$work/result.txt; then \
+	      echo "FAIL $$case passed on release $(release)"; failed=1; \
+	    elif grep -m1 '^ERROR [0-9.]* ns:' $$work/run/run.log | grep -q ' ns: report order round '; then \
+	      echo "PASS $$case caught on release $(release): $$(grep -m1 '^ERROR [0-9.]* ns:' $$work/run/run.log | cut -c1-160)"; \
+	    elif grep -q '^ERROR [0-9.]* ns:' $$work/run/run.log; then \
+	      echo "FAIL $$case on release $(release) failed first with another error: $$(grep -m1 '^ERROR [0-9.]* ns:' $$work/run/run.log | cut -c1-160)"; failed=1; \
+	    else \
+	      echo "FAIL $$case on release $(release) failed with no error of the bench's own: $$(cat $$work/result.txt)"; failed=1; \
+	    fi;) \
+	done; \
 	test $$failed -eq 0
