@@ -420,3 +420,13 @@ typical-only SRAM views are estimates.
      - 0 (sign-off DRC)
      - 54,488 with 504 spares
      - `release 4.1 <release_4_1.rst>`_
+   * - make signoff of releases 1.0 to 4.1, the ECO layouts of 1.1 and 2.1 among them
+     - 504db26, clean clone, build folder empty at the start (layouts built at fb0bc6e)
+     - GDS of releases 1.0 to 4.1, every sign-off and own step (0 of 74 failed, 4 h 24 min)
+     - +8.4 (release 4.1, TX late, lane 1)
+     - 0
+     - +23.2 SS, +8.35 FF (release 4.1)
+     - not read
+     - 0 (router and sign-off DRC, release 4.1)
+     - 54,488 with 504 spares (release 4.1)
+     - `release 4.1 <release_4_1.rst>`_
